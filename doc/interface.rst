@@ -1,0 +1,257 @@
+Interface
+=========
+
+The scanner is seen through four groups of ports: the read-channel stream, the
+buffer-manager link, the clocks and resets, and the test ports. Everything that
+firmware can set or read travels in-band, as configuration packets in the
+read-channel stream and responses on the buffer-manager link.
+
+Ports
+-----
+
+=====================  ===  =====  ===========  ======  ==========================================
+Port                   Dir  Width  Clock        Edge    Function
+=====================  ===  =====  ===========  ======  ==========================================
+``clk``                in   1                   north   core clock, 1.2 GHz
+``rc_clk``             in   1                   north   read-channel clock, 900 MHz, asynchronous
+``scan_clk0..3``       in   1                   north   shift clocks, 250 MHz, phases 0 to 3
+``rst_n``              in   1      async        north   core reset, active low
+``rc_rst_n``           in   1      async        north   read-channel reset, active low
+``rc_valid``           in   1      ``rc_clk``   west    ``rc_data`` holds a word
+``rc_data``            in   24     ``rc_clk``   west    read-channel word
+``bm_valid``           out  1      ``clk``      east    ``bm_data`` holds a record
+``bm_data``            out  64     ``clk``      east    record
+``bm_ready``           in   1      ``clk``      east    the buffer manager takes the record
+``scan_in``            in   24     scan clock   south   chain inputs, bit ``6g+k`` on ``scan_clk<g>``
+``scan_out``           out  24     scan clock   south   chain outputs
+``scan_en``            in   1      static       south   shift enable
+``test_mode``          in   1      static       south   test mode
+=====================  ===  =====  ===========  ======  ==========================================
+
+Port timing is given in the specification's section on clocks. In functional
+mode ``scan_en`` and ``test_mode`` are 0 and the scan clocks are held low.
+
+Read-channel stream
+-------------------
+
+The read channel sends one word in each ``rc_clk`` cycle in which ``rc_valid``
+is 1 and never waits. Bits 23 to 20 of a word give its type and bits 19 to 0
+its payload.
+
+====  ==========  ==============================================================
+Type  Name        Payload
+====  ==========  ==============================================================
+0x1   LLR         four LLRs, bit ``4n + i`` of the codeword in bits ``5i+4:5i``
+0x2   HEADER_A    cylinder (19:0)
+0x3   HEADER_B    head (3:0), servo wedge (12:4), sector within the wedge (19:13)
+0x8   CFG_WRITE   register address (13:0), tag (19:14); a CFG_DATA word follows
+0x9   CFG_DATA    write data (15:0); bits 19:16 are 0
+0xA   CFG_READ    register address (13:0), tag (19:14)
+====  ==========  ==============================================================
+
+Other types are reserved and are dropped. An LLR is 5-bit two's complement.
+The value -16 is clipped to -15 on entry. A positive LLR favours a 0.
+
+A sector is HEADER_A, HEADER_B and two codewords of 4,608 LLR words each. The
+second codeword follows the first with no gap. The first LLR word after a
+header starts codeword 0 of the sector, and the 4,609th starts codeword 1. An
+LLR word that arrives after the two codewords of a sector and before the next
+header is dropped. A configuration packet is one CFG_WRITE word followed at once
+by one CFG_DATA word, or one CFG_READ word. Packets arrive between sectors. A
+CFG_DATA word that does not follow a CFG_WRITE word is dropped, and so is a
+CFG_WRITE word that is not followed by CFG_DATA.
+
+Buffer-manager link
+-------------------
+
+A record is taken in every ``clk`` cycle in which ``bm_valid`` and
+``bm_ready`` are both 1. ``bm_valid`` and ``bm_data`` come from registers, and
+no path runs from ``bm_ready`` to them. ``bm_data`` holds its value while
+``bm_valid`` is 1 and ``bm_ready`` is 0. Bits 63 to 60 of a record give its
+type.
+
+====  ===========  ==================================================================
+Type  Name         Fields
+====  ===========  ==================================================================
+0x1   TRACK        cylinder (59:40), head (39:36), runs stored (35:27), run overflow (26),
+                   previous track merged (25)
+0x2   REGION       start (47:24), end (23:0), joined (59), from overflow track (58)
+0x3   SKIP         cylinder (59:40), head (39:36), first position (35:12), count (11:0)
+0x4   RESPONSE     kind (59:58), tag (57:52), address (51:38), data (15:0)
+====  ===========  ==================================================================
+
+Unused bits are 0. A response kind is 0 for a write acknowledgement, 1 for read
+data, 2 for a command that has completed and 3 for an address that is not
+mapped.
+
+Positions
+~~~~~~~~~
+
+A position counts 256-bit segments along a track from the start of wedge 0:
+
+   position = ((wedge x S + sector) x 2 + codeword) x 72 + segment
+
+where S is the register ``SECTORS_PER_WEDGE`` taken in the codeword's
+snapshot, ``codeword`` is 0 or 1 within the sector and ``segment`` is 0 to 71
+(codeword bits ``256 x segment`` to ``256 x segment + 255``). A position is 24
+bits wide.
+
+Records of a track
+~~~~~~~~~~~~~~~~~~
+
+A track is the set of codewords between two headers with different cylinder or
+head fields. When a track ends, the merger sends its TRACK record and then one
+REGION record for each region, in ascending start position. A region is a union
+of overlapping padded runs of the finished track, extended by every padded run
+of the previous track that overlaps it. The flag ``joined`` is 1 when it
+contains a run of the previous track. Runs of the previous track that overlap
+no run of the finished track are not sent again. A run is padded by ``PAD``
+segments on each side, clipped at position 0. The previous track is the track
+that ended before this one, unless an end-of-scan command or a core reset came
+between them.
+
+A track ends at the first header of another track, or at an end-of-scan
+command.
+
+Skip records
+~~~~~~~~~~~~
+
+A codeword that is not accepted, or whose runs cannot be stored, is skipped.
+Consecutive skipped codewords of one track form one SKIP record, which gives
+the position of segment 0 of the first of them and their number. The SKIP
+record is sent when the next codeword that is not skipped finishes its
+statistics, at the end of its track, or at an end-of-scan command, whichever
+comes first. A skip ends an open run.
+
+Order
+~~~~~
+
+Records of tracks and SKIP records leave in the order of the events that caused
+them. Responses leave in the order of their packets. Between the two streams
+the order is free: a response can pass region records and the other way round.
+
+Configuration
+-------------
+
+Registers are 16 bits. A write takes effect in the cycle after the packet is
+parsed. Every codeword carries a snapshot of the decoding and statistics
+registers (``OFFSET``, ``LOW_THRESHOLD``, ``RUN_THRESHOLD``, ``PAD``,
+``SECTORS_PER_WEDGE``) taken when its first LLR word is parsed, so a write
+applies to codewords that start after it. Each packet is answered by exactly
+one RESPONSE record with its tag and address.
+
+A read is answered after every codeword that started before it has finished
+its statistics, so counters and histograms include them. A write is
+acknowledged in order behind earlier responses. A command is answered when it
+has completed.
+
+=======  ===================  ====  =======  ================================================
+Address  Name                 R/W   Reset    Function
+=======  ===================  ====  =======  ================================================
+0x0000   ID                   R     0x4D53   block identifier
+0x0001   OFFSET               RW    1        min-sum offset (3:0)
+0x0002   LOW_THRESHOLD        RW    4        posterior magnitude counted as low (4:0)
+0x0003   RUN_THRESHOLD        RW    16       low count above which a segment is bad (8:0)
+0x0004   PAD                  RW    2        run padding in segments (7:0)
+0x0005   SECTORS_PER_WEDGE    RW    8        sectors in one servo wedge (6:0)
+0x0006   LANE_PARITY          RW    0        accept only codewords of this parity (0), enable (1); 32 lanes only
+0x0010   END_OF_SCAN          W              command: close the open track and send its regions
+0x0011   BIST_START           W              command: run the memory BIST
+0x0012   BIST_STATUS          R     0        done (0), fail (1)
+0x0013   BIST_FAIL_LOW        R     0        failing macros 15 to 0
+0x0014   BIST_FAIL_HIGH       R     0        failing macros 26 to 16
+0x0020   DECODED_LOW          R     0        decoded codewords, bits 15:0
+0x0021   DECODED_HIGH         R     0        decoded codewords, bits 31:16
+0x0022   SKIPPED              R     0        skipped codewords, saturating
+0x0023   RESPONSE_OVERFLOW    R     0        packets lost to a full response queue, saturating
+0x0024   RUN_OVERFLOW         R     0        runs lost to a full run memory, saturating
+0x0030   UNSATISFIED_1..5     R     0        unsatisfied checks of the last decoded codeword
+         (0x0030 to 0x0034)                  in iterations 1 to 5 (11:0)
+0x1000   HISTOGRAM            R     0        bin b of wedge w at 0x1000 + 8w + b
+0x2000   HISTOGRAM_CLEAR      R     0        the same bin, read and then cleared
+=======  ===================  ====  =======  ================================================
+
+Reads of a write-only address return 0. Writes to a read-only address are
+acknowledged and change nothing.
+
+A histogram bin counts decoded codewords of its wedge whose fifth-iteration
+unsatisfied check count falls in the bin, and saturates at 65,535.
+
+===  ==============
+Bin  Unsatisfied
+===  ==============
+0    0
+1    1 to 3
+2    4 to 15
+3    16 to 63
+4    64 to 255
+5    256 to 511
+6    512 to 1,023
+7    1,024 and more
+===  ==============
+
+A HISTOGRAM_CLEAR read returns the bin and clears it in one read-modify-write
+of the histogram memory, in the same pipeline as the updates, so no update is
+lost.
+
+Commands
+~~~~~~~~
+
+END_OF_SCAN stops no input. It waits until every codeword that started before
+it has finished its statistics, closes the open run and the open track, lets
+the merger send the track's records, and is then answered. The next track has
+no previous track.
+
+BIST_START stops accepting codewords (they are skipped), waits as END_OF_SCAN
+does, and then runs a March C- test on all 27 macros. Every macro holds zeros
+afterwards, so the histograms are cleared. The command is answered when the
+test is done. BIST_STATUS and the fail registers then give the result. The
+macro numbers are those of the specification's memory table.
+
+Where requests meet
+-------------------
+
+=============================================  ==========================================================
+Requests                                       Outcome
+=============================================  ==========================================================
+Configuration write during a decode            the decode keeps its snapshot; later codewords see the write
+Register read during a decode                  answered after that codeword's statistics
+Histogram update and histogram read            the read waits for earlier codewords, so it sees their updates
+Histogram update and HISTOGRAM_CLEAR           one read-modify-write each, in codeword order, none lost
+Register read during the histogram clear       held until the clear after a core reset ends
+Skip during an open run                        the run ends at the last segment before the skip
+Region records and responses on the link       order between the two streams is free
+A full response queue (8 entries)              the packet is dropped and RESPONSE_OVERFLOW counts it
+Both run memories held by the merger           codewords whose runs cannot be stored are skipped
+BIST_START during traffic                      codewords after it are skipped until the test ends
+=============================================  ==========================================================
+
+Resets
+------
+
+Each reset input is held for at least 8 cycles of its clock with the clock
+running. Assertion and release are both synchronized in each domain that they
+reach, through two flip-flops, so a reset takes effect two or three cycles after
+the input falls.
+
+=====================  ===========================================================================
+Reset                  Effect
+=====================  ===========================================================================
+``rst_n``              clears the whole core: queues, counters, registers to their reset values,
+                       run and track state; the histograms are cleared in 256 cycles after release,
+                       during which register reads are held; the FIFO and parser as below
+``rc_rst_n``           clears the read-channel capture and the asynchronous FIFO; the core clears
+                       the FIFO's read side and the parser, drops a partial codeword and frees the LLR
+                       buffer, and keeps its statistics, runs, histograms and registers
+=====================  ===========================================================================
+
+Either reset clears both pointers of the asynchronous FIFO, and both sides stay
+in reset until both are released. After a reset the parser drops LLR words until
+a sector header arrives, and takes complete configuration packets at once.
+``bm_valid`` is 0 from the third rising edge of ``clk`` after ``rst_n`` falls
+until the core reset has been released, so no record is transferred while the
+logic behind the link is in reset. Likewise the FIFO takes no word from the
+third rising edge of ``rc_clk`` after either reset falls. A word sent on the
+read channel while a reset is in effect is lost. After release, the read channel
+may send a word in the first ``rc_clk`` cycle, and a record may be transferred
+in the first ``clk`` cycle.
