@@ -32,17 +32,27 @@ for zero or a positive value.
    is ``j`` and ``min1`` otherwise, minus the offset and clipped at 0, and the
    sign is ``sign XOR e_old``.
 3. ``Q = sat(P - R_old)``. The edge sign becomes the sign bit of ``Q``, and
-   ``|Q|`` (0 to 31) enters the running minimum.
-4. The running minimum starts each layer at ``min1 = min2 = 31``,
-   ``sign = 0``. For each edge in order: if ``|Q| < min1`` then ``min2 = min1``,
-   ``min1 = |Q|`` and ``index = j``; else if ``|Q| < min2`` then
-   ``min2 = |Q|``. ``sign`` is the XOR of the edge signs.
+   ``|Q|`` enters the running minimum limited to 12, so ``m = min(|Q|, 12)``.
+4. The running minimum starts each layer at ``min1 = min2 = 12``,
+   ``index = 0`` and ``sign = 0``. For each edge in order: if ``m < min1`` then ``min2 = min1``,
+   ``min1 = m`` and ``index = j``; else if ``m < min2`` then
+   ``min2 = m``. ``sign`` is the XOR of the edge signs.
 5. After the layer's last edge, ``R_new`` of each edge is formed from the new
    state and the edge's new sign as in step 2, and ``P = sat(Q + R_new)`` is
    written back to bit ``b``.
 
 Because every read of a column follows the write-back of its previous touch,
 the result does not depend on pipeline timing.
+
+The limit of 12 on check magnitudes keeps a saturated posterior stable. Without
+it a posterior held at 31 loses up to 31 to ``R_old``, the running minimum of
+its row falls towards 0, and a strong codeword diverges within a few layers (in the
+reference model's self-test without the limit, a noiseless codeword at LLR
+magnitude 15 ended its five iterations with 1,664 unsatisfied checks). With a limit ``M``, a saturated posterior keeps
+``|Q| >= 31 - M``, which stays at or above ``M`` for ``M`` up to 15. The value
+12 leaves margin for the three touches of a column in one iteration. Widening
+the posteriors would cure it too, but the posterior width of 6 bits is part of
+the specification.
 
 Statistics
 ----------

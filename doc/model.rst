@@ -1,0 +1,285 @@
+Reference model
+===============
+
+The reference model is a transaction-level description of the scanner in
+Python with numpy. It takes the read-channel words of a stream and produces
+the two streams that leave on the buffer-manager link: the records of tracks,
+regions and skips, and the configuration responses, each in its own order.
+Decoding and grading follow the rules of the decoding document bit for bit,
+and the ports, registers and ordering follow the interface document. The
+model has no notion of clock cycles. The testbench compares the RTL with the
+files that the model writes into ``tests/cases/``.
+
+Structure
+---------
+
+======================================  ==========================================================================
+File                                    Contents
+======================================  ==========================================================================
+``model/mds_model/code.py``             base matrix and schedule read from ``model/mds_code.json``, the codeword
+                                        bit of every edge and check row, syndrome, encoder
+``model/mds_model/decoder.py``          layered offset min-sum (``decode``), and a scalar transcription of the
+                                        rules (``decode_literal``) that checks it
+``model/mds_model/grading.py``          parser, configuration snapshots, registers and commands, response order,
+                                        statistics and histograms, run detector, track state, skips, merger
+``model/mds_model/stream.py``           read-channel streams, channel LLRs, defect injection, file output
+``model/mds_model/cases.py``            the testbench cases and the checks of their intent
+``model/mds_cases.py``                  command line: generation, comparison, self-test, replay
+======================================  ==========================================================================
+
+The matrix is read from ``model/mds_code.json``, which the code generator
+writes. ``code.py`` checks that its edge lists agree with the matrix rows in
+schedule order and precomputes an array ``bit[order, j, r]``, the codeword bit
+that check row ``r`` of the layer at schedule position ``order`` meets on edge
+``j``.
+
+``decode(code, llrs, offset, low_threshold)`` takes 18,432 LLRs (-16 allowed)
+and returns:
+
+======================  ===================================================================================
+Field                   Contents
+======================  ===================================================================================
+``parity``              5 x 32 x 64 parity bits, iteration by schedule position by check row
+``unsatisfied``         unsatisfied checks in each of the five iterations
+``posteriors``          final posteriors, codeword bit order
+``low_flags``           288 x 64 low flags, block column by bit within the column
+``segment_counts``      low counts of the 72 segments
+``saturation_events``   reads in which a posterior of -31 met an old message of +1
+======================  ===================================================================================
+
+A layer is processed as a whole array of 27 x 64 edges, because the rows of a
+layer touch distinct bits. A codeword decodes in about 40 ms.
+
+``stream.py`` builds streams of headers, codewords, packets and idle cycles.
+Channel LLRs are BPSK of a random valid codeword (bit 0 sent as +1) over
+AWGN at a given Eb/N0 for the rate 16,384/18,432, taken as ``2y/sigma^2``,
+rounded and clipped to -15..15. The encoder eliminates over the last 40
+block columns once and then solves for them. Defects are erased or weak bits
+placed so that each chosen segment holds an exact number of magnitudes at or
+below LOW_THRESHOLD.
+
+``Block`` in ``grading.py`` holds the whole block. ``Block.feed(words)``
+processes valid read-channel words in order, and ``Block.records`` and
+``Block.responses`` collect the link records as 64-bit integers.
+``reset_core()`` and ``reset_read_channel()`` apply the two resets. A
+codeword is decoded when its last word arrives and passes to the run detector
+at once. A packet is answered as soon as every codeword that started before
+it has finished, in packet order. A codeword can be forced to be skipped by
+its arrival index (0 for the first codeword), either at the input (``input``,
+not decoded) or at the run detector (``runs``, decoded and counted in the
+histogram but not graded).
+
+Running
+-------
+
+===================================================================  ===========================================
+Command                                                              Effect
+===================================================================  ===========================================
+``python3 model/mds_cases.py``                                       writes every case into ``tests/cases/``
+``python3 model/mds_cases.py --case NAME``                           writes one case
+``python3 model/mds_cases.py --check``                               generates into a temporary folder and
+                                                                     compares every file with ``tests/cases/``
+                                                                     byte for byte, exit status 1 on a
+                                                                     difference
+``python3 model/mds_cases.py --selftest``                            checks the model against its own rules
+``python3 model/mds_cases.py --replay CASE --skip 3:runs``           expected files of a case run in which the
+                                                                     testbench forced skips, written to
+                                                                     ``build/model/replay/``
+===================================================================  ===========================================
+
+The random numbers come from numpy's ``RandomState`` with a fixed seed per
+case, whose streams numpy keeps stable across releases, so the files are
+reproducible. Generation takes about 4 s. Before a case is written, its own
+checks must pass and every listed fault of the model must change its expected
+files, so that the case exercises what it is meant to.
+
+Case files
+----------
+
+Each case is one folder of ``tests/cases/`` and one testbench run (two for
+``reset``). The
+``.hex`` files are meant for ``$readmemh``. Their first line holds the number
+of data lines that follow, in hexadecimal, with as many digits as a data line.
+
+=========================  =====================================================================================
+File                       Contents
+=========================  =====================================================================================
+``stream.hex``             one line per ``rc_clk`` cycle of 7 hex digits, ``{3'b0, rc_valid, rc_data[23:0]}``,
+                           with ``0000000`` for an idle cycle, so valid lines in a row are the full input rate
+``records.hex``            expected TRACK, REGION and SKIP records in order, 16 hex digits each
+``responses.hex``          expected RESPONSE records in order, 16 hex digits each
+``meta.txt``               a comment line, then ``key value`` lines: ``case``, ``summary``, ``stream_lines``,
+                           ``codewords``, ``records``, ``responses``, and keys of the case below
+``codewords.txt``          for debugging only: each codeword's position fields, snapshot, unsatisfied counts,
+                           bin, saturation events and 72 segment counts
+=========================  =====================================================================================
+
+The testbench drives ``stream.hex`` from its first data line after reset,
+one line per ``rc_clk`` cycle, and keeps ``bm_ready`` high enough that no
+response is lost to the 8-entry queue. It runs until it has seen every
+expected record and response, and fails on any other record, on a difference,
+or when they do not all arrive. Every stream starts with 400 idle cycles, so
+that register reads are not held behind the histogram clear after reset, and
+ends with 64. Packets come in groups of at most four, 64 cycles apart, so the
+response queue never holds more than six packets.
+
+Cases
+-----
+
+=====================  =========  ======================================================================================
+Case                   Codewords  Covers
+=====================  =========  ======================================================================================
+``workload``           6          three sectors back to back at full rate at Eb/N0 2.5 dB (over 600 unsatisfied
+                                  checks after five iterations), a track change after the second sector, END_OF_SCAN
+                                  and a register dump in which SKIPPED reads 0, for throughput and power activity
+``decode_offset``      4          OFFSET 0 for the first sector, then OFFSET 3 written between sectors while the
+                                  first sector's second codeword decodes, with the unsatisfied counts read after each
+                                  sector
+``decode_saturation``  2          Eb/N0 5 dB, where decoding reaches posteriors of -31 that meet an old message of
+                                  +1 (55 and 80 such reads in the two codewords)
+``decode_magnitude``   4          all-zero LLRs, random signs at the largest magnitudes with -16 on the stream,
+                                  a valid codeword at -16 and 15, and one at -1 and 1
+``grading_runs``       6          runs across a codeword boundary and a sector boundary, a segment with exactly
+                                  RUN_THRESHOLD low posteriors next to one with one more, bits one above
+                                  LOW_THRESHOLD, padding that merges runs two segments apart and not three, a run
+                                  at position 0, a track from wedge 511 to wedge 0
+``grading_tracks``     6          a track ended by the next cylinder's header, regions joined with the previous
+                                  track, a region widened by the previous track until it meets the next run, a
+                                  previous run passed over and not revisited, runs of the previous track that
+                                  overlap nothing, END_OF_SCAN dropping the previous track
+``grading_overflow``   8          288 runs in one track: 256 stored, 32 counted in RUN_OVERFLOW, overflow flags in
+                                  the TRACK and REGION records
+``configuration``      4          ID, unmapped addresses, a read of a write-only and a write to a read-only
+                                  register, write masks of every setting, a RUN_THRESHOLD write and histogram reads
+                                  between sectors during a decode, HISTOGRAM_CLEAR, a new wedge for the second
+                                  sector, END_OF_SCAN at the end of the scan
+``reset``              4          traffic with a configuration write inside the reset window, for the two reset
+                                  runs
+=====================  =========  ======================================================================================
+
+The grading cases set OFFSET to 15. Every check message is then 0, because no
+magnitude exceeds 15, so each posterior keeps its channel value and the low
+count of a segment is exactly the number of channel LLRs placed at or below
+LOW_THRESHOLD. The defects are bursts of erased or weak bits over whole
+segments of a valid codeword whose other bits lie between 6 and 15 in
+magnitude. Their expected records were also worked out by hand from the
+positions and are checked against the model during generation.
+
+The saturation case is checked in two ways. The decoder counts every read in
+which ``P = -31`` and ``R_old = +1``, and generation requires a count above
+zero in both codewords. A decoder that lets ``Q`` reach -32 and keeps five
+bits of its magnitude must also change the expected files.
+
+Reset runs
+~~~~~~~~~~
+
+``reset/meta.txt`` gives ``reset_first`` and ``reset_last``, data lines of
+``stream.hex`` counted from 0. The testbench holds one reset input low from
+the cycle that presents line ``reset_first`` to the cycle that presents line
+``reset_last`` (32 cycles), with both clocks running, and goes on with the
+next line. The window opens 600 cycles after the last word of the first
+sector, while its second codeword decodes and a register read waits for it,
+and it contains a RUN_THRESHOLD write, which is lost. The 32 idle lines after
+the window are free for the testbench's own access in the first cycle after
+the reset ends. A response to that access is not in the files.
+
+=====================================  ===============================================================================
+Files                                  Expected outcome
+=====================================  ===============================================================================
+``records.hex``, ``responses.hex``     no reset
+``rc_reset_records.hex``,              ``rc_rst_n`` over the window: the whole output, in which the write is lost
+``rc_reset_responses.hex``             and the core keeps its registers, histograms, statistics and runs
+``core_reset_records.hex``,            ``rst_n`` over the window: the output after the release, as from a block that
+``core_reset_responses.hex``           starts at line ``reset_last + 1``; the output before the reset must be a
+                                       prefix of ``records.hex`` and ``responses.hex``
+=====================================  ===============================================================================
+
+After the core reset the histograms read 0 and the settings read their reset
+values. A reset asserted while a packet is inside the asynchronous FIFO loses
+or keeps the packet depending on timing, and no expected files are given for
+it.
+
+Forced skips
+~~~~~~~~~~~~
+
+A run that holds ``bm_ready`` low across a track change makes the block skip
+codewords whose runs cannot be stored. Their number depends on timing, so
+the testbench finds them from the SKIP record that it receives and asks the
+model for the matching files, for example
+``python3 model/mds_cases.py --replay grading_tracks --skip 2:runs --skip 3:runs``.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+The model makes these choices, and the cases avoid depending on those marked
+as avoided.
+
+* A codeword cut short by a read-channel reset or by a header is skipped: it
+  counts in SKIPPED and joins a SKIP record.
+* A SKIP record that is pending when its track ends is sent before the
+  track's TRACK record.
+* ``previous track merged`` in a TRACK record is 1 when the track had a
+  previous track, whether or not a region joined it.
+* ``from overflow track`` in a REGION record is the overflow flag of the
+  finished track.
+* A run closed by END_OF_SCAN takes the PAD of the track's last codeword. A
+  run closed by the first codeword of a new track takes that codeword's PAD,
+  as the rule for runs says. The cases keep PAD constant across both.
+* The wrap point of a track is its first run whose start lies below the start
+  of the run stored before it.
+* A write acknowledgement and a command response carry data 0.
+* A write takes effect when it is parsed and a read returns the value when it
+  is answered. A read that waits for a decode and a later write to the same
+  register would make the answer depend on timing, so the model stops with an
+  error on such a stream (avoided).
+* A track whose codewords are all skipped still sends its TRACK record, with
+  no runs.
+* HEADER_B without a HEADER_A since the last reset is dropped, and so are the
+  LLR words after it.
+* BIST_START passes in the model: BIST_STATUS reads 1, the fail registers
+  read 0, the histograms are cleared and the previous track is dropped. The
+  model stops with an error if a track is open, since the test would erase its
+  runs (avoided).
+* LANE_PARITY is stored and read back but has no effect at 64 lanes.
+
+Not modeled
+-----------
+
+The model has no cycle timing, so it gives neither codeword cycles nor the
+moment a record leaves. Skips that come from timing (acceptance at 32 lanes,
+back-pressure from ``bm_ready``, codewords that arrive during the memory BIST)
+are not predicted and enter only as forced skips. The response queue never
+overflows in the model, so RESPONSE_OVERFLOW reads 0. The memory BIST never
+fails, more than 4,095 consecutive skipped codewords are refused, and the
+words lost inside the asynchronous FIFO at a reset are those of the reset
+window only.
+
+Self-test
+---------
+
+``--selftest`` checks the model in places where a misunderstanding shared
+with the testbench cannot hide. Each check is also run once on a bad input.
+It ends with a line of passed and failed counts.
+
+* ``decode`` equals ``decode_literal`` at 3.5 dB and 5 dB and with offsets 0
+  and 1, and differs from it for a decoder that lets ``Q`` reach -32.
+* The parity of the first layer in the first iteration equals the syndrome of
+  the channel decisions, computed from the matrix rows without the edge
+  lists, and differs after one decision is flipped.
+* Encoded codewords satisfy every check, and one flipped bit fails three.
+* At OFFSET 15 the posteriors equal the channel LLRs and every iteration
+  counts the channel syndrome weight.
+* The grading cases' checks pass, and fail on a merger that ignores the
+  previous track.
+* A noiseless codeword satisfies every check in every iteration, at
+  magnitudes 1 and 15.
+
+Decoder arithmetic
+~~~~~~~~~~~~~~~~~~
+
+The noiseless check at magnitude 15 is what exposed the need for the limit
+of 12 on check magnitudes that the decoding rules now give. Without the limit
+the self-test printed the unsatisfied counts 0, 128, 1,216, 1,472 and 1,664
+for that codeword, and 256, 19, 0, 479 and 1,542 for a codeword at 5 dB that
+decoded in the third iteration and diverged after it. With the limit both
+satisfy every check from the third iteration on.
