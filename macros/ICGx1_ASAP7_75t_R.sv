@@ -1,0 +1,20 @@
+// simulation model of the kit's clock gate for the project's own simulator runs
+// synthesis takes the cell from its liberty view, so this file is never given to synthesis
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
