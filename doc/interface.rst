@@ -82,7 +82,7 @@ Type  Name         Fields
 
 Unused bits are 0. A response kind is 0 for a write acknowledgement, 1 for read
 data, 2 for a command that has completed and 3 for an address that is not
-mapped.
+mapped. The data field is 0 in all but read data.
 
 Positions
 ~~~~~~~~~
@@ -104,7 +104,10 @@ head fields. When a track ends, the merger sends its TRACK record and then one
 REGION record for each region, in ascending start position. A region is a union
 of overlapping padded runs of the finished track, extended by every padded run
 of the previous track that overlaps it. The flag ``joined`` is 1 when it
-contains a run of the previous track. Runs of the previous track that overlap
+contains a run of the previous track. A run closed by the end of its track
+takes the ``PAD`` of the track's last codeword. Bit 25 of the TRACK record is 1
+when a previous track exists, and bit 58 of a REGION record repeats the track's
+run overflow flag. Runs of the previous track that overlap
 no run of the finished track are not sent again. A run is padded by ``PAD``
 segments on each side, clipped at position 0. The previous track is the track
 that ended before this one, unless an end-of-scan command or a core reset came
@@ -118,7 +121,9 @@ Skip records
 
 A codeword that is not accepted, or whose runs cannot be stored, is skipped.
 Consecutive skipped codewords of one track form one SKIP record, which gives
-the position of segment 0 of the first of them and their number. The SKIP
+the position of segment 0 of the first of them and their number, at most 4,095;
+a longer sequence is split. A codeword cut short by a header or by a
+read-channel reset is skipped too. The SKIP
 record is sent when the next codeword that is not skipped finishes its
 statistics, at the end of its track, or at an end-of-scan command, whichever
 comes first. A skip ends an open run.
@@ -127,8 +132,20 @@ Order
 ~~~~~
 
 Records of tracks and SKIP records leave in the order of the events that caused
-them. Responses leave in the order of their packets. Between the two streams
-the order is free: a response can pass region records and the other way round.
+them, and a pending SKIP record of a track leaves before its TRACK record.
+Responses leave in the order of their packets. Between the two streams the
+order is free: a response can pass region records and the other way round.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``bm_ready`` may stay low for up to 5,400 cycles (4.5 us) in the 6,000 cycles
+after a track ends without any codeword being skipped, at the full read-channel
+rate and with at most 8 pending responses. Longer stalls are absorbed in this
+order: the merger keeps the finished track's run memory, the next track waits
+for a free memory, and a codeword whose runs cannot be stored is skipped. Its
+statistics and histogram update still count, and it counts in ``DECODED`` and
+in ``SKIPPED``.
 
 Configuration
 -------------
@@ -172,7 +189,9 @@ Address  Name                 R/W   Reset    Function
 =======  ===================  ====  =======  ================================================
 
 Reads of a write-only address return 0. Writes to a read-only address are
-acknowledged and change nothing.
+acknowledged and change nothing. A packet that finds the response queue full
+is dropped without effect, a write included, and counted in
+``RESPONSE_OVERFLOW``.
 
 A histogram bin counts decoded codewords of its wedge whose fifth-iteration
 unsatisfied check count falls in the bin, and saturates at 65,535.
@@ -202,8 +221,11 @@ it has finished its statistics, closes the open run and the open track, lets
 the merger send the track's records, and is then answered. The next track has
 no previous track.
 
-BIST_START stops accepting codewords (they are skipped), waits as END_OF_SCAN
-does, and then runs a March C- test on all 27 macros. Every macro holds zeros
+A codeword that starts after an END_OF_SCAN command is held in the statistics
+unit until the command has completed, so it belongs to the next scan.
+
+BIST_START stops accepting codewords (they are skipped), closes the open track
+as END_OF_SCAN does, and then runs a March C- test on all 27 macros. Every macro holds zeros
 afterwards, so the histograms are cleared. The command is answered when the
 test is done. BIST_STATUS and the fail registers then give the result. The
 macro numbers are those of the specification's memory table.

@@ -126,7 +126,9 @@ skipped, in arrival order, at its first word: ``desc_valid``, ``desc_skip``,
 ``desc_cylinder``, ``desc_head``, ``desc_wedge``, ``desc_sector``,
 ``desc_codeword``, ``desc_run_threshold``, ``desc_pad``,
 ``desc_sectors_per_wedge``. ``desc_valid`` also goes to ``u_cfg``, which
-counts codewords in flight.
+counts codewords in flight. ``desc_drop`` withdraws the last accepted
+descriptor when a header or a link reset cuts its codeword short. It never
+comes in the cycle of a ``desc_valid``.
 
 ``u_llr`` to ``u_dec``: copy writes ``copy_valid``, ``copy_addr[7:0]``,
 ``copy_llr[639:0]``: bits ``5i+4:5i`` hold the LLR of codeword bit
@@ -157,6 +159,8 @@ to ``u_cfg`` when a codeword leaves it, and gives ``stats_idle``.
 
 ``u_runs`` writes runs into the memories of ``u_merge`` and hands it finished
 tracks and skip records. ``u_merge`` tells ``u_runs`` which memories it holds.
+The ports between ``u_stats``, ``u_runs``, ``u_merge`` and ``u_cfg`` are listed
+in the grading section.
 
 ``u_cfg`` to ``u_merge``: responses ``rsp_valid``, ``rsp_data[63:0]``,
 ``rsp_ready``. ``u_cfg`` to ``u_runs``: ``eos_request``; back ``eos_done``

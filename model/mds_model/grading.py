@@ -318,7 +318,7 @@ class Block:
     def detect(self, codeword, counts):
         self.log.append(codeword)
         if self.track is None or (codeword.cylinder, codeword.head) != (self.track.cylinder, self.track.head):
-            self.close_run(codeword.snapshot.pad)
+            self.close_run(self.last_pad)
             self.end_track()
             self.track = Track(codeword.cylinder, codeword.head)
             self.last_position = None
@@ -405,7 +405,7 @@ class Block:
                     start, end = min(start, earlier[k][0]), max(end, earlier[k][1])
                     joined = True
                     k += 1
-                elif i < len(finished) and finished[i][0] <= end:
+                elif i < len(finished) and finished[i][0] <= end and start <= finished[i][1]:
                     start, end = min(start, finished[i][0]), max(end, finished[i][1])
                     i += 1
                 else:
