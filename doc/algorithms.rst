@@ -97,7 +97,9 @@ Regions
 When a track ends, its runs are read from the wrap point onwards, so in
 ascending start order, and so are the runs of the previous track. Each run
 becomes the padded interval ``[max(start - PAD, 0), end + PAD]`` with the
-``PAD`` of the codeword that closed it, which is stored with the run. A change
+``PAD`` of the codeword that closed it, which is stored with the run. A run
+closed by the end of its track, at a new track or an END_OF_SCAN command,
+takes the ``PAD`` of the track's last codeword. A change
 of ``PAD`` inside a track can break the ascending order of padded starts, so
 firmware changes it between tracks. Two intervals overlap when they share a
 position.

@@ -222,9 +222,8 @@ as avoided.
   previous track, whether or not a region joined it.
 * ``from overflow track`` in a REGION record is the overflow flag of the
   finished track.
-* A run closed by END_OF_SCAN takes the PAD of the track's last codeword. A
-  run closed by the first codeword of a new track takes that codeword's PAD,
-  as the rule for runs says. The cases keep PAD constant across both.
+* A run closed by the end of its track, at a new track or at END_OF_SCAN,
+  takes the PAD of the track's last codeword.
 * The wrap point of a track is its first run whose start lies below the start
   of the run stored before it.
 * A write acknowledgement and a command response carry data 0.

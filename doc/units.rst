@@ -10,41 +10,39 @@ case a transfer happens in every cycle in which both are 1.
 Hierarchy
 ---------
 
-==============================  ================  ===============================================
-Instance                        Module            Contents
-==============================  ================  ===============================================
-``u_rst``                       ``mds_rst``       reset synchronizers for both clocks
-``u_rx``                        ``mds_rx``        read-channel capture and asynchronous FIFO
-``u_parser``                    ``mds_parser``    word decode, header fields, configuration packets
-``u_llr``                       ``mds_llr``       acceptance, LLR packing, LLR buffer, copy
+==============================  ====================  ===============================================
+Instance                        Module                Contents
+==============================  ====================  ===============================================
+``u_rst``                       ``mds_rst``           reset synchronizers for both clocks
+``u_rx``                        ``mds_rx``            read-channel capture and asynchronous FIFO
+``u_parser``                    ``mds_parser``        word decode, header fields, configuration packets
+``u_llr``                       ``mds_llr``           acceptance, LLR packing, LLR buffer, copy
 ``u_llr/u_mem0..2``             ``mds_ram256x128``
-``u_dec``                       ``mds_dec``       decoder core
-``u_dec/u_sched``               ``mds_sched``     schedule ROM, iteration and layer counters
-``u_dec/u_post``                ``mds_post``      posterior banks
+``u_dec``                       ``mds_dec``           decoder core
+``u_dec/u_sched``               ``mds_sched``         schedule ROM, iteration and layer counters
+``u_dec/u_post``                ``mds_post``          posterior banks
 ``u_dec/u_post/u_bank_a0..2``   ``mds_ram256x128``
 ``u_dec/u_post/u_bank_b0..2``   ``mds_ram256x128``
-``u_dec/u_rot_fwd``             ``mds_rotator``   forward circulant rotator
-``u_dec/u_rot_inv``             ``mds_rotator``   inverse circulant rotator
-``u_dec/g_lane[i].u_lane``      ``mds_lane``      check-node lane i
-``u_dec/u_v2c``                 ``mds_v2c``       variable-to-check FIFO
+``u_dec/u_rot_fwd``             ``mds_rotator``       forward circulant rotator
+``u_dec/u_rot_inv``             ``mds_rotator``       inverse circulant rotator
+``u_dec/g_lane[i].u_lane``      ``mds_lane``          check-node lane i
+``u_dec/u_v2c``                 ``mds_v2c``           variable-to-check FIFO
 ``u_dec/u_v2c/u_mem0..5``       ``mds_rf64x64``
-``u_dec/u_esign``               ``mds_esign``     edge signs
+``u_dec/u_esign``               ``mds_esign``         edge signs
 ``u_dec/u_esign/u_mem0..6``     ``mds_rf128x64``
-``u_dec/u_cstate``              ``mds_cstate``    check state
+``u_dec/u_cstate``              ``mds_cstate``        check state
 ``u_dec/u_cstate/u_mem``        ``mds_ram256x128``
-``u_stats``                     ``mds_stats``     statistics and histograms
+``u_stats``                     ``mds_stats``         statistics and histograms
 ``u_stats/u_hist0..1``          ``mds_ram256x128``
-``u_runs``                      ``mds_runs``      run detector and track state
-``u_merge``                     ``mds_merge``     track merger and link output
+``u_runs``                      ``mds_runs``          run detector and track state
+``u_merge``                     ``mds_merge``         track merger and link output
 ``u_merge/u_runmem0..1``        ``mds_ram256x64``
-``u_cfg``                       ``mds_cfg``       registers, commands, response queue
-``u_mbist``                     ``mds_mbist``     memory BIST controller
-==============================  ================  ===============================================
+``u_cfg``                       ``mds_cfg``           registers, commands, response queue
+``u_mbist``                     ``mds_mbist``         memory BIST controller
+==============================  ====================  ===============================================
 
-Inside each SRAM wrapper the macro is the instance ``u_macro``. Macro numbers
-for the BIST registers: 0 to 2 LLR buffer, 3 to 5 bank A, 6 to 8 bank B, 9
-check state, 10 and 11 histograms, 12 to 18 edge signs, 19 to 24
-variable-to-check FIFO, 25 and 26 candidate runs.
+Inside each SRAM wrapper the macro is the instance ``u_macro``. The BIST
+registers number the macros as the specification's memory table does.
 
 Wrappers
 --------
@@ -141,16 +139,16 @@ starts only while it is 1.
 
 ``u_dec`` to ``u_stats``:
 
-==================================  ======================================================================
-Signals                             Meaning
-==================================  ======================================================================
-``par_valid``, ``par_iteration``,   once a layer: bit r is the parity of the hard decisions (sign bits) of
-``par_bits[63:0]``                  the 27 posteriors of check row r as read; iteration 0 to 4
-``low_valid``, ``low_column[8:0]``,  at the last touch of each block column in iteration 5: bit i is 1 when
-``low_flags[63:0]``                 the magnitude of the written posterior of codeword bit ``64c + i`` is at
-                                    most the low threshold
-``dec_done``                        after the last ``low_valid`` of the codeword
-==================================  ======================================================================
+====================================  ======================================================================
+Signals                               Meaning
+====================================  ======================================================================
+``par_valid``, ``par_iteration``,     once a layer: bit r is the parity of the hard decisions (sign bits) of
+``par_bits[63:0]``                    the 27 posteriors of check row r as read; iteration 0 to 4
+``low_valid``, ``low_column[8:0]``,   at the last touch of each block column in iteration 5: bit i is 1 when
+``low_flags[63:0]``                   the magnitude of the written posterior of codeword bit ``64c + i`` is at
+                                      most the low threshold
+``dec_done``                          after the last ``low_valid`` of the codeword
+====================================  ======================================================================
 
 ``u_stats`` to ``u_runs``: a valid/ready stream, ``cw_*`` for each codeword
 (descriptor fields and ``cw_skip``) followed, when not skipped, by 72 segment

@@ -1,0 +1,172 @@
+Integration
+===========
+
+The scanner is delivered as one hard block, ``mds`` (top module ``mds_top``),
+built flat with its 27 SRAM macros inside. The die is 311.04 x 194.40 um, as
+set in Floorplan. The read channel abuts the west edge and the buffer manager
+the east edge. Clocks and resets enter at the middle of the north edge, and the
+scan ports are on the south edge. The block routes its signals on M1 to M7 and
+uses M8 and M9 for power only, so chip-level signals do not cross it, and the
+chip's power reaches it from bumps on M9.
+
+Hand-off views
+--------------
+
+None of the views has been produced yet. The table gives the stage of the flow
+that produces each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - View
+     - Contents
+     - Status
+   * - GDS
+     - merged layout of the cells, macros and routing
+     - not yet produced, by the final stage after routing
+   * - LEF
+     - abstract with pins, blockages up to M7 and the M8 and M9 power
+       straps
+     - not yet produced, from the final database
+   * - Liberty timing model
+     - port timing of ``func`` at the slow and fast corners, with the
+       published insertion delay of ``clk`` and ``rc_clk``
+     - not yet produced, from the final database with extracted parasitics
+   * - netlist
+     - final Verilog netlist with the scan chains and clock multiplexers
+     - not yet produced, by the final stage after routing
+   * - SPEF
+     - extracted parasitics of the final layout
+     - not yet produced, by extraction after routing
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``
+     - the mode constraints exist in ``flow/constraints``. The hand-off
+       files with the measured insertion delay are not yet produced.
+   * - scan chain and phase description
+     - the 24 chains with their order, length, phase group and shift clock,
+       and the lockup latch of group 0
+     - not yet produced, by scan insertion after placement
+   * - IR maps
+     - static drop of VDD and VSS in ``func`` and ``shift``, each at the
+       workload's own power
+     - not yet produced, by the functional and shift IR runs
+
+A figure in these views that depends on SRAM timing or power is an estimate,
+because the kit has only a typical view of each macro.
+
+Clocks
+------
+
+``clk`` (1.2 GHz) and ``rc_clk`` (900 MHz) are asynchronous to each other, and
+no phase relation between them is needed. Their insertion delay inside the
+block is at most 380 ps and their skew at most 60 ps. The exact value is
+published in the Liberty model after the clock tree is built. The read channel
+and the buffer manager must balance their trees to that insertion delay,
+because the port delays of the block count from the mean clock arrival at its
+registers.
+
+In shift mode the chip supplies the four shift clocks ``scan_clk0`` to
+``scan_clk3`` at 250 MHz, rising at 0, 1, 2 and 3 ns of the 4 ns period. In
+functional mode they are held low.
+
+Port budgets
+------------
+
+The neighbours' share of each path is given below, from the mean clock arrival
+at the registers of this block.
+
+==========================  ===========  ==========================================
+Ports                       Clock        Neighbour's share
+==========================  ===========  ==========================================
+``rc_valid``, ``rc_data``   ``rc_clk``   390 ps to the west pins
+``bm_ready``                ``clk``      415 ps to the east pin
+``bm_valid``, ``bm_data``   ``clk``      415 ps from the east pins
+``scan_in``, ``scan_out``   phase clock  1.8 ns to or from the south pins, 45% of
+                                         the shift period
+==========================  ===========  ==========================================
+
+Scan port bit ``b`` belongs to ``scan_clk`` *g*, where g is b / 6 rounded
+down. Every input is timed as driven by ``BUFx4_ASAP7_75t_R``. The outputs
+``bm_valid``, ``bm_data`` and ``scan_out`` are timed with a 10 fF load.
+
+Buffer-manager link
+~~~~~~~~~~~~~~~~~~~
+
+``bm_ready`` may change in any cycle. It drives the load enable of the link's
+output register directly, and no path runs from it to ``bm_valid`` or
+``bm_data``, so the buffer manager may derive ``bm_ready`` from ``bm_valid``
+without forming a loop. A record is taken in every cycle in which both are 1,
+and a record that is not taken is held. While ``bm_ready`` is low, records and
+responses wait. The buffer manager may hold ``bm_ready`` low for up to 5,400
+cycles (4.5 us) within the 6,000 cycles after a track ends without any
+codeword being skipped, as Interface states. A longer stall loses nothing
+silently. Codewords whose runs cannot be stored are reported in SKIP records,
+and packets that find the response queue full are counted in
+``RESPONSE_OVERFLOW``.
+
+Resets
+------
+
+``rst_n`` and ``rc_rst_n`` are active low and may be asserted and released at
+any time, in any order. Each must be held for at least 8 cycles of its
+clock with that clock running. A reset takes effect two or three cycles after
+its input falls, and the block synchronizes both assertion and release. After
+both resets are released, a word may be sent in the first ``rc_clk`` cycle and
+a record may be taken in the first ``clk`` cycle. A word sent while a reset is
+in effect is lost.
+
+At power-up both resets must be applied. The core reset also clears the
+histograms, during the 256 cycles after its release, and register reads wait
+until then. A read-channel reset alone leaves the core's statistics, runs,
+histograms and registers as they are. In shift mode both resets are held
+inactive.
+
+Power
+-----
+
+Bumps lie over the block at a 50 um pitch on M9, VDD and VSS in a
+checkerboard, and each bump feeds every M9 strap under its 20 um pad. The
+chip's bump array must place its bumps on the block's bump sites.
+
+The block meets a static drop of 2.4% per rail at the power of each workload,
+which is 3% at 1.25 times that power, measured from its bumps. The drop in the
+package and the bumps is outside that budget and is the chip's. The block's
+power in the two workloads is not yet measured. The SRAMs are counted at 81 mW
+in the functional workload and 8.1 mW in the shift workload.
+
+Test
+----
+
+For shift, ``test_mode`` and ``scan_en`` are set to 1, both resets are held
+inactive, and the four shift clocks run. Chains ``6g`` to ``6g + 5`` shift on
+``scan_clk`` *g*, so the tester launches and compares each group on its
+phase. Capture pulses the functional clocks with ``scan_en`` at 0. The chain
+lengths and orders come from the scan chain and phase description.
+
+The memory BIST is not reached through the test ports. Firmware starts it with
+the ``BIST_START`` command and reads ``BIST_STATUS``, ``BIST_FAIL_LOW`` and
+``BIST_FAIL_HIGH``, as given in Interface.
+
+Firmware
+--------
+
+Firmware controls the block only through configuration packets in the
+read-channel stream, and must keep to the rules below.
+
+* Configure the decoding and statistics registers after reset and before the
+  first sector. Complete packets are accepted at once after a reset, and each
+  codeword uses the registers as they were at its first LLR word.
+* Change ``PAD`` only between tracks.
+* Send ``END_OF_SCAN`` at the end of every scan. The last track has no
+  following header, and its regions are sent only then.
+* Read the histograms with ``HISTOGRAM_CLEAR`` at intervals shorter than 172 s
+  of full-rate scanning, the shortest time in which a bin can reach its
+  saturation value of 65,535.
+* Read the histograms before ``BIST_START``, because the test leaves all macros
+  at zero.
+* Keep at most 8 packets unanswered, the depth of the response queue.
+* At 32 lanes only, set ``LANE_PARITY`` for each revolution.
+
+``SKIPPED``, ``RUN_OVERFLOW`` and ``RESPONSE_OVERFLOW`` show whether anything
+was lost during a scan.
