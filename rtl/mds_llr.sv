@@ -337,30 +337,65 @@ module mds_llr #(
     assign head[m] = held_valid[m] ? held_word : macro_rdata[m][119:0];
   end
 
-  // llr buffer
-  for (genvar m = 0; m < 3; m++) begin : g_mem
-    logic mem_write;
+  // llr buffer, one instance a macro so the floorplan finds u_mem0..2
+  logic [2:0] mem_write;
+  assign mem_write[0] = write_now && write_macro == 2'd0;
+  assign mem_write[1] = write_now && write_macro == 2'd1;
+  assign mem_write[2] = write_now && write_macro == 2'd2;
 
-    assign mem_write = write_now && write_macro == m;
+  mds_ram256x128 u_mem0 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(mem_write[0] | read_issue[0]),
+    .we(mem_write[0]),
+    .addr(mem_write[0] ? write_row : read_row[0][7:0]),
+    .wdata({8'd0, write_word}),
+    .rdata(macro_rdata[0]),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_check(bist_check),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail[0])
+  );
 
-    mds_ram256x128 u_mem (
-      .clk(clk),
-      .scan_en(scan_en),
-      .ce(mem_write | read_issue[m]),
-      .we(mem_write),
-      .addr(mem_write ? write_row : read_row[m][7:0]),
-      .wdata({8'd0, write_word}),
-      .rdata(macro_rdata[m]),
-      .bist_mode(bist_mode),
-      .bist_ce(bist_ce),
-      .bist_we(bist_we),
-      .bist_addr(bist_addr),
-      .bist_data(bist_data),
-      .bist_check(bist_check),
-      .bist_clear(bist_clear),
-      .bist_fail(bist_fail[m])
-    );
-  end
+  mds_ram256x128 u_mem1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(mem_write[1] | read_issue[1]),
+    .we(mem_write[1]),
+    .addr(mem_write[1] ? write_row : read_row[1][7:0]),
+    .wdata({8'd0, write_word}),
+    .rdata(macro_rdata[1]),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_check(bist_check),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail[1])
+  );
+
+  mds_ram256x128 u_mem2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(mem_write[2] | read_issue[2]),
+    .we(mem_write[2]),
+    .addr(mem_write[2] ? write_row : read_row[2][7:0]),
+    .wdata({8'd0, write_word}),
+    .rdata(macro_rdata[2]),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_check(bist_check),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail[2])
+  );
 
   // gearbox from 72-llr rows to 128-llr copy words
   assign row_start = 4'(phase * 4'd9);
