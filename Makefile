@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+export FLOW_THREADS ?= 4
+export DESIGN_TOP ?= mds_top
+export BUILD ?= build/mds
+
+# sources from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS = R L SL
+VT_NAMES = RVT LVT SLVT
+export LIB_FILES = $(foreach vt,$(VT_NAMES),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+export FAST_LIB_FILES = $(foreach vt,$(VT_NAMES),$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SC_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# synthesis
+export SYNTH_SDC ?= flow/constraints/mds_func.sdc
+export SYNTH_EFFORT ?= medium
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DHL* DLL*
+# layout: sizes and thresholds free, scan flops included
+export PNR_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DHL* DLL*
+
+export SYNTH_NETLIST = $(BUILD)/1_synth.v
+export SYNTH_REPORTS = $(BUILD)/reports
+export SYNTH_STAGES = $(BUILD)/synth_stages
+
+LOGS = $(BUILD)/logs
+
+.PHONY: synth floorplan place cts route finish picture check-floorplan check-floorplan-bad FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_pdn.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+
+# A stage is redone when the content of its inputs changes: its .sum file holds a hash of
+# them and is rewritten only when that hash moves, so make sees a new date only then.
+define stage_sum
+$(BUILD)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D) $(LOGS) $(SYNTH_REPORTS)
+	@{ echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+SYNTH_VARS = $(DESIGN_TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT)
+$(eval $(call stage_sum,1_synth,$(TOOLS_DIR)/synth.tcl $(SYNTH_SDC) $(RTL_FILES),$(SYNTH_VARS)))
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+
+PNR_COMMON = flow/common.tcl flow/constraints/mds_flow.sdc flow/constraints/mds_func.sdc
+PNR_VARS = $(DESIGN_TOP) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEFS) $(MACRO_LEFS) $(PNR_DONT_USE_CELLS)
+
+$(eval $(call stage_sum,2_1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(BUILD)/1_synth.v,$(PNR_VARS)))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sum
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(eval $(call stage_sum,2_2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(BUILD)/2_1_floorplan.odb,$(PNR_VARS)))
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.sum
+	$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
+
+$(eval $(call stage_sum,2_3_pdn,flow/pdn.tcl flow/bumps.tcl $(PNR_COMMON) $(BUILD)/2_2_scan.odb,$(PNR_VARS)))
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.sum
+	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+
+$(eval $(call stage_sum,3_place,flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(BUILD)/2_3_pdn.odb,$(PNR_VARS)))
+$(BUILD)/3_place.odb: $(BUILD)/3_place.sum
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(eval $(call stage_sum,4_cts,flow/cts.tcl $(PNR_COMMON) $(BUILD)/3_place.odb,$(PNR_VARS)))
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sum
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(eval $(call stage_sum,5_route,flow/route.tcl $(ROUTED_REPAIR) $(PNR_COMMON) $(BUILD)/4_cts.odb,$(PNR_VARS)))
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sum
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(eval $(call stage_sum,6_final,flow/finish.tcl flow/merge_gds.py $(PNR_COMMON) $(BUILD)/5_route.odb,$(PNR_VARS) $(SC_GDS)))
+$(BUILD)/6_final.gds: $(BUILD)/6_final.sum
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# floorplan and scan targets on the placed design
+export CHECK_DEF ?= $(BUILD)/3_place.def
+check-floorplan: $(BUILD)/3_place.odb
+	$(CHECK_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The same check on a copy of the placed design with one macro turned by 90 degrees and
+# rc_valid moved to the east edge; it must fail on exactly those two items.
+check-floorplan-bad: $(BUILD)/3_place.odb
+	east=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) .*/\1/p' $(BUILD)/3_place.def); \
+	sed -e '/u_llr.u_mem0.u_macro fakeram_256x128/s/) N ;/) W ;/' \
+	    -e "/^ *- rc_valid + NET/,/;\$$/s/FIXED ( [0-9]* /FIXED ( $$((east - 120)) /" $(BUILD)/3_place.def > $(BUILD)/check_bad.def
+	! CHECK_DEF=$(BUILD)/check_bad.def $(CHECK_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep -q 'FAIL  macro_orientation: u_llr.u_mem0.u_macro R90' $(LOGS)/check_floorplan_bad.log
+	grep -q 'FAIL  pin_sides: rc_valid on east' $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the mutated layout, as it must"
+
+# layout picture, and the congestion map once routed; drawn large so that cells show, then
+# scaled down for the documents
+PICTURE_DEF ?= $(BUILD)/3_place.def
+PICTURE_WIDTH = 640
+.PHONY: picture-congestion
+picture: $(BUILD)/3_place.odb
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/layout_full.png -rd target=doc/layout.png -rd width=$(PICTURE_WIDTH)
+
+picture-congestion: $(BUILD)/5_route.odb
+	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/congestion_full.png -rd target=doc/congestion.png -rd width=$(PICTURE_WIDTH)
+
+# a script of one's own in the flow's environment, such as a report on a saved stage
+.PHONY: pnr-script
+pnr-script:
+	$(PNR_RUN) $(SCRIPT)
+
+# a saved stage timed in each sign-off mode from that mode's own constraints
+REPORT_STAGE ?= 3_place
+.PHONY: timing-modes
+timing-modes: $(BUILD)/$(REPORT_STAGE).odb
+	for mode in func shift; do \
+	    REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PNR_RUN) flow/report_modes.tcl 2>&1 | tee $(LOGS)/$(REPORT_STAGE)_$$mode.log | grep '^timing:'; \
+	done

@@ -1,0 +1,5 @@
+run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,note
+001,units under a temporary top,306.72x190.08,clock tree,70783,34515,59,20.75,0,5.92,,,placed WNS 41.95 ps at SS; clk tree 375.1 to 401.7 ps on RVT buffers
+002,units under a temporary top,306.72x190.08,final,70631,34503,59,17.47,0,7.49,0,0,clk tree 297.2 to 318.0 ps on SLVT buffers; utilization over 56%
+003,repository top,317.09x196.56,route,69491,34154,55,108.7,0,-25.6,0,0,placed WNS 30.99 ps; hold read on an extraction that reached the slow corner only
+004,repository top,317.09x196.56,final,69491,34154,55,87.4,0,13.0,0,0,placed WNS 30.99 ps; figures on extracted wires per corner; func and shift met
