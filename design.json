@@ -84,9 +84,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=decode",
+      "+test=grading",
+      "+test=config",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_rc",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -274,6 +274,12 @@ a sector header arrives, and takes complete configuration packets at once.
 until the core reset has been released, so no record is transferred while the
 logic behind the link is in reset. Likewise the FIFO takes no word from the
 third rising edge of ``rc_clk`` after either reset falls. A word sent on the
-read channel while a reset is in effect is lost. After release, the read channel
-may send a word in the first ``rc_clk`` cycle, and a record may be transferred
-in the first ``clk`` cycle.
+read channel while a reset is in effect is lost.
+
+Release passes the same two flip-flops, so each domain leaves reset two or
+three rising edges of its clock after the last reset input rises. The read
+channel may drive its first word after the third rising edge of ``rc_clk``
+that follows the release of both ``rst_n`` and ``rc_rst_n``, and the word is
+taken at the next edge. A word driven earlier can be lost. Likewise the link
+may offer its first record after the third rising edge of ``clk`` that follows
+the release of ``rst_n``.

@@ -176,13 +176,13 @@ module mds_cstate (
   end
 
   // one access a cycle, and a layer's accesses done before the next layer starts
-  assert property (@(posedge clk) disable iff (reset) layer_start |-> !active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) layer_start |-> !active);
 
-  assert property (@(posedge clk) disable iff (reset) !(writing && reading));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(writing && reading));
 
   // top bits of the magnitudes read back as written
   for (genvar i = 0; i < 8; i++) begin : g_range
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       read_issued |-> !rdata[16*i + 15] && !rdata[16*i + 10]);
   end
 

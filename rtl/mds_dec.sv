@@ -435,11 +435,11 @@ module mds_dec #(
   assign done = valid[LAST_STAGE] && late[LAST_STAGE].final_slot;
 
   // sizes the pipeline was built for
-  assert property (@(posedge clk) disable iff (reset) LANES == 64 || LANES == 32);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) LANES == 64 || LANES == 32);
 
-  assert property (@(posedge clk) disable iff (reset) LANES != 64 || LATENCY == mds_schedule_pkg::WRITE_LATENCY);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) LANES != 64 || LATENCY == mds_schedule_pkg::WRITE_LATENCY);
 
-  assert property (@(posedge clk) disable iff (reset) LATENCY % 2 == 1);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) LATENCY % 2 == 1);
 
   // inputs checked at the clock edge, where they still hold their sampled values
   always_ff @(posedge clk) begin

@@ -243,7 +243,7 @@ module mds_esign #(
 
   // never a read and a write of one word
   for (genvar m = 0; m < MACROS; m++) begin : g_collision
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(read_enable[m] && write_enable[m] && read_address == write_address));
   end
 

@@ -239,20 +239,20 @@ module mds_post #(
   end
 
   // every column written back exactly LATENCY cycles after its read
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     settled == 7'(LATENCY) && $past(read_valid, LATENCY) |-> write_valid && write_column == $past(read_column, LATENCY));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write_valid |-> $past(read_valid, LATENCY) && $past(read_column, LATENCY) == write_column);
 
   // no read of a column with its write-back pending
   for (genvar k = 1; k <= LATENCY; k++) begin : g_pending
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       read_valid |-> !($past(read_valid, k) && $past(read_column, k) == read_column));
   end
 
   // never a read and a write in one bank
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(read_valid && write_valid && read_column[0] == write_column[0]));
 
   // copies only while idle

@@ -174,6 +174,6 @@ module mds_sched #(
   end
 
   // edge index inside the ROM
-  assert property (@(posedge clk) disable iff (reset) issue |-> edge_index < 10'(mds_schedule_pkg::EDGES));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> edge_index < 10'(mds_schedule_pkg::EDGES));
 
 endmodule

@@ -176,7 +176,7 @@ module mds_v2c #(
   );
 
   // never full
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write_valid && write_slice == LAST_SLICE |-> write_pointer + 6'd1 != read_pointer);
 
 endmodule
