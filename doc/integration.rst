@@ -2,7 +2,7 @@ Integration
 ===========
 
 The scanner is delivered as one hard block, ``mds`` (top module ``mds_top``),
-built flat with its 27 SRAM macros inside. The die is 311.04 x 194.40 um, as
+built flat with its 27 SRAM macros inside. The die is 321.41 x 200.88 um, as
 set in Floorplan. The read channel abuts the west edge and the buffer manager
 the east edge. Clocks and resets enter at the middle of the north edge, and the
 scan ports are on the south edge. The block routes its signals on M1 to M7 and

@@ -158,7 +158,10 @@ applies to codewords that start after it. Each packet is answered by exactly
 one RESPONSE record with its tag and address.
 
 A read is answered after every codeword that started before it has finished
-its statistics, so counters and histograms include them. A write is
+its statistics, so counters and histograms include them. A read of
+``OFFSET`` to ``LANE_PARITY`` returns the value that the register held when the
+read was parsed, so a write that arrives while the read waits does not change
+its answer. A write is
 acknowledged in order behind earlier responses. A command is answered when it
 has completed.
 
@@ -237,6 +240,7 @@ Where requests meet
 Requests                                       Outcome
 =============================================  ==========================================================
 Configuration write during a decode            the decode keeps its snapshot; later codewords see the write
+Setting read, then a write while it waits      the read returns the value from before the write
 Register read during a decode                  answered after that codeword's statistics
 Histogram update and histogram read            the read waits for earlier codewords, so it sees their updates
 Histogram update and HISTOGRAM_CLEAR           one read-modify-write each, in codeword order, none lost

@@ -83,6 +83,7 @@ module mds_cfg (
     logic [5:0]  tag;
     logic [13:0] address;
     action_t     action;
+    logic [15:0] setting;
   } request_t;
 
   typedef enum logic [3:0] {
@@ -143,6 +144,33 @@ module mds_cfg (
   assign dropped = cmd_valid & queue_full;
   assign command_end_of_scan = cmd_write & (cmd_addr == REG_END_OF_SCAN);
   assign command_bist = cmd_write & (cmd_addr == REG_BIST_START);
+
+  // a read of a setting returns its value at parse time, so a later write cannot overtake it
+  always_comb begin
+    case (cmd_addr)
+      REG_OFFSET: begin
+        incoming.setting = 16'(cfg_offset);
+      end
+      REG_LOW_THRESHOLD: begin
+        incoming.setting = 16'(cfg_low_threshold);
+      end
+      REG_RUN_THRESHOLD: begin
+        incoming.setting = 16'(cfg_run_threshold);
+      end
+      REG_PAD: begin
+        incoming.setting = 16'(cfg_pad);
+      end
+      REG_SECTORS_PER_WEDGE: begin
+        incoming.setting = 16'(cfg_sectors_per_wedge);
+      end
+      REG_LANE_PARITY: begin
+        incoming.setting = 16'(cfg_lane_parity);
+      end
+      default: begin
+        incoming.setting = '0;
+      end
+    endcase
+  end
 
   always_comb begin
     incoming.tag = cmd_tag;
@@ -510,8 +538,11 @@ module mds_cfg (
   logic [15:0] register_mux;
   logic [13:0] read_address;
 
+  logic [15:0] read_setting;
+
   always_ff @(posedge clk) begin
     read_address <= exec_request.address;
+    read_setting <= exec_request.setting;
   end
 
   always_comb begin
@@ -521,22 +552,22 @@ module mds_cfg (
         register_mux = mds_pkg::BLOCK_ID;
       end
       REG_OFFSET: begin
-        register_mux = 16'(cfg_offset);
+        register_mux = read_setting;
       end
       REG_LOW_THRESHOLD: begin
-        register_mux = 16'(cfg_low_threshold);
+        register_mux = read_setting;
       end
       REG_RUN_THRESHOLD: begin
-        register_mux = 16'(cfg_run_threshold);
+        register_mux = read_setting;
       end
       REG_PAD: begin
-        register_mux = 16'(cfg_pad);
+        register_mux = read_setting;
       end
       REG_SECTORS_PER_WEDGE: begin
-        register_mux = 16'(cfg_sectors_per_wedge);
+        register_mux = read_setting;
       end
       REG_LANE_PARITY: begin
-        register_mux = 16'(cfg_lane_parity);
+        register_mux = read_setting;
       end
       REG_BIST_STATUS: begin
         register_mux = {14'd0, bist_status_fail, bist_status_done};

@@ -222,7 +222,8 @@ def configuration(code):
                   ("read", REG_LANE_PARITY), ("read", 0x4000 - 1), ("read", 0x3000)])
     case.stream.idle(PACKET_SPACING)
     case.stream.sector(0x00600, 3, 9, 4, llrs[0], llrs[1])
-    case.packets([("write", REG_RUN_THRESHOLD, 8), ("read", histogram_address(9, bins[1])),
+    # the read waits for the sector's codewords and returns the value from before the write behind it
+    case.packets([("read", REG_RUN_THRESHOLD), ("write", REG_RUN_THRESHOLD, 8), ("read", histogram_address(9, bins[1])),
                   ("read", histogram_address(9, bins[1], clear=True)), ("read", REG_DECODED_LOW)])
     case.stream.sector(0x00600, 3, 10, 0, llrs[2], llrs[3])
     case.packets([("read", histogram_address(9, bins[1])), ("read", histogram_address(10, bins[3]))])

@@ -418,11 +418,10 @@ class Block:
 
     def packet(self, write, address, tag, data):
         if write and address in SETTINGS:
-            for waiting in self.queue:
-                if not waiting.write and waiting.address == address:
-                    raise ModelError("write to 0x%04x while a read of it waits: the answer depends on timing"
-                                     % address)
             self.registers[address] = data & SETTINGS[address][1]
+        # a read of a setting returns the value at parse time
+        if not write and address in SETTINGS:
+            data = self.registers[address]
         self.queue.append(Packet(write, address, tag, data, self.started))
         self.serve()
 
@@ -444,6 +443,8 @@ class Block:
                 self.bist()
                 return RESPONSE_COMMAND, 0
             return RESPONSE_WRITE, 0
+        if address in SETTINGS:
+            return RESPONSE_READ, packet.data
         return RESPONSE_READ, self.read(address)
 
     def read(self, address):
