@@ -691,7 +691,11 @@ module mds_stats (
   // the other seven bins are written back from the macro output, which holds the word read three cycles earlier
   always_comb begin
     merged_word = selected_word;
-    merged_word[16*op_bin +: 16] = new_value;
+    for (int bin = 0; bin < 8; bin++) begin
+      if (op_bin == 3'(bin)) begin
+        merged_word[16*bin +: 16] = new_value;
+      end
+    end
   end
 
   assign write_back = (hist_state == HIST_WRITE) & (op_update | op_clear);
