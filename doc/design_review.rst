@@ -6,9 +6,9 @@ worked through it step by step (area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's hazards), and only faults shown with a failing case were kept.
 Each finding below was fixed in the architecture, and no limit was relaxed.
-Bench runs are named ``test=NAME`` of the top-level testbench and are planned
-until the testbench lands. Layout runs are recorded in ``runs/`` once they
-have been made.
+Bench runs are named ``test=NAME`` of the top-level testbench, and all of
+them pass on the RTL. Layout runs are recorded in ``runs/``; a row that names a
+run not yet made says so.
 
 Findings
 --------
@@ -31,7 +31,7 @@ Findings
      - A codeword is accepted when the buffer is empty, being copied, or full
        with the decoder idle, so that its copy starts at once.
      - ``test=workload``, back-to-back codewords at full rate with no SKIP
-       record at 64 lanes (planned)
+       record at 64 lanes
    * - R2
      - With ``bm_ready`` registered, ready high then low let the output stage
        move past a record that was not taken, and low then high sent a taken
@@ -40,7 +40,7 @@ Findings
      - ``bm_ready`` drives the load enable of the output register directly,
        within 393 ps inside the block.
      - ``test=backpressure`` and ``test=grading``, random ``bm_ready`` with a
-       scoreboard that takes every record once and in order (planned)
+       scoreboard that takes every record once and in order
    * - R3
      - In a FIFO of depth 8 with both Gray pointers at 13, ``rc_rst_n`` alone
        cleared only the write pointer, and the core read three stale words,
@@ -51,7 +51,7 @@ Findings
        are released, and the parser drops LLR words until the next header.
      - ``test=reset_rc`` and ``test=reset_core``, each reset alone in
        mid-sector with a configuration write in the FIFO, and an access in
-       the first cycle after release (planned)
+       the first cycle after release
    * - R4
      - The reset reached ``bm_valid`` two core edges later than the logic
        behind the link, so two records were taken from logic already in
@@ -61,7 +61,7 @@ Findings
      - The synchronized reset gates ``bm_valid`` and the FIFO write enable
        directly, a reset is held for 8 cycles with the clock running, and
        every clock-gate enable is forced on in reset.
-     - ``test=reset_core`` with ``bm_ready`` high (planned), and the
+     - ``test=reset_core`` with ``bm_ready`` high, and the
        four-state check after reset, not yet run
    * - R5
      - ``bm_ready`` held low for 20 us across a track change kept both run
@@ -72,7 +72,6 @@ Findings
        released and skips codewords until then. Consecutive skips form one
        SKIP record, and responses wait in a queue with an overflow counter.
      - ``test=backpressure``, ``bm_ready`` held low across a track change
-       (planned)
    * - R6
      - About 43% of the flip-flops are in the lane array, so group boundaries
        cut through it, and a clock gate feeding registers of two groups put
@@ -116,7 +115,6 @@ Findings
        the BIST starts only when the decoder and the merger are idle.
      - ``test=decode``, an offset written between sectors during a decode,
        and ``test=config``, a threshold write and histogram reads there
-       (planned)
    * - R10
      - ``P`` = -31 with ``R_old`` = +1 gave ``Q`` = -32, whose magnitude
        truncated to 0 in 5 bits and zeroed the row's minimum for an
@@ -124,7 +122,7 @@ Findings
      - moderate
      - ``Q`` saturates to -31..31.
      - ``test=decode``, a case in which posteriors of -31 meet an old message
-       of +1 (planned)
+       of +1
    * - R11
      - Only control registers are reset, so the histogram SRAMs powered up
        with random counts and kept them through a core reset.
@@ -132,7 +130,7 @@ Findings
      - A core reset clears the histograms in 256 cycles after release, and
        register reads wait.
      - ``test=reset_core``, histogram reads after a core reset return 0, and
-       ``test=reset_rc`` (planned)
+       ``test=reset_rc``
    * - R12
      - At 32 lanes a codeword takes about 9,100 cycles, and skips fixed by
        arrival time hit the same codewords on both revolutions.
@@ -179,7 +177,7 @@ decisions recorded in the Specification and Interface documents.
      - A memory for the new track is judged available when the track's first
        codeword leaves the statistics unit. Codewords are skipped only if the
        merger still holds both memories then.
-     - ``test=backpressure`` (planned)
+     - ``test=backpressure``
    * - 2
      - A reset asserted asynchronously reaches running logic and the link in
        the middle of a cycle, and can cut a transfer that the other side has
@@ -188,21 +186,21 @@ decisions recorded in the Specification and Interface documents.
      - Assertion is synchronized as well as release, in each domain that the
        reset reaches.
      - ``test=reset_core``, ``rst_n`` falling just after a ``clk`` edge with
-       records held on the link, and ``test=reset_rc`` (planned)
+       records held on the link, and ``test=reset_rc``
    * - 3
      - A memory BIST started during a scan overwrites an accepted codeword
        and runs that have not been reported.
      - serious
      - ``BIST_START`` skips new codewords, waits for earlier ones, ends the
        open track and lets its records leave, and only then tests.
-     - ``test=bist`` (planned)
+     - ``test=bist``
    * - 4
      - The last track of a scan has no following header, so it does not
        end and its regions are not reported.
      - serious
      - The ``END_OF_SCAN`` command closes the open run and track and sends
        the track's records.
-     - ``test=workload``, ``test=grading`` and ``test=config`` (planned)
+     - ``test=workload``, ``test=grading`` and ``test=config``
    * - 5
      - A 16-bit histogram bin wraps after about 172 s of full-rate scanning
        when every codeword of its wedge falls in it (65,535 x 512 codeword
@@ -210,7 +208,7 @@ decisions recorded in the Specification and Interface documents.
      - moderate
      - Bins saturate at 65,535, and the ``HISTOGRAM_CLEAR`` read returns a bin
        and clears it in one read-modify-write.
-     - ``test=config`` for the clear (planned). Saturation is not reached in
+     - ``test=config`` for the clear. Saturation is not reached in
        simulation.
    * - 6
      - Configuration packets sent after a reset were dropped with the LLR
@@ -219,4 +217,4 @@ decisions recorded in the Specification and Interface documents.
      - moderate
      - Complete configuration packets are accepted at once after a reset.
      - ``test=config``, packets before the first header, and
-       ``test=reset_core``, a read in the first cycle after release (planned)
+       ``test=reset_core``, a read in the first cycle after release
