@@ -23,7 +23,12 @@ set_design_rules -same_polarity
 # gate clocks where an enable covers enough bits to pay for the gate
 set_clock_gating -auto -cells $::env(CLOCK_GATE_CELL)
 
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+# parameter overrides such as LANES=32, for a trial size
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
