@@ -29,6 +29,8 @@ export SC_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 # synthesis
 export SYNTH_SDC ?= flow/constraints/mds_func.sdc
 export SYNTH_EFFORT ?= medium
+# parameter overrides, empty for the design as planned
+export SYNTH_PARAMETERS ?=
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DHL* DLL*
 # layout: sizes and thresholds free, scan flops included
@@ -59,7 +61,7 @@ $(BUILD)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-SYNTH_VARS = $(DESIGN_TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT)
+SYNTH_VARS = $(DESIGN_TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(SYNTH_PARAMETERS)
 $(eval $(call stage_sum,1_synth,$(TOOLS_DIR)/synth.tcl $(SYNTH_SDC) $(RTL_FILES),$(SYNTH_VARS)))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	rm -rf $(SYNTH_STAGES)
@@ -138,3 +140,132 @@ timing-modes: $(BUILD)/$(REPORT_STAGE).odb
 	for mode in func shift; do \
 	    REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PNR_RUN) flow/report_modes.tcl 2>&1 | tee $(LOGS)/$(REPORT_STAGE)_$$mode.log | grep '^timing:'; \
 	done
+
+# flow check on the furthest stage: layout items once, then timing in each sign-off mode;
+# every part runs, and the target fails if any item failed
+CHECK_FLOW_PARTS = layout func shift
+STAGES = 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_route 6_final
+.PHONY: check-flow check-flow-bad
+check-flow:
+	status=0; \
+	for part in $(CHECK_FLOW_PARTS); do \
+	    CHECK_PART=$$part $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_$$part.log 2>&1 || status=1; \
+	    grep '^check:' $(LOGS)/check_flow_$$part.log || status=1; \
+	done; \
+	exit $$status
+
+# The same check on a copy of the last stage with two macros overlapping and the bm_valid
+# net stripped, a router report with one short, and, on the real stage, functional
+# constraints with a clock of 500 ps and a false path to a port that does not exist. Each of
+# these must fail. The moved macro opens its nets, so the timing part reads the real stage.
+CHECK_BAD = $(BUILD)/check_flow_bad
+check-flow-bad:
+	rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)/reports $(CHECK_BAD)/constraints
+	MUTATED_BUILD=$(CHECK_BAD) $(PNR_RUN) flow/check_flow_mutate.tcl > $(LOGS)/check_flow_mutate.log 2>&1
+	{ cat $(BUILD)/reports/5_route_drc.rpt 2>/dev/null; printf 'violation type: Short\n\tsrcs: bm_valid net1\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n'; } > $(CHECK_BAD)/reports/5_route_drc.rpt
+	sed 's/-period 833.3 /-period 500.0 /' flow/constraints/mds_func.sdc > $(CHECK_BAD)/constraints/mds_func.sdc
+	echo 'set_false_path -to [get_ports no_such_port]' >> $(CHECK_BAD)/constraints/mds_func.sdc
+	cp flow/constraints/mds_shift.sdc $(CHECK_BAD)/constraints/
+	! BUILD=$(CHECK_BAD) CHECK_PART=layout CHECK_PENDING=/dev/null \
+	    $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_bad_layout.log 2>&1
+	mkdir -p $(CHECK_BAD)/timing/reports
+	for stage in $(STAGES); do \
+	    if [ -f $(BUILD)/$$stage.odb ]; then last=$$stage; fi; \
+	done; \
+	ln -sf $(abspath $(BUILD))/$$last.odb $(CHECK_BAD)/timing/$$last.odb
+	! BUILD=$(CHECK_BAD)/timing CHECK_PART=func CHECK_PENDING=/dev/null CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints \
+	    $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_bad_func.log 2>&1
+	cat $(LOGS)/check_flow_bad_layout.log $(LOGS)/check_flow_bad_func.log | grep '^check: FAIL' | tee $(CHECK_BAD)/failures.txt
+	keys="flow_macros flow_unmatched_func flow_setup_func"; \
+	if [ -f $(BUILD)/5_route.odb ]; then keys="$$keys flow_unrouted flow_drc"; fi; \
+	for key in $$keys; do \
+	    grep -q "FAIL  $$key:" $(CHECK_BAD)/failures.txt || { echo "check-flow-bad: $$key did not fail"; exit 1; }; \
+	done
+	@echo "check-flow-bad: the check failed on the mutated layout and constraints, as it must"
+
+# constraints and taps on the placed design, scan chains stitched
+.PHONY: early
+early: $(BUILD)/3_place.odb
+	signoff run signoff/mds.toml -j $(FLOW_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early 2>&1 | tee $(LOGS)/early.log
+
+# what CI runs on the flow, stopping at the first failure; the -bad targets pass only when
+# their check fails on its mutated input
+.PHONY: ci-flow
+ci-flow:
+	start=$$(date +%s) && \
+	$(MAKE) finish && \
+	$(MAKE) check-floorplan && \
+	$(MAKE) check-floorplan-bad && \
+	$(MAKE) check-flow && \
+	$(MAKE) check-flow-bad && \
+	$(MAKE) equiv && \
+	$(MAKE) equiv-bad && \
+	$(MAKE) early && \
+	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
+
+# four-state check: no control output is unknown once reset has acted, with every register
+# and memory starting unknown; the bench fails a run on an unknown bm_valid, bm_data or scan_out
+XCHECK = build/xcheck
+XCHECK_TESTS = config shift
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS = $(filter-out $(XSIM_CELL_MODELS),$(wildcard macros/*.sv))
+.PHONY: xcheck xcheck-bad
+xcheck:
+	mkdir -p $(XCHECK)
+	for test in $(XCHECK_TESTS); do \
+	    $(XSIM_RUN) --top mds_tb $(RTL_FILES) $(MACRO_MODELS) $(XSIM_CELL_MODELS) $(BENCH_FILES) \
+	        +test=$$test +period_ns=0.8333 > $(XCHECK)/$$test.log 2>&1 || { echo "xcheck: $$test failed"; exit 1; }; \
+	    tail -n 20 $(XCHECK)/$$test.log | grep -qx 'BENCH PASS' || { echo "xcheck: $$test gave no BENCH PASS"; exit 1; }; \
+	    echo "xcheck: $$test passed"; \
+	done
+
+# the same on a copy of the RTL whose link output count has no reset, which must fail
+xcheck-bad:
+	rm -rf $(XCHECK)/bad && mkdir -p $(XCHECK)/bad
+	sed '/out_count <= .0;/d' rtl/mds_merge.sv > $(XCHECK)/bad/mds_merge.sv
+	! cmp -s rtl/mds_merge.sv $(XCHECK)/bad/mds_merge.sv
+	! $(XSIM_RUN) --top mds_tb $(subst rtl/mds_merge.sv,$(XCHECK)/bad/mds_merge.sv,$(RTL_FILES)) $(MACRO_MODELS) \
+	    $(XSIM_CELL_MODELS) $(BENCH_FILES) +test=config +period_ns=0.8333 > $(XCHECK)/bad/config.log 2>&1 \
+	    || ! tail -n 20 $(XCHECK)/bad/config.log | grep -qx 'BENCH PASS'
+	@echo "xcheck-bad: the unknown link output was caught, as it must be"
+
+# generated files against their generators, and the generators' own self-tests
+.PHONY: generated cases
+generated:
+	python3 gen/mds_code.py --check
+	python3 gen/mds_code.py --selftest
+	python3 model/mds_cases.py --check
+	python3 model/mds_cases.py --selftest
+
+cases:
+	python3 model/mds_cases.py
+
+# the sign-off command: sources only, every check, and what CI runs
+SIGNOFF_THREADS ?= 8
+.PHONY: bench signoff ci-function
+bench:
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+
+signoff: finish
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS)
+
+ci-function:
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+
+# every step runs, even after a failure, so that one CI log shows them all
+CI_STEPS = generated ci-function xcheck xcheck-bad ci-flow
+.PHONY: ci
+ci:
+	@mkdir -p build/ci-logs; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	    fi; \
+	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	    tail -n 15 build/ci-logs/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

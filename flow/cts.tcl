@@ -36,4 +36,6 @@ report_tns -min
 report_checks -path_delay max -group_path_count 20 -format end > $reports/4_cts_ends.rpt
 report_long_paths $reports/4_cts_long_paths.rpt 1000
 report_checks -path_delay min -group_path_count 20 -format end > $reports/4_cts_hold_ends.rpt
+# buffers and multiplexers added here join the supply nets
+global_connect
 save_stage 4_cts

@@ -33,4 +33,6 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/3_plac
 report_long_paths $reports/3_place_long_paths.rpt 1000
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} > $reports/3_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+# buffers and multiplexers added here join the supply nets
+global_connect
 save_stage 3_place

@@ -11,6 +11,8 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -guide_file $build/5_route.guide -congestion_report_file $reports/5_congestion.rpt
+# buffers and multiplexers added here join the supply nets
+global_connect
 save_stage 5_1_grt
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/5_route_drc.rpt
@@ -25,4 +27,6 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_long_paths $reports/5_route_long_paths.rpt 1000
+# buffers and multiplexers added here join the supply nets
+global_connect
 save_stage 5_route

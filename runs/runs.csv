@@ -3,3 +3,6 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 002,units under a temporary top,306.72x190.08,final,70631,34503,59,17.47,0,7.49,0,0,clk tree 297.2 to 318.0 ps on SLVT buffers; utilization over 56%
 003,repository top,317.09x196.56,route,69491,34154,55,108.7,0,-25.6,0,0,placed WNS 30.99 ps; hold read on an extraction that reached the slow corner only
 004,repository top,317.09x196.56,final,69491,34154,55,87.4,0,13.0,0,0,placed WNS 30.99 ps; figures on extracted wires per corner; func and shift met
+005,repository top; LANES = 32 trial,,synthesis,63229,,,,,,,,"LANES = 32 once for the count; LANES = 64 gives 69,410 from the same RTL (69,491 in run 004), and stays chosen"
+006,repository top,317.09x196.56,placement,69410,34177,55,31.5,0,,,,"edge-sign read to sign_old +255.7 ps and sign_old to the lanes +85.0 ps at SS, placed, ideal clocks"
+007,repository top,317.09x196.56,final,69410,34177,55,29.9,0,12.4,,0,make ci-flow passed in 689 s; func and shift met on extracted wires; equiv proved
