@@ -365,7 +365,9 @@ Group  Shift clock     Rising edge    Chain inputs                   Chain outpu
 =====  ==============  =============  =============================  ==============================
 
 The ``clk`` tree starts with one clock multiplexer per group at its root, which
-selects the group's shift clock in shift mode. All ``rc_clk`` registers belong
+selects the group's shift clock while ``scan_en`` is 1. Capture therefore runs
+on the functional clocks, and ``test_mode`` holds the reset synchronizers'
+outputs inactive in shift and capture alike. All ``rc_clk`` registers belong
 to group 0, and their tree starts with one multiplexer that selects
 ``scan_clk0``. The group of a register is a property of its placement, so the
 flow inserts the multiplexers, assigns the groups and stitches the chains after

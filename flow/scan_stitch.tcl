@@ -172,15 +172,16 @@ dict for {first second} $follower {
     dict set group $second [dict get $group $first]
 }
 
-# root multiplexers at the clock entry: test_mode selects the group's shift clock
+# root multiplexers at the clock entry: scan_en selects the group's shift clock, so capture
+# (scan_en low) runs on the functional clocks
 set entry_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]
 foreach bterm [[port_net clk] getBTerms] {
     set box [$bterm getBBox]
     set entry_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
-set select [port_net test_mode]
-set select_low [new_net scan_test_mode_n]
-set inverter [new_cell INVx2_ASAP7_75t_R scan_test_mode_inv $entry_x $entry_y]
+set select [port_net scan_en]
+set select_low [new_net scan_enable_n]
+set inverter [new_cell INVx2_ASAP7_75t_R scan_enable_inv $entry_x $entry_y]
 [$inverter findITerm A] connect $select
 [$inverter findITerm Y] connect $select_low
 
