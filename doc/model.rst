@@ -91,15 +91,32 @@ The random numbers come from numpy's ``RandomState`` with a fixed seed per
 case, whose streams numpy keeps stable across releases, so the files are
 reproducible. Generation takes about 4 s. Before a case is written, its own
 checks must pass and every listed fault of the model must change its expected
-files, so that the case exercises what it is meant to.
+files, so that the case exercises what it is meant to. The faults are options
+of ``decode`` and of ``Block``.
+
+=====================  ========================================================  ============
+Fault                  Effect                                                    Case
+=====================  ========================================================  ============
+``offset_plus_one``    the offset is one larger                                  ``decode``
+``wrap_q``             ``Q`` reaches -32 and keeps five bits of its magnitude    ``decode``
+``no_clip``            -16 is not clipped on entry                               ``decode``
+``no_drop``            END_OF_SCAN keeps the previous track                      ``decode``
+``no_rotation``        regions leave in stored order, not from wedge 0           ``grading``
+``close_at_codeword``  every codeword boundary closes the open run                ``grading``
+``no_pad``             runs are not padded                                       ``grading``
+``no_join``            the previous track is ignored                             ``grading``
+``next_track_pad``     a run closed by a new track takes that track's PAD        ``grading``
+=====================  ========================================================  ============
 
 Case files
 ----------
 
-Each case is one folder of ``tests/cases/`` and one testbench run (two for
-``reset``). The
-``.hex`` files are meant for ``$readmemh``. Their first line holds the number
-of data lines that follow, in hexadecimal, with as many digits as a data line.
+Each case is one folder of ``tests/cases/``. The ``workload`` and
+``grading`` cases are played by the testbench runs of the same names, and the
+``decode`` case by ``test=decode``, with the read-channel reset over its reset
+window, and by ``test=config``, with the core reset there. The ``.hex`` files
+are meant for ``$readmemh``. Their first line holds the number of data lines
+that follow, in hexadecimal, with as many digits as a data line.
 
 =========================  =====================================================================================
 File                       Contents
@@ -120,68 +137,67 @@ response is lost to the 8-entry queue. It runs until it has seen every
 expected record and response, and fails on any other record, on a difference,
 or when they do not all arrive. Every stream starts with 400 idle cycles, so
 that register reads are not held behind the histogram clear after reset, and
-ends with 64. Packets come in groups of at most four, 64 cycles apart, so the
-response queue never holds more than six packets.
+ends with 64. Packets come in groups of at most four, 64 cycles apart, and
+at most seven of them, the testbench's own read after a reset included, wait
+for one decode, so the 8-entry response queue never overflows.
 
 Cases
 -----
 
-=====================  =========  ======================================================================================
-Case                   Codewords  Covers
-=====================  =========  ======================================================================================
-``workload``           6          three sectors back to back at full rate at Eb/N0 2.5 dB (over 600 unsatisfied
-                                  checks after five iterations), a track change after the second sector, END_OF_SCAN
-                                  and a register dump in which SKIPPED reads 0, for throughput and power activity
-``decode_offset``      4          OFFSET 0 for the first sector, then OFFSET 3 written between sectors while the
-                                  first sector's second codeword decodes, with the unsatisfied counts read after each
-                                  sector
-``decode_saturation``  2          Eb/N0 5 dB, where decoding reaches posteriors of -31 that meet an old message of
-                                  +1 (55 and 80 such reads in the two codewords)
-``decode_magnitude``   4          all-zero LLRs, random signs at the largest magnitudes with -16 on the stream,
-                                  a valid codeword at -16 and 15, and one at -1 and 1
-``grading_runs``       6          runs across a codeword boundary and a sector boundary, a segment with exactly
-                                  RUN_THRESHOLD low posteriors next to one with one more, bits one above
-                                  LOW_THRESHOLD, padding that merges runs two segments apart and not three, a run
-                                  at position 0, a track from wedge 511 to wedge 0
-``grading_tracks``     6          a track ended by the next cylinder's header, regions joined with the previous
-                                  track, a region widened by the previous track until it meets the next run, a
-                                  previous run passed over and not revisited, runs of the previous track that
-                                  overlap nothing, END_OF_SCAN dropping the previous track
-``grading_overflow``   8          288 runs in one track: 256 stored, 32 counted in RUN_OVERFLOW, overflow flags in
-                                  the TRACK and REGION records
-``configuration``      4          ID, unmapped addresses, a read of a write-only and a write to a read-only
-                                  register, write masks of every setting, a RUN_THRESHOLD write and histogram reads
-                                  between sectors during a decode, HISTOGRAM_CLEAR, a new wedge for the second
-                                  sector, END_OF_SCAN at the end of the scan
-``reset``              4          traffic with a configuration write inside the reset window, for the two reset
-                                  runs
-=====================  =========  ======================================================================================
+==============  =========  ==========================================================================================
+Case            Codewords  Covers
+==============  =========  ==========================================================================================
+``workload``    4          Two sectors back to back at full rate at Eb/N0 2.5 dB (over 600 unsatisfied checks after
+                           five iterations) with a track change between them, END_OF_SCAN and a register dump in which
+                           SKIPPED reads 0 and the histograms of both wedges are read, for throughput and power
+                           activity.
+``decode``      4          ID, unmapped addresses, a read of a write-only and a write to a read-only register, and the
+                           write masks of every setting, before any header. A sector at OFFSET 0 with all-zero LLRs
+                           and a 5 dB codeword whose posteriors of -31 meet an old message of +1 (103 such reads). An
+                           OFFSET 3 write, unsatisfied-count reads and END_OF_SCAN during its decode, then the reset
+                           window. The same sector again as a track without a previous track, with a valid codeword
+                           at -1 and 1 and random signs at the largest magnitudes with -16 on the stream, and a
+                           RUN_THRESHOLD read and write, histogram reads and HISTOGRAM_CLEAR during its decode.
+``grading``     10         A one-sector track at wedge 0 and PAD 3 with a segment of exactly RUN_THRESHOLD low
+                           posteriors next to one with one more, bits one above LOW_THRESHOLD, padding that merges
+                           overlapping runs and not adjacent ones, a run at position 0, one across the codeword
+                           boundary, and its last run still open at the next cylinder's header. Then a four-sector
+                           track over wedges 510, 511, 0 and 1 at PAD 0 with a run in every other segment: runs
+                           across a codeword and a sector boundary, the wrap at wedge 0, regions joined with the
+                           previous track, one widened by a previous run until it meets the next, previous runs
+                           passed over and not sent again, and 258 runs of which 256 are stored, with the overflow
+                           flags.
+==============  =========  ==========================================================================================
 
-The grading cases set OFFSET to 15. Every check message is then 0, because no
+The grading case sets OFFSET to 15. Every check message is then 0, because no
 magnitude exceeds 15, so each posterior keeps its channel value and the low
 count of a segment is exactly the number of channel LLRs placed at or below
 LOW_THRESHOLD. The defects are bursts of erased or weak bits over whole
 segments of a valid codeword whose other bits lie between 6 and 15 in
-magnitude. Their expected records were also worked out by hand from the
-positions and are checked against the model during generation.
+magnitude. Its expected records were also worked out by hand from the
+positions and are checked against the model during generation. The run at
+the end of the first track is closed by the second track's header, so it takes
+the first track's PAD of 3, which is odd so that a lost low bit shows.
 
-The saturation case is checked in two ways. The decoder counts every read in
+The saturating codeword is checked in two ways. The decoder counts every read in
 which ``P = -31`` and ``R_old = +1``, and generation requires a count above
-zero in both codewords. A decoder that lets ``Q`` reach -32 and keeps five
+zero in the 5 dB codeword. A decoder that lets ``Q`` reach -32 and keeps five
 bits of its magnitude must also change the expected files.
 
 Reset runs
 ~~~~~~~~~~
 
-``reset/meta.txt`` gives ``reset_first`` and ``reset_last``, data lines of
+``decode/meta.txt`` gives ``reset_first`` and ``reset_last``, data lines of
 ``stream.hex`` counted from 0. The testbench holds one reset input low from
 the cycle that presents line ``reset_first`` to the cycle that presents line
 ``reset_last`` (32 cycles), with both clocks running, and goes on with the
 next line. The window opens 600 cycles after the last word of the first
-sector, while its second codeword decodes and a register read waits for it,
-and it contains a RUN_THRESHOLD write, which is lost. The 32 idle lines after
-the window are free for the testbench's own access in the first cycle after
-the reset ends. A response to that access is not in the files.
+sector, while its second codeword decodes and six packets wait for it (the
+OFFSET write, four reads and END_OF_SCAN), and it contains a RUN_THRESHOLD
+write, which is lost. The tags of the case stop below 63, the tag of the
+testbench's own read. The 32 idle lines after the window are free for that
+access in the first cycle after the reset ends, and its response is not in
+the files.
 
 =====================================  ===============================================================================
 Files                                  Expected outcome
@@ -206,7 +222,7 @@ A run that holds ``bm_ready`` low across a track change makes the block skip
 codewords whose runs cannot be stored. Their number depends on timing, so
 the testbench finds them from the SKIP record that it receives and asks the
 model for the matching files, for example
-``python3 model/mds_cases.py --replay grading_tracks --skip 2:runs --skip 3:runs``.
+``python3 model/mds_cases.py --replay grading --skip 2:runs --skip 3:runs``.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -227,10 +243,9 @@ as avoided.
 * The wrap point of a track is its first run whose start lies below the start
   of the run stored before it.
 * A write acknowledgement and a command response carry data 0.
-* A write takes effect when it is parsed and a read returns the value when it
-  is answered. A read that waits for a decode and a later write to the same
-  register would make the answer depend on timing, so the model stops with an
-  error on such a stream (avoided).
+* A write takes effect when it is parsed. A read of a setting returns its
+  value at parse time, as the interface states, and a read of a counter or a
+  histogram bin its value when the read is answered.
 * A track whose codewords are all skipped still sends its TRACK record, with
   no runs.
 * HEADER_B without a HEADER_A since the last reset is dropped, and so are the
@@ -268,7 +283,7 @@ It ends with a line of passed and failed counts.
 * Encoded codewords satisfy every check, and one flipped bit fails three.
 * At OFFSET 15 the posteriors equal the channel LLRs and every iteration
   counts the channel syndrome weight.
-* The grading cases' checks pass, and fail on a merger that ignores the
+* The grading case's checks pass, and fail on a merger that ignores the
   previous track.
 * A noiseless codeword satisfies every check in every iteration, at
   magnitudes 1 and 15.

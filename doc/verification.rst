@@ -38,7 +38,7 @@ scan clocks  4 ns                    ``scan_clk<g>`` rises at 10 + g ns, in the 
 Edges are placed at absolute times, so the rounding to 1 ps does not
 accumulate. Since 3 x 1.1111 ns exceeds 4 x 0.8333 ns by 0.1 ps, the phase
 between the two functional clocks drifts by one core period in about 28 us,
-and a run of 80 us sees every phase. Inputs change on the falling edge of
+so a run longer than that sees every phase. Inputs change on the falling edge of
 their clock.
 
 Each functional run starts with both resets low from 0.1 ns for 24 ``clk``
@@ -71,14 +71,24 @@ reset, the stretch is played in full.
 Directed sequences are built by the bench from the interface rules alone,
 for the outcomes that the model cannot predict because they depend on
 timing: back-pressure, resets, response queue overflow and the memory BIST.
-Their codewords carry the LLR +15 in every bit. Such a codeword is the
-all-zero codeword received without noise, so every iteration has no
-unsatisfied check, every codeword falls in histogram bin 0, and every
-posterior magnitude stays between 15 and 31. With ``LOW_THRESHOLD`` at 4 no
+Their codewords carry the LLR +15 in every bit, except where a run places bit
+errors as described below. Such a codeword is the all-zero codeword received
+without noise, so every iteration has no unsatisfied check, every codeword
+falls in histogram bin 0, and every posterior magnitude stays between 15 and
+31. With ``LOW_THRESHOLD`` at 4 no
 segment is low, and with ``LOW_THRESHOLD`` at 31 all 256 posteriors of every
 segment are low, so every segment is bad. A configuration write between
 sectors therefore makes whole sectors bad or good, and the runs, regions,
 joins and skip positions follow from the position formula.
+
+At OFFSET 15 every check message is 0, so the posteriors keep their channel
+values and every iteration counts the unsatisfied checks of the received
+hard decisions. A bit received as -15 in the all-zero codeword fails its 3
+checks, one in each layer of its block column. Two bits of one block column
+never share a check, because a circulant meets each check row once, so k such
+bits give exactly 3k unsatisfied checks. With every bit at -15 each
+check sees 27 ones and all 2,048 checks fail. These give chosen histogram
+bins without the model.
 
 Checks in every run
 -------------------
@@ -109,7 +119,8 @@ Runs
 
 The runs are selected by plusargs, and Verilator appends ``+period_ns``.
 ``+case=NAME[,NAME]`` plays other cases in place of a run's own, and
-``+cases=FOLDER`` reads them from another folder.
+``+cases=FOLDER`` reads them from another folder. ``+test=decode
++case=decode`` plays the decode case without a reset.
 
 .. list-table::
    :header-rows: 1
@@ -120,38 +131,54 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
      - Checks
      - Findings
    * - ``test=workload``
-     - The ``workload`` case: three sectors of low-SNR codewords back to back
-       at full input rate, a track change, END_OF_SCAN and a register dump.
-     - Every record and response. No SKIP record may appear at 64 lanes.
-       Prints ``FIGURE codeword_cycles`` and ``FIGURE lanes``.
-     - R1
+     - The ``workload`` case: two sectors of low-SNR codewords back to back
+       at full input rate with a track change between them, END_OF_SCAN and
+       a register dump.
+     - Every record and response, the histograms of both wedges included.
+       No SKIP record may appear at 64 lanes. Prints
+       ``FIGURE codeword_cycles`` and ``FIGURE lanes``.
+     - R1, R9
    * - ``test=decode``
-     - The cases ``decode_offset``, ``decode_saturation`` and
-       ``decode_magnitude``: offsets 0 and 3 with an OFFSET write during a
-       decode, posteriors of -31 that meet an old message of +1, all-zero
-       and largest-magnitude LLRs with -16 on the stream.
-     - Unsatisfied counts, histogram bins and runs against the model.
-     - R9, R10
+     - The ``decode`` case with ``rc_rst_n`` low over its reset window: the
+       register map and write masks before any header, a sector at OFFSET 0
+       (all-zero LLRs, then a codeword whose posteriors of -31 meet an old
+       message of +1), an OFFSET 3 write, unsatisfied-count reads and
+       END_OF_SCAN while it decodes, the reset, a read in the first cycle
+       after it, and the same sector again at OFFSET 3 (a valid codeword at -1
+       and 1, then random signs at the largest magnitudes with -16 on the
+       stream) with a RUN_THRESHOLD read and write and histogram reads during
+       its decode.
+     - Every record and response against the model. The write sent inside
+       the window is lost, and the core keeps its registers, counters,
+       histograms and runs. The second track overlaps the first and is not
+       joined with it.
+     - R3, R9, R10
    * - ``test=grading``
-     - The cases ``grading_runs``, ``grading_tracks`` and
-       ``grading_overflow``, with ``bm_ready`` random and 1 in 75% of the
-       cycles.
+     - The ``grading`` case, with ``bm_ready`` random and 1 in 75% of the
+       cycles: a one-sector track at PAD 3 ended by the next cylinder's
+       header, then a four-sector track over wedges 510, 511, 0 and 1 at
+       PAD 0 with a run in every other segment.
      - Runs across codeword and sector boundaries, thresholds, padding, the
-       wrap at wedge 0, joins with the previous track, END_OF_SCAN dropping
-       the previous track, run overflow.
+       clip at position 0, the wrap at wedge 0, joins with the previous
+       track, a run closed by the next track's header at its own track's
+       PAD, run overflow.
      - R2
    * - ``test=config``
-     - The ``configuration`` case, then a directed sequence without
-       sectors: every register and counter before any header, unmapped,
-       read-only and write-only addresses, words that the parser drops, and
-       12 reads with ``bm_ready`` at 0.
-     - Reset values. Unmapped addresses answer with kind 3 and data 0, a
-       write to ID changes nothing, a read of END_OF_SCAN returns 0. A lone
-       CFG_DATA, a CFG_WRITE without CFG_DATA, reserved words and LLR words
-       outside a sector have no effect. At least 8 of the 12 reads are
-       answered, the answered ones come first, and RESPONSE_OVERFLOW counts
-       the others.
-     - R9, R11
+     - The ``decode`` case with ``rst_n`` low over its reset window and a
+       read in the first ``rc_clk`` cycle after release. Then a directed
+       sequence without sectors: every register and counter before any
+       header, unmapped, read-only and write-only addresses, words that the
+       parser drops, and 12 reads with ``bm_ready`` at 0.
+     - The output before the reset is a prefix of the case's output without
+       reset, and the output after it matches the model's: settings at
+       their reset values, histograms at 0, and a RUN_THRESHOLD read, write
+       and histogram reads with HISTOGRAM_CLEAR during the next decode.
+       Unmapped addresses answer with kind 3 and data 0, a write to ID
+       changes nothing, a read of END_OF_SCAN returns 0. A lone CFG_DATA, a
+       CFG_WRITE without CFG_DATA, reserved words and LLR words outside a
+       sector have no effect. At least 8 of the 12 reads are answered, the
+       answered ones come first, and RESPONSE_OVERFLOW counts the others.
+     - R3, R9, R11
    * - ``test=bist``
      - A sector, END_OF_SCAN and BIST_START at once, then a sector during
        the test, and END_OF_SCAN after its response.
@@ -163,38 +190,35 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
      -
    * - ``test=backpressure``
      - Eight bursts of eight packets with ``bm_ready`` random and 1 in 60% of
-       the cycles. Then three one-sector tracks with every segment bad,
-       ``bm_ready`` held at 0 from the end of the first for about 22 us, and
-       released 6.5 us after the first codeword of the third.
+       the cycles. Then three one-sector tracks at OFFSET 15 with every
+       segment bad, ``bm_ready`` held at 0 from the end of the first for
+       about 22 us, and released 6.5 us after the first codeword of the
+       third. Their six codewords carry 1, 2, 8, 30, 0 and 18,432 bit errors.
      - Every response once and in order under random ``bm_ready``. With
        ``bm_ready`` held, the first two tracks keep their records, the third
        track skips its first codeword in a SKIP record, and its region is
-       joined with the second track's across it. SKIPPED reads 1.
+       joined with the second track's across it. SKIPPED reads 1,
+       DECODED_LOW 6 and UNSATISFIED_1 2,048, and histogram bins 0 to 4 and
+       7 of the wedge hold one codeword each, the skipped one included.
      - R2, R5
    * - ``test=reset_core``
-     - The ``reset`` case with ``rst_n`` low over its reset window, and a
-       read in the first ``rc_clk`` cycle after release. Then a directed
-       sequence in which ``rst_n`` alone falls with four acknowledgements
-       waiting on the link and a PAD write in the FIFO. A read is sent during
-       the reset, five reads from the first cycle after it, and 200 LLR
-       words before any header.
-     - The output before the reset is a prefix of the case's output without
-       reset, and the output after it matches the model's, with histograms
-       at 0. The read during the reset is lost and the reads after it are
+     - ``rst_n`` alone falls with four acknowledgements waiting on the link
+       and a PAD write in the FIFO. A read is sent during the reset, five
+       reads from the first cycle after it, and 200 LLR words before any
+       header.
+     - The read during the reset is lost and the reads after it are
        answered, none before the 256-cycle histogram clear has ended. The
-       registers read their reset values and the stray LLR words form no
-       codeword.
+       registers read their reset values, a histogram bin reads 0, and the
+       stray LLR words form no codeword.
      - R3, R4, R11
    * - ``test=reset_rc``
-     - The ``reset`` case with ``rc_rst_n`` low over its reset window, and a
-       read in the first cycle after release. Then a directed sequence in
-       which ``rc_rst_n`` alone falls with a PAD write in the FIFO, and again
-       1,000 words into the second codeword of a sector.
-     - The core keeps its registers, counters, histograms and runs. The
-       write is either applied and acknowledged or lost without trace, and
-       is never repeated. The read during the reset is lost. The partial
-       codeword may be reported as skipped, the run ends before it in
-       either case, and DECODED_LOW counts only the complete codeword.
+     - ``rc_rst_n`` alone falls with a PAD write in the FIFO, and again 1,000
+       words into the second codeword of a sector.
+     - The core keeps its registers. The write is either applied and
+       acknowledged or lost without trace, and is never repeated. The read
+       during the reset is lost. The partial codeword may be reported as
+       skipped, the run ends before it in either case, and DECODED_LOW and
+       the histogram count only the complete codeword.
      - R3, R11
    * - ``test=shift``
      - ``scan_en`` and ``test_mode`` at 1, both resets inactive, the
@@ -203,6 +227,12 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
      - No bit of ``scan_out`` is unknown after 1,100 shift cycles, which
        flushes a chain of the planned length. In RTL ``scan_out`` is 0.
      -
+
+The histogram part of R9, a codeword's update going to the next sector's
+wedge, shows in ``test=workload``, whose two sectors lie in wedges 5 and 6
+and whose register dump reads bins of both. Each reset is applied alone in
+mid-traffic, while a decode runs and packets wait for it, by the two runs
+that play the ``decode`` case, and in mid-codeword by ``test=reset_rc``.
 
 Throughput
 ----------
@@ -245,22 +275,26 @@ more than 200,000 characters of C++.
 Checks seen failing
 -------------------
 
-Each check was made to fail once, against a behavioural stand-in of the block
-and corrupted copies of the case files, outside the repository.
+Each check was made to fail once. The checks of the case files were run on
+the RTL with corrupted copies of the current cases. The behavioural checks
+were run against a behavioural stand-in of the block with deliberate faults,
+in the earlier arrangement of runs, and the check code has not changed since.
+All of it was done outside the repository.
 
 ==================================  ================================================  ==================================================
 Check                               Bad input                                         First failure printed
 ==================================  ================================================  ==================================================
-record comparison                   one expected TRACK record changed to a REGION     mismatch: got TRACK, expected REGION
-response comparison                 one expected read datum changed                   mismatch: got RESPONSE, expected RESPONSE
-missing record                      one expected REGION record added                  timed out waiting for the records of the case
-unexpected record                   one expected TRACK record removed                 unexpected TRACK, nothing expected
-missing case file                   ``responses.hex`` deleted                         case file is missing
-count line                          count of ``stream.hex`` made wrong                the count does not match its data lines
+record comparison                   ``workload``: a TRACK record changed to a REGION  mismatch: got TRACK, expected REGION
+response comparison                 ``workload``: one read datum changed              mismatch: got RESPONSE, expected RESPONSE
+missing record                      ``grading``: one REGION record added              timed out waiting for the records of the case
+unexpected record                   ``grading``: the last REGION record removed       unexpected REGION, nothing expected
+missing case file                   ``decode``: ``rc_reset_responses.hex`` deleted    case file is missing
+count line                          ``workload``: count of ``stream.hex`` made wrong  the count does not match its data lines
 stream line format                  a line with a bit above ``rc_valid``              line is not {3'b0, valid, word}
-prefix before a core reset          a response added ahead of the expected ones       follows a missing response
-reset window                        ``reset_first`` removed from ``meta.txt``         no usable reset window
-decode time                         reads and commands removed from the stream        no decode time was measured
+prefix before a core reset          ``decode``: a response added ahead, in            follows a missing response
+                                    ``test=config``
+reset window                        ``decode``: ``reset_first`` removed               no usable reset window
+decode time                         ``workload``: reads and commands removed          no decode time was measured
 unknown run                         ``+test=nonsense``                                unknown test
 ``bm_valid`` in reset (R4)          the block's reset reaches ``bm_valid`` late       bm_valid is 1 at the clk edge 3 after rst_n fell
 hold while not ready (R2)           ``bm_data`` changes while held                    bm_data changed while bm_ready was 0
@@ -274,45 +308,115 @@ unknown ``bm_valid``                ``bm_valid`` unknown after reset            
 unknown ``scan_out``                ``scan_out`` unknown                              scan_out is unknown after 1100 shift cycles
 ==================================  ================================================  ==================================================
 
+The case generator's own checks were made to fail on faults of the model:
+the grading case's expected records with a run closed by a new track taking
+that track's PAD, the check that the rescanned track of the decode case is
+not joined with END_OF_SCAN keeping the previous track, the tag check on a
+stream of 70 packets, and the sensitivity check on the decode case with a
+fault (``no_rotation``) that does not concern it.
+
 Results
 -------
 
-The sign-off command's bench check was run on the RTL with all nine runs. It
-runs them side by side, at 7 to 8 us of simulated time per second.
+The sign-off command's bench check was run on the RTL with all nine runs,
+``signoff run signoff/mds.toml --only lock,design,bench -j 4``, once before
+and once after the runs were rearranged, with the load of other jobs on the
+machine. The command runs them side by side and adds up their times, and it
+aims at 40 s in all.
 
-=====================  ==============  ========  ==============================================
-Run                    Simulated (us)  CPU (s)   Result
-=====================  ==============  ========  ==============================================
-``test=workload``      36              4.6       pass, ``codeword_cycles`` 4,737
-``test=decode``        67              9.6       pass
-``test=grading``       118             16.0      pass
-``test=config``        27              3.6       pass
-``test=bist``          21              3.2       pass
-``test=backpressure``  36              4.7       pass
-``test=reset_core``    33              4.0       pass
-``test=reset_rc``      46              6.4       pass
-``test=shift``         6               0.1       pass
-total                  390             52.3
-=====================  ==============  ========  ==============================================
+=====================  ===============  ==========  ===============  ==========
+Run                    Before (us)      Before (s)  After (us)       After (s)
+=====================  ===============  ==========  ===============  ==========
+``test=workload``      36               4.1         26               3.4
+``test=decode``        67               7.2         27               4.2
+``test=grading``       118              15.8        57               7.5
+``test=config``        27               3.0         28               3.4
+``test=bist``          21               2.1         21               1.9
+``test=backpressure``  36               4.1         36               4.3
+``test=reset_core``    28               2.6         2                0.2
+``test=reset_rc``      36               4.1         10               1.2
+``test=shift``         6                0.1         6                0.1
+total                  375              43.1        213              26.3
+=====================  ===============  ==========  ===============  ==========
 
-Run one or two at a time on the same machine, the nine runs took 34.4 s in
-all in the last measurement, and between 33.6 and 39.6 s in earlier ones,
-depending on the load from other jobs. The total is over the
-40 s aimed at for the sign-off command, because the model's nine case streams
-make about 330 of the 390 us simulated.
+Both runs passed 17 of 17 items, and the workload run printed
+``codeword_cycles`` 4,737 in both. The speed was 8.7 us of simulated time per
+second before and 8.1 after, so the gain comes from the 162 us less simulated
+time: 59 whole codewords became 33, and ten plays of a case, each ending with
+a decode and the records of its last track, became four. The stream of a codeword takes 5.1 us at full rate
+whatever the run, so the time now goes mostly to codewords that a check needs.
 
-Both reset runs send their first read in the first cycle that the interface
-allows after release, which follows the third rising edge of ``rc_clk``. A
+After every reset the runs send their first read in the first cycle that the
+interface allows after release, which follows the third rising edge of
+``rc_clk``. A
 read in each of the first six cycles after release showed that the block takes
 words from the third cycle on, after either reset.
 
-The four-state simulator gave the same verdicts on ``test=workload``,
-``test=config``, ``test=bist``, ``test=backpressure``, ``test=reset_core``,
-``test=reset_rc`` and ``test=shift``, with no unknown value on ``bm_valid``,
-``bm_data`` or ``scan_out``. It exited with status 1 in the functional runs
-because assertions of the RTL fail at the first two ``clk`` edges, before the
-reset has reached their registers. ``test=decode`` and ``test=grading`` were
-not run in it.
+The four-state simulator gave the same verdicts on all nine runs after the
+change, exit status 0 and ``codeword_cycles`` 4,737, with no unknown value on
+``bm_valid``, ``bm_data`` or ``scan_out``.
+
+The sign-off command's coverage check, run before and after the change, gave 98.2% of lines (1,686 of 1,717) and 96.4% of branches (727 of 754)
+before, and 98.7% (1,694) and 97.0% (731) after. Every branch reached before
+is reached after. The bins 1 to 4 and 7 of the histogram update are new, from
+the bit errors of ``test=backpressure``.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic. Six survived the previous runs, when 26 of 30 and 18 of 20
+were caught. Each survivor was planted by hand in a copy of the RTL and all
+runs were played on it. After the change,
+``signoff run signoff/mds.toml --only lock,design,bench,mutants -j 4`` caught
+27 of 30 (90%, at least 85% required) and 18 of 20 in control logic (90%, at
+least 70%), with mutant 9 caught by ``test=grading`` and the other five still
+surviving.
+
+=======  ===============================================  ==================================================  ====================
+Mutant   Change                                           Effect at the ports                                 Caught by
+=======  ===============================================  ==================================================  ====================
+9        ``u_runs.track_pad[0]`` held at 0 when a track   a run closed by the next track's header loses one   ``test=grading``
+         ends                                             segment of padding on each side when PAD is odd
+12       next value of ``bist_fail`` inverted in          none with working macros
+         ``u_dec.u_v2c.u_mem2``
+15       ``we_q`` inverted in ``u_dec.u_esign.u_mem6``    none with working macros
+22       ``data_q`` inverted in ``u_merge.u_runmem0``     none with working macros
+92       ``u_llr`` queue 0 drops its output word          none, the case cannot arise
+         whenever it has one
+97       bit 0 of ``drain_count`` inverted while the      the BIST_START response one cycle earlier
+         BIST runs
+=======  ===============================================  ==================================================  ====================
+
+Mutant 9 is caught by the grading case, whose first track ends with a run
+open and PAD 3, and the run fails with ``mismatch: got REGION 138..145 joined
+0 overflow 0, expected REGION 137..146``. The other five pass every run, for
+these reasons.
+
+* 12: the failure flag of one register file turns over in every cycle of the
+  test after its clear. The test always takes the same number of cycles, so
+  the flag is taken at the end with the value that a working macro gives. It
+  differs only when a read compares wrong, which needs a faulty macro.
+* 15: the register file reads where the test writes and writes the expected
+  pattern where it reads, so it never compares and ends with zeros, as it
+  does without the change. Outside the test ``we_q`` is not used, and the
+  edge-sign read data is used only behind a read select.
+* 22: the run memory is written and checked with the inverted pattern, so
+  the compares agree and the memory ends with ones instead of zeros. The
+  merger reads only the words that the current and the previous track have
+  written.
+* 92: the word is lost only when queue 0 holds a word in both places while
+  another queue is empty, so another macro must be two reads behind macro 0.
+  An input write costs one macro one read, input writes go to the macros in
+  turn from macro 0 at every codeword, and a link reset only ends that
+  sequence, so no macro falls two reads behind macro 0. A cycle model of the
+  three queues confirmed it for 70,000 random write timings in that order,
+  and showed the loss for random write orders, which the packer cannot
+  produce.
+* 97: the test drains for five cycles instead of six. The last compare
+  reaches the failure flags four cycles after the last read is issued, before
+  the result is taken in either case, so only the response moves by one
+  cycle, and the interface does not fix the length of the test.
 
 Limits
 ------
@@ -321,6 +425,11 @@ The model predicts no timing, so the directed sequences carry their own
 expected records, built from the interface rules with strong LLRs. They
 exercise the control paths but not the decoder's arithmetic, which only the
 model's cases check.
+
+Both runs that play the ``decode`` case apply a reset in its window. The
+read-channel reset does not reach the core, so ``test=decode`` compares the
+whole output, but no sign-off run plays the case without a reset.
+``+test=decode +case=decode`` does, and it passes.
 
 The skip counts in ``test=backpressure`` and ``test=bist`` rest on timing
 margins. A codeword finishes its statistics about 4 us after its last word.
@@ -332,11 +441,10 @@ would be stored, after its statistics, and that a March C- test over 256
 words takes at least the 2,560 cycles that keep the second codeword sent
 during the test skipped.
 
-The interface does not state whether a codeword skipped for want of a run
-memory counts in DECODED_LOW and in its histogram bin, so the bench reads
-neither after such a skip. It also leaves open whether a partial codeword
-dropped by a read-channel reset is reported as skipped, and the bench accepts
-both. It does not state how long ``bm_ready`` may stay low without a skip.
+The interface leaves open whether a partial codeword dropped by a
+read-channel reset is reported as skipped, and the bench accepts both. The
+5,400 cycles for which ``bm_ready`` may stay low without a skip are not
+tested.
 
 The bench prints the lane count as the constant 64, since no port tells it.
 The shift run checks only that ``scan_out`` is known, because the RTL ties it
@@ -345,4 +453,5 @@ netlist. The phase between ``clk`` and ``rc_clk`` drifts slowly, so a short
 run sees only part of it.
 
 LANE_PARITY and the skip pattern at 32 lanes are not tested, because the
-design has 64 lanes.
+design has 64 lanes. The bench cannot make a macro fail, so the compare paths
+of the memory BIST are reached only with matching data.

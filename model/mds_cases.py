@@ -165,15 +165,16 @@ def selftest(code):
 
     # case checks against a faulty merger
     cases = {make.__name__: make for make in CASES}
-    tracks = cases["grading_tracks"](code)
-    block = run_case(code, tracks)
-    faulty_block = run_case(code, tracks, variant=("no_join",))
-    record("case checks", all(check(block) for check in tracks.checks), "grading_tracks as generated")
-    record("case checks reject", not all(check(faulty_block) for check in tracks.checks),
-           "grading_tracks with the previous track ignored")
-    runs = cases["grading_runs"](code)
-    same = (run_case(code, runs).records == run_case(code, runs, variant=("no_join",)).records)
-    record("mutant check rejects", same, "grading_runs has one track, so ignoring the previous track changes nothing")
+    grading = cases["grading"](code)
+    block = run_case(code, grading)
+    faulty_block = run_case(code, grading, variant=("no_join",))
+    record("case checks", all(check(block) for check in grading.checks), "grading as generated")
+    record("case checks reject", not all(check(faulty_block) for check in grading.checks),
+           "grading with the previous track ignored")
+    rescan = cases["decode"](code)
+    same = (run_case(code, rescan).records == run_case(code, rescan, variant=("no_join",)).records)
+    record("mutant check rejects", same,
+           "decode has no previous track after END_OF_SCAN, so ignoring the previous track changes nothing")
 
     # a noiseless codeword must satisfy every check in every iteration
     for magnitude in (1, 15):

@@ -715,17 +715,20 @@ module mds_tb;
     end
 
     // bm_ready low across two track changes (R5)
+    // at OFFSET 15 the posteriors keep their channel values, so the bit errors put the six codewords
+    // in six histogram bins
     set_ready(1'b1);
     void'(source.write(REG_LOW_THRESHOLD, 16'd31, "LOW_THRESHOLD 31"));
-    source.sector(20'h00020, 4'd0, 6, 0);
+    void'(source.write(REG_OFFSET, 16'd15, "OFFSET 15"));
+    source.sector_with_errors(20'h00020, 4'd0, 6, 0, 1, 2);
     wait_sent();
     set_ready(1'b0);
-    source.sector(20'h00021, 4'd0, 6, 0);
+    source.sector_with_errors(20'h00021, 4'd0, 6, 0, 8, 30);
     void'(source.read(REG_ID, BLOCK_ID, "read queued while bm_ready is low"));
 
     // release 6.5 us after the first codeword of the third track, 2.5 us clear of the decisions on both its codewords
     release_time = $realtime + (source.pushed - stream_sent + 2 + WORDS_PER_CODEWORD) * RC_PERIOD + 6500.0;
-    source.sector(20'h00022, 4'd0, 6, 0);
+    source.sector_with_errors(20'h00022, 4'd0, 6, 0, 0, CODEWORD_BITS);
     void'(board.expect_record(track_record(20'h00020, 4'd0, 1, 1'b0, 1'b0), "first held track"));
     void'(source.expect_sectors(6, 0, 0, RESET_PAD, 1'b0, "region of the first held track"));
     void'(board.expect_record(track_record(20'h00021, 4'd0, 1, 1'b0, 1'b1), "second held track"));
@@ -740,6 +743,21 @@ module mds_tb;
     void'(source.read(REG_SKIPPED, 16'd1, "SKIPPED after the held tracks"));
     void'(source.read(REG_RUN_OVERFLOW, 16'h0000, "RUN_OVERFLOW after the held tracks"));
     drain(20.0, "the records of the held tracks");
+
+    // histogram after the held tracks, the skipped codeword in bin 0
+    // ten reads sent at once lost one to the full response queue, since histogram reads take several
+    // cycles each, so they go four at a time
+    for (int bin = 0; bin < 8; bin++) begin
+      void'(source.read(histogram_address(6, bin), (bin == 5 || bin == 6) ? 16'd0 : 16'd1,
+                        $sformatf("histogram bin %0d after the held tracks", bin)));
+      if (bin % 4 == 3) begin
+        wait_sent();
+        wait_settled(5.0, "histogram reads after the held tracks");
+      end
+    end
+    void'(source.read(REG_UNSATISFIED, 16'd2048, "UNSATISFIED_1 of a codeword with every bit wrong"));
+    void'(source.read(REG_DECODED_LOW, 16'd6, "DECODED_LOW counts the skipped codeword"));
+    drain(10.0, "the histogram after the held tracks");
   endtask
 
   task automatic test_reset_core();
@@ -890,7 +908,8 @@ module mds_tb;
       end
     join_none
 
-    if (!(test_name inside {"shift", "workload", "decode", "grading", "config", "bist", "backpressure", "reset_core", "reset_rc"})
+    if (!(test_name inside {"shift", "workload", "decode", "grading", "config", "bist", "backpressure", "reset_core",
+                            "reset_rc"})
         && case_name == "") begin
       fail($sformatf("unknown test '%s'", test_name));
       conclude();
@@ -900,6 +919,7 @@ module mds_tb;
     end
     case (test_name)
       "shift": running = SHIFT;
+      "decode": running = (case_name == "") ? DECODE : CASES;
       "config": running = CONFIG;
       "bist": running = BIST;
       "backpressure": running = BACKPRESSURE;
@@ -910,7 +930,7 @@ module mds_tb;
   end
 
   // one process per run keeps each process small for the simulator's code generator
-  typedef enum {IDLE, SHIFT, CASES, CONFIG, BIST, BACKPRESSURE, RESET_CORE, RESET_RC} run_t;
+  typedef enum {IDLE, SHIFT, CASES, DECODE, CONFIG, BIST, BACKPRESSURE, RESET_CORE, RESET_RC} run_t;
 
   run_t running = IDLE;
 
@@ -927,19 +947,24 @@ module mds_tb;
       names = case_name;
     end else if (test_name == "workload") begin
       names = "workload";
-    end else if (test_name == "decode") begin
-      names = "decode_offset,decode_saturation,decode_magnitude";
     end else begin
-      names = "grading_runs,grading_tracks,grading_overflow";
+      names = "grading";
       ready_percent = 75;
     end
     test_cases(names, test_name == "workload");
     conclude();
   end
 
+  // the read-channel reset leaves the core alone, so the decode case's whole output is compared
+  initial begin : decode_run
+    wait (running == DECODE);
+    play_case("decode", "rc_rst_n");
+    conclude();
+  end
+
   initial begin : config_run
     wait (running == CONFIG);
-    play_case("configuration");
+    play_case("decode", "rst_n");
     restart();
     settle_after_reset();
     test_config();
@@ -962,8 +987,6 @@ module mds_tb;
 
   initial begin : reset_core_run
     wait (running == RESET_CORE);
-    play_case("reset", "rst_n");
-    restart();
     settle_after_reset();
     test_reset_core();
     conclude();
@@ -971,8 +994,6 @@ module mds_tb;
 
   initial begin : reset_rc_run
     wait (running == RESET_RC);
-    play_case("reset", "rc_rst_n");
-    restart();
     settle_after_reset();
     test_reset_rc();
     conclude();

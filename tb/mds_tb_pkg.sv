@@ -405,6 +405,27 @@ package mds_tb_pkg;
       end
     endfunction
 
+    // the all-zero codeword at +15 with its first bits received as -15
+    // bits of one block column share no check, so k of them fail 3k checks, and with every bit wrong
+    // all 2,048 checks fail
+    function void codeword_with_errors(input int errors);
+      logic signed [4:0] llr [4];
+      for (int word = 0; word < WORDS_PER_CODEWORD; word++) begin
+        for (int i = 0; i < 4; i++) begin
+          llr[i] = (4 * word + i < errors) ? -5'sd15 : 5'sd15;
+        end
+        send(llr_word4(llr[0], llr[1], llr[2], llr[3]));
+      end
+    endfunction
+
+    function void sector_with_errors(input logic [19:0] cylinder, input logic [3:0] head, input int wedge, input int number,
+                                     input int first_errors, input int second_errors);
+      send(header_a(cylinder));
+      send(header_b(head, 9'(wedge), 7'(number)));
+      codeword_with_errors(first_errors);
+      codeword_with_errors(second_errors);
+    endfunction
+
     // a run of whole sectors with every segment bad, padded
     function int expect_sectors(input int wedge, input int first_sector, input int last_sector, input int pad, input bit joined,
                                 input string label);

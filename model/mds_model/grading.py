@@ -162,7 +162,8 @@ def unpack_llrs(words):
 
 
 # forced_skips maps a codeword's arrival index to "input" (not accepted, so not decoded) or "runs"
-# (decoded and counted, but its runs cannot be stored)
+# (decoded and counted, but its runs cannot be stored); variant holds faults for the model's own tests
+# (no_rotation, close_at_codeword, no_pad, no_join, next_track_pad, no_drop)
 class Block:
 
     def __init__(self, code, forced_skips=None, variant=(), decode_variant=()):
@@ -318,7 +319,7 @@ class Block:
     def detect(self, codeword, counts):
         self.log.append(codeword)
         if self.track is None or (codeword.cylinder, codeword.head) != (self.track.cylinder, self.track.head):
-            self.close_run(self.last_pad)
+            self.close_run(codeword.snapshot.pad if "next_track_pad" in self.variant else self.last_pad)
             self.end_track()
             self.track = Track(codeword.cylinder, codeword.head)
             self.last_position = None
@@ -477,7 +478,8 @@ class Block:
         if self.track is not None:
             self.close_run(self.last_pad)
             self.end_track()
-        self.previous = None
+        if "no_drop" not in self.variant:
+            self.previous = None
 
     def bist(self):
         if self.track is not None:
