@@ -113,8 +113,9 @@ Findings
      - Each codeword carries its header fields and a configuration snapshot
        from its first word. Register reads wait for earlier codewords, and
        the BIST starts only when the decoder and the merger are idle.
-     - ``test=decode``, an offset written between sectors during a decode,
-       and ``test=config``, a threshold write and histogram reads there
+     - ``test=decode``, an offset written between sectors during a decode
+       and a threshold read and write with histogram reads there, and
+       ``test=workload``, whose two sectors lie in different wedges
    * - R10
      - ``P`` = -31 with ``R_old`` = +1 gave ``Q`` = -32, whose magnitude
        truncated to 0 in 5 bits and zeroed the row's minimum for an
