@@ -109,10 +109,12 @@ check-floorplan: $(BUILD)/3_place.odb
 check-floorplan-bad: $(BUILD)/3_place.odb
 	east=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) .*/\1/p' $(BUILD)/3_place.def); \
 	sed -e '/u_llr.u_mem0.u_macro fakeram_256x128/s/) N ;/) W ;/' \
-	    -e "/^ *- rc_valid + NET/,/;\$$/s/FIXED ( [0-9]* /FIXED ( $$((east - 120)) /" $(BUILD)/3_place.def > $(BUILD)/check_bad.def
+	    -e "/^ *- rc_valid + NET/,/;\$$/s/FIXED ( [0-9]* /FIXED ( $$((east - 120)) /" \
+	    -e '0,/( [^ ]* SE )/s/( [^ ]* SE )//' $(BUILD)/3_place.def > $(BUILD)/check_bad.def
 	! CHECK_DEF=$(BUILD)/check_bad.def $(CHECK_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q 'FAIL  macro_orientation: u_llr.u_mem0.u_macro R90' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FAIL  pin_sides: rc_valid on east' $(LOGS)/check_floorplan_bad.log
+	grep -q 'FAIL  scan_enable: .* from nothing' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the mutated layout, as it must"
 
 # layout picture, and the congestion map once routed; drawn large so that cells show, then

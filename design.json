@@ -109,8 +109,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/mds_func.sdc",
-      "flow/constraints/mds_shift.sdc"
+      "flow/constraints/mds_func.sdc"
     ]
   },
   "goal": {

@@ -231,6 +231,54 @@ if {$stitched == 0} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     result scan_chains [expr {![llength $broken]}] [expr {[llength $broken] ? [join [lrange $broken 0 5] ", "] : "24 chains, $stitched scan flip-flops"}]
     result scan_balance [expr {$longest <= 1.02 * $shortest}] "chains of $shortest to $longest flip-flops, limit 2%"
+
+    # The shift mode's exceptions on D and ENA pins rest on this: every scan flip-flop and
+    # clock gate takes scan_en on its SE pin, through buffers or an even number of inverters.
+    set wrong {}
+    set checked 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        incr checked
+        set net [[$inst findITerm SE] getNet]
+        set source ""
+        set inversions 0
+        while {$source eq ""} {
+            if {$net eq "NULL"} {
+                set source nothing
+                break
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set source [$bterm getName]
+                }
+            }
+            if {$source ne ""} break
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                set source nothing
+                break
+            }
+            set driver_master [[$driver getMaster] getName]
+            if {[regexp {^(BUF|INV)} $driver_master]} {
+                if {[string match INV* $driver_master]} {
+                    incr inversions
+                }
+                set net [[$driver findITerm A] getNet]
+            } else {
+                set source $driver_master
+            }
+        }
+        if {$source ne "scan_en" || $inversions % 2} {
+            lappend wrong "[$inst getName] from $source"
+        }
+    }
+    result scan_enable [expr {$checked > 0 && ![llength $wrong]}] \
+        [expr {[llength $wrong] ? [join [lrange $wrong 0 3] ", "] : "$checked scan flip-flops and clock gates take scan_en on SE"}]
 }
 
 # routing layers: the flow's settings, and no signal wire above M7 in the layout

@@ -55,7 +55,8 @@ set_false_path -hold -to [get_ports {bm_valid bm_data[*]}]
 # While scan_en is 1 every scan flip-flop loads SI (its function is SE ? SI : D) and every
 # clock gate is open, so functional data and enable pins capture nothing in this mode. Their
 # paths, across phases too, are only bounded by one shift period and get no hold check; the
-# chains, their lockup latches and the ports keep the full checks.
+# chains, their lockup latches and the ports keep the full checks. The floorplan check traces
+# every SE pin back to scan_en, which is what makes these pins dead in this mode.
 set scan_cells [get_cells -quiet -filter "ref_name =~ SDF*"]
 set gate_cells [get_cells -quiet -filter "ref_name =~ ICG*"]
 set functional_pins [concat [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == D"] \
