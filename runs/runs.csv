@@ -6,3 +6,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 005,repository top; LANES = 32 trial,,synthesis,63229,,,,,,,,"LANES = 32 once for the count; LANES = 64 gives 69,410 from the same RTL (69,491 in run 004), and stays chosen"
 006,repository top,317.09x196.56,placement,69410,34177,55,31.5,0,,,,"edge-sign read to sign_old +255.7 ps and sign_old to the lanes +85.0 ps at SS, placed, ideal clocks"
 007,repository top,317.09x196.56,final,69410,34177,55,29.9,0,12.4,,0,make ci-flow passed in 689 s; func and shift met on extracted wires; equiv proved
+008,repository top,317.09x196.56,final,69410,34177,55,30.9,0,13.0,,0,"root multiplexers on scan_en; placed WNS 29.4 ps; final figures from the flow check on extracted wires"
