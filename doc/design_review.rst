@@ -178,7 +178,9 @@ decisions recorded in the Specification and Interface documents.
      - A memory for the new track is judged available when the track's first
        codeword leaves the statistics unit. Codewords are skipped only if the
        merger still holds both memories then.
-     - ``test=backpressure``
+     - ``test=backpressure``, three tracks back to back on a ready link
+       with no SKIP record, then ``bm_ready`` held low across two track
+       changes, with every region checked and the skipped codeword counted
    * - 2
      - A reset asserted asynchronously reaches running logic and the link in
        the middle of a cycle, and can cut a transfer that the other side has
@@ -186,22 +188,27 @@ decisions recorded in the Specification and Interface documents.
      - serious
      - Assertion is synchronized as well as release, in each domain that the
        reset reaches.
-     - ``test=reset_core``, ``rst_n`` falling just after a ``clk`` edge with
-       records held on the link, and ``test=reset_rc``
+     - every run, ``bm_valid`` and ``bm_data`` compared at both ``clk``
+       edges with their value just after the rising edge, and
+       ``test=reset_core``, ``rst_n`` falling at four points of the cycle
+       while records leave the link
    * - 3
      - A memory BIST started during a scan overwrites an accepted codeword
        and runs that have not been reported.
      - serious
      - ``BIST_START`` skips new codewords, waits for earlier ones, ends the
        open track and lets its records leave, and only then tests.
-     - ``test=bist``
+     - ``test=bist``, the command right behind a codeword whose copy has
+       begun, that codeword's statistics and track records, the next
+       codewords skipped and the histograms at 0 afterwards
    * - 4
      - The last track of a scan has no following header, so it does not
        end and its regions are not reported.
      - serious
      - The ``END_OF_SCAN`` command closes the open run and track and sends
        the track's records.
-     - ``test=workload``, ``test=grading`` and ``test=config``
+     - ``test=backpressure``, a last track with runs, and ``test=reset_rc``,
+       a scan of one track, whose records arrive only after the command
    * - 5
      - A 16-bit histogram bin wraps after about 172 s of full-rate scanning
        when every codeword of its wedge falls in it (65,535 x 512 codeword
@@ -209,7 +216,8 @@ decisions recorded in the Specification and Interface documents.
      - moderate
      - Bins saturate at 65,535, and the ``HISTOGRAM_CLEAR`` read returns a bin
        and clears it in one read-modify-write.
-     - ``test=config`` for the clear. Saturation is not reached in
+     - ``test=backpressure``, a clear behind a codeword's update while the
+       next codeword of the wedge is counted. Saturation is not reached in
        simulation.
    * - 6
      - Configuration packets sent after a reset were dropped with the LLR
@@ -217,5 +225,6 @@ decisions recorded in the Specification and Interface documents.
        with reset values.
      - moderate
      - Complete configuration packets are accepted at once after a reset.
-     - ``test=config``, packets before the first header, and
-       ``test=reset_core``, a read in the first cycle after release
+     - ``test=reset_core``, a write and its read-back before any header
+       after a core reset, and ``test=reset_rc``, the same after a
+       read-channel reset in mid-scan

@@ -100,6 +100,9 @@ Check                                                           Interface rule
 ``bm_ready`` is 0
 ``bm_valid`` is 0 from the third ``clk`` edge after ``rst_n``   Resets
 falls until ``rst_n`` rises
+``bm_valid`` and ``bm_data`` keep their value from 1 ps after   Resets
+a rising ``clk`` edge to the falling edge and on to the next
+rising edge
 ``bm_valid`` is never unknown after reset, and ``bm_data`` is   Buffer-manager link
 never unknown in a transfer
 every record has a defined type and arrives once, in order      Order
@@ -180,45 +183,64 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
        answered ones come first, and RESPONSE_OVERFLOW counts the others.
      - R3, R9, R11
    * - ``test=bist``
-     - A sector, END_OF_SCAN and BIST_START at once, then a sector during
-       the test, and END_OF_SCAN after its response.
-     - BIST_STATUS reads 1 and the fail registers 0. Both codewords sent
-       during the test are skipped in one SKIP record, SKIPPED reads 2 and
-       DECODED_LOW 2. The histograms read 0 and the registers are kept. The
-       skipped track sends a TRACK record with no runs and no previous
-       track.
+     - At OFFSET 15, a sector whose second codeword has five bit errors,
+       BIST_START right behind its last word, while that codeword is copied
+       and decoded, and at once a sector that starts after the command.
+       END_OF_SCAN after the response.
+     - The command closes the open track, whose TRACK and REGION records
+       arrive ahead of its response. UNSATISFIED_1 reads 15, the count of
+       the codeword decoded ahead of the test. BIST_STATUS reads 1 and the
+       fail registers 0. Both codewords of the later sector are skipped in
+       one SKIP record, SKIPPED reads 2 and DECODED_LOW 2. Histogram bins 0
+       and 2 read 0 and the registers are kept. The skipped track sends a
+       TRACK record with no runs and no previous track.
      -
    * - ``test=backpressure``
      - Eight bursts of eight packets with ``bm_ready`` random and 1 in 60% of
-       the cycles. Then three one-sector tracks at OFFSET 15 with every
-       segment bad, ``bm_ready`` held at 0 from the end of the first for
-       about 22 us, and released 6.5 us after the first codeword of the
-       third. Their six codewords carry 1, 2, 8, 30, 0 and 18,432 bit errors.
-     - Every response once and in order under random ``bm_ready``. With
-       ``bm_ready`` held, the first two tracks keep their records, the third
-       track skips its first codeword in a SKIP record, and its region is
-       joined with the second track's across it. SKIPPED reads 1,
-       DECODED_LOW 6 and UNSATISFIED_1 2,048, and histogram bins 0 to 4 and
-       7 of the wedge hold one codeword each, the skipped one included.
+       the cycles. Then five one-sector tracks at OFFSET 15 with every
+       segment bad, in sectors 1, 4, 0, 0 and 0 of one wedge. The first
+       three follow each other on a ready link, with a HISTOGRAM_CLEAR read
+       of bin 1 right behind the first. ``bm_ready`` is held at 0 from the
+       end of the third for about 22 us, across two track changes, and
+       released 6.5 us after the first codeword of the fifth. The ten
+       codewords carry 0, 1, 1, 2, 8, 30, 0, 2, 0 and 18,432 bit errors.
+     - Every response once and in order under random ``bm_ready``. No SKIP
+       record while the link is ready, and the third track's region is not
+       joined, although its padded run overlaps the first track's. The
+       clear returns 1. With ``bm_ready`` held, the third and fourth tracks
+       keep their records, the fifth skips its first codeword in a SKIP
+       record, and its region is joined with the fourth track's across it.
+       The last track's records arrive only after END_OF_SCAN is sent.
+       SKIPPED reads 1, DECODED_LOW 10 and UNSATISFIED_1 2,048, and bins 0
+       to 7 of the wedge hold 3, 1, 2, 1, 1, 0, 0 and 1, so the cleared
+       value and the later read of bin 1 add up to its two codewords.
      - R2, R5
    * - ``test=reset_core``
-     - ``rst_n`` alone falls with four acknowledgements waiting on the link
-       and a PAD write in the FIFO. A read is sent during the reset, five
-       reads from the first cycle after it, and 200 LLR words before any
-       header.
+     - ``rst_n`` alone falls 0.1 ns after a rising ``clk`` edge with four
+       acknowledgements waiting on the link and a PAD write in the FIFO. A
+       read is sent during the reset, five reads from the first cycle after
+       it, and 200 LLR words before any header. Then ``rst_n`` falls three
+       more times, 0.3, 0.5 and 0.7 ns after a rising edge, while
+       ``bm_ready`` is 1 and six acknowledgements leave the link, and a PAD
+       write and its read-back follow each release before any header.
      - The read during the reset is lost and the reads after it are
        answered, none before the 256-cycle histogram clear has ended. The
        registers read their reset values, a histogram bin reads 0, and the
-       stray LLR words form no codeword.
+       stray LLR words form no codeword. ``bm_valid`` is 1 when ``rst_n``
+       falls, and the write after each release is applied.
      - R3, R4, R11
    * - ``test=reset_rc``
      - ``rc_rst_n`` alone falls with a PAD write in the FIFO, and again 1,000
-       words into the second codeword of a sector.
+       words into the second codeword of a sector. A RUN_THRESHOLD write and
+       its read-back follow the second reset, before any header, and
+       END_OF_SCAN ends the scan of one track.
      - The core keeps its registers. The write is either applied and
        acknowledged or lost without trace, and is never repeated. The read
-       during the reset is lost. The partial codeword may be reported as
-       skipped, the run ends before it in either case, and DECODED_LOW and
-       the histogram count only the complete codeword.
+       during the reset is lost. The write after the second reset is
+       applied. The partial codeword may be reported as skipped, the run
+       ends before it in either case, and DECODED_LOW and the histogram
+       count only the complete codeword. The track's records arrive only
+       after END_OF_SCAN is sent.
      - R3, R11
    * - ``test=shift``
      - ``scan_en`` and ``test_mode`` at 1, both resets inactive, the
@@ -308,6 +330,56 @@ unknown ``bm_valid``                ``bm_valid`` unknown after reset            
 unknown ``scan_out``                ``scan_out`` unknown                              scan_out is unknown after 1100 shift cycles
 ==================================  ================================================  ==================================================
 
+The checks that cover the further cases of the design review were made to
+fail on copies of the RTL, each with one planted fault, built and run
+outside the source tree with the bench as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Check
+     - Planted fault
+     - Run
+     - First failure printed
+   * - SKIP while both run memories are held
+     - a track claims a run memory whether or not the merger holds both
+     - ``test=backpressure``
+     - missing SKIP ... ahead of TRACK cylinder 24
+   * - no SKIP on a ready link
+     - a track claims a run memory only when the merger holds neither
+     - ``test=backpressure``
+     - SKIP cylinder 21 head 0 first 7488 count 2 at 64 lanes and full
+       input rate
+   * - link moves only with a rising edge
+     - ``bm_valid`` gated by ``rst_n`` itself, not by its synchronized copy
+     - ``test=reset_core``
+     - bm_valid and bm_data changed after a rising clk edge
+   * - BIST_START closes the open track
+     - BIST_START starts the test without closing the track
+     - ``test=bist``
+     - RESPONSE ... [BIST_START] arrived ahead of TRACK cylinder 33333
+   * - last track only through END_OF_SCAN
+     - END_OF_SCAN does not close the open track
+     - ``test=reset_rc``, ``test=backpressure``
+     - RESPONSE ... [END_OF_SCAN after the partial sector] arrived ahead of
+       TRACK cylinder 1b00f
+   * - HISTOGRAM_CLEAR in codeword order
+     - the clear does not wait for earlier codewords
+     - ``test=backpressure``
+     - mismatch ... address 2031 data 0000, expected ... data 0001
+   * - no update lost to a clear
+     - the clear writes zeros to all eight bins of the wedge
+     - ``test=backpressure``
+     - mismatch ... address 1030 data 0002, expected ... data 0003
+   * - configuration before any header
+     - the parser drops packets until a HEADER_A after a reset
+     - ``test=reset_core``, ``test=reset_rc``
+     - timed out after 5.0 us waiting for the write before the core reset
+
+The parser fault already fails at the first packet after the reset at the
+start of the run, ahead of the checks after the later resets.
+
 The case generator's own checks were made to fail on faults of the model:
 the grading case's expected records with a run closed by a new track taking
 that track's PAD, the check that the rescanned track of the decode case is
@@ -346,6 +418,31 @@ time: 59 whole codewords became 33, and ten plays of a case, each ending with
 a decode and the records of its last track, became four. The stream of a codeword takes 5.1 us at full rate
 whatever the run, so the time now goes mostly to codewords that a check needs.
 
+The checks for the further cases of the design review lengthened
+``test=backpressure`` by two tracks and ``test=reset_core`` by three resets.
+The same bench check was run before and after that change. Both passed 17 of
+17 items with ``codeword_cycles`` 4,737.
+
+=====================  ===========  ==========  ==========  ==========
+Run                    Before (us)  Before (s)  After (us)  After (s)
+=====================  ===========  ==========  ==========  ==========
+``test=workload``      26           4.4         26          4.2
+``test=decode``        27           3.6         27          4.8
+``test=grading``       57           9.0         57          10.7
+``test=config``        28           4.0         28          4.6
+``test=bist``          21           2.8         21          3.1
+``test=backpressure``  36           4.3         57          10.6
+``test=reset_core``    2            0.2         4           0.7
+``test=reset_rc``      10           1.4         10          1.3
+``test=shift``         6            0.1         6           0.1
+total                  213          29.8        236         39.9
+=====================  ===========  ==========  ==========  ==========
+
+The machine was busier for the second run, whose unchanged runs took 16%
+longer, so the 236 us would take about 34 s at the speed of the first. The
+total stays close to the aim of 40 s under load. The bench check inside the
+mutant run below took 39.9 s as well.
+
 After every reset the runs send their first read in the first cycle that the
 interface allows after release, which follows the third rising edge of
 ``rc_clk``. A
@@ -371,7 +468,9 @@ runs were played on it. After the change,
 ``signoff run signoff/mds.toml --only lock,design,bench,mutants -j 4`` caught
 27 of 30 (90%, at least 85% required) and 18 of 20 in control logic (90%, at
 least 70%), with mutant 9 caught by ``test=grading`` and the other five still
-surviving.
+surviving. The same command, run again after the checks for the further cases
+of the design review were added, gave the same figures and the same five
+survivors.
 
 =======  ===============================================  ==================================================  ====================
 Mutant   Change                                           Effect at the ports                                 Caught by
@@ -445,6 +544,18 @@ The interface leaves open whether a partial codeword dropped by a
 read-channel reset is reported as skipped, and the bench accepts both. The
 5,400 cycles for which ``bm_ready`` may stay low without a skip are not
 tested.
+
+A histogram bin saturates at 65,535, which takes 65,535 codewords of one
+wedge, about 335 ms of input at full rate. No run comes near it, so
+saturation is not tested. The HISTOGRAM_CLEAR check meets only the update of
+the codeword just ahead of the clear, because at full input rate the next
+codeword's update follows about 4,800 cycles later.
+
+The ports do not show whether the merger is still combining the second track
+with the first when the third track claims its run memory, so the ready-link
+tracks of ``test=backpressure`` may pass without meeting that overlap. The
+link check samples ``bm_valid`` and ``bm_data`` 1 ps after each rising edge,
+so a change within that picosecond is not seen.
 
 The bench prints the lane count as the constant 64, since no port tells it.
 The shift run checks only that ``scan_out`` is known, because the RTL ties it

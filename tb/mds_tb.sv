@@ -245,6 +245,34 @@ module mds_tb;
     hold_data = bm_data;
   end
 
+  // bm_valid and bm_data move only with a rising clk edge, also when rst_n falls in mid-cycle
+  logic [64:0] link_after_rise = '0;
+  logic [64:0] link_at_fall = '0;
+  bit          link_rise_sampled = 1'b0;
+  bit          link_fall_sampled = 1'b0;
+
+  always @(posedge clk) begin
+    #0.001;
+    link_after_rise = {bm_valid, bm_data};
+    link_rise_sampled = link_armed;
+  end
+
+  always @(negedge clk) begin
+    if (link_rise_sampled && {bm_valid, bm_data} !== link_after_rise) begin
+      fail($sformatf("bm_valid and bm_data changed after a rising clk edge, from %b %h to %b %h at the falling edge",
+                     link_after_rise[64], link_after_rise[63:0], bm_valid, bm_data));
+    end
+    link_at_fall = {bm_valid, bm_data};
+    link_fall_sampled = link_rise_sampled;
+  end
+
+  function automatic void check_link_before_rise();
+    if (link_fall_sampled && {bm_valid, bm_data} !== link_at_fall) begin
+      fail($sformatf("bm_valid and bm_data changed after a falling clk edge, from %b %h to %b %h before the rising edge",
+                     link_at_fall[64], link_at_fall[63:0], bm_valid, bm_data));
+    end
+  endfunction
+
   function automatic void take(input logic [63:0] record);
     if ($isunknown(record)) begin
       fail($sformatf("bm_data is unknown in a transfer: %h", record));
@@ -346,6 +374,9 @@ module mds_tb;
         edge_time = clk_period / 2.0;
         forever begin
           #(edge_time - $realtime);
+          if (!clk) begin
+            check_link_before_rise();
+          end
           clk = ~clk;
           edge_time += clk_period / 2.0;
         end
@@ -671,14 +702,16 @@ module mds_tb;
     logic [19:0] cylinder = 20'h33333;
     logic [3:0]  head = 4'd2;
 
+    // at OFFSET 15 the second codeword's five bit errors give 15 unsatisfied checks in every iteration
     void'(source.read(REG_BIST_STATUS, 16'h0000, "BIST_STATUS before the test"));
     void'(source.write(REG_LOW_THRESHOLD, 16'd31, "LOW_THRESHOLD 31"));
-    source.sector(cylinder, head, 4, 0);
-    void'(board.expect_record(track_record(cylinder, head, 1, 1'b0, 1'b0), "track closed ahead of BIST_START"));
-    void'(source.expect_sectors(4, 0, 0, RESET_PAD, 1'b0, "region of the track closed ahead of BIST_START"));
-    void'(source.command(REG_END_OF_SCAN, "END_OF_SCAN ahead of BIST_START"));
+    void'(source.write(REG_OFFSET, 16'd15, "OFFSET 15"));
+    source.sector_with_errors(cylinder, head, 4, 0, 0, 5);
+    void'(board.expect_record(track_record(cylinder, head, 1, 1'b0, 1'b0), "open track closed by BIST_START"));
+    void'(source.expect_sectors(4, 0, 0, RESET_PAD, 1'b0, "region of the track closed by BIST_START"));
 
-    // the test waits for the decode, and a sector that arrives meanwhile is skipped
+    // BIST_START right behind the last word of a codeword whose copy has begun, and the next sector
+    // at once, whose codewords start after the command and are skipped
     void'(source.command(REG_BIST_START, "BIST_START"));
     source.sector(cylinder, head, 4, 1);
     wait_sent();
@@ -687,7 +720,11 @@ module mds_tb;
     void'(source.read(REG_BIST_STATUS, 16'h0001, "BIST_STATUS done, no failure"));
     void'(source.read(REG_BIST_FAIL_LOW, 16'h0000, "BIST_FAIL_LOW"));
     void'(source.read(REG_BIST_FAIL_HIGH, 16'h0000, "BIST_FAIL_HIGH"));
-    void'(source.read(histogram_address(4, 0), 16'h0000, "histogram after the BIST"));
+    void'(source.read(REG_UNSATISFIED, 16'd15, "UNSATISFIED_1 of the codeword decoded ahead of the BIST"));
+    wait_sent();
+    wait_settled(5.0, "the BIST status");
+    void'(source.read(histogram_address(4, 0), 16'h0000, "histogram bin 0 after the BIST"));
+    void'(source.read(histogram_address(4, 2), 16'h0000, "histogram bin 2 after the BIST"));
     void'(source.read(REG_SKIPPED, 16'd2, "SKIPPED counts the codewords during the BIST"));
     void'(source.read(REG_DECODED_LOW, 16'd2, "DECODED_LOW after the BIST"));
     void'(source.read(REG_LOW_THRESHOLD, 16'd31, "registers kept through the BIST"));
@@ -699,6 +736,8 @@ module mds_tb;
 
   task automatic test_backpressure();
     realtime release_time;
+    realtime end_of_scan_time;
+    int      last_track;
 
     // random bm_ready under bursts of responses (R2)
     ready_percent = 60;
@@ -714,41 +753,61 @@ module mds_tb;
       wait_settled(5.0, "a burst of packets under random bm_ready");
     end
 
-    // bm_ready low across two track changes (R5)
-    // at OFFSET 15 the posteriors keep their channel values, so the bit errors put the six codewords
-    // in six histogram bins
+    // three one-sector tracks back to back on a ready link, none skipped
+    // at OFFSET 15 the posteriors keep their channel values, so the bit errors put the ten codewords
+    // in six histogram bins of wedge 6
+    // the third track's padded run reaches the first track's but not the second's, so a region built
+    // from the wrong track's runs shows as joined
     set_ready(1'b1);
+    forbid_skip = 1'b1;
     void'(source.write(REG_LOW_THRESHOLD, 16'd31, "LOW_THRESHOLD 31"));
     void'(source.write(REG_OFFSET, 16'd15, "OFFSET 15"));
-    source.sector_with_errors(20'h00020, 4'd0, 6, 0, 1, 2);
+    source.sector_with_errors(20'h00020, 4'd0, 6, 1, 0, 1);
+
+    // the clear waits for the update of the codeword just sent while the next codeword of the wedge is counted
+    void'(source.read(histogram_address(6, 1, 1'b1), 16'd1, "HISTOGRAM_CLEAR behind the first track"));
+    source.sector_with_errors(20'h00021, 4'd0, 6, 4, 1, 2);
+    source.sector_with_errors(20'h00022, 4'd0, 6, 0, 8, 30);
+    void'(board.expect_record(track_record(20'h00020, 4'd0, 1, 1'b0, 1'b0), "first ready track"));
+    void'(source.expect_sectors(6, 1, 1, RESET_PAD, 1'b0, "region of the first ready track"));
+    void'(board.expect_record(track_record(20'h00021, 4'd0, 1, 1'b0, 1'b1), "second ready track"));
+    void'(source.expect_sectors(6, 4, 4, RESET_PAD, 1'b0, "region of the second ready track"));
+    void'(board.expect_record(track_record(20'h00022, 4'd0, 1, 1'b0, 1'b1), "third ready track, first held"));
+    void'(source.expect_sectors(6, 0, 0, RESET_PAD, 1'b0, "region of the third ready track"));
+
+    // bm_ready low from the end of the third track across two track changes (R5)
     wait_sent();
+    forbid_skip = 1'b0;
     set_ready(1'b0);
-    source.sector_with_errors(20'h00021, 4'd0, 6, 0, 8, 30);
+    source.sector_with_errors(20'h00023, 4'd0, 6, 0, 0, 2);
     void'(source.read(REG_ID, BLOCK_ID, "read queued while bm_ready is low"));
 
-    // release 6.5 us after the first codeword of the third track, 2.5 us clear of the decisions on both its codewords
+    // release 6.5 us after the first codeword of the fifth track, 2.5 us clear of the decisions on both its codewords
     release_time = $realtime + (source.pushed - stream_sent + 2 + WORDS_PER_CODEWORD) * RC_PERIOD + 6500.0;
-    source.sector_with_errors(20'h00022, 4'd0, 6, 0, 0, CODEWORD_BITS);
-    void'(board.expect_record(track_record(20'h00020, 4'd0, 1, 1'b0, 1'b0), "first held track"));
-    void'(source.expect_sectors(6, 0, 0, RESET_PAD, 1'b0, "region of the first held track"));
-    void'(board.expect_record(track_record(20'h00021, 4'd0, 1, 1'b0, 1'b1), "second held track"));
+    source.sector_with_errors(20'h00024, 4'd0, 6, 0, 0, CODEWORD_BITS);
+    void'(board.expect_record(track_record(20'h00023, 4'd0, 1, 1'b0, 1'b1), "second held track"));
     void'(source.expect_sectors(6, 0, 0, RESET_PAD, 1'b1, "region of the second held track"));
-    void'(board.expect_record(skip_record(20'h00022, 4'd0, position(6, 0, 0, 0), 1), "codeword skipped while both run memories are held"));
-    void'(board.expect_record(track_record(20'h00022, 4'd0, 1, 1'b0, 1'b1), "track that opened after the release"));
+    void'(board.expect_record(skip_record(20'h00024, 4'd0, position(6, 0, 0, 0), 1), "codeword skipped while both run memories are held"));
+    last_track = board.expect_record(track_record(20'h00024, 4'd0, 1, 1'b0, 1'b1), "track that opened after the release");
     void'(board.expect_record(source.span(position(6, 0, 0, 0), position(6, 0, 1, SEGMENTS - 1), RESET_PAD, 1'b1),
                         "region joined across the skipped codeword"));
     #(release_time - $realtime);
     set_ready(1'b1);
+    wait_sent();
+    end_of_scan_time = $realtime;
     void'(source.command(REG_END_OF_SCAN, "END_OF_SCAN after the held tracks"));
     void'(source.read(REG_SKIPPED, 16'd1, "SKIPPED after the held tracks"));
     void'(source.read(REG_RUN_OVERFLOW, 16'h0000, "RUN_OVERFLOW after the held tracks"));
     drain(20.0, "the records of the held tracks");
+    if (board.pool[last_track].matched && board.pool[last_track].taken < end_of_scan_time) begin
+      fail("the last track of the scan was sent before END_OF_SCAN");
+    end
 
-    // histogram after the held tracks, the skipped codeword in bin 0
+    // histogram after the held tracks, the skipped codeword in bin 0 and one update of bin 1 after its clear
     // ten reads sent at once lost one to the full response queue, since histogram reads take several
     // cycles each, so they go four at a time
     for (int bin = 0; bin < 8; bin++) begin
-      void'(source.read(histogram_address(6, bin), (bin == 5 || bin == 6) ? 16'd0 : 16'd1,
+      void'(source.read(histogram_address(6, bin), (bin == 0) ? 16'd3 : (bin == 2) ? 16'd2 : (bin == 5 || bin == 6) ? 16'd0 : 16'd1,
                         $sformatf("histogram bin %0d after the held tracks", bin)));
       if (bin % 4 == 3) begin
         wait_sent();
@@ -756,7 +815,7 @@ module mds_tb;
       end
     end
     void'(source.read(REG_UNSATISFIED, 16'd2048, "UNSATISFIED_1 of a codeword with every bit wrong"));
-    void'(source.read(REG_DECODED_LOW, 16'd6, "DECODED_LOW counts the skipped codeword"));
+    void'(source.read(REG_DECODED_LOW, 16'd10, "DECODED_LOW counts the skipped codeword"));
     drain(10.0, "the histogram after the held tracks");
   endtask
 
@@ -817,6 +876,36 @@ module mds_tb;
     void'(source.read(REG_DECODED_LOW, 16'h0000, "LLR words after the core reset form no codeword"));
     void'(source.command(REG_END_OF_SCAN, "END_OF_SCAN with no track after the core reset"));
     drain(10.0, "the answers after the core reset");
+
+    // rst_n falling at other points of the clk cycle while records move on a ready link
+    for (int step = 0; step < 3; step++) begin
+      set_ready(1'b0);
+      for (int k = 0; k < 6; k++) begin
+        void'(source.write(REG_RUN_THRESHOLD, 16'd40, "acknowledgement on the link as rst_n falls", 1'b1));
+      end
+      wait_sent();
+      repeat (300) begin
+        @(posedge clk);
+      end
+      set_ready(1'b1);
+      @(posedge clk);
+      #(0.3 + 0.2 * step);
+      if (bm_valid !== 1'b1) begin
+        fail("bm_valid is not 1 as rst_n falls with acknowledgements waiting");
+      end
+      rst_n = 1'b0;
+      repeat (12) begin
+        @(posedge clk);
+      end
+      board.flush(1'b1, $realtime);
+      rise_core_reset();
+
+      // configuration before any header is applied and answered
+      void'(source.write(REG_PAD, 16'(3 + step), "PAD write in the first cycle after the core reset"));
+      void'(source.read(REG_PAD, 16'(3 + step), "PAD read back before any header"));
+      void'(source.read(REG_RUN_THRESHOLD, 16'(RESET_RUN_THRESHOLD), "RUN_THRESHOLD after the core reset"));
+      drain(10.0, "configuration after the core reset");
+    end
   endtask
 
   task automatic test_reset_rc();
@@ -824,8 +913,10 @@ module mds_tb;
     logic [3:0]  head = 4'd6;
     int          acknowledged;
     int          skip_item;
+    int          track_item;
     int          item;
     logic [5:0]  lost_tag;
+    realtime     end_of_scan_time;
 
     // a write inside the FIFO when rc_rst_n falls (R3)
     void'(source.write(REG_LOW_THRESHOLD, 16'd31, "LOW_THRESHOLD 31"));
@@ -861,15 +952,24 @@ module mds_tb;
     end
     rise_rc_reset();
 
+    // configuration in mid-scan, before the next header
+    void'(source.write(REG_RUN_THRESHOLD, 16'd77, "RUN_THRESHOLD write after the read-channel reset in mid-scan"));
+    void'(source.read(REG_RUN_THRESHOLD, 16'd77, "RUN_THRESHOLD read back in mid-scan"));
+
     // the partial codeword may be reported as skipped, and the run ends before it either way
     skip_item = board.expect_record(skip_record(cylinder, head, position(9, 0, 1, 0), 1), "partial codeword reported as skipped", 1'b1);
-    void'(board.expect_record(track_record(cylinder, head, 1, 1'b0, 1'b0), "track of the partial sector"));
+    track_item = board.expect_record(track_record(cylinder, head, 1, 1'b0, 1'b0), "track of the partial sector");
     item = board.expect_record(source.span(position(9, 0, 0, 0), position(9, 0, 0, SEGMENTS - 1), 5, 1'b0),
                          "region before the partial codeword");
     board.depend_on(item, acknowledged, source.span(position(9, 0, 0, 0), position(9, 0, 0, SEGMENTS - 1), RESET_PAD, 1'b0));
+    wait_sent();
+    end_of_scan_time = $realtime;
     void'(source.command(REG_END_OF_SCAN, "END_OF_SCAN after the partial sector"));
     wait_sent();
     wait_settled(20.0, "the records after the read-channel resets");
+    if (board.pool[track_item].matched && board.pool[track_item].taken < end_of_scan_time) begin
+      fail("the only track of the scan was sent before END_OF_SCAN");
+    end
     void'(source.read(REG_DECODED_LOW, 16'd1, "DECODED_LOW counts the complete codeword only"));
     item = source.read(REG_SKIPPED, 16'd1, "SKIPPED after the read-channel resets");
     board.depend_on(item, skip_item, response_record(RESPONSE_READ, source.tag, REG_SKIPPED, 16'd0));
