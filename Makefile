@@ -154,6 +154,7 @@ check-flow:
 	    CHECK_PART=$$part $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_$$part.log 2>&1 || status=1; \
 	    grep '^check:' $(LOGS)/check_flow_$$part.log || status=1; \
 	done; \
+	cmp $(BUILD)/bumps.toml signoff/bumps.toml || { echo "check: FAIL  bump_sources: signoff/bumps.toml is not the flow's"; status=1; }; \
 	exit $$status
 
 # The same check on a copy of the last stage with two macros overlapping and the bm_valid

@@ -17,13 +17,13 @@ set stage [lindex $stages $level]
 set part $::env(CHECK_PART)
 puts "check: note  stage: $stage, part $part"
 
-# open items: rows 'mds:KEY  reason' in the pending list
+# open items: the pending list's own rows, 'KEY  reason' with no colon in the key
 set pending [dict create]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 if {[file exists $pending_file]} {
     set rows [open $pending_file]
     foreach line [split [read $rows] \n] {
-        if {[regexp {^mds:([a-z0-9_]+)\s+(\S.*)$} $line -> key reason]} {
+        if {[regexp {^([a-z0-9_]+)\s+(\S.*)$} $line -> key reason]} {
             dict set pending $key $reason
         }
     }
