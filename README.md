@@ -20,7 +20,7 @@ used the RTL of this commit.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | setup WNS +29.4 ps placed, +30.9 ps routed; hold +13.0 ps at FF | run 008, the flow's own extraction |
+| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | setup WNS +29.4 ps placed (run 008); sign-off on extracted parasitics: setup +24.8 ps, hold +12.6 ps | runs 008, 009 |
 | Shift mode, 250 MHz in four phases | setup and hold met | setup +100.7 ps, hold +13.0 ps routed | run 008 |
 | Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, sign-off bench check |
 | Size | about 80,000 cells; LANES 64 or 32 | 69,491 cells at the first synthesis (run 004), 69,410 now; 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 004, 005 |
@@ -31,10 +31,11 @@ used the RTL of this commit.
 | Signal layers | M1 to M7 | no signal wire above M7, 0 router violations | run 008 |
 | Equivalence | final netlist equal to the RTL | equivalent, scan held off | run 008 |
 | Bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 9 runs pass; 27 of 30 and 18 of 20 caught | sign-off command, `make ci-function` |
-| Insertion delay, skew | at most 380 ps, within 60 ps | not measured yet | open |
+| Insertion delay, skew | at most 380 ps, within 60 ps | not measured yet by the project's own script; port-register skew 5.8 ps by sign-off | open |
 | Hold buffers | under 7% of cell area | not measured yet | open |
-| Static IR drop | 2.4% at each workload's power | not run yet | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the early run passes constraints and taps; the whole run not yet made | open |
+| Static IR drop | 2.4% at each workload's power | functional: 3.12% VDD, 4.51% VSS, with the kit's SRAM power; shift: not run | open, run 009 |
+| Power | | 72.25 mW on `test=workload` at TT, with the kit's SRAM power | run 009 |
+| Sign-off | SIGNOFF PASS | first whole run: 22 checks pass, among them slack, clocks, electrical, DRC, LVS, gatesim, coverage and mutants; structure, crossings and grid pass after the configuration was completed; IR, equivalence and record open | run 009, `signoff/pending` |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate.
@@ -55,9 +56,10 @@ equivalence, four-state and early sign-off checks.
 
 Open:
 
-* the whole sign-off run and its items (extracted timing by the sign-off
-  command, clocks, electrical, power, IR drop, DRC and LVS, gate-level
-  simulation, coverage in CI);
+* the sign-off items in `signoff/pending`: static IR drop over the limit with
+  the kit's SRAM power, equivalence and the RTL comparison to run again with
+  the inserted scan listed, and the recorded figures;
+* coverage in CI;
 * the project's own checks of insertion delay and skew, hold-buffer share,
   the shift simulation through every chain, the trace of each scan register's
   clock to its group's multiplexer, and the shift-mode IR drop;
