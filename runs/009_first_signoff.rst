@@ -40,7 +40,8 @@ structure      pass      build/signoff/fix1, 7 of 7
 crossings      pass      build/signoff/fix1, 6 of 6
 grid           pass      build/signoff/fix1, 7 of 7
 ir             fail      build/signoff/fix1, VDD 3.12% and VSS 4.51% against 2.4%, worst at u_v2c
-equiv, rtl     open      not yet run again
+equiv          pass      build/signoff/fix2, 6 of 6
+rtl            pass      build/signoff/fix2, 7 of 7
 =============  ========  =======================================================================
 
 The drop is worst at the variable-to-check FIFO macros in the south row (VSS

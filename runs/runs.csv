@@ -7,4 +7,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 006,repository top,317.09x196.56,placement,69410,34177,55,31.5,0,,,,"edge-sign read to sign_old +255.7 ps and sign_old to the lanes +85.0 ps at SS, placed, ideal clocks"
 007,repository top,317.09x196.56,final,69410,34177,55,29.9,0,12.4,,0,make ci-flow passed in 689 s; func and shift met on extracted wires; equiv proved
 008,repository top,317.09x196.56,final,69410,34177,55,30.9,0,13.0,,0,"root multiplexers on scan_en; placed WNS 29.4 ps; final figures from the flow check on extracted wires"
-009,repository top,317.09x196.56,sign-off,69410,34177,55,24.8,0,12.6,,0,"first whole sign-off run: 22 passed; IR 3.12% VDD and 4.51% VSS against 2.4%; equiv and rtl to run again with the inserted scan listed"
+009,repository top,317.09x196.56,sign-off,69410,34177,55,24.8,0,12.6,,0,"first whole sign-off run: 22 passed; IR 3.12% VDD and 4.51% VSS against 2.4%; structure, crossings, grid, equiv and rtl pass once the configuration was completed"

@@ -29,13 +29,13 @@ used the RTL of this commit.
 | SLVT share | at most 25% of cells | 3.9% | run 008 |
 | Scan chains | 24, balanced within 2% | 24 chains of 741 to 742 flip-flops | run 008 |
 | Signal layers | M1 to M7 | no signal wire above M7, 0 router violations | run 008 |
-| Equivalence | final netlist equal to the RTL | equivalent, scan held off | run 008 |
+| Equivalence | final netlist equal to the RTL | equivalent, scan held off, in CI (run 008) and by the sign-off command's equiv and rtl checks (run 009) | runs 008, 009 |
 | Bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 9 runs pass; 27 of 30 and 18 of 20 caught | sign-off command, `make ci-function` |
 | Insertion delay, skew | at most 380 ps, within 60 ps | not measured yet by the project's own script; port-register skew 5.8 ps by sign-off | open |
 | Hold buffers | under 7% of cell area | not measured yet | open |
 | Static IR drop | 2.4% at each workload's power | functional: 3.12% VDD, 4.51% VSS, with the kit's SRAM power; shift: not run | open, run 009 |
 | Power | | 72.25 mW on `test=workload` at TT, with the kit's SRAM power | run 009 |
-| Sign-off | SIGNOFF PASS | first whole run: 22 checks pass, among them slack, clocks, electrical, DRC, LVS, gatesim, coverage and mutants; structure, crossings and grid pass after the configuration was completed; IR, equivalence and record open | run 009, `signoff/pending` |
+| Sign-off | SIGNOFF PASS | first whole run: 22 checks pass, among them slack, clocks, electrical, DRC, LVS, gatesim, coverage and mutants; structure, crossings, grid, equiv and rtl pass after the configuration was completed; IR and record open | run 009, `signoff/pending` |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate.
@@ -57,8 +57,7 @@ equivalence, four-state and early sign-off checks.
 Open:
 
 * the sign-off items in `signoff/pending`: static IR drop over the limit with
-  the kit's SRAM power, equivalence and the RTL comparison to run again with
-  the inserted scan listed, and the recorded figures;
+  the kit's SRAM power, and the recorded figures;
 * coverage in CI;
 * the project's own checks of insertion delay and skew, hold-buffer share,
   the shift simulation through every chain, the trace of each scan register's
