@@ -14,9 +14,11 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`, and from the sign-off
-command's checks on the commit that last changed this table. Runs 007 and 008
-used the RTL of this commit.
+The layout and sign-off figures come from runs 008 and 009, recorded in
+`runs/`, made from commit `5cbfdcb`; no RTL file, constraint of the flow or
+layout script that they depend on has changed since. The bench and mutant
+figures come from the sign-off command's checks on commit `ab01adf`, and
+`make ci` passed on a clean clone of that commit.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
