@@ -186,6 +186,30 @@ check-flow-bad:
 	done
 	@echo "check-flow-bad: the check failed on the mutated layout and constraints, as it must"
 
+# clock tree on the final stage: insertion delay and skew per clock at each corner, and the
+# area that hold repair added; the layout tool runs it, because the open timer cannot read
+# the database's newer schema
+CLOCK_PARTS = slow fast area
+.PHONY: check-clocks check-clocks-bad
+check-clocks: $(BUILD)/6_final.odb
+	status=0; \
+	for part in $(CLOCK_PARTS); do \
+	    CLOCK_PART=$$part $(PNR_RUN) flow/check_clocks.tcl > $(LOGS)/check_clocks_$$part.log 2>&1 || status=1; \
+	    grep '^check:' $(LOGS)/check_clocks_$$part.log || status=1; \
+	done; \
+	exit $$status
+
+# the same with limits too tight for any tree, which must fail on every item
+check-clocks-bad: $(BUILD)/6_final.odb
+	for part in slow area; do \
+	    ! CLOCK_PART=$$part CLOCK_LIMIT_PS=100 CLOCK_SKEW_LIMIT_PS=5 HOLD_AREA_LIMIT_PCT=0.1 \
+	        $(PNR_RUN) flow/check_clocks.tcl > $(LOGS)/check_clocks_bad_$$part.log 2>&1 || exit 1; \
+	done
+	for key in clock_insertion_clk clock_skew_clk clock_insertion_rc_clk clock_skew_rc_clk hold_area; do \
+	    grep -h "FAIL  $$key:" $(LOGS)/check_clocks_bad_slow.log $(LOGS)/check_clocks_bad_area.log || { echo "check-clocks-bad: $$key did not fail"; exit 1; }; \
+	done
+	@echo "check-clocks-bad: the check failed on the tightened limits, as it must"
+
 # constraints and taps on the placed design, scan chains stitched
 .PHONY: early
 early: $(BUILD)/3_place.odb
@@ -249,8 +273,14 @@ SIGNOFF_THREADS ?= 8
 bench:
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
+# the sign-off command, then the project's own checks of what it does not measure
 signoff: finish
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS); \
+	status=$$?; \
+	for check in check-floorplan check-flow check-clocks xcheck; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 ci-function:
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci

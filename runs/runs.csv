@@ -8,3 +8,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 007,repository top,317.09x196.56,final,69410,34177,55,29.9,0,12.4,,0,make ci-flow passed in 689 s; func and shift met on extracted wires; equiv proved
 008,repository top,317.09x196.56,final,69410,34177,55,30.9,0,13.0,,0,"root multiplexers on scan_en; placed WNS 29.4 ps; final figures from the flow check on extracted wires"
 009,repository top,317.09x196.56,sign-off,69410,34177,55,24.8,0,12.6,,0,"first whole sign-off run: 22 passed; IR 3.12% VDD and 4.51% VSS against 2.4%; structure, crossings, grid, equiv and rtl pass once the configuration was completed"
+010,repository top,,final,,,,,,,,,"clock checks on the final database of run 008: clk 316.8/202.6 ps insertion and 31.0/22.9 ps skew at SS/FF, rc_clk 259.4/165.7 ps and 14.5/10.1 ps; hold buffers 3.76% of standard-cell area"

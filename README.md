@@ -14,7 +14,7 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 
 ## Targets and results
 
-The layout and sign-off figures come from runs 008 and 009, recorded in
+The layout and sign-off figures come from runs 008 to 010, recorded in
 `runs/`, made from commit `5cbfdcb`; no RTL file, constraint of the flow or
 layout script that they depend on has changed since. The bench and mutant
 figures come from the sign-off command's checks on commit `ab01adf`, and
@@ -33,8 +33,8 @@ figures come from the sign-off command's checks on commit `ab01adf`, and
 | Signal layers | M1 to M7 | no signal wire above M7, 0 router violations | run 008 |
 | Equivalence | final netlist equal to the RTL | equivalent, scan held off, in CI (run 008) and by the sign-off command's equiv and rtl checks (run 009) | runs 008, 009 |
 | Bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 9 runs pass; 27 of 30 and 18 of 20 caught | sign-off command, `make ci-function` |
-| Insertion delay, skew | at most 380 ps, within 60 ps | not measured yet by the project's own script; port-register skew 5.8 ps by sign-off | open |
-| Hold buffers | under 7% of cell area | not measured yet | open |
+| Insertion delay, skew | at most 380 ps, within 60 ps | clk 316.8 ps and 31.0 ps, rc_clk 259.4 ps and 14.5 ps, at SS over every register and SRAM clock pin | run 010 |
+| Hold buffers | under 7% of cell area | 3.76% (6,396 buffers) | run 010 |
 | Static IR drop | 2.4% at each workload's power | functional: 3.12% VDD, 4.51% VSS, with the kit's SRAM power; shift: not run | open, run 009 |
 | Power | | 72.25 mW on `test=workload` at TT, with the kit's SRAM power | run 009 |
 | Sign-off | SIGNOFF PASS | first whole run: 22 checks pass, among them slack, clocks, electrical, DRC, LVS, gatesim, coverage and mutants; structure, crossings, grid, equiv and rtl pass after the configuration was completed; IR and record open | run 009, `signoff/pending` |
@@ -61,9 +61,9 @@ Open:
 * the sign-off items in `signoff/pending`: static IR drop over the limit with
   the kit's SRAM power, and the recorded figures;
 * coverage in CI;
-* the project's own checks of insertion delay and skew, hold-buffer share,
-  the shift simulation through every chain, the trace of each scan register's
-  clock to its group's multiplexer, and the shift-mode IR drop;
+* the project's own shift simulation through every chain, the trace of each
+  scan register's clock to its group's multiplexer, and the shift-mode IR
+  drop;
 * the hand-off views (LEF, Liberty, SPEF, the scan chain description, IR maps);
 * five surviving mutants that no test at the ports can see, listed with their
   reasons in the verification document.
