@@ -210,6 +210,10 @@ check-clocks-bad: $(BUILD)/6_final.odb
 	done
 	@echo "check-clocks-bad: the check failed on the tightened limits, as it must"
 
+# scan: the chain description, the shift simulation and the clock trace of every scan register
+include flow/scan.mk
+include flow/scan_clocks.mk
+
 # constraints and taps on the placed design, scan chains stitched
 .PHONY: early
 early: $(BUILD)/3_place.odb
@@ -228,6 +232,14 @@ ci-flow:
 	$(MAKE) equiv && \
 	$(MAKE) equiv-bad && \
 	$(MAKE) early && \
+	$(MAKE) check-clocks && \
+	$(MAKE) check-clocks-bad && \
+	$(MAKE) check-scan-clocks && \
+	$(MAKE) check-scan-clocks-bad && \
+	$(MAKE) scan-chains && \
+	$(MAKE) scan-chains-bad && \
+	$(MAKE) shift-sim && \
+	$(MAKE) shift-sim-bad && \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # four-state check: no control output is unknown once reset has acted, with every register

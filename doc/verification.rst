@@ -517,6 +517,62 @@ these reasons.
   the result is taken in either case, so only the response moves by one
   cycle, and the interface does not fix the length of the test.
 
+Shift simulation
+----------------
+
+The shift simulation runs the final netlist with the kit's cell models, with
+their timing blocks off, and the SRAM models of ``macros/``. The kit models
+only the regular threshold flavour, so the low and super-low cells take
+run-time copies of the same models under their own names. Every register
+starts unknown. The testbench ``scan_tb`` (``tb/scan/scan_tb.sv``) holds the
+shift mode: ``scan_en``, ``test_mode``, ``rst_n`` and ``rc_rst_n`` at 1, and
+``clk``, ``rc_clk``, ``rc_valid``, ``rc_data`` and ``bm_ready`` at 0. The
+shift clocks have a period of 4 ns, and ``scan_clk<g>`` rises at 8 + g ns.
+
+The bench takes each chain's length L and parity from the scan chain
+description that is traced from the same database. Each group drives a random
+bit on its six ``scan_in`` bits 1.5 ns before every rising edge of its clock
+and samples ``scan_out`` at the same time. The sample before edge n must equal
+the bit driven before edge n - L, complemented where the parity is inverted.
+The first L samples come from the unknown start and are not compared. Every
+later sample is compared, and an unknown value counts as a mismatch. A run
+shifts three times the longest chain plus two cycles, so each chain compares
+at least 2L + 1 bits.
+
+==============  ===============================================================
+Item            Passes when
+==============  ===============================================================
+description     the file holds 24 chains whose group, shift clock and ports
+                agree with their number
+``chain_K``     no mismatch, and at least 2L bits compared
+watchdog        the shift ends in simulated time, and the run within 900 s
+==============  ===============================================================
+
+``make shift-sim`` runs it, and ``make shift-sim-bad`` must see exactly one
+chain fail in each of two runs: a netlist copy in which two neighbours of
+chain 9 have their SI nets swapped, and a description that gives chain 3 one
+register more. The simulation has no delays, so it shows the order, length
+and parity of the chains and that the shift clocks reach every register
+through the root multiplexers and clock gates. Hold, clock skew and the
+lockup latch's timing are left to the shift-mode timing, and capture is not
+simulated.
+
+Scan clock trace
+----------------
+
+``make check-scan-clocks`` reads the final layout and follows each of the 24
+chains from ``scan_in`` to ``scan_out``, so that every scan flip-flop and the
+lockup latch take the phase group of their chain. It traces each of their
+clock pins back through buffers, inverters and clock gates to a root
+multiplexer, which must take the group's own scan clock on B1, the cell's
+functional clock on A1, and ``scan_en`` as its select. Every SRAM clock pin
+must reach a root multiplexer as well. ``make check-scan-clocks-bad`` moves the
+clock pin of one group-1 register onto a group-2 leaf net and cuts the scan
+input of another register, and passes only if the check fails on exactly
+those two items. The check does not count the inverters on a clock path, so
+it does not show which edge a register uses, and it finds the root
+multiplexers by cell and name.
+
 Limits
 ------
 
