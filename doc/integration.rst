@@ -12,45 +12,87 @@ chip's power reaches it from bumps on M9.
 Hand-off views
 --------------
 
-None of the views has been produced yet. The table gives the stage of the flow
-that produces each of them.
+The GDS, the final netlist and the DEF come from the final stage of the flow
+(``make finish``, in ``build/mds/``). ``make views`` writes the other views
+from the final database into ``build/views/``, and ``make check-views``
+compares them with the RTL and the final DEF. The scan chain and phase
+description is committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 43 35
+   :widths: 22 33 45
 
    * - View
+     - Files
      - Contents
-     - Status
    * - GDS
+     - ``6_final.gds``
      - merged layout of the cells, macros and routing
-     - not yet produced, by the final stage after routing
+   * - netlist, DEF
+     - ``6_final.v``, ``6_final.def``
+     - final netlist with the scan chains and root clock multiplexers, and
+       the routed layout
    * - LEF
-     - abstract with pins, blockages up to M7 and the M8 and M9 power
-       straps
-     - not yet produced, from the final database
-   * - Liberty timing model
-     - port timing of ``func`` at the slow and fast corners, with the
-       published insertion delay of ``clk`` and ``rc_clk``
-     - not yet produced, from the final database with extracted parasitics
-   * - netlist
-     - final Verilog netlist with the scan chains and clock multiplexers
-     - not yet produced, by the final stage after routing
+     - ``mds_top.lef``
+     - abstract of the 321.408 x 200.88 um die with the 149 signal pins where
+       the layout placed them (M4 on the west and east edges, M5 on the north
+       and south edges), VDD and VSS as supply pins up to the M9 straps, and
+       an obstruction over the whole die on every layer from M1 to M9
+   * - Liberty
+     - ``mds_top_func_ss.lib``, ``mds_top_func_ff.lib``
+     - timing model of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C):
+       setup and hold of ``rc_valid`` and ``rc_data`` against ``rc_clk`` and
+       of ``bm_ready`` against ``clk``, clock-to-output of ``bm_valid`` and
+       ``bm_data`` from ``clk``, and the insertion delay of both clocks
+   * - Liberty
+     - ``mds_top_shift_ss.lib``, ``mds_top_shift_ff.lib``
+     - the same for ``shift``, with ``scan_in`` and ``scan_out`` bit b timed
+       against ``scan_clk`` b / 6
    * - SPEF
-     - extracted parasitics of the final layout
-     - not yet produced, by extraction after routing
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-     - the mode constraints exist in ``flow/constraints``. The hand-off
-       files with the measured insertion delay are not yet produced.
+     - ``mds_top_ss.spef``, ``mds_top_ff.spef``
+     - parasitics of every signal net, extracted with the platform's rules
    * - scan chain and phase description
-     - the 24 chains with their order, length, phase group and shift clock,
-       and the lockup latch of group 0
-     - not yet produced, by scan insertion after placement
+     - ``views/mds_scan_chains.txt``
+     - the 24 chains with their group, shift clock, ports, length, parity and
+       register order, and the lockup latch of group 0
    * - IR maps
+     - ``mds_top_ir_MODE_NET.png`` and ``.csv``
      - static drop of VDD and VSS in ``func`` and ``shift``, each at the
        workload's own power
-     - not yet produced, by the functional and shift IR runs
+
+Each timing model is written from the routed layout with extracted wires, in
+a session that loads only its own corner, from the mode's constraints without
+their driving cell, so that the top's own drivers set the input slews. Its
+arcs already contain the block's 5% derate and the 10% derate of the SRAMs,
+so the top must not derate the ``mds_top`` cell again. The four files name the
+same cell, and an analysis loads the one model of its mode and corner. The
+model's area is the die's. The platform's extraction rules hold one process
+model, so the two SPEF files carry the same values.
+
+The scan chain and phase description is plain text, traced from the final
+database by ``flow/scan_chains.tcl``, and ``make scan-chains`` fails when the
+committed copy differs from the trace. Lines that begin with ``#`` are
+comments, and the first of them names the generator. A short block gives the
+design and the number of chains, registers and lockup latches. Each chain then
+has a header of one key and value per line (``chain``, ``group``, ``clock``,
+``scan_in``, ``scan_out``, ``length``, ``parity``), its elements from
+``scan_in`` onwards, and a closing ``end`` line. Each element line gives the
+position (1 next to ``scan_in``, or ``lockup`` for the latch, which takes no
+shift cycle), the inversion, the capture clock (``clk`` or ``rc_clk``), the
+instance name as in the final netlist without the Verilog escape, and the
+cell. An inversion of 1 means that the bit at the register's SI is the
+complement of the bit that entered at ``scan_in``. A parity of ``inverted``
+means that ``scan_out`` gives the complement of the bit that entered
+``length`` shift cycles earlier.
+
+Each IR map is drawn from a sign-off IR run by ``make ir-maps IR_DIR=DIR
+MODE=MODE``. The picture shows the worst drop in each 1 um bin, with a scale in
+mV and in percent of the 0.70 V supply of the IR analysis, and marks the worst
+pin and the 2.4% limit. On VSS the drop is the rise above 0 V. The CSV gives,
+for each 5 um bin, the number of supply pins, the worst drop in mV and in
+percent, and the largest current in a grid segment whose middle lies in the
+bin. A macro reports its supply at one point, so its interior is grey in the
+picture and empty in the CSV.
 
 A figure in these views that depends on SRAM timing or power is an estimate,
 because the kit has only a typical view of each macro.

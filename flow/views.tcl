@@ -1,0 +1,87 @@
+set build $::env(BUILD)
+set views $::env(VIEWS_DIR)
+set constraints [file join [file dirname [info script]] constraints]
+set top $::env(DESIGN_TOP)
+set part $::env(VIEWS_PART)
+file mkdir $views
+
+# a line naming this script ahead of the tool's own first line, and a model's area
+proc stamp {file opening closing {area ""}} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {$area ne "" && ![regsub {\n    area : [0-9.]+;} $text "\n    area : $area;" text]} {
+        error "no cell area in $file"
+    }
+    set channel [open $file w]
+    puts -nonewline $channel "${opening}generated-by: flow/views.tcl from $::build/6_final.odb$closing\n$text"
+    close $channel
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# abstract: pins where the layout placed them, and every occupied layer blocked over the die,
+# since no chip-level wire may cross the block
+if {$part eq "lef"} {
+    read_db $build/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    stamp $views/$top.lef "# " ""
+    exit
+}
+
+# one corner and one mode a session, because with two corners loaded the fast model takes
+# the slow clock-to-output
+set mode $::env(VIEWS_MODE)
+switch $part {
+    ss { set libraries $::env(LIB_FILES) }
+    ff { set libraries $::env(FAST_LIB_FILES) }
+    default {
+        puts "views: unknown part '$part'"
+        exit 1
+    }
+}
+foreach lib [concat $libraries $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+}
+read_db $build/6_final.odb
+
+# The mode's constraints without set_driving_cell: the model would count the driver of the
+# clock port into every arc, and the top times its own drivers.
+file mkdir $views/run
+set source [open $constraints/mds_$mode.sdc]
+set sdc $views/run/mds_$mode.sdc
+set copy [open $sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Extracted wires reach the timer through the SPEF file. The functional session of each corner
+# extracts and writes it, and the shift session reads it back.
+set spef $views/${top}_$part.spef
+if {$mode eq "func"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+} elseif {![file exists $spef]} {
+    puts "views: no $spef, write the functional view of this corner first"
+    exit 1
+}
+read_spef $spef
+
+set lib $views/${top}_${mode}_$part.lib
+write_timing_model -library_name ${top}_${mode}_$part -cell_name $top $lib
+
+# the model's area is the die's, as in the abstract, rather than the sum of its cells
+set block [ord::get_db_block]
+set die [$block getDieArea]
+stamp $lib "/* " " */" [format %.4f [expr {[$die dx] * [$die dy] / double([$block getDbUnitsPerMicron]) ** 2}]]
