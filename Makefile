@@ -214,6 +214,9 @@ check-clocks-bad: $(BUILD)/6_final.odb
 include flow/scan.mk
 include flow/scan_clocks.mk
 
+# hand-off views: LEF, a timing model for each mode and corner, SPEF, IR maps
+include flow/views.mk
+
 # constraints and taps on the placed design, scan chains stitched
 .PHONY: early
 early: $(BUILD)/3_place.odb
@@ -240,6 +243,9 @@ ci-flow:
 	$(MAKE) scan-chains-bad && \
 	$(MAKE) shift-sim && \
 	$(MAKE) shift-sim-bad && \
+	$(MAKE) views && \
+	$(MAKE) check-views && \
+	$(MAKE) check-views-bad && \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # four-state check: no control output is unknown once reset has acted, with every register
@@ -281,21 +287,33 @@ cases:
 
 # the sign-off command: sources only, every check, and what CI runs
 SIGNOFF_THREADS ?= 8
-.PHONY: bench signoff ci-function
-bench:
+.PHONY: bench signoff ci-function macro-libs
+
+# SRAM views for sign-off without their power tables; the configuration adds each macro's
+# power at the specification's figure
+MACRO_LIB_COPIES = $(foreach macro,$(MACROS),$(BUILD)/macro_libs/$(macro).lib)
+macro-libs: $(MACRO_LIB_COPIES)
+$(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
+	@mkdir -p $(@D)
+	python3 flow/macro_lib.py $< $@
+
+bench: macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
 # the sign-off command, then the project's own checks of what it does not measure
-signoff: finish
+signoff: finish macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS); \
 	status=$$?; \
-	for check in check-floorplan check-flow check-clocks xcheck; do \
+	signoff run signoff/mds_shift.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/mds-shift || status=1; \
+	for check in check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim xcheck views check-views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory ir-maps IR_DIR=build/signoff/mds MODE=func || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_DIR=build/signoff/mds-shift MODE=shift || status=1; \
 	exit $$status
 
-ci-function:
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+ci-function: macro-libs
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # every step runs, even after a failure, so that one CI log shows them all
 CI_STEPS = generated ci-function xcheck xcheck-bad ci-flow

@@ -26,6 +26,9 @@ foreach name {VDD VSS} {
 # Bumps at a 50 um pitch, VDD and VSS in a checkerboard, centred on the die. Each bump feeds
 # every M9 strap of its net under its 20 um pad, not one point, so that the drop is not
 # overstated; the points go to a TOML fragment for the sign-off's power.sources.
+# The pad meets each strap along the whole of its 20 um, so each strap is fed at four
+# points 5 um apart under the pad rather than at the pad's centre alone.
+set contact_offsets {-7.5 -2.5 2.5 7.5}
 set points(VDD) {}
 set points(VSS) {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -37,7 +40,9 @@ for {set row 0} {$row < $rows} {incr row} {
         foreach strap $straps($net) {
             lassign $strap x1 y1 x2 y2
             if {$x2 > $x - $bump_pad / 2 && $x1 < $x + $bump_pad / 2 && $y1 <= $y && $y <= $y2} {
-                lappend points($net) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] $y]
+                foreach offset $contact_offsets {
+                    lappend points($net) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] [expr {$y + $offset}]]
+                }
                 incr fed
             }
         }
