@@ -119,16 +119,25 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 
 # layout picture, and the congestion map once routed; drawn large so that cells show, then
 # scaled down for the documents
-PICTURE_DEF ?= $(BUILD)/3_place.def
+PICTURE_DEF ?= $(BUILD)/6_final.def
 PICTURE_WIDTH = 640
 .PHONY: picture-congestion
-picture: $(BUILD)/3_place.odb
+picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/layout_full.png -rd target=doc/layout.png -rd width=$(PICTURE_WIDTH)
 
 picture-congestion: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/congestion_full.png -rd target=doc/congestion.png -rd width=$(PICTURE_WIDTH)
+
+# the IR maps of the last sign-off runs of both modes, for the documents
+.PHONY: ir-pictures
+ir-pictures:
+	for mode in func shift; do \
+	    for net in VDD VSS; do \
+	        cp $(VIEWS_DIR)/$(DESIGN_TOP)_ir_$${mode}_$$net.png doc/ir_$${mode}_$$net.png || exit 1; \
+	    done; \
+	done
 
 # a script of one's own in the flow's environment, such as a report on a saved stage
 .PHONY: pnr-script

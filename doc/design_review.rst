@@ -82,7 +82,7 @@ Findings
      - A clock gate whose registers fall in more than one group is cloned,
        one clone per group, when the groups are assigned.
      - the shift simulation through every chain and the clock trace to each
-       group's multiplexer, after the scan insertion run, not yet run
+       group's multiplexer (run 011)
    * - R7
      - Stage 4 read the edge sign straight from the macro. The read (240 ps
        with derate), the 7-to-1 select, the fan-out to the lanes, the
@@ -92,7 +92,7 @@ Findings
      - The edge-sign read is issued at cycle 2 and registered beside the lanes
        at cycle 3, and the SRAM clock pins sit in the middle of the skew
        window.
-     - timing of the first placed netlist at the slow corner, not yet run
+     - timing of the placed netlist at the slow corner (run 006)
    * - R8
      - The kit's SRAM views charge 1.345 pJ on every clock edge whatever the
        chip enable does, about 130 mW for the 27 macros at 1.2 GHz against
@@ -102,8 +102,8 @@ Findings
      - SRAM clocks are gated by their access enables. The power and IR runs
        read copies of the views without power tables and add the
        specification's SRAM power.
-     - the functional and shift IR runs, not yet run, whose records show the
-       SRAM power counted
+     - the functional and shift IR runs, 81 mW and 8.1 mW of SRAM power
+       counted (run 011)
    * - R9
      - A configuration write between sectors took effect inside the previous
        codeword's decode, so its early layers used the old offset and the
@@ -146,7 +146,9 @@ Findings
      - Each bump feeds every M9 strap under its 20 um pad, the mesh reaches
        M9, and SRAM power is counted as in R8. The checkerboard stays,
        because the specification's pitch is between neighbouring bumps.
-     - the functional and shift IR runs, not yet run
+       The M8 and M9 straps are 2 um wide every 6 um, the widest that the
+       rules allow.
+     - the functional and shift IR runs (run 011)
 
 Checked and found sound: the macro areas and the 305 x 191 um core, the north
 row length and the row heights, the pins per edge, the odd write-back latency

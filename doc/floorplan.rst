@@ -122,20 +122,24 @@ M1, M2      0.018 um  0.54 um  rails       cell rows
 M5          0.12 um   5.4 um   vertical    M2, and the macros' M4 supply stripes
 M6          0.288 um  5.4 um   horizontal  M5
 M7          0.544 um  10.8 um  vertical    M6, cut pitch 0.078 um
-M8          1.6 um    10 um    horizontal  M7
-M9          1.6 um    10 um    vertical    M8, cut pitch 0.114 um; the bumps
+M8          2.0 um    6 um     horizontal  M7
+M9          2.0 um    6 um     vertical    M8, cut pitch 0.114 um; the bumps
 ==========  ========  =======  ==========  ==========================================
 
 Each pitch holds one VDD and one VSS strap, half a pitch apart. The M5 straps
 run over the macros and join their M4 supply stripes. The cut pitches keep the
-V6 and V8 arrays at the kit's spacing.
+V6 and V8 arrays at the kit's spacing. M8 and M9 carry no signals, so their
+straps take the rules' widest metal (2 um) at the wide-metal spacing (1 um).
 
 Bumps lie on M9 at a 50 um pitch, VDD and VSS in a checkerboard. The die holds
-7 x 4 of them, centred, 14 of each rail. A 20 um pad covers two M9 straps of
-its own rail, one only at the die's edge, and each bump feeds every strap of
-its rail under its pad. Run 004 gave 28 feed points on VDD and 26 on VSS. ``flow/bumps.tcl`` finds the straps under every pad in the built
-grid and writes the feed points to ``build/mds/bumps.toml`` as the sign-off
-setting ``power.sources``. The grid is built without supply pins, so the bumps
+7 x 4 of them, centred, 14 of each rail. A 20 um pad covers three or four M9
+straps of its own rail, and each bump feeds every strap of its rail under its
+pad. The pad meets a strap along its whole 20 um, so each strap is fed at four
+points 5 um apart under the pad, which gives 200 feed points on each rail
+(run 011). ``flow/bumps.tcl`` finds the straps under every pad in the built
+grid and writes the feed points to ``build/mds/bumps.toml``, and the sign-off
+setting ``power.sources`` takes them from the committed copy
+``signoff/bumps.toml``, which ``make check-flow`` compares with the flow's. The grid is built without supply pins, so the bumps
 are the only feed points.
 
 Phase groups and clock roots

@@ -173,9 +173,19 @@ chip's bump array must place its bumps on the block's bump sites.
 
 The block meets a static drop of 2.4% per rail at the power of each workload,
 which is 3% at 1.25 times that power, measured from its bumps. The drop in the
-package and the bumps is outside that budget and is the chip's. The block's
-power in the two workloads is not yet measured. The SRAMs are counted at 81 mW
-in the functional workload and 8.1 mW in the shift workload.
+package and the bumps is outside that budget and is the chip's. The SRAMs are
+counted at 81 mW in the functional workload and 8.1 mW in the shift workload.
+
+========================  ==========  ==================  ===================
+Workload                  Power       Drop VDD / VSS      Run
+========================  ==========  ==================  ===================
+functional, TT            112.1 mW    1.96% / 1.79%       011
+shift, TT                 32.9 mW     0.34% / 0.27%       011
+========================  ==========  ==================  ===================
+
+The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
+``doc/ir_shift_VDD.png`` and ``doc/ir_shift_VSS.png`` show where the drop
+falls, and the CSV maps of the hand-off give it in 5 um bins.
 
 Test
 ----

@@ -14,37 +14,40 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 
 ## Targets and results
 
-The layout and sign-off figures come from runs 008 to 010, recorded in
-`runs/`, made from commit `5cbfdcb`; no RTL file, constraint of the flow or
-layout script that they depend on has changed since. The bench and mutant
-figures come from the sign-off command's checks on commit `ab01adf`, and
-`make ci` passed on a clean clone of that commit.
+The layout and sign-off figures come from run 011, recorded in `runs/`: the
+flow rebuilt from the power grid on, the whole sign-off with `--record`, the
+shift-mode power and IR run, and the project's own checks, all on commit
+`d171d6a`; no RTL file, constraint of the flow or layout script that they
+depend on has changed since. The bench, coverage and mutant figures come from
+the same sign-off run.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | setup WNS +29.4 ps placed (run 008); sign-off on extracted parasitics: setup +24.8 ps, hold +12.6 ps | runs 008, 009 |
-| Shift mode, 250 MHz in four phases | setup and hold met | setup +100.7 ps, hold +13.0 ps routed | run 008 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, sign-off bench check |
-| Size | about 80,000 cells; LANES 64 or 32 | 69,491 cells at the first synthesis (run 004), 69,410 now; 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 004, 005 |
-| Utilization | 56% | 54.9% of a 62,327 um2 core | run 008 |
-| Outline | 1.6:1 | die 321.41 x 200.88 um, 1.600:1 | run 008 |
-| SLVT share | at most 25% of cells | 3.9% | run 008 |
-| Scan chains | 24, balanced within 2% | 24 chains of 741 to 742 flip-flops | run 008 |
-| Signal layers | M1 to M7 | no signal wire above M7, 0 router violations | run 008 |
-| Equivalence | final netlist equal to the RTL | equivalent, scan held off, in CI (run 008) and by the sign-off command's equiv and rtl checks (run 009) | runs 008, 009 |
-| Bench, mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 9 runs pass; 27 of 30 and 18 of 20 caught | sign-off command, `make ci-function` |
-| Insertion delay, skew | at most 380 ps, within 60 ps | clk 316.8 ps and 31.0 ps, rc_clk 259.4 ps and 14.5 ps, at SS over every register and SRAM clock pin | run 010 |
-| Hold buffers | under 7% of cell area | 3.76% (6,396 buffers) | run 010 |
-| Static IR drop | 2.4% at each workload's power | functional: 3.12% VDD, 4.51% VSS, with the kit's SRAM power; shift: not run | open, run 009 |
-| Power | | 72.25 mW on `test=workload` at TT, with the kit's SRAM power | run 009 |
-| Sign-off | SIGNOFF PASS | first whole run: 22 checks pass, among them slack, clocks, electrical, DRC, LVS, gatesim, coverage and mutants; structure, crossings, grid, equiv and rtl pass after the configuration was completed; IR and record open | run 009, `signoff/pending` |
+| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | sign-off on extracted parasitics: setup +41.3 ps (SS), hold +12.0 ps (FF) | run 011 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +94.4 ps, hold +12.0 ps, sign-off | run 011 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 011 |
+| Size | about 80,000 cells; LANES 64 or 32 | 69,491 cells at the first synthesis (run 004), 69,383 now; 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 004, 005, 011 |
+| Utilization | 56% | 54.9% of a 62,327 um2 core | run 011 |
+| Outline | 1.6:1 | die 321.41 x 200.88 um, 1.600:1 | run 011 |
+| SLVT share | at most 25% of cells | 4.1% (3,148 of 76,789 placed cells) | run 011 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 742 flip-flops; every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 011 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 302.6 ps and 40.8 ps, rc_clk 219.5 ps and 2.7 ps, at SS over every register and SRAM clock pin | run 011 |
+| Hold buffers | under 7% of cell area | 3.83% (6,448 buffers) | run 011 |
+| Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | run 011 |
+| Static IR drop | 2.4% at each workload's power | functional 1.96% VDD, 1.79% VSS at 112.1 mW; shift 0.34% and 0.27% at 32.9 mW; SRAMs at 3 mW and 0.3 mW | run 011 |
+| Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 011, `make equiv` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 9 runs pass; 98.66% lines, 96.95% branches; 27 of 30 and 18 of 20 caught | run 011 |
+| Sign-off | SIGNOFF PASS | all 28 checks that apply passed; the verdict was FAIL only on the record check, whose pending row had nothing left under it, and the record was written | run 011, `runs/signoff.csv` |
 
 The macros have typical-only timing views, so every timing figure above is an
-estimate.
+estimate, and their power is the specification's figure.
+
+<img src="doc/ir_func_VDD.png" alt="static VDD drop in the functional workload" width="480">
 
 ## Status
 
-The design is not signed off.
+The design is not signed off: no whole sign-off run has yet given SIGNOFF PASS
+since the record was written.
 
 Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
 decoder, grading, floorplan and integration documents; the design review table
@@ -52,21 +55,25 @@ decoder, grading, floorplan and integration documents; the design review table
 reference model and its cases; the RTL of every unit at full size with all 27
 macros behind wrappers; the self-checking testbench with nine runs; constraints
 for the functional and shift modes; the flow from synthesis through scan
-insertion, the clock tree, routing and the GDS; and CI, which runs the bench,
-the mutants and the flow through detailed routing with the floorplan, flow,
-equivalence, four-state and early sign-off checks.
+insertion, the clock tree, routing and the GDS; the hand-off views (LEF, a
+timing model for each mode and corner, SPEF, the scan chain and phase
+description in `views/`, IR maps); the project's own checks of the clock
+trees, hold buffers, scan chains, shift, scan clocks, views and four-state
+reset behaviour; and CI, which runs the bench, coverage and mutants and the
+flow through the GDS with those checks.
+
+RTL freeze: the RTL (`rtl/`, with the SRAM models in `macros/`) is frozen at
+commit `2863629`, its last change. The runs of the first full pass called for
+no RTL change. A later change needs a reason from a report, a review or a
+failing test.
 
 Open:
 
-* the sign-off items in `signoff/pending`: static IR drop over the limit with
-  the kit's SRAM power, and the recorded figures;
-* coverage in CI;
-* the project's own shift simulation through every chain, the trace of each
-  scan register's clock to its group's multiplexer, and the shift-mode IR
-  drop;
-* the hand-off views (LEF, Liberty, SPEF, the scan chain description, IR maps);
+* the limit `cells = 160000` states twice the specification's planned size of
+  about 80,000 cells; it stands in `signoff/pending` as `limit_cells`;
 * five surviving mutants that no test at the ports can see, listed with their
-  reasons in the verification document.
+  reasons in the verification document;
+* the SRAMs' timing and power rest on the kit's typical-only views.
 
 Known limits of the design as built: LANES 32 elaborates and synthesizes but is
 not verified, and removes only 9% of the cells rather than a third, because
@@ -80,16 +87,21 @@ The test command, which continuous integration runs on a clean clone:
     make ci
 
 It checks the generated files against their generators, runs the reference
-model's self-test, runs the sign-off command's lock, design, bench and mutant
-checks, takes the full design through the layout flow, and runs the floorplan,
-flow, equivalence and early sign-off checks on the result. Other targets:
+model's self-test, runs the sign-off command's lock, design, bench, coverage
+and mutant checks and the four-state check after reset, takes the full design
+through the layout flow to the GDS, and runs the floorplan, flow, equivalence,
+early sign-off, clock-tree, scan-clock, scan-chain, shift-simulation and
+hand-off-view checks on the result, each also on a bad input that it must
+refuse. Other targets:
 
 | Target | Result |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow through that stage, in `build/mds/` |
 | `make bench` | the sign-off command's lock, design and bench checks |
-| `make signoff` | every sign-off check on the last layout |
-| `make picture` | `doc/layout.png` from the final DEF |
+| `make signoff` | the flow to the GDS, every sign-off check in both modes, the shift-mode power and IR run, the project's own checks, the views and the IR maps |
+| `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
+| `make check-clocks`, `check-scan-clocks`, `scan-chains`, `shift-sim` | the project's own checks on the final layout and netlist |
+| `make picture`, `picture-congestion`, `ir-pictures` | `doc/layout.png`, `doc/congestion.png` and the IR maps in `doc/` |
 | `make cases` | `tests/cases/` from the reference model |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
@@ -115,7 +127,8 @@ model.
 | `macros/` | behavioural models of the four SRAM macros, for simulation |
 | `gen/` | the code and schedule generator |
 | `model/` | the bit-exact reference model and the case generator |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the shift testbench of the netlist in `tb/scan/` |
+| `views/` | the scan chain and phase description, generated from the final layout |
 | `tests/cases/` | generated stimulus and expected results |
 | `flow/` | constraints by mode and one layout script a stage |
 | `tools/` | everything that names a tool |
