@@ -11,6 +11,7 @@ include $(TOOLS_DIR)/equiv.mk
 # four-state simulation: every register and memory starts unknown
 XSIM_RUN = poppy sim --seed 1
 XSIM_CELL_MODELS = macros/ICGx1_ASAP7_75t_R.sv
+XSIM_DEFINE = +define+
 
 # the tools that the flow and its checks call
 .PHONY: tools-present
