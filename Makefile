@@ -219,6 +219,9 @@ check-clocks-bad: $(BUILD)/6_final.odb
 	done
 	@echo "check-clocks-bad: the check failed on the tightened limits, as it must"
 
+# histogram saturation, a run on the RTL alone
+include tb/saturation.mk
+
 # scan: the chain description, the shift simulation and the clock trace of every scan register
 include flow/scan.mk
 include flow/scan_clocks.mk
@@ -325,7 +328,7 @@ ci-function: macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # every step runs, even after a failure, so that one CI log shows them all
-CI_STEPS = generated ci-function xcheck xcheck-bad ci-flow
+CI_STEPS = generated ci-function xcheck xcheck-bad saturation saturation-bad ci-flow
 .PHONY: ci
 ci:
 	@mkdir -p build/ci-logs; passed=0; failed=0; \

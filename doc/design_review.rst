@@ -219,8 +219,9 @@ decisions recorded in the Specification and Interface documents.
      - Bins saturate at 65,535, and the ``HISTOGRAM_CLEAR`` read returns a bin
        and clears it in one read-modify-write.
      - ``test=backpressure``, a clear behind a codeword's update while the
-       next codeword of the wedge is counted. Saturation is not reached in
-       simulation.
+       next codeword of the wedge is counted, and ``test=saturation``, a bin
+       preloaded at 65,534 that reads 65,535 after four codewords and is
+       cleared by ``HISTOGRAM_CLEAR``
    * - 6
      - Configuration packets sent after a reset were dropped with the LLR
        words until the first sector header, so the first sector was decoded

@@ -3,7 +3,8 @@ Verification
 
 The top-level testbench ``mds_tb`` (``tb/mds_tb.sv``, with the package
 ``tb/mds_tb_pkg.sv``) drives ``mds_top``, instantiated once as ``dut``, only
-through its ports. It was written from the interface document and the
+through its ports, except that ``test=saturation`` writes one word of a
+histogram macro. It was written from the interface document and the
 decoding rules, without reference to the RTL. Every run ends with the line
 ``BENCH PASS`` when all its checks passed, and otherwise with ``BENCH FAIL``
 followed by the first failure. A run stops after 12 failures.
@@ -249,6 +250,15 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
      - No bit of ``scan_out`` is unknown after 1,100 shift cycles, which
        flushes a chain of the planned length. In RTL ``scan_out`` is 0.
      -
+   * - ``test=saturation``
+     - After the histogram clear, bin 0 of wedge 300 is preloaded with 65,534
+       and bin 1 with 0xA5C3 by writing the histogram macro directly. Two
+       sectors of that wedge follow (four codewords without errors, all in
+       bin 0), then HISTOGRAM_CLEAR of bin 0 and END_OF_SCAN.
+     - Bin 0 reads 65,534 before the codewords and 65,535 after them. The
+       clear returns 65,535 and the next read 0. Bin 1 keeps 0xA5C3
+       throughout, and DECODED_LOW reads 4.
+     - case 5 of the second review
 
 The histogram part of R9, a codeword's update going to the next sector's
 wedge, shows in ``test=workload``, whose two sectors lie in wedges 5 and 6
@@ -301,7 +311,8 @@ Each check was made to fail once. The checks of the case files were run on
 the RTL with corrupted copies of the current cases. The behavioural checks
 were run against a behavioural stand-in of the block with deliberate faults,
 in the earlier arrangement of runs, and the check code has not changed since.
-All of it was done outside the repository.
+All of it was done outside the repository, except the bin saturation row,
+which ``make saturation-bad`` repeats in CI.
 
 ==================================  ================================================  ==================================================
 Check                               Bad input                                         First failure printed
@@ -328,6 +339,8 @@ response queue depth                the queue holds 3 packets                   
 first cycle after a reset (R3)      words lost for 4 cycles after release             missing read in the first rc_clk cycle
 unknown ``bm_valid``                ``bm_valid`` unknown after reset                  bm_valid is unknown after reset
 unknown ``scan_out``                ``scan_out`` unknown                              scan_out is unknown after 1100 shift cycles
+bin saturation                      a wrapping bin update (``make saturation-bad``)   mismatch: got RESPONSE ... data 0002, expected
+                                                                                      ... data ffff
 ==================================  ================================================  ==================================================
 
 The checks that cover the further cases of the design review were made to
@@ -602,8 +615,12 @@ read-channel reset is reported as skipped, and the bench accepts both. The
 tested.
 
 A histogram bin saturates at 65,535, which takes 65,535 codewords of one
-wedge, about 335 ms of input at full rate. No run comes near it, so
-saturation is not tested. The HISTOGRAM_CLEAR check meets only the update of
+wedge, about 335 ms of input at full rate. ``test=saturation`` therefore
+preloads the bin at 65,534 inside the histogram macro before four codewords
+are sent. Because it reaches inside the design, it is compiled only with
+``HISTOGRAM_PRELOAD``, is run on the RTL by ``make saturation`` and is not
+among the sign-off runs, so saturation is not checked on the netlists, and
+the count is preloaded rather than built up by updates. The HISTOGRAM_CLEAR check meets only the update of
 the codeword just ahead of the clear, because at full input rate the next
 codeword's update follows about 4,800 cycles later.
 

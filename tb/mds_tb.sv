@@ -51,6 +51,11 @@ module mds_tb;
   );
 
   // run settings
+`ifdef HISTOGRAM_PRELOAD
+  localparam bit PRELOAD = 1'b1;
+`else
+  localparam bit PRELOAD = 1'b0;
+`endif
   string   test_name = "";
   string   case_name = "";
   string   case_root = "tests/cases";
@@ -977,6 +982,68 @@ module mds_tb;
     drain(10.0, "reads after the read-channel resets");
   endtask
 
+`ifdef HISTOGRAM_PRELOAD
+  // no run can send the 65,535 codewords of one wedge that saturate a bin, so this run preloads the
+  // bin in the histogram macro. It exists only under HISTOGRAM_PRELOAD, on the RTL, because the bench
+  // also runs on netlists and must not reach inside the design there.
+  localparam int SATURATION_WEDGE = 300;
+  localparam logic [15:0] NEIGHBOUR_VALUE = 16'ha5c3;
+
+  // wedge w holds bin b in bits 16b to 16b + 15 of word w mod 256 of macro w / 256
+  task automatic preload_bin(input int wedge, input int bin, input logic [15:0] value);
+    @(negedge clk);
+    if (wedge < 256) begin
+      dut.u_stats.u_hist0.u_macro.mem[wedge % 256][16 * bin +: 16] = value;
+    end else begin
+      dut.u_stats.u_hist1.u_macro.mem[wedge % 256][16 * bin +: 16] = value;
+    end
+  endtask
+
+  task automatic test_saturation();
+    logic [19:0] cylinder = 20'h05a5a;
+    logic [3:0]  head = 4'd3;
+    int          reads[$];
+    string       remark;
+
+    // a read is held until the clear after reset ends, so the macro is idle once it is answered
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 0), 16'h0000, "bin 0 cleared after the core reset"));
+    wait_sent();
+    wait_settled(5.0, "the read after the histogram clear");
+
+    // bin 0 one below saturation, bin 1 of the same word at a known value
+    preload_bin(SATURATION_WEDGE, 0, 16'hfffe);
+    preload_bin(SATURATION_WEDGE, 1, NEIGHBOUR_VALUE);
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 0), 16'hfffe, "bin 0 preloaded at 65534"));
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 1), NEIGHBOUR_VALUE, "bin 1 preloaded"));
+    wait_sent();
+    wait_settled(5.0, "the preloaded bins");
+
+    // four codewords of the wedge without errors, all in bin 0
+    source.sector(cylinder, head, SATURATION_WEDGE, 0);
+    source.sector(cylinder, head, SATURATION_WEDGE, 1);
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 0), 16'hffff, "bin 0 saturated at 65535 after four codewords"));
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 1), NEIGHBOUR_VALUE, "bin 1 kept through the updates"));
+    reads.push_back(source.read(REG_DECODED_LOW, 16'd4, "DECODED_LOW after four codewords"));
+    wait_sent();
+    wait_settled(60.0, "the reads after four codewords");
+
+    // the clear returns the saturated bin and leaves its neighbour
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 0, 1'b1), 16'hffff, "HISTOGRAM_CLEAR of the saturated bin 0"));
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 0), 16'h0000, "bin 0 after HISTOGRAM_CLEAR"));
+    reads.push_back(source.read(histogram_address(SATURATION_WEDGE, 1), NEIGHBOUR_VALUE, "bin 1 kept through HISTOGRAM_CLEAR"));
+    wait_sent();
+    wait_settled(5.0, "the reads around HISTOGRAM_CLEAR");
+
+    void'(board.expect_record(track_record(cylinder, head, 0, 1'b0, 1'b0), "track of the saturating codewords, no runs"));
+    void'(source.command(REG_END_OF_SCAN, "END_OF_SCAN after the saturation"));
+    drain(20.0, "the end of the scan");
+    foreach (reads[k]) begin
+      remark = board.pool[reads[k]].matched ? "" : " (not as expected)";
+      note($sformatf("read %s: %0d%s", board.pool[reads[k]].label, board.pool[reads[k]].actual[15:0], remark));
+    end
+  endtask
+`endif
+
   // main
   initial begin : main
     board = new();
@@ -1010,8 +1077,9 @@ module mds_tb;
 
     if (!(test_name inside {"shift", "workload", "decode", "grading", "config", "bist", "backpressure", "reset_core",
                             "reset_rc"})
-        && case_name == "") begin
-      fail($sformatf("unknown test '%s'", test_name));
+        && !(test_name == "saturation" && PRELOAD) && case_name == "") begin
+      fail((test_name == "saturation") ? "test saturation needs the bench built with HISTOGRAM_PRELOAD, on the RTL"
+                                       : $sformatf("unknown test '%s'", test_name));
       conclude();
     end
     if (test_name != "shift") begin
@@ -1025,12 +1093,13 @@ module mds_tb;
       "backpressure": running = BACKPRESSURE;
       "reset_core": running = RESET_CORE;
       "reset_rc": running = RESET_RC;
+      "saturation": running = SATURATION;
       default: running = CASES;
     endcase
   end
 
   // one process per run keeps each process small for the simulator's code generator
-  typedef enum {IDLE, SHIFT, CASES, DECODE, CONFIG, BIST, BACKPRESSURE, RESET_CORE, RESET_RC} run_t;
+  typedef enum {IDLE, SHIFT, CASES, DECODE, CONFIG, BIST, BACKPRESSURE, RESET_CORE, RESET_RC, SATURATION} run_t;
 
   run_t running = IDLE;
 
@@ -1098,5 +1167,14 @@ module mds_tb;
     test_reset_rc();
     conclude();
   end
+
+`ifdef HISTOGRAM_PRELOAD
+  initial begin : saturation_run
+    wait (running == SATURATION);
+    settle_after_reset();
+    test_saturation();
+    conclude();
+  end
+`endif
 
 endmodule
