@@ -88,11 +88,12 @@ The test command, which continuous integration runs on a clean clone:
 
 It checks the generated files against their generators, runs the reference
 model's self-test, runs the sign-off command's lock, design, bench, coverage
-and mutant checks and the four-state check after reset, takes the full design
-through the layout flow to the GDS, and runs the floorplan, flow, equivalence,
-early sign-off, clock-tree, scan-clock, scan-chain, shift-simulation and
-hand-off-view checks on the result, each also on a bad input that it must
-refuse. Other targets:
+and mutant checks, the four-state check after reset and the histogram
+saturation run on the RTL, takes the full design through the layout flow to
+the GDS, and runs the floorplan, flow, equivalence, early sign-off,
+clock-tree, scan-clock, scan-chain, shift-simulation and hand-off-view checks
+on the result. Each of the project's own checks also runs on a bad input that
+it must refuse. Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -101,6 +102,7 @@ refuse. Other targets:
 | `make signoff` | the flow to the GDS, every sign-off check in both modes, the shift-mode power and IR run, the project's own checks, the views and the IR maps |
 | `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
 | `make check-clocks`, `check-scan-clocks`, `scan-chains`, `shift-sim` | the project's own checks on the final layout and netlist |
+| `make saturation` | the histogram saturation run on the RTL, with a bin preloaded inside the design |
 | `make picture`, `picture-congestion`, `ir-pictures` | `doc/layout.png`, `doc/congestion.png` and the IR maps in `doc/` |
 | `make cases` | `tests/cases/` from the reference model |
 
