@@ -208,10 +208,11 @@ check-clocks: $(BUILD)/6_final.odb
 	done; \
 	exit $$status
 
-# the same with limits too tight for any tree, which must fail on every item
+# The same with limits of zero, which no built tree meets, so every item must fail. A limit
+# of 5 ps skew was once met by the rc_clk tree (2.7 ps in run 011).
 check-clocks-bad: $(BUILD)/6_final.odb
 	for part in slow area; do \
-	    ! CLOCK_PART=$$part CLOCK_LIMIT_PS=100 CLOCK_SKEW_LIMIT_PS=5 HOLD_AREA_LIMIT_PCT=0.1 \
+	    ! CLOCK_PART=$$part CLOCK_LIMIT_PS=0 CLOCK_SKEW_LIMIT_PS=0 HOLD_AREA_LIMIT_PCT=0 \
 	        $(PNR_RUN) flow/check_clocks.tcl > $(LOGS)/check_clocks_bad_$$part.log 2>&1 || exit 1; \
 	done
 	for key in clock_insertion_clk clock_skew_clk clock_insertion_rc_clk clock_skew_rc_clk hold_area; do \
