@@ -570,6 +570,31 @@ through the root multiplexers and clock gates. Hold, clock skew and the
 lockup latch's timing are left to the shift-mode timing, and capture is not
 simulated.
 
+Layout checks
+-------------
+
+The project's own checks of the layout measure what the sign-off command does
+not. Each also runs on a bad input that it must refuse.
+
+=======================  ==============================================  ==========================================
+Target                   Measures                                        Bad input (``-bad`` target)
+=======================  ==============================================  ==========================================
+``check-floorplan``      outline, utilization, SLVT share, macros,       a macro turned by 90 degrees, ``rc_valid``
+                         pin sides, channel blockages, chain count and   on the east edge, one flip-flop's SE cut
+                         balance, ``scan_en`` on every SE pin, routing
+                         layers
+``check-flow``           unmatched constraints, unconstrained            a mutated layout and constraints
+                         endpoints, slack per mode and corner, illegal
+                         macros, supplies, unrouted nets, router
+                         violations, bump feed points
+``check-clocks``         insertion delay and skew of ``clk`` and         limits of zero
+                         ``rc_clk`` over every register and SRAM clock
+                         pin at SS and FF, hold-buffer share of cell
+                         area
+``check-views``          the hand-off LEF and timing models against the  a LEF without ``bm_valid`` and an FF
+                         RTL ports, the DEF and each other               model with the SS tables
+=======================  ==============================================  ==========================================
+
 Scan clock trace
 ----------------
 
