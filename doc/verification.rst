@@ -583,10 +583,11 @@ Target                   Measures                                        Bad inp
                          pin sides, channel blockages, chain count and   on the east edge, one flip-flop's SE cut
                          balance, ``scan_en`` on every SE pin, routing
                          layers
-``check-flow``           unmatched constraints, unconstrained            a mutated layout and constraints
-                         endpoints, slack per mode and corner, illegal
-                         macros, supplies, unrouted nets, router
-                         violations, bump feed points
+``check-flow``           unmatched constraints, unconstrained            a copy of the layout with two macros
+                         endpoints, slack per mode and corner, illegal   overlapping and ``bm_valid`` unrouted, a
+                         macros, supplies, unrouted nets, router         router short added, the clock period cut
+                         violations, bump feed points                    to 500 ps and a constraint on a missing
+                                                                         port
 ``check-clocks``         insertion delay and skew of ``clk`` and         limits of zero
                          ``rc_clk`` over every register and SRAM clock
                          pin at SS and FF, hold-buffer share of cell
