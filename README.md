@@ -17,9 +17,12 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 The layout and sign-off figures come from run 011, recorded in `runs/`: the
 flow rebuilt from the power grid on, the whole sign-off with `--record`, the
 shift-mode power and IR run, and the project's own checks, all on commit
-`d171d6a`; no RTL file, constraint of the flow or layout script that they
-depend on has changed since. The bench, coverage and mutant figures come from
-the same sign-off run.
+`d171d6a`. Run 012 repeated all of it with `make signoff` on a clean clone of
+commit `bb6af97`, which gave the same layout and SIGNOFF PASS. No RTL file,
+constraint, layout script or sign-off setting has changed since; later commits
+added the histogram saturation run (compiled out of the sign-off bench),
+CI steps and documents. CI (`make ci`) passed 7 of 7 steps on a clean clone of
+commit `8a2089b`, in 26 minutes.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
@@ -37,7 +40,7 @@ the same sign-off run.
 | Static IR drop | 2.4% at each workload's power | functional 1.96% VDD, 1.79% VSS at 112.1 mW; shift 0.34% and 0.27% at 32.9 mW; SRAMs at 3 mW and 0.3 mW | run 011 |
 | Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 011, `make equiv` |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 9 runs pass; 98.66% lines, 96.95% branches; 27 of 30 and 18 of 20 caught | run 011 |
-| Sign-off | SIGNOFF PASS | all 28 checks that apply passed; the verdict was FAIL only on the record check, whose pending row had nothing left under it, and the record was written | run 011, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, record 18 of 18 within 2%; shift power and IR passed | run 012, `make signoff` on a clean clone |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate, and their power is the specification's figure.
@@ -46,8 +49,8 @@ estimate, and their power is the specification's figure.
 
 ## Status
 
-The design is not signed off: no whole sign-off run has yet given SIGNOFF PASS
-since the record was written.
+The sign-off command gives SIGNOFF PASS (run 012), and every own check of the
+project passes. The RTL is frozen.
 
 Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
 decoder, grading, floorplan and integration documents; the design review table
