@@ -91,6 +91,7 @@
       "+test=grading",
       "+test=config",
       "+test=bist",
+      "+test=bist_fault +macro_fault=u_dec.u_esign.u_mem6,u_dec.u_v2c.u_mem2,u_merge.u_runmem0 +macro_fault_word=1",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_rc",

@@ -196,6 +196,12 @@ The runs are selected by plusargs, and Verilator appends ``+period_ns``.
        and 2 read 0 and the registers are kept. The skipped track sends a
        TRACK record with no runs and no previous track.
      -
+   * - ``test=bist_fault``
+     - ``+macro_fault`` names three macros, each with bit 0 of word 1 stuck
+       at 1, and BIST_START on an idle block.
+     - BIST_STATUS reads 3, BIST_FAIL_LOW 0 and BIST_FAIL_HIGH exactly the
+       bits of the named macros (0x0224).
+     - mutants 12 and 15
    * - ``test=backpressure``
      - Eight bursts of eight packets with ``bm_ready`` random and 1 in 60% of
        the cycles. Then five one-sector tracks at OFFSET 15 with every
@@ -295,8 +301,9 @@ By hand::
    obj_dir/bench +test=workload +period_ns=0.8333
 
 The runs and their plusargs are ``+test=workload``, ``+test=decode``,
-``+test=grading``, ``+test=config``, ``+test=bist``, ``+test=backpressure``,
-``+test=reset_core``, ``+test=reset_rc`` and ``+test=shift``. They also run
+``+test=grading``, ``+test=config``, ``+test=bist``, ``+test=bist_fault``
+with its fault plusargs, ``+test=backpressure``, ``+test=reset_core``,
+``+test=reset_rc`` and ``+test=shift``. They also run
 in the four-state simulator, whose command is given in ``tools/``.
 
 Each run is a process of its own in the bench, and the scoreboard, the
@@ -475,25 +482,36 @@ Mutants
 -------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic. Six survived the previous runs, when 26 of 30 and 18 of 20
-were caught. Each survivor was planted by hand in a copy of the RTL and all
-runs were played on it. After the change,
-``signoff run signoff/mds.toml --only lock,design,bench,mutants -j 4`` caught
-27 of 30 (90%, at least 85% required) and 18 of 20 in control logic (90%, at
-least 70%), with mutant 9 caught by ``test=grading`` and the other five still
-surviving. The same command, run again after the checks for the further cases
-of the design review were added, gave the same figures and the same five
-survivors.
+in control logic. Six survived the first runs, when 26 of 30 and 18 of 20
+were caught, and the checks for the further cases of the design review
+caught mutant 9. ``signoff run signoff/mds.toml --only
+lock,design,bench,mutants`` then caught 27 of 30 and 18 of 20. Mutants 12 and
+15 survived only because the bench could not make a macro fail, so the SRAM
+models got an optional fault and the bench the run ``test=bist_fault``. The
+same command then caught 29 of 30 (97%, at least 85% required) and 18 of 20
+in control logic (90%, at least 70%).
+
+The SRAM models in ``macros/`` can hold one data bit stuck in the instances
+that ``+macro_fault`` names, a comma-separated list matched against any part
+of the instance path, so that it also finds the single escaped name of a
+macro in a flat netlist. The word, bit and value are set by
+``+macro_fault_word``, ``+macro_fault_bit`` and ``+macro_fault_value``
+(defaults 0, 0 and 1), and the fault acts on reads. Without ``+macro_fault``
+the models behave as before. ``test=bist_fault`` runs the memory BIST with a
+bit of word 1 stuck at 1 in ``u_dec.u_esign.u_mem6``, ``u_dec.u_v2c.u_mem2``
+and ``u_merge.u_runmem0``, and expects BIST_STATUS 3, BIST_FAIL_LOW 0 and
+BIST_FAIL_HIGH 0x0224 (macros 18, 21 and 25). Named macros that are not
+faulty (``+macro_fault_word=100``) make it fail with BIST_STATUS 1.
 
 =======  ===============================================  ==================================================  ====================
 Mutant   Change                                           Effect at the ports                                 Caught by
 =======  ===============================================  ==================================================  ====================
 9        ``u_runs.track_pad[0]`` held at 0 when a track   a run closed by the next track's header loses one   ``test=grading``
          ends                                             segment of padding on each side when PAD is odd
-12       next value of ``bist_fail`` inverted in          none with working macros
+12       next value of ``bist_fail`` inverted in          BIST_FAIL_HIGH bit 5 clear for a faulty macro       ``test=bist_fault``
          ``u_dec.u_v2c.u_mem2``
-15       ``we_q`` inverted in ``u_dec.u_esign.u_mem6``    none with working macros
-22       ``data_q`` inverted in ``u_merge.u_runmem0``     none with working macros
+15       ``we_q`` inverted in ``u_dec.u_esign.u_mem6``    BIST_FAIL_HIGH bit 2 clear for a faulty macro       ``test=bist_fault``
+22       ``data_q`` inverted in ``u_merge.u_runmem0``     none
 92       ``u_llr`` queue 0 drops its output word          none, the case cannot arise
          whenever it has one
 97       bit 0 of ``drain_count`` inverted while the      the BIST_START response one cycle earlier
@@ -502,21 +520,22 @@ Mutant   Change                                           Effect at the ports   
 
 Mutant 9 is caught by the grading case, whose first track ends with a run
 open and PAD 3, and the run fails with ``mismatch: got REGION 138..145 joined
-0 overflow 0, expected REGION 137..146``. The other five pass every run, for
+0 overflow 0, expected REGION 137..146``. Mutant 12 turns the failure flag
+over in every cycle after its clear, and a failing compare sets it to 0
+instead of 1. The flag therefore ends at the value of a working macro unless
+the last failing compare falls on a cycle of the other parity. With word 1
+stuck at 1 the last failing compare is the read of word 1 in the final
+element, and the flag ends at 0. A bit stuck at 0, or word 0 stuck at 1,
+leaves the mutant unseen, so the catch rests on the choice of fault. Mutant 15
+makes the register file write where the test reads, so it never compares and
+reports no failure for the faulty macro. The other three pass every run, for
 these reasons.
 
-* 12: the failure flag of one register file turns over in every cycle of the
-  test after its clear. The test always takes the same number of cycles, so
-  the flag is taken at the end with the value that a working macro gives. It
-  differs only when a read compares wrong, which needs a faulty macro.
-* 15: the register file reads where the test writes and writes the expected
-  pattern where it reads, so it never compares and ends with zeros, as it
-  does without the change. Outside the test ``we_q`` is not used, and the
-  edge-sign read data is used only behind a read select.
-* 22: the run memory is written and checked with the inverted pattern, so
-  the compares agree and the memory ends with ones instead of zeros. The
-  merger reads only the words that the current and the previous track have
-  written.
+* 22: the run memory is written and checked with the inverted pattern. March
+  C- writes and reads both values at every word, so a stuck bit is found with
+  either pattern and bit 25 is set in both cases. Only the contents left
+  behind differ (ones instead of zeros), and the merger reads only the words
+  that the current and the previous track have written.
 * 92: the word is lost only when queue 0 holds a word in both places while
   another queue is empty, so another macro must be two reads behind macro 0.
   An input write costs one macro one read, input writes go to the macros in

@@ -739,6 +739,65 @@ module mds_tb;
     drain(20.0, "the records after the BIST");
   endtask
 
+  // wrapper instances in BIST number order
+  string bist_macros[27] = '{
+    "u_llr.u_mem0", "u_llr.u_mem1", "u_llr.u_mem2",
+    "u_dec.u_post.u_bank_a0", "u_dec.u_post.u_bank_a1", "u_dec.u_post.u_bank_a2",
+    "u_dec.u_post.u_bank_b0", "u_dec.u_post.u_bank_b1", "u_dec.u_post.u_bank_b2",
+    "u_dec.u_cstate.u_mem", "u_stats.u_hist0", "u_stats.u_hist1",
+    "u_dec.u_esign.u_mem0", "u_dec.u_esign.u_mem1", "u_dec.u_esign.u_mem2", "u_dec.u_esign.u_mem3",
+    "u_dec.u_esign.u_mem4", "u_dec.u_esign.u_mem5", "u_dec.u_esign.u_mem6",
+    "u_dec.u_v2c.u_mem0", "u_dec.u_v2c.u_mem1", "u_dec.u_v2c.u_mem2", "u_dec.u_v2c.u_mem3",
+    "u_dec.u_v2c.u_mem4", "u_dec.u_v2c.u_mem5",
+    "u_merge.u_runmem0", "u_merge.u_runmem1"
+  };
+
+  // the same match as the SRAM models make against their own path
+  function automatic bit names_macro(input string names, input string path);
+    string name;
+    int    start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        name = names.substr(start, i - 1);
+        for (int p = 0; name.len() > 0 && p + name.len() <= path.len(); p++) begin
+          if (path.substr(p, p + name.len() - 1) == name) begin
+            return 1'b1;
+          end
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the SRAM models hold one bit stuck in each macro that +macro_fault names
+  task automatic test_bist_fault();
+    string       names;
+    logic [26:0] expected;
+
+    expected = '0;
+    if ($value$plusargs("macro_fault=%s", names)) begin
+      foreach (bist_macros[k]) begin
+        expected[k] = names_macro(names, {"mds_tb.dut.", bist_macros[k], ".u_macro"});
+      end
+    end
+    if (expected == '0) begin
+      fail("test bist_fault needs +macro_fault naming at least one macro");
+      return;
+    end
+    note($sformatf("faulty macros %07h", expected));
+
+    void'(source.read(REG_BIST_STATUS, 16'h0000, "BIST_STATUS before the test"));
+    void'(source.command(REG_BIST_START, "BIST_START"));
+    wait_sent();
+    wait_settled(300.0, "the memory BIST");
+    void'(source.read(REG_BIST_STATUS, 16'h0003, "BIST_STATUS done, failure"));
+    void'(source.read(REG_BIST_FAIL_LOW, expected[15:0], "BIST_FAIL_LOW, the faulty macros"));
+    void'(source.read(REG_BIST_FAIL_HIGH, 16'(expected[26:16]), "BIST_FAIL_HIGH, the faulty macros"));
+    drain(10.0, "the BIST result");
+  endtask
+
   task automatic test_backpressure();
     realtime release_time;
     realtime end_of_scan_time;
@@ -1075,8 +1134,8 @@ module mds_tb;
       end
     join_none
 
-    if (!(test_name inside {"shift", "workload", "decode", "grading", "config", "bist", "backpressure", "reset_core",
-                            "reset_rc"})
+    if (!(test_name inside {"shift", "workload", "decode", "grading", "config", "bist", "bist_fault", "backpressure",
+                            "reset_core", "reset_rc"})
         && !(test_name == "saturation" && PRELOAD) && case_name == "") begin
       fail((test_name == "saturation") ? "test saturation needs the bench built with HISTOGRAM_PRELOAD, on the RTL"
                                        : $sformatf("unknown test '%s'", test_name));
@@ -1090,6 +1149,7 @@ module mds_tb;
       "decode": running = (case_name == "") ? DECODE : CASES;
       "config": running = CONFIG;
       "bist": running = BIST;
+      "bist_fault": running = BIST_FAULT;
       "backpressure": running = BACKPRESSURE;
       "reset_core": running = RESET_CORE;
       "reset_rc": running = RESET_RC;
@@ -1099,7 +1159,7 @@ module mds_tb;
   end
 
   // one process per run keeps each process small for the simulator's code generator
-  typedef enum {IDLE, SHIFT, CASES, DECODE, CONFIG, BIST, BACKPRESSURE, RESET_CORE, RESET_RC, SATURATION} run_t;
+  typedef enum {IDLE, SHIFT, CASES, DECODE, CONFIG, BIST, BIST_FAULT, BACKPRESSURE, RESET_CORE, RESET_RC, SATURATION} run_t;
 
   run_t running = IDLE;
 
@@ -1144,6 +1204,13 @@ module mds_tb;
     wait (running == BIST);
     settle_after_reset();
     test_bist();
+    conclude();
+  end
+
+  initial begin : bist_fault_run
+    wait (running == BIST_FAULT);
+    settle_after_reset();
+    test_bist_fault();
     conclude();
   end
 

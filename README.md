@@ -39,7 +39,7 @@ commit `8a2089b`, in 26 minutes.
 | Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | run 011 |
 | Static IR drop | 2.4% at each workload's power | functional 1.96% VDD, 1.79% VSS at 112.1 mW; shift 0.34% and 0.27% at 32.9 mW; SRAMs at 3 mW and 0.3 mW | run 011 |
 | Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 011, `make equiv` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 9 runs pass; 98.66% lines, 96.95% branches; 27 of 30 and 18 of 20 caught | run 011 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 98.66% lines, 96.95% branches (run 011); 29 of 30 and 18 of 20 caught (`make ci-function` after the faulty-macro run was added) | runs 011, 013 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, record 18 of 18 within 2%; shift power and IR passed | run 012, `make signoff` on a clean clone |
 
 The macros have typical-only timing views, so every timing figure above is an
@@ -56,7 +56,7 @@ Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
 decoder, grading, floorplan and integration documents; the design review table
 (`doc/design_review.rst`); the code and schedule generator; the bit-exact
 reference model and its cases; the RTL of every unit at full size with all 27
-macros behind wrappers; the self-checking testbench with nine runs; constraints
+macros behind wrappers; the self-checking testbench with ten runs; constraints
 for the functional and shift modes; the flow from synthesis through scan
 insertion, the clock tree, routing and the GDS; the hand-off views (LEF, a
 timing model for each mode and corner, SPEF, the scan chain and phase
@@ -65,16 +65,18 @@ trees, hold buffers, scan chains, shift, scan clocks, views and four-state
 reset behaviour; and CI, which runs the bench, coverage and mutants and the
 flow through the GDS with those checks.
 
-RTL freeze: the RTL (`rtl/`, with the SRAM models in `macros/`) is frozen at
-commit `2863629`, its last change. The runs of the first full pass called for
-no RTL change. A later change needs a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL (`rtl/`) is frozen at commit `2863629`, its last change.
+The runs of the first full pass called for no RTL change. A later change needs
+a reason from a report, a review or a failing test. The SRAM models in
+`macros/`, which only simulation reads, later gained an optional stuck data
+bit for the memory BIST test, because two mutants survived for want of a
+failing macro; without its plusarg they behave as before.
 
 Open:
 
 * the limit `cells = 160000` states twice the specification's planned size of
   about 80,000 cells; it stands in `signoff/pending` as `limit_cells`;
-* five surviving mutants that no test at the ports can see, listed with their
+* three surviving mutants that no test at the ports can see, listed with their
   reasons in the verification document;
 * the SRAMs' timing and power rest on the kit's typical-only views.
 
