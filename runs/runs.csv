@@ -11,3 +11,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 010,repository top,,final,,,,,,,,,"clock checks on the final database of run 008: clk 316.8/202.6 ps insertion and 31.0/22.9 ps skew at SS/FF, rc_clk 259.4/165.7 ps and 14.5/10.1 ps; hold buffers 3.76% of standard-cell area"
 011,repository top,317.09x196.56,sign-off,69383,34209,55,41.3,0,12.0,0,0,"SRAM power at 3 mW and 0.3 mW, M8 and M9 straps 2 um every 6 um: IR 1.96%/1.79% func and 0.34%/0.27% shift; every applicable sign-off check passed, record then written"
 012,repository top,317.09x196.56,sign-off,69383,34209,55,41.3,0,12.0,0,0,"make signoff on a clean clone of bb6af97: SIGNOFF PASS, 29 checks, record 18 of 18 within 2%; shift power and IR passed; every own check passed"
+013,repository top,317.09x196.56,sign-off,69383,34209,55,41.3,0,12.0,0,0,"test=bist_fault with stuck bits in three SRAM models: 29 of 30 and 18 of 20 mutants; make signoff on a clean clone of 0b25061: SIGNOFF PASS"

@@ -17,12 +17,11 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 The layout and sign-off figures come from run 011, recorded in `runs/`: the
 flow rebuilt from the power grid on, the whole sign-off with `--record`, the
 shift-mode power and IR run, and the project's own checks, all on commit
-`d171d6a`. Run 012 repeated all of it with `make signoff` on a clean clone of
-commit `bb6af97`, which gave the same layout and SIGNOFF PASS. No RTL file,
-constraint, layout script or sign-off setting has changed since; later commits
-added the histogram saturation run (compiled out of the sign-off bench),
-CI steps and documents. CI (`make ci`) passed 7 of 7 steps on a clean clone of
-commit `8a2089b`, in 26 minutes.
+`d171d6a`. Runs 012 and 013 repeated all of it with `make signoff` on clean
+clones of commits `bb6af97` and `0b25061`, which gave the same layout and
+SIGNOFF PASS; run 013 added the faulty-macro BIST run. `make ci` passed 7 of
+7 steps on a clean clone of commit `0b25061`, in 28 minutes. Later commits
+changed only records and documents.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
@@ -39,8 +38,8 @@ commit `8a2089b`, in 26 minutes.
 | Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | run 011 |
 | Static IR drop | 2.4% at each workload's power | functional 1.96% VDD, 1.79% VSS at 112.1 mW; shift 0.34% and 0.27% at 32.9 mW; SRAMs at 3 mW and 0.3 mW | run 011 |
 | Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 011, `make equiv` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 98.66% lines, 96.95% branches (run 011); 29 of 30 and 18 of 20 caught (`make ci-function` after the faulty-macro run was added) | runs 011, 013 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, record 18 of 18 within 2%; shift power and IR passed | run 012, `make signoff` on a clean clone |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 99.01% lines, 97.35% branches; 29 of 30 and 18 of 20 caught | run 013 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, record 18 of 18 within 2%; shift power and IR passed | runs 012, 013, `make signoff` on a clean clone |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate, and their power is the specification's figure.
@@ -49,7 +48,7 @@ estimate, and their power is the specification's figure.
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS (run 012), and every own check of the
+The sign-off command gives SIGNOFF PASS (runs 012 and 013), and every own check of the
 project passes. The RTL is frozen.
 
 Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
