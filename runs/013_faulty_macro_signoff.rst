@@ -35,5 +35,5 @@ The shift configuration's power and IR run followed in the same make run
 each of which printed ``check: 0 failed`` (floorplan, flow in three parts,
 clocks in three parts, scan clocks, scan chains, shift simulation, views),
 the four-state runs, the views and the IR maps. The make run ended with exit
-0, 73 minutes after it started. The same commit passed ``make ci`` on a clean clone, 7 of 7 steps in
+0, 70 minutes after it started. The same commit passed ``make ci`` on a clean clone, 7 of 7 steps in
 28 minutes, with 29 of 30 and 18 of 20 mutants caught.
