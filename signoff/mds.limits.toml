@@ -74,3 +74,10 @@ load_ff = 5
 figure = "codeword_cycles_x_lanes"
 value = "bench_codeword_cycles * bench_lanes"
 max = 307200
+
+# outline from RTL freeze: 1.6:1, with the frozen 34,209 um2 of cells, taps and macros at 56% of the core;
+# 2.16 um core margins give a die of 318.3 x 198.9 um (63,300 um2), and the bound leaves 0.1 point of
+# utilization for the row and site grids
+[[goal]]
+figure = "die_area_um2"
+max = 63400
