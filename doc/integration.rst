@@ -2,12 +2,12 @@ Integration
 ===========
 
 The scanner is delivered as one hard block, ``mds`` (top module ``mds_top``),
-built flat with its 27 SRAM macros inside. The die is 321.41 x 200.88 um, as
-set in Floorplan. The read channel abuts the west edge and the buffer manager
-the east edge. Clocks and resets enter at the middle of the north edge, and the
-scan ports are on the south edge. The block routes its signals on M1 to M7 and
-uses M8 and M9 for power only, so chip-level signals do not cross it, and the
-chip's power reaches it from bumps on M9.
+built flat with its 27 SRAM macros inside. The read channel abuts the west
+edge and the buffer manager the east edge. Clocks and resets enter at the
+middle of the north edge, and the scan ports are on the south edge. The block
+routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract
+blocks every layer from M1 to M9 over the whole die, so chip-level wires do not
+cross it, and the chip's power reaches it from bumps on M9.
 
 Hand-off views
 --------------
@@ -96,6 +96,72 @@ picture and empty in the CSV.
 
 A figure in these views that depends on SRAM timing or power is an estimate,
 because the kit has only a typical view of each macro.
+
+Outline and pins
+----------------
+
+The abstract (``mds_top.lef``) gives the outline and the exact place of every
+pin. In run 011 the die measured 321.408 x 200.88 um. Every signal pin lies on
+the die edge, 0.24 um deep and 0.024 um wide, on a routing track of its layer.
+The pins of a group stand at an even pitch in the order below, and Floorplan
+derives their places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 7 9 45 25
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Order
+     - Place
+   * - west
+     - 25
+     - M4
+     - 1.92 um
+     - ``rc_valid``, ``rc_data[0]`` to ``rc_data[23]``, south to north
+     - centred on the logic band between the two macro rows
+   * - east
+     - 66
+     - M4
+     - 0.96 um
+     - ``bm_valid``, ``bm_data[0]`` to ``bm_data[63]``, ``bm_ready``, south
+       to north
+     - centred on the logic band
+   * - north
+     - 8
+     - M5
+     - 1.92 um
+     - ``rst_n``, ``scan_clk0``, ``scan_clk1``, ``clk``, ``rc_clk``,
+       ``scan_clk2``, ``scan_clk3``, ``rc_rst_n``, west to east
+     - centred on the clock entry between posterior banks A and B
+   * - south
+     - 25
+     - M5
+     - 1.92 um
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 11,
+       west to east
+     - starting about 12 um from the west end of the edge
+   * - south
+     - 25
+     - M5
+     - 0.72 um
+     - ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 12 to
+       23, west to east
+     - within the last 21 um of the edge at its east end
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract carries an obstruction over the whole die on every layer from M1
+to M9, and on the threshold-voltage layers, so the chip can route no wire
+across the block and has no feedthrough. Signals reach the block only at the
+pins above, from outside its outline. Inside, signal wires stay on M1 to M7
+(none above M7 in run 011), and M8 and M9 carry only the VDD and VSS meshes.
+VDD and VSS are pins of the abstract on the straps of the power grid, and the
+chip connects them only through the bumps on M9 that Power describes. Layers
+above M9 are not blocked.
 
 Clocks
 ------
