@@ -166,37 +166,122 @@ above M9 are not blocked.
 Clocks
 ------
 
-``clk`` (1.2 GHz) and ``rc_clk`` (900 MHz) are asynchronous to each other, and
-no phase relation between them is needed. Their insertion delay inside the
-block is at most 380 ps and their skew at most 60 ps. The exact value is
-published in the Liberty model after the clock tree is built. The read channel
-and the buffer manager must balance their trees to that insertion delay,
-because the port delays of the block count from the mean clock arrival at its
-registers.
+``clk`` and ``rc_clk`` are asynchronous to each other, and no phase relation
+between them is needed. In shift mode the chip supplies the four shift clocks
+instead, and in functional mode it holds them low.
 
-In shift mode the chip supplies the four shift clocks ``scan_clk0`` to
-``scan_clk3`` at 250 MHz, rising at 0, 1, 2 and 3 ns of the 4 ns period. In
-functional mode they are held low.
+==================  =========  ===============================================  ======
+Clock               Period     Edges                                            Mode
+==================  =========  ===============================================  ======
+``clk``             0.8333 ns                                                   func
+``rc_clk``          1.1111 ns                                                   func
+``scan_clk0..3``    4 ns       ``scan_clk`` *g* rises at g ns and is high 2 ns  shift
+==================  =========  ===============================================  ======
+
+Each clock tree starts at a root multiplexer at the clock entry, which passes
+``clk`` or ``rc_clk`` while ``scan_en`` is 0 and the shift clock of its phase
+group while ``scan_en`` is 1 (Test).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The read channel and the buffer manager balance their trees to the mean
+arrival of the clock at this block's port registers, because every port budget
+counts from it. There are 25 port registers on ``rc_clk`` and 69 on ``clk``.
+The arrivals are measured from the clock port with the driver and the derates
+of the functional constraints. The specification limits the insertion delay to
+380 ps and the skew to 60 ps over every register and SRAM clock pin, and the
+last two rows give those figures. The timing models already contain the trees
+in their port arcs.
+
+.. list-table:: Clock arrival in ps, run 011
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Figure
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``rc_clk`` SS
+     - ``rc_clk`` FF
+   * - mean arrival at the port registers
+     - 266.1
+     - 170.7
+     - 201.9
+     - 133.2
+   * - largest distance of a port register from that mean
+     - 10.0
+     - 6.4
+     - 0.9
+     - 1.3
+   * - latest arrival at any register or SRAM clock pin
+     - 302.6
+     - 193.3
+     - 219.5
+     - 144.8
+   * - skew over those pins
+     - 40.8
+     - 23.3
+     - 2.7
+     - 3.0
 
 Port budgets
 ------------
 
-The neighbours' share of each path is given below, from the mean clock arrival
-at the registers of this block.
+Each port's path is shared between this block and its neighbour from the mean
+clock arrival at the port registers. The neighbour's share is the
+specification's, and the block keeps the rest of the period less the setup
+uncertainty of 3%. The minimum outside delay is 0 on every port, so an input
+may change at the clock's mean arrival and an output does not change before
+it. The hold uncertainty is 8 ps. The slacks below are the worst of each group,
+setup at SS and hold at FF, from the sign-off timing on extracted parasitics
+with 5% OCV. No port path passes through an SRAM.
 
-==========================  ===========  ==========================================
-Ports                       Clock        Neighbour's share
-==========================  ===========  ==========================================
-``rc_valid``, ``rc_data``   ``rc_clk``   390 ps to the west pins
-``bm_ready``                ``clk``      415 ps to the east pin
-``bm_valid``, ``bm_data``   ``clk``      415 ps from the east pins
-``scan_in``, ``scan_out``   phase clock  1.8 ns to or from the south pins, 45% of
-                                         the shift period
-==========================  ===========  ==========================================
+.. list-table:: Port budgets and slack, run 011
+   :header-rows: 1
+   :widths: 22 13 19 12 17 17
+
+   * - Ports
+     - Clock
+     - Neighbour's share
+     - Block's share
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ``rc_valid``, ``rc_data``
+     - ``rc_clk``
+     - 390 ps to the west pins
+     - 688 ps
+     - +496.2 ps
+     - +13.7 ps
+   * - ``bm_ready``
+     - ``clk``
+     - 415 ps to the east pin
+     - 393 ps
+     - +41.3 ps
+     - +39.2 ps
+   * - ``bm_valid``, ``bm_data``
+     - ``clk``
+     - 415 ps from the east pins
+     - 393 ps
+     - +162.0 ps
+     - +50.9 ps
+   * - ``scan_in``
+     - ``scan_clk`` *g*
+     - 1.8 ns to the south pins
+     - 2.08 ns
+     - +1,756.8 ps
+     - +16.3 ps
+   * - ``scan_out``
+     - ``scan_clk`` *g*
+     - 1.8 ns from the south pins
+     - 2.08 ns
+     - +1,616.6 ps
+     - +56.2 ps
 
 Scan port bit ``b`` belongs to ``scan_clk`` *g*, where g is b / 6 rounded
 down. Every input is timed as driven by ``BUFx4_ASAP7_75t_R``. The outputs
-``bm_valid``, ``bm_data`` and ``scan_out`` are timed with a 10 fF load.
+``bm_valid``, ``bm_data`` and ``scan_out`` are timed with a 10 fF load. The
+path from ``bm_ready`` to the link's output register is the block's worst
+setup path in functional mode.
 
 Buffer-manager link
 ~~~~~~~~~~~~~~~~~~~
