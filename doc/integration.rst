@@ -301,19 +301,70 @@ and packets that find the response queue full are counted in
 Resets
 ------
 
-``rst_n`` and ``rc_rst_n`` are active low and may be asserted and released at
-any time, in any order. Each must be held for at least 8 cycles of its
-clock with that clock running. A reset takes effect two or three cycles after
-its input falls, and the block synchronizes both assertion and release. After
-both resets are released, a word may be sent in the first ``rc_clk`` cycle and
-a record may be taken in the first ``clk`` cycle. A word sent while a reset is
-in effect is lost.
+``rst_n`` resets the core and ``rc_rst_n`` the read-channel capture. Both are
+active low and may be asserted and released at any time and in any order. Each
+is synchronized, for assertion and release alike, through two flip-flops in
+each of the two clock domains, because each domain must see both resets. A
+reset must therefore be held for at least 8 cycles of its own clock with both
+clocks running. At power-up both resets are applied. While ``test_mode`` is 1
+the block ignores both.
 
-At power-up both resets must be applied. The core reset also clears the
-histograms, during the 256 cycles after its release, and register reads wait
-until then. A read-channel reset alone leaves the core's statistics, runs,
-histograms and registers as they are. In shift mode both resets are held
-inactive.
+A domain enters reset two or three rising edges of its clock after a reset
+input falls, and leaves it two or three rising edges after the last reset
+input that reaches it rises. The synchronized resets gate ``bm_valid`` and the
+write enable of the read-channel FIFO directly, so no transfer completes while
+the logic behind a port is in reset. The cycles below are those of Interface,
+counted in rising edges of the named clock after the input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Cycle
+   * - ``bm_valid`` forced to 0
+     - from the third ``clk`` edge after ``rst_n`` falls, until the core has
+       left reset
+   * - read-channel words refused
+     - from the third ``rc_clk`` edge after either reset falls
+   * - first read-channel word
+     - driven after the third ``rc_clk`` edge that follows the release of
+       both resets, and taken at the next edge
+   * - first record offered on the link
+     - after the third ``clk`` edge that follows the release of ``rst_n``
+   * - first register read answered after a core reset
+     - once the histogram clear has ended, 256 ``clk`` cycles after release
+
+A word sent on the read channel while a reset is in effect is lost. A word
+that is inside the FIFO when a reset falls may be taken or lost, depending on
+timing. ``bm_ready`` may take any value during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - the whole core (registers to their reset values, counters, the
+       response queue, records not yet sent, run and track state, the parser
+       and the LLR buffer) and both sides of the read-channel FIFO. The
+       histograms are cleared in the 256 cycles after release.
+     - nothing
+   * - ``rc_rst_n`` alone
+     - the read-channel capture, both sides of the FIFO and the parser. A
+       partial codeword is dropped and the LLR buffer freed.
+     - registers, counters, statistics, runs, histograms, the response queue
+       and the link, which keeps sending
+   * - both
+     - as ``rst_n`` alone, and the block leaves reset after the later release
+     - nothing
+
+After any reset the parser drops LLR words until a sector header arrives, and
+takes complete configuration packets at once, so firmware can configure the
+block before the first sector. Reads sent during the histogram clear wait for
+its end.
 
 Power
 -----
