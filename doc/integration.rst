@@ -369,25 +369,79 @@ its end.
 Power
 -----
 
-Bumps lie over the block at a 50 um pitch on M9, VDD and VSS in a
-checkerboard, and each bump feeds every M9 strap under its 20 um pad. The
-chip's bump array must place its bumps on the block's bump sites.
+The block takes VDD and VSS only from bumps that stand over it on M9. The
+bumps form an array centred on the die at a 50 um pitch in both directions,
+with as many columns and rows as fit a 20 um pad inside the die, and VDD and
+VSS alternate in a checkerboard. The bump at the south-west corner of the array
+is VDD. The chip's bump array must place a bump of the right net on every one of
+these sites.
 
-The block meets a static drop of 2.4% per rail at the power of each workload,
-which is 3% at 1.25 times that power, measured from its bumps. The drop in the
-package and the bumps is outside that budget and is the chip's. The SRAMs are
-counted at 81 mW in the functional workload and 8.1 mW in the shift workload.
+Under the bumps, M8 and M9 carry meshes of 2 um straps, one VDD and one VSS
+strap in every 6 um (Floorplan). A bump feeds each M9 strap of its net under its
+pad at four points 5 um apart along the strap, and these points are the only
+sources of the block's IR analysis.
 
-========================  ==========  ==================  ===================
-Workload                  Power       Drop VDD / VSS      Run
-========================  ==========  ==================  ===================
-functional, TT            112.1 mW    1.96% / 1.79%       011
-shift, TT                 32.9 mW     0.34% / 0.27%       011
-========================  ==========  ==================  ===================
+.. list-table:: Bumps, run 011
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - array
+     - 7 columns by 4 rows, 14 VDD and 14 VSS bumps
+   * - centres, from the die's south-west corner
+     - x = 10.704 + 50 i um (i = 0 to 6), y = 25.44 + 50 j um (j = 0 to 3),
+       VDD where i + j is even
+   * - feed points
+     - 200 on VDD and 200 on VSS, listed in ``signoff/bumps.toml``
+
+The specification allows a static drop of 3% per rail at 1.25 times the power
+of each workload. The drop is linear in the current, so the block is held to
+2.4% at the workload's own power, from its bumps to its cells. Drops add
+through the levels, so the chip's own drop in the package, the bumps and its
+redistribution comes on top of these figures.
+
+The power below is that of the testbench run at TT, and the drop is solved at
+the 0.70 V supply of the IR analysis. Each SRAM is counted at the
+specification's 3 mW in the functional workload and 0.3 mW in the shift
+workload, together with the pin power that its view keeps. Both figures are
+therefore estimates.
+
+.. list-table:: Power and static drop at TT, run 011 (estimates)
+   :header-rows: 1
+   :widths: 26 11 11 13 13 26
+
+   * - Workload
+     - Power
+     - SRAMs
+     - Drop VDD
+     - Drop VSS
+     - Worst points (um)
+   * - functional, back-to-back low-SNR codewords at full input rate
+       (``test=workload``)
+     - 112.1 mW
+     - 81.9 mW
+     - 1.96%, 13.7 mV
+     - 1.79%, 12.5 mV
+     - VDD at ``u_dec.u_v2c.u_mem0`` (169.05, 16.08), VSS at
+       ``u_dec.u_v2c.u_mem3`` (210.13, 16.08)
+   * - shift, random data through all chains in the four phases
+       (``test=shift``)
+     - 32.9 mW
+     - 8.1 mW
+     - 0.34%, 2.35 mV
+     - 0.27%, 1.89 mV
+     - VDD at a clock buffer (241.38, 26.73), VSS at a clock buffer
+       (251.80, 198.18)
+
+At 1.25 times the functional power the block's own drop is 2.45% on VDD and
+2.24% on VSS (run 011, estimate), which leaves 0.55% of the 3% for the chip if
+it applies the same limit from its supplies.
 
 The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
 ``doc/ir_shift_VDD.png`` and ``doc/ir_shift_VSS.png`` show where the drop
-falls, and the CSV maps of the hand-off give it in 5 um bins.
+falls. The worst functional drop lies over the variable-to-check register files
+of the south row. The CSV maps of the hand-off give the drop in 5 um bins.
 
 Test
 ----
