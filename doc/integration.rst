@@ -443,19 +443,6 @@ The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
 falls. The worst functional drop lies over the variable-to-check register files
 of the south row. The CSV maps of the hand-off give the drop in 5 um bins.
 
-Test
-----
-
-For shift, ``test_mode`` and ``scan_en`` are set to 1, both resets are held
-inactive, and the four shift clocks run. Chains ``6g`` to ``6g + 5`` shift on
-``scan_clk`` *g*, so the tester launches and compares each group on its
-phase. Capture pulses the functional clocks with ``scan_en`` at 0. The chain
-lengths and orders come from the scan chain and phase description.
-
-The memory BIST is not reached through the test ports. Firmware starts it with
-the ``BIST_START`` command and reads ``BIST_STATUS``, ``BIST_FAIL_LOW`` and
-``BIST_FAIL_HIGH``, as given in Interface.
-
 Firmware
 --------
 
@@ -463,8 +450,8 @@ Firmware controls the block only through configuration packets in the
 read-channel stream, and must keep to the rules below.
 
 * Configure the decoding and statistics registers after reset and before the
-  first sector. Complete packets are accepted at once after a reset, and each
-  codeword uses the registers as they were at its first LLR word.
+  first sector. Each codeword uses the registers as they were at its first LLR
+  word.
 * Change ``PAD`` only between tracks.
 * Send ``END_OF_SCAN`` at the end of every scan. The last track has no
   following header, and its regions are sent only then.
@@ -478,3 +465,155 @@ read-channel stream, and must keep to the rules below.
 
 ``SKIPPED``, ``RUN_OVERFLOW`` and ``RESPONSE_OVERFLOW`` show whether anything
 was lost during a scan.
+
+Test
+----
+
+The block has full scan in 24 chains, driven from the test ports, and a memory
+BIST, which firmware runs in functional mode.
+
+==========  =============  ===========  ====================================  ==========================
+Step        ``test_mode``  ``scan_en``  Clocks                                ``rst_n``, ``rc_rst_n``
+==========  =============  ===========  ====================================  ==========================
+shift       1              1            ``scan_clk0..3`` running,             1
+                                        ``clk`` and ``rc_clk`` low
+capture     1              0            ``clk`` or ``rc_clk`` pulsed,         1
+                                        shift clocks low
+functional  0              0            ``clk`` and ``rc_clk`` running,       as applied
+                                        shift clocks low
+==========  =============  ===========  ====================================  ==========================
+
+During shift ``rc_valid``, ``rc_data`` and ``bm_ready`` are held at 0, and the
+buffer manager ignores the link.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop of the block is a scan flip-flop, 17,802 of them in run 011.
+The chains fall in four phase groups, which are contiguous slices of the die
+from west to east with equal register counts. Group g shifts on ``scan_clk``
+*g*, and its six chains run from ``scan_in[6g + k]`` to ``scan_out[6g + k]``
+for k = 0 to 5, so at most a quarter of the registers switch on any one edge.
+No chain crosses a group.
+
+.. list-table:: Phase groups, run 011
+   :header-rows: 1
+   :widths: 8 13 10 10 33 26
+
+   * - Group
+     - Shift clock
+     - Rising edge
+     - Chains
+     - Lengths
+     - Mean clock arrival, SS and FF
+   * - 0
+     - ``scan_clk0``
+     - 0 ns
+     - 0 to 5
+     - 741, 742, 742, 742, 742, 742
+     - 273.3 ps, 174.8 ps
+   * - 1
+     - ``scan_clk1``
+     - 1 ns
+     - 6 to 11
+     - 741, 742, 742, 741, 742, 742
+     - 251.4 ps, 161.1 ps
+   * - 2
+     - ``scan_clk2``
+     - 2 ns
+     - 12 to 17
+     - 741, 742, 742, 742, 742, 742
+     - 251.3 ps, 161.2 ps
+   * - 3
+     - ``scan_clk3``
+     - 3 ns
+     - 18 to 23
+     - 741, 742, 742, 741, 742, 742
+     - 255.4 ps, 163.0 ps
+
+Each flip-flop passes its bit on from QN, so a chain of odd length delivers the
+complement of the bit that entered it (chains 0, 6, 9, 12, 18 and 21 in run
+011). The scan chain and phase description gives the length, parity and
+register order of every chain. It is traced from the final layout, so it
+changes with every layout. A load or unload takes as many shift cycles as the
+longest chain, 742 in run 011 or 2.968 us at 250 MHz, and the first bits
+shifted into a shorter chain leave it again as fillers.
+
+The scan ports of group g are timed against ``scan_clk`` *g* from its mean
+arrival at the group's 12 port registers, given in the table above. A
+``scan_in`` bit may change at that arrival and must settle within 1.8 ns after
+it. A ``scan_out`` bit settles within 2.08 ns after the arrival and holds until
+the next one.
+
+Chain 0 begins with the 238 registers of ``rc_clk`` (run 011) and passes to
+the ``clk`` registers through the lockup latch ``scan_lockup_0`` (DLLx1), the
+only one in the block. The latch is clocked from the ``rc_clk`` tree, is open
+while its clock is low and takes no shift cycle. In shift both trees carry
+``scan_clk0`` with different insertion delays, and the latch holds the bit
+through the high half of the period, so the first ``clk`` register takes it at
+the next edge, as in the rest of the chain, for any difference between the two
+trees up to half a period.
+
+Clock gates take ``scan_en`` on their test-enable pin and are all open during
+shift. SRAM chip enables are held off while ``scan_en`` is 1, so the macros
+keep their contents through shift. The macros are not scanned.
+
+Switching between shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each root multiplexer is an AND-OR gate that ``scan_en`` selects, without any
+protection against glitches. ``scan_en`` must therefore change only while
+every clock is low. The four shift clocks overlap, so the tester stops all of
+them low before it changes ``scan_en``. ``scan_en`` and ``test_mode`` are
+constant in each timing mode, so the time that their trees take to settle after
+a change is not timed, and the block gives no figure for it. The tester must
+allow that time before the next clock edge.
+
+Capture pulses ``clk`` or ``rc_clk`` with ``scan_en`` at 0 and ``test_mode`` at
+1. The root multiplexers then pass the functional clocks, and the clock gates
+and the SRAM chip enables follow the logic. While ``test_mode`` is 1 the
+internal resets stay inactive. Capture paths are those of ``func``, so capture
+pulses may follow each other at the functional period. Paths between ``clk``
+and ``rc_clk`` are bounded for setup but have no hold check, so one capture
+pulses only one of the two clocks. The macros have no test model, and the
+pattern generator must treat their read data as unknown.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST runs in functional mode on ``clk``, and firmware controls it
+with configuration packets in the read-channel stream (Interface). A March C-
+sequence steps through 256 addresses on all 27 macros at once, each macro
+taking part at the addresses that it has, and the wrapper of each macro
+compares its reads and keeps a sticky failure flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Step
+     - Packet or record
+     - Effect
+   * - start
+     - CFG_WRITE to 0x0011 (``BIST_START``) and its CFG_DATA word
+     - New codewords are skipped, earlier codewords finish their statistics,
+       the open track is closed and its records are sent, and then the test
+       runs.
+   * - end
+     - RESPONSE record of kind 2 with the packet's tag and address 0x0011
+     - The test is done. Every macro holds zeros, the histograms included.
+   * - result
+     - CFG_READ of 0x0012 (``BIST_STATUS``)
+     - 1 when every macro passed and 3 when any failed (bit 0 done, bit 1
+       fail), 0 before the first test
+   * - failing macros
+     - CFG_READ of 0x0013 (``BIST_FAIL_LOW``) and 0x0014
+       (``BIST_FAIL_HIGH``)
+     - one bit for each macro, its BIST number in the specification's memory
+       table, 0 to 15 in ``BIST_FAIL_LOW`` and 16 to 26 in bits 10 to 0 of
+       ``BIST_FAIL_HIGH``
+
+Firmware reads the result once the response has arrived. The interface does not
+fix the length of the test. In the RTL the sequence takes 2,560 cycles of
+``clk`` and a drain of 6 cycles, about 2.1 us. The test runs at 1.2 GHz, and its
+timing through the macros rests on their typical-only views (estimate).
