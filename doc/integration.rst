@@ -155,8 +155,8 @@ Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract carries an obstruction over the whole die on every layer from M1
-to M9, and on the threshold-voltage layers, so the chip can route no wire
-across the block and has no feedthrough. Signals reach the block only at the
+to M9, and on the threshold-voltage layers. The chip can route no wire across
+the block, and the block has no feedthrough. Signals reach the block only at the
 pins above, from outside its outline. Inside, signal wires stay on M1 to M7
 (none above M7 in run 011), and M8 and M9 carry only the VDD and VSS meshes.
 VDD and VSS are pins of the abstract on the straps of the power grid, and the
@@ -304,8 +304,8 @@ Resets
 ``rst_n`` resets the core and ``rc_rst_n`` the read-channel capture. Both are
 active low and may be asserted and released at any time and in any order. Each
 is synchronized, for assertion and release alike, through two flip-flops in
-each of the two clock domains, because each domain must see both resets. A
-reset must therefore be held for at least 8 cycles of its own clock with both
+each of the two clock domains, because either reset clears both sides of the
+read-channel FIFO. A reset must therefore be held for at least 8 cycles of its own clock with both
 clocks running. At power-up both resets are applied. While ``test_mode`` is 1
 the block ignores both.
 
@@ -396,10 +396,10 @@ sources of the block's IR analysis.
      - 200 on VDD and 200 on VSS, listed in ``signoff/bumps.toml``
 
 The specification allows a static drop of 3% per rail at 1.25 times the power
-of each workload. The drop is linear in the current, so the block is held to
-2.4% at the workload's own power, from its bumps to its cells. Drops add
-through the levels, so the chip's own drop in the package, the bumps and its
-redistribution comes on top of these figures.
+of each workload. Because the drop is linear in the current, the block is held
+to 2.4% at the workload's own power, from its bumps to its cells. The chip's
+own drop in the package, the bumps and its redistribution adds to these
+figures.
 
 The power below is that of the testbench run at TT, and the drop is solved at
 the 0.70 V supply of the IR analysis. Each SRAM is counted at the
@@ -531,11 +531,11 @@ No chain crosses a group.
      - 741, 742, 742, 741, 742, 742
      - 255.4 ps, 163.0 ps
 
-Each flip-flop passes its bit on from QN, so a chain of odd length delivers the
-complement of the bit that entered it (chains 0, 6, 9, 12, 18 and 21 in run
-011). The scan chain and phase description gives the length, parity and
-register order of every chain. It is traced from the final layout, so it
-changes with every layout. A load or unload takes as many shift cycles as the
+Each flip-flop passes its bit on from QN, and a chain can deliver the
+complement of the bit that entered it. In run 011 the chains of odd length did
+(chains 0, 6, 9, 12, 18 and 21). The scan chain and phase description gives
+the length, parity and register order of every chain. It is traced from the
+final layout and changes with every layout. A load or unload takes as many shift cycles as the
 longest chain, 742 in run 011 or 2.968 us at 250 MHz, and the first bits
 shifted into a shorter chain leave it again as fillers.
 
@@ -555,7 +555,7 @@ the next edge, as in the rest of the chain, for any difference between the two
 trees up to half a period.
 
 Clock gates take ``scan_en`` on their test-enable pin and are all open during
-shift. SRAM chip enables are held off while ``scan_en`` is 1, so the macros
+shift. SRAM chip enables are held off while ``scan_en`` is 1, and the macros
 keep their contents through shift. The macros are not scanned.
 
 Switching between shift and capture
@@ -563,19 +563,19 @@ Switching between shift and capture
 
 Each root multiplexer is an AND-OR gate that ``scan_en`` selects, without any
 protection against glitches. ``scan_en`` must therefore change only while
-every clock is low. The four shift clocks overlap, so the tester stops all of
-them low before it changes ``scan_en``. ``scan_en`` and ``test_mode`` are
-constant in each timing mode, so the time that their trees take to settle after
-a change is not timed, and the block gives no figure for it. The tester must
-allow that time before the next clock edge.
+every clock is low. Because the four shift clocks overlap, the tester stops all
+of them low before it changes ``scan_en``. ``scan_en`` and ``test_mode`` are
+constant in each timing mode, and the time that their trees take to settle
+after a change is not timed. The block gives no figure for it, and the tester
+must allow that time before the next clock edge.
 
 Capture pulses ``clk`` or ``rc_clk`` with ``scan_en`` at 0 and ``test_mode`` at
 1. The root multiplexers then pass the functional clocks, and the clock gates
 and the SRAM chip enables follow the logic. While ``test_mode`` is 1 the
-internal resets stay inactive. Capture paths are those of ``func``, so capture
-pulses may follow each other at the functional period. Paths between ``clk``
-and ``rc_clk`` are bounded for setup but have no hold check, so one capture
-pulses only one of the two clocks. The macros have no test model, and the
+internal resets stay inactive. Two capture pulses may follow each other at the
+functional period, because capture paths are those of ``func``. One capture
+pulses only one of the two clocks, because paths between ``clk`` and
+``rc_clk`` are bounded for setup but have no hold check. The macros have no test model, and the
 pattern generator must treat their read data as unknown.
 
 Memory BIST
