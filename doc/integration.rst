@@ -280,8 +280,8 @@ with 5% OCV. No port path passes through an SRAM.
 Scan port bit ``b`` belongs to ``scan_clk`` *g*, where g is b / 6 rounded
 down. Every input is timed as driven by ``BUFx4_ASAP7_75t_R``. The outputs
 ``bm_valid``, ``bm_data`` and ``scan_out`` are timed with a 10 fF load. The
-path from ``bm_ready`` to the link's output register is the block's worst
-setup path in functional mode.
+path from ``bm_ready`` to the link's output register was the block's worst
+setup path in functional mode in run 011.
 
 Buffer-manager link
 ~~~~~~~~~~~~~~~~~~~
@@ -440,8 +440,8 @@ it applies the same limit from its supplies.
 
 The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
 ``doc/ir_shift_VDD.png`` and ``doc/ir_shift_VSS.png`` show where the drop
-falls. The worst functional drop lies over the variable-to-check register files
-of the south row. The CSV maps of the hand-off give the drop in 5 um bins.
+falls. In run 011 the worst functional drop lay over the variable-to-check
+register files of the south row. The CSV maps of the hand-off give the drop in 5 um bins.
 
 Firmware
 --------
