@@ -14,9 +14,10 @@ coordinates.
 Outline
 -------
 
-The core is sized for 56% utilization, counting cells, taps and macros
-against the core area, as placed (after the scan flip-flops are swapped in and
-placement repair has run).
+The outline was frozen with the RTL at 1.6:1 and 56% utilization, counting
+cells, taps and macros against the core area, as placed (after the scan
+flip-flops are swapped in and placement repair has run). The areas are those
+placed in run 011, the last run before the freeze.
 
 =============================================  ============
 Item                                           Area
@@ -26,30 +27,41 @@ Item                                           Area
 6 x ``fakeregfile_64x64`` (8.36 x 28 um)       1,405 um2
 2 x ``fakeram_256x64`` (16.72 x 42 um)         1,404 um2
 macros                                         21,629 um2
-standard cells and taps, placed (run 003)      12,525 um2
-total                                          34,154 um2
+standard cells, placed (run 011)               12,305 um2
+tap cells (run 011)                            275 um2
+total                                          34,209 um2
 =============================================  ============
 
-The plan's estimate of 11,000 um2 of cells gave a core of about 305 x 191 um.
-The placed design of run 003 holds 12,525 um2 of cells and taps, which in that
-core of 58,301 um2 is 58.6% (run 002 placed at 59% there). At 56% the core
-needs 34,154 / 0.56 = 60,989 um2.
+At 56% the core needs 34,209 / 0.56 = 61,087 um2. The core height is a whole
+number of rows (0.27 um) such that a macro flush with the north edge also has
+its bottom edge on the M4 track pitch of 0.048 um, which puts the macros' M4
+pins on tracks. Row counts that are a multiple of 8 (2.16 um) meet both grids.
+With the core margin of 2.16 um on every side, the die is 4.32 um larger than
+the core in each direction, and its width is 1.6 times its height.
 
-The core height is a whole number of rows (0.27 um) such that a macro flush
-with the north edge also has its bottom edge on the M4 track pitch of
-0.048 um, which puts the macros' M4 pins on tracks. Row counts that are a
-multiple of 8 meet both grids. 720 rows would give 60,970 um2, just short of
-the need, so the core has 728 rows (196.56 um), and the room left over takes
-up later growth of the RTL. The width is then chosen so that the die, with its
-margin of 2.16 um on every side, is exactly 1.6 times its height.
+=========  ============  ============  ============  ===========  ===========
+Rows       Core height   Die height    Die width     Core area    Utilization
+=========  ============  ============  ============  ===========  ===========
+712        192.24 um     196.56 um     314.50 um     59,628 um2   57.4%
+720        194.40 um     198.72 um     317.95 um     60,970 um2   56.1%
+728        196.56 um     200.88 um     321.41 um     62,327 um2   54.9%
+=========  ============  ============  ============  ===========  ===========
+
+720 rows give the core nearest 56%. The die of 317.952 x 198.72 um is exactly
+1.6:1, and the core width of 313.632 um is a whole number of sites (5,808 of
+0.054 um). The frozen areas fill 56.1% of that core. The specification's
+limits bound the die area at 63,400 um2, and this die has 63,183 um2.
 
 =============  ===================  ====================
 Outline        Size                 Area
 =============  ===================  ====================
-die            321.41 x 200.88 um   64,564 um2 (1.6:1)
-core           317.09 x 196.56 um   62,327 um2
-rows           728 of 5,872 sites   0.27 um x 0.054 um
+die            317.95 x 198.72 um   63,183 um2 (1.6:1)
+core           313.63 x 194.40 um   60,970 um2
+rows           720 of 5,808 sites   0.27 um x 0.054 um
 =============  ===================  ====================
+
+Runs 001 to 013 used the 728-row core (321.41 x 200.88 um die) at 54.9%,
+which left room for changes of the RTL before the freeze.
 
 Macros
 ------
@@ -63,10 +75,11 @@ edge, so that every pin faces an open channel. An 8 um channel separates the
 pairs, and the 20 um clock entry separates bank A from bank B.
 
 The row is 12 x 16.72 + 4 x 8 + 20 = 252.64 um long. It is centred in the
-317.09 um core, which leaves 32.22 um at each end (32.24 um after the start is
-snapped to the site grid) for the read-channel logic at the west end and the
-statistics and merger at the east end. The row is 84 um high, which leaves a
-band of 196.56 - 84 - 42 = 70.56 um above the tallest south macro.
+313.63 um core, which leaves 30.50 um at each end (30.51 um at the west end
+after the start is snapped to the site grid) for the read-channel logic at the
+west end and the statistics and merger at the east end. The row is 84 um high,
+which leaves a band of 194.4 - 84 - 42 = 68.4 um above the tallest south
+macro.
 
 The south row holds the seven edge-sign register files and the six
 variable-to-check register files, flush with the core's south edge, in the
@@ -132,15 +145,16 @@ V6 and V8 arrays at the kit's spacing. M8 and M9 carry no signals, so their
 straps take the rules' widest metal (2 um) at the wide-metal spacing (1 um).
 
 Bumps lie on M9 at a 50 um pitch, VDD and VSS in a checkerboard. The die holds
-7 x 4 of them, centred, 14 of each rail. A 20 um pad covers three or four M9
+6 x 4 of them, centred, 12 of each rail. A 20 um pad covers three or four M9
 straps of its own rail, and each bump feeds every strap of its rail under its
 pad. The pad meets a strap along its whole 20 um, so each strap is fed at four
-points 5 um apart under the pad, which gives 200 feed points on each rail
-(run 011). ``flow/bumps.tcl`` finds the straps under every pad in the built
+points 5 um apart under the pad, which gives 176 feed points on each rail
+(run 014). The 317.95 um die takes six columns, since a seventh would need
+6 x 50 + 20 = 320 um. ``flow/bumps.tcl`` finds the straps under every pad in the built
 grid and writes the feed points to ``build/mds/bumps.toml``, and the sign-off
 setting ``power.sources`` takes them from the committed copy
-``signoff/bumps.toml``, which ``make check-flow`` compares with the flow's. The grid is built without supply pins, so the bumps
-are the only feed points.
+``signoff/bumps.toml``, which ``make check-flow`` compares with the flow's.
+The grid is built without supply pins, so the bumps are the only feed points.
 
 Phase groups and clock roots
 ----------------------------
@@ -153,8 +167,9 @@ phase groups are drawn after a first global placement: four slices from west
 to east with equal register counts, the ``rc_clk`` registers all in group 0.
 
 The kit has no multiplexer cell, so each root multiplexer is an AO22x2 whose
-select is ``test_mode`` and its inverse. There is one per group on ``clk`` and
-one on ``rc_clk``, all at the clock entry. A clock gate whose registers fall in
+select is ``scan_en`` and its inverse, so shift runs on the group's scan clock
+and capture, with ``scan_en`` low, on the functional clocks. There is one per
+group on ``clk`` and one on ``rc_clk``, all at the clock entry. A clock gate whose registers fall in
 several groups is cloned, one copy per group, and a gate that drives only an
 SRAM joins the group of its place. The tree builder makes no further copies of
 gates, so every register stays on its own group's multiplexer.
@@ -178,10 +193,11 @@ Checks
 ------
 
 ``make check-floorplan`` holds the placed design to this floorplan: the
-outline, utilization, SLVT share, macro count, orientation, placement and
-edges, the halo around every macro, a soft blockage in every channel, the pin
-edges and layers, the scan chains once stitched and their balance, and the
-routing layers in the flow's settings and in the layout. ``make
-check-floorplan-bad`` runs the same check on a copy of the placed design with
-one macro turned by 90 degrees and one pin moved to the wrong edge, and
-passes only if the check fails on both.
+outline, utilization at 56% within half a point, SLVT share, macro count,
+orientation, placement and edges, the halo around every macro, a soft blockage
+in every channel, the pin edges and layers, the scan chains once stitched and
+their balance, and the routing layers in the flow's settings and in the
+layout. ``make check-floorplan-bad`` runs the same check on a copy of the
+placed design with one macro turned by 90 degrees, one pin moved to the wrong
+edge, the scan enable cut off and one row that spans the whole die (a core of
+317.95 x 194.4 um, 55.3%), and passes only if the check fails on each.

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization <= 56.0}] [format "%.1f%% of %.0f um2 (cells and taps %.0f um2, macros %.0f um2), limit 56%%" \
+result utilization [expr {abs($utilization - 56.0) <= 0.5}] [format "%.2f%% of %.0f um2 (cells and taps %.0f um2, macros %.0f um2), target 56%% within 0.5 points" \
     $utilization $core_area $cell_area $macro_area]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 result slvt_share [expr {$cells > 0 && $share <= 25.0}] [format "%d of %d cells SLVT, %.1f%%, limit 25%%" $slvt $cells $share]

@@ -6,7 +6,7 @@ read_def $::env(PICTURE_DEF)
 
 # the global route of the placed, clocked design, drawn as the congestion heat map
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 save_image -width 2700 \
     -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \

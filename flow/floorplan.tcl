@@ -5,10 +5,10 @@ link_design $::env(DESIGN_TOP)
 read_sdc $constraints/mds_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# outline: die at 1.6:1, core on the row and M4 grids (728 rows of 0.27 um, 5872 sites of 0.054 um)
+# outline: die at 1.6:1, core on the row and M4 grids (720 rows of 0.27 um, 5808 sites of 0.054 um)
 set margin 2.16
-set core_width 317.088
-set core_height 196.56
+set core_width 313.632
+set core_height 194.4
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
