@@ -8,9 +8,11 @@ VIEW_LOGS = $(VIEWS_DIR)/logs
 .PHONY: views check-views check-views-bad ir-maps
 views: $(BUILD)/6_final.odb
 	mkdir -p $(VIEW_LOGS)
-	start=$$(date +%s); \
-	VIEWS_PART=lef $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/lef.log 2>&1 || { tail $(VIEW_LOGS)/lef.log; exit 1; }; \
-	echo "views: lef in $$(( $$(date +%s) - start )) s"
+	for part in lef netlist; do \
+	    start=$$(date +%s); \
+	    VIEWS_PART=$$part $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$$part.log 2>&1 || { tail $(VIEW_LOGS)/$$part.log; exit 1; }; \
+	    echo "views: $$part in $$(( $$(date +%s) - start )) s"; \
+	done
 	for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
 	        start=$$(date +%s); \

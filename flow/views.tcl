@@ -5,11 +5,13 @@ set top $::env(DESIGN_TOP)
 set part $::env(VIEWS_PART)
 file mkdir $views
 
-# a line naming this script ahead of the tool's own first line, and a model's area
+# A line naming this script, and a model's area. The writer's own first line names the
+# layout tool and its build, which the tools folder records, so it is dropped.
 proc stamp {file opening closing {area ""}} {
     set channel [open $file]
     set text [read $channel]
     close $channel
+    regsub {^[^\n]*generated-by:[^\n]*\n} $text {} text
     if {$area ne "" && ![regsub {\n    area : [0-9.]+;} $text "\n    area : $area;" text]} {
         error "no cell area in $file"
     }
@@ -29,6 +31,22 @@ if {$part eq "lef"} {
     read_db $build/6_final.odb
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
     stamp $views/$top.lef "# " ""
+    exit
+}
+
+# Netlist with supplies for the chip's LVS. VDD and VSS have no block terminals in the
+# database, so they get them in this session only, or they would be written as wires.
+if {$part eq "netlist"} {
+    read_db $build/6_final.odb
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set terminal [odb::dbBTerm_create $net $name]
+        $terminal setIoType INOUT
+        $terminal setSigType [$net getSigType]
+    }
+    write_verilog -include_pwr_gnd $views/${top}_pg.v
+    stamp $views/${top}_pg.v "// " ""
     exit
 }
 
