@@ -192,13 +192,15 @@ def read_liberty(path):
     token = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
     tokens = []
     position = 0
+    line = 1
     while position < len(text):
         match = token.match(text, position)
         if not match:
-            raise Unparsed(f"line {text.count(chr(10), 0, position) + 1}: {text[position:position + 40]!r}")
+            raise Unparsed(f"line {line}: {text[position:position + 40]!r}")
         value = match.group(0)
         if not (value.isspace() or value.startswith("/*") or value == "\\\n"):
-            tokens.append((value, text.count("\n", 0, position) + 1))
+            tokens.append((value, line))
+        line += value.count("\n")
         position = match.end()
 
     index = 0
