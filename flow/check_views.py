@@ -8,7 +8,12 @@ parser.add_argument("--rtl", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", required=True)
+parser.add_argument("--gds", required=True)
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--power-netlist", required=True)
 parser.add_argument("--liberty", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "FILE"))
+parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "LOG"),
+                    help="log of a layout session that read the mode's constraints on the netlist")
 arguments = parser.parse_args()
 
 failures = 0
@@ -61,6 +66,92 @@ def bits(ports):
         else:
             for bit in range(width):
                 yield f"{name}[{bit}]", direction
+
+
+# how one view's pins, as name -> direction, differ from another's
+def differences(pins, reference, label):
+    missing = [name for name in reference if name not in pins]
+    extra = [name for name in pins if name not in reference]
+    wrong = [name for name in pins if name in reference and pins[name] != reference[name]]
+    return ([f"missing against the {label}: {listed(missing)}"] if missing else []) \
+        + ([f"not in the {label}: {listed(extra)}"] if extra else []) \
+        + ([f"direction differs from the {label}: {listed(wrong)}"] if wrong else [])
+
+
+# ports of the top module in a flat Verilog netlist, one bit a name
+def read_netlist(path):
+    header = None
+    order = None
+    ports = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.split("//")[0].strip()
+            if order is None:
+                if header is None and re.match(rf"module\s+{re.escape(arguments.top)}\b", line):
+                    header = ""
+                if header is not None:
+                    header += " " + line
+                    if line.endswith(";"):
+                        match = re.fullmatch(rf"\s*module\s+{re.escape(arguments.top)}\s*\((.*)\)\s*;", header, re.S)
+                        if not match:
+                            raise Unparsed(f"line {number}: no port list of {arguments.top}")
+                        order = [name.strip() for name in match.group(1).split(",") if name.strip()]
+                continue
+            if not line:
+                continue
+            match = re.fullmatch(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", line)
+            if not match:
+                break
+            direction, high, low, name = match.groups()
+            if high is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+    if order is None:
+        raise Unparsed(f"no module {arguments.top}")
+    declared = {name.split("[")[0] for name in ports}
+    if set(order) != declared:
+        raise Unparsed(f"port list and declarations differ in {listed(set(order) ^ declared)}")
+    return ports
+
+
+# the top cell's box in um, and the names of every top cell
+def read_gds(path):
+    try:
+        import klayout.db
+    except ImportError as error:
+        raise Unparsed(f"no KLayout module to read it ({error})")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Unparsed(str(error).splitlines()[0])
+    cell = layout.cell(arguments.top)
+    if cell is None:
+        raise Unparsed(f"no cell {arguments.top}")
+    box = cell.dbbox()
+    return (box.left, box.bottom, box.right, box.top), [top.name for top in layout.top_cells()]
+
+
+# a layout session that read a mode's constraints on the netlist: the messages of read_sdc
+# between its two lines, and the clocks it defined
+UNMATCHED = re.compile(r"(WARNING|ERROR).*(not found|does nothing|matches nothing)")
+
+
+def read_sdc_log(path):
+    lines = open(path, errors="replace").read().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith("sdc: messages of ")]
+    ends = [index for index, line in enumerate(lines) if line.startswith("sdc: read ")]
+    if not starts or not ends or ends[-1] < starts[-1]:
+        raise Unparsed("the session ended before it had read the constraints" if lines else "the session printed nothing")
+    match = re.fullmatch(r"sdc: read (\S+) on (\S+), clocks ?(.*)", lines[ends[-1]])
+    if not match:
+        raise Unparsed(f"unread line: {lines[ends[-1]]}")
+    messages = lines[starts[-1] + 1:ends[-1]]
+    return {"sdc": match.group(1), "netlist": match.group(2), "clocks": match.group(3).split(),
+            "unmatched": [line.strip() for line in messages if UNMATCHED.search(line)],
+            "errors": [line for line in lines if line.startswith(("sdc: error", "sdc: session"))]}
 
 
 # die and pins of the final DEF, and the extent of the signal wires on each layer
@@ -403,7 +494,44 @@ if lef_view is not None:
            f"the obstructions of {' '.join(routed)} span the extent of the signal wires on each"
            if not uncovered else "; ".join(uncovered))
 
-# Liberty models: ports, operating point, arcs against each port's own clock
+# GDS top cell against the DEF die and the LEF size
+gds_view = load("gds_box", read_gds, arguments.gds)
+if gds_view is not None:
+    box, tops = gds_view
+    box = tuple(round(value, 4) for value in box)
+    die_box = tuple(round(value / scale, 4) for value in die)
+    gds_size = (round(box[2] - box[0], 4), round(box[3] - box[1], 4))
+    lef_size = lef_view[1] if lef_view is not None else None
+    result("gds_box", box == die_box and gds_size == lef_size and arguments.top in tops,
+           f"{arguments.top} from {box[0]:g}, {box[1]:g} to {box[2]:g}, {box[3]:g} um, DEF die "
+           f"{die_box[0]:g}, {die_box[1]:g} to {die_box[2]:g}, {die_box[3]:g} um, "
+           + (f"LEF {lef_size[0]:g} x {lef_size[1]:g} um" if lef_size else "no LEF to compare")
+           + ("" if arguments.top in tops else f", and {arguments.top} is not a top cell")
+           + f"; {len(tops) - (arguments.top in tops)} other top cells")
+
+# netlists against the RTL and the LEF; only the one with supplies has VDD and VSS as ports
+lef_signals = {}
+lef_supplies = []
+if lef_view is not None:
+    lef_signals = {name: (pin["direction"] or "").lower() for name, pin in lef_view[2].items()
+                   if pin["use"] not in ("POWER", "GROUND")}
+    lef_supplies = sorted(name for name, pin in lef_view[2].items() if pin["use"] in ("POWER", "GROUND"))
+for key, path, supplied in (("netlist_ports", arguments.netlist, False),
+                            ("power_netlist_ports", arguments.power_netlist, True)):
+    netlist_ports = load(key, read_netlist, path)
+    if netlist_ports is None:
+        continue
+    signals = {name: direction for name, direction in netlist_ports.items() if direction != "inout"}
+    inouts = sorted(name for name, direction in netlist_ports.items() if direction == "inout")
+    problems = differences(signals, port_bits, "RTL")
+    problems += differences(signals, lef_signals, "LEF") if lef_view is not None else ["no LEF to compare"]
+    if inouts != (lef_supplies if supplied else []):
+        problems.append(f"supply ports {' '.join(inouts) or 'none'}, LEF supply pins {' '.join(lef_supplies) or 'none'}")
+    result(key, not problems, f"{path}: {len(signals)} signal ports"
+           + (f" and supplies {' '.join(inouts)}" if inouts else "")
+           + (", " + "; ".join(problems) if problems else " equal to the RTL's and the LEF's"))
+
+# Liberty models: ports, operating point, arcs against each port's own clock, pins against the LEF
 corner_voltage = {"ss": 0.63, "ff": 0.77}
 clock_to_output = {}
 for mode, corner, path in arguments.liberty:
@@ -447,9 +575,12 @@ for mode, corner, path in arguments.liberty:
             if bus is None or bus[0] != direction or len(bus[1]) != width \
                     or any(f"{name}[{bit}]" not in found for bit in range(width)):
                 bad.append(f"{name}[{width - 1}:0]")
-    result(f"liberty_ports_{key}", not bad,
+    model_pins = {name: pin[2].get("direction") for name, pin in found.items()}
+    against_lef = differences(model_pins, lef_signals, "LEF") if lef_view is not None else ["no LEF to compare"]
+    result(f"liberty_ports_{key}", not bad and not against_lef,
            f"{len(ports) - len(bad)} of {len(ports)} ports ({len(port_bits)} bits) with their direction and width"
-           + (f", wrong or missing {listed(bad)}" if bad else ""))
+           + (f", wrong or missing {listed(bad)}" if bad else "")
+           + (f"; {'; '.join(against_lef)}" if against_lef else f", {len(model_pins)} pins as in the LEF"))
 
     def arcs(name):
         pin = found.get(name)
@@ -516,5 +647,23 @@ for mode, corners in sorted(clock_to_output.items()):
 for mode in sorted({mode for mode, corner, path in arguments.liberty}):
     if mode not in clock_to_output or set(clock_to_output[mode]) != {"ss", "ff"}:
         result(f"ff_below_ss_{mode}", False, "both corners' models are needed to compare them")
+
+# each mode's constraints as read on the netlist: no pattern without an object, and the
+# mode's own clocks
+mode_clocks = {"func": ["clk", "rc_clk"], "shift": [f"scan_clk{phase}" for phase in range(4)]}
+sdc_logs = dict(arguments.sdc)
+for mode, clocks in mode_clocks.items():
+    if mode not in sdc_logs:
+        result(f"sdc_{mode}", False, "no session log given")
+        continue
+    session = load(f"sdc_{mode}", read_sdc_log, sdc_logs[mode])
+    if session is None:
+        continue
+    problems = [f"{len(session['unmatched'])} warnings: {'; '.join(session['unmatched'][:3])}"] if session["unmatched"] else []
+    problems += session["errors"][:2]
+    if session["clocks"] != clocks:
+        problems.append(f"clocks {' '.join(session['clocks']) or 'none'}, {' '.join(clocks)} expected")
+    result(f"sdc_{mode}", not problems, f"{session['sdc']} on {session['netlist']}: "
+           + ("; ".join(problems) if problems else f"every object found, clocks {' '.join(clocks)}"))
 
 finish()

@@ -2,7 +2,8 @@
 export VIEWS_DIR ?= build/views
 VIEW_CORNERS = ss ff
 VIEW_MODES = func shift
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--liberty $(mode) $(corner) $(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+view_libs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--liberty $(mode) $(corner) $(1)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+VIEW_LIBS = $(call view_libs,$(VIEWS_DIR))
 VIEW_LOGS = $(VIEWS_DIR)/logs
 
 .PHONY: views check-views check-views-bad ir-maps
@@ -22,32 +23,77 @@ views: $(BUILD)/6_final.odb
 	    done; \
 	done
 
+# a mode's constraints read on a netlist in a layout session; $(1): netlist, $(2): SDC, $(3): log
+define read_sdc
+SDC_NETLIST=$(1) SDC_FILE=$(2) $(PNR_RUN) flow/check_views_sdc.tcl > $(3) 2>&1 || echo "sdc: session ended with exit code $$?" >> $(3)
+endef
+
 CHECK_VIEWS = python3 flow/check_views.py --rtl rtl/$(DESIGN_TOP).sv --top $(DESIGN_TOP) --def $(BUILD)/6_final.def
+view_sdc_logs = $(foreach mode,$(VIEW_MODES),--sdc $(mode) $(1)_$(mode).log)
 
 check-views:
 	mkdir -p $(VIEW_LOGS)
-	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) 2>&1 | tee $(VIEW_LOGS)/check_views.log
+	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,flow/constraints/mds_$(mode).sdc,$(VIEW_LOGS)/sdc_$(mode).log);)
+	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(BUILD)/6_final.gds --netlist $(BUILD)/6_final.v \
+	    --power-netlist $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEW_LIBS) $(call view_sdc_logs,$(VIEW_LOGS)/sdc) \
+	    2>&1 | tee $(VIEW_LOGS)/check_views.log
 
-# The same check on a LEF without the bm_valid pin and on a fast functional model that
-# carries the slow one's tables under the fast header, as a session with both corners loaded
-# writes it. It must fail on exactly those two items.
+# The same check on mutated views in two runs, each of which must fail on exactly the items
+# listed with it. The first run has a LEF without the bm_valid pin, which every view with
+# pins then disagrees with. The second has the real LEF and a GDS with one more shape outside
+# the die, a netlist with bm_ready as an output, a netlist with supplies but no VSS port, a
+# fast functional model that carries the slow one's tables under the fast header (as a
+# session with both corners loaded writes it), a slow functional model without scan_en,
+# functional constraints with a false path to a port that does not exist, and an empty log
+# of the shift constraints, as a session that died early leaves it.
 VIEWS_BAD = $(VIEWS_DIR)/bad
+VIEWS_BAD_LEF_FAILS = lef_pins netlist_ports power_netlist_ports $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),liberty_ports_$(mode)_$(corner)))
+VIEWS_BAD_OTHER_FAILS = gds_box netlist_ports power_netlist_ports liberty_ports_func_ss ff_below_ss_func sdc_func sdc_shift
+
+# the items that failed in a log, against those expected; $(1): log, $(2): items
+define views_failed
+grep '^check: FAIL' $(1) | tee -a $(VIEWS_BAD)/failures.txt; \
+diff <(sed -n 's/^check: FAIL  \([a-z0-9_]*\):.*/\1/p' $(1) | sort) <(printf '%s\n' $(2) | sort)
+endef
+
 check-views-bad:
-	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	sed '/^  PIN bm_valid$$/,/^  END bm_valid$$/d' $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(VIEWS_BAD)/$(DESIGN_TOP).lef
-	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_BAD)/$(DESIGN_TOP).lef
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/lef $(VIEWS_BAD)/logs
+
+# a LEF without bm_valid, with every other view as built
+	sed '/^  PIN bm_valid$$/,/^  END bm_valid$$/d' $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef
+	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,flow/constraints/mds_$(mode).sdc,$(VIEWS_BAD)/logs/sdc_$(mode).log);)
+	! $(CHECK_VIEWS) --lef $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef --gds $(BUILD)/6_final.gds --netlist $(BUILD)/6_final.v \
+	    --power-netlist $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEW_LIBS) $(call view_sdc_logs,$(VIEWS_BAD)/logs/sdc) \
+	    > $(VIEW_LOGS)/check_views_bad_lef.log 2>&1
+	$(call views_failed,$(VIEW_LOGS)/check_views_bad_lef.log,$(VIEWS_BAD_LEF_FAILS))
+	grep -q 'FAIL  lef_pins: .*missing bm_valid' $(VIEW_LOGS)/check_views_bad_lef.log
+
+# the real LEF with every other view mutated
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.cell(sys.argv[3]).shapes(layout.layer(19, 0)).insert(db.DBox(322.0, 100.0, 323.0, 101.0)); layout.write(sys.argv[2])' \
+	    $(BUILD)/6_final.gds $(VIEWS_BAD)/$(DESIGN_TOP).gds $(DESIGN_TOP)
+	sed 's/^ input bm_ready;$$/ output bm_ready;/' $(BUILD)/6_final.v > $(VIEWS_BAD)/$(DESIGN_TOP).v
+	! cmp -s $(BUILD)/6_final.v $(VIEWS_BAD)/$(DESIGN_TOP).v
+	sed -e '/^    VSS,$$/d' -e '/^ inout VSS;$$/d' $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v > $(VIEWS_BAD)/$(DESIGN_TOP)_pg.v
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEWS_BAD)/$(DESIGN_TOP)_pg.v
 	fast=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ff.lib; \
 	sed -e 's/$(DESIGN_TOP)_func_ss/$(DESIGN_TOP)_func_ff/' \
 	    -e "s/^  nom_voltage : .*/$$(grep -m1 '^  nom_voltage' $$fast)/" \
 	    -e "s/^  nom_temperature : .*/$$(grep -m1 '^  nom_temperature' $$fast)/" \
 	    $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib > $(VIEWS_BAD)/$(DESIGN_TOP)_func_ff.lib
-	! $(CHECK_VIEWS) --lef $(VIEWS_BAD)/$(DESIGN_TOP).lef \
-	    $(subst $(VIEWS_DIR)/$(DESIGN_TOP)_func_ff.lib,$(VIEWS_BAD)/$(DESIGN_TOP)_func_ff.lib,$(VIEW_LIBS)) \
+	sed '/^    pin("scan_en") {$$/,/^    }$$/d' $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib > $(VIEWS_BAD)/$(DESIGN_TOP)_func_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib $(VIEWS_BAD)/$(DESIGN_TOP)_func_ss.lib
+	cp $(VIEWS_DIR)/$(DESIGN_TOP)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_shift_ff.lib $(VIEWS_BAD)/
+	{ cat flow/constraints/mds_func.sdc; echo 'set_false_path -to [get_ports no_such_port]'; } > $(VIEWS_BAD)/mds_func.sdc
+	$(call read_sdc,$(BUILD)/6_final.v,$(VIEWS_BAD)/mds_func.sdc,$(VIEWS_BAD)/sdc_func.log)
+	: > $(VIEWS_BAD)/sdc_shift.log
+	! $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(VIEWS_BAD)/$(DESIGN_TOP).gds --netlist $(VIEWS_BAD)/$(DESIGN_TOP).v \
+	    --power-netlist $(VIEWS_BAD)/$(DESIGN_TOP)_pg.v $(call view_libs,$(VIEWS_BAD)) $(call view_sdc_logs,$(VIEWS_BAD)/sdc) \
 	    > $(VIEW_LOGS)/check_views_bad.log 2>&1
-	grep '^check: FAIL' $(VIEW_LOGS)/check_views_bad.log | tee $(VIEWS_BAD)/failures.txt
-	grep -q 'FAIL  lef_pins: .*missing bm_valid' $(VIEWS_BAD)/failures.txt
-	grep -q 'FAIL  ff_below_ss_func: ' $(VIEWS_BAD)/failures.txt
-	test $$(wc -l < $(VIEWS_BAD)/failures.txt) -eq 2
+	$(call views_failed,$(VIEW_LOGS)/check_views_bad.log,$(VIEWS_BAD_OTHER_FAILS))
+	grep -q "FAIL  sdc_func: .*port 'no_such_port' not found" $(VIEW_LOGS)/check_views_bad.log
+	grep -q 'FAIL  liberty_ports_func_ss: .*missing against the LEF: scan_en' $(VIEW_LOGS)/check_views_bad.log
 	@echo "check-views-bad: the check failed on the mutated views, as it must"
 
 # IR maps of a sign-off IR run, e.g. make ir-maps IR_DIR=build/signoff/ir_func MODE=func
