@@ -6,7 +6,7 @@ view_libs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--libe
 VIEW_LIBS = $(call view_libs,$(VIEWS_DIR))
 VIEW_LOGS = $(VIEWS_DIR)/logs
 
-.PHONY: views check-views check-views-bad ir-maps
+.PHONY: views check-views check-views-bad ir-maps handoff check-handoff
 views: $(BUILD)/6_final.odb
 	mkdir -p $(VIEW_LOGS)
 	for part in lef netlist; do \
@@ -104,3 +104,55 @@ ir-maps:
 	mkdir -p $(VIEWS_DIR)
 	python3 flow/ir_map.py --ir-dir $(IR_DIR) --mode $(MODE) --def $(BUILD)/6_final.def --out $(VIEWS_DIR) \
 	    --top $(DESIGN_TOP) $(if $(IR_LIMIT_PCT),--limit-pct $(IR_LIMIT_PCT))
+
+# The hand-off set in one folder, with a manifest. The SDC of each mode is the copy that the
+# timing models were written from, without set_driving_cell, because the chip's timing reads
+# it beside those models and its own drivers set the slews at the block's inputs.
+HANDOFF = build/handoff
+IR_RUN_func = build/signoff/mds
+IR_RUN_shift = build/signoff/mds-shift
+
+# one file of the set; $(1): its name in the set, $(2): source, $(3): generator
+define handoff_file
+cp $(2) $(HANDOFF)/$(1) && printf '%s\t%s\n' '$(1)' '$(3)' >> $(HANDOFF).list
+endef
+
+handoff: $(BUILD)/6_final.gds
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory scan-chains
+	$(foreach mode,$(VIEW_MODES),$(MAKE) --no-print-directory ir-maps IR_DIR=$(IR_RUN_$(mode)) MODE=$(mode) &&) true
+	rm -rf $(HANDOFF) $(HANDOFF).list && mkdir -p $(HANDOFF)
+
+	$(call handoff_file,$(DESIGN_TOP).gds,$(BUILD)/6_final.gds,flow/merge_gds.py (make finish))
+	$(call handoff_file,$(DESIGN_TOP).lef,$(VIEWS_DIR)/$(DESIGN_TOP).lef,flow/views.tcl (make views))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	    $(call handoff_file,$(DESIGN_TOP)_$(mode)_$(corner).lib,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib,flow/views.tcl (make views)) &&)) true
+	$(call handoff_file,$(DESIGN_TOP).v,$(BUILD)/6_final.v,flow/finish.tcl (make finish))
+	$(call handoff_file,$(DESIGN_TOP)_pg.v,$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v,flow/views.tcl (make views))
+	$(foreach corner,$(VIEW_CORNERS),\
+	    $(call handoff_file,$(DESIGN_TOP)_$(corner).spef,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef,flow/views.tcl (make views)) &&) true
+	$(foreach mode,$(VIEW_MODES),\
+	    $(call handoff_file,$(DESIGN_TOP)_$(mode).sdc,$(VIEWS_DIR)/run/mds_$(mode).sdc,flow/views.tcl from flow/constraints/mds_$(mode).sdc (make views)) &&) true
+	$(call handoff_file,mds_scan_chains.txt,$(SCAN_CHAINS),flow/scan_chains.tcl (make scan-chains))
+	$(foreach mode,$(VIEW_MODES),$(foreach net,VDD VSS,$(foreach kind,png csv,\
+	    $(call handoff_file,$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),$(VIEWS_DIR)/$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),flow/ir_map.py from $(IR_RUN_$(mode)) (make ir-maps)) &&))) true
+
+	commit=$$(git rev-parse HEAD) || exit 1; \
+	changed=$$(git status --porcelain | wc -l); \
+	{ echo "# generated-by: make handoff from commit $$commit"; \
+	  if [ $$changed -gt 0 ]; then echo "# the work tree had $$changed uncommitted changes"; fi; \
+	  printf '%-26s %10s  %-64s  %s\n' file bytes sha256 generator; \
+	  while IFS=$$'\t' read -r name generator; do \
+	      printf '%-26s %10s  %-64s  %s\n' $$name $$(stat -c %s $(HANDOFF)/$$name) \
+	          $$(sha256sum < $(HANDOFF)/$$name | cut -c1-64) "$$generator"; \
+	  done < $(HANDOFF).list; } > $(HANDOFF)/MANIFEST
+	rm -f $(HANDOFF).list
+	@echo "handoff: $$(( $$(grep -vc '^#' $(HANDOFF)/MANIFEST) - 1 )) files in $(HANDOFF)"
+
+# the view check on the hand-off set, its constraints read on its own netlist
+check-handoff:
+	mkdir -p $(VIEW_LOGS)
+	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(HANDOFF)/$(DESIGN_TOP).v,$(HANDOFF)/$(DESIGN_TOP)_$(mode).sdc,$(VIEW_LOGS)/handoff_sdc_$(mode).log);)
+	$(CHECK_VIEWS) --lef $(HANDOFF)/$(DESIGN_TOP).lef --gds $(HANDOFF)/$(DESIGN_TOP).gds --netlist $(HANDOFF)/$(DESIGN_TOP).v \
+	    --power-netlist $(HANDOFF)/$(DESIGN_TOP)_pg.v $(call view_libs,$(HANDOFF)) $(call view_sdc_logs,$(VIEW_LOGS)/handoff_sdc) \
+	    2>&1 | tee $(VIEW_LOGS)/check_handoff.log
