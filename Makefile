@@ -316,12 +316,14 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 bench: macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# the sign-off command, then the project's own checks of what it does not measure
+# the sign-off command, then the project's own checks of what it does not measure; the views
+# and the chain description are built first, because the command compares the committed copies
 signoff: finish macro-libs
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS); \
+	$(MAKE) --no-print-directory views $(SCAN_CHAINS); \
 	status=$$?; \
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/mds_shift.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/mds-shift || status=1; \
-	for check in check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim xcheck views check-views; do \
+	for check in check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim xcheck check-views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory ir-maps IR_DIR=build/signoff/mds MODE=func || status=1; \

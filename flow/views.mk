@@ -6,7 +6,7 @@ view_libs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),--libe
 VIEW_LIBS = $(call view_libs,$(VIEWS_DIR))
 VIEW_LOGS = $(VIEWS_DIR)/logs
 
-.PHONY: views check-views check-views-bad ir-maps handoff check-handoff
+.PHONY: views views-commit check-views check-views-bad ir-maps handoff check-handoff
 views: $(BUILD)/6_final.odb
 	mkdir -p $(VIEW_LOGS)
 	for part in lef netlist; do \
@@ -22,6 +22,11 @@ views: $(BUILD)/6_final.odb
 	        echo "views: $$mode $$corner in $$(( $$(date +%s) - start )) s"; \
 	    done; \
 	done
+
+# the committed copies in views/: the abstract, the four timing models and the scan description
+COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode)_$(corner).lib))
+views-commit: views scan-chains-update
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # a mode's constraints read on a netlist in a layout session; $(1): netlist, $(2): SDC, $(3): log
 define read_sdc
