@@ -12,53 +12,71 @@ cross it, and the chip's power reaches it from bumps on M9.
 Hand-off views
 --------------
 
-The GDS, the final netlist and the DEF come from the final stage of the flow
-(``make finish``, in ``build/mds/``). ``make views`` writes the other views
-from the final database into ``build/views/``, and ``make check-views``
-compares them with the RTL and the final DEF. The scan chain and phase
-description is committed in ``views/``.
+``make handoff`` gathers the hand-off set into ``build/handoff/`` from the
+final database and from the last sign-off IR runs of both modes. Its
+``MANIFEST`` gives the size, SHA-256 and generator of every file and the
+commit that the set was built from, with a note when the work tree had
+uncommitted changes. ``make check-handoff`` compares the set with the RTL and
+the routed DEF. The LEF size must equal the die and the box of the GDS top
+cell, the pins of the LEF, both netlists and the four models must agree, and
+each mode's constraints must read on the netlist with no object that matches
+nothing. ``make check-views`` runs the same check on ``build/views/``. The LEF,
+the four timing models and the scan chain and phase description are also
+committed in ``views/``, and the sign-off command requires them to equal the
+ones just built. ``make views-commit`` refreshes them from the final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 33 45
+   :widths: 30 48 22
 
-   * - View
-     - Files
+   * - File
      - Contents
-   * - GDS
-     - ``6_final.gds``
+     - Generator
+   * - ``mds_top.gds``
      - merged layout of the cells, macros and routing
-   * - netlist, DEF
-     - ``6_final.v``, ``6_final.def``
-     - final netlist with the scan chains and root clock multiplexers, and
-       the routed layout
-   * - LEF
-     - ``mds_top.lef``
+     - ``flow/merge_gds.py``
+   * - ``mds_top.lef``
      - abstract of the 321.408 x 200.88 um die with the 149 signal pins where
        the layout placed them (M4 on the west and east edges, M5 on the north
        and south edges), VDD and VSS as supply pins up to the M9 straps, and
        an obstruction over the whole die on every layer from M1 to M9
-   * - Liberty
-     - ``mds_top_func_ss.lib``, ``mds_top_func_ff.lib``
+     - ``flow/views.tcl``
+   * - ``mds_top_func_ss.lib``, ``mds_top_func_ff.lib``
      - timing model of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C):
        setup and hold of ``rc_valid`` and ``rc_data`` against ``rc_clk`` and
        of ``bm_ready`` against ``clk``, clock-to-output of ``bm_valid`` and
        ``bm_data`` from ``clk``, and the insertion delay of both clocks
-   * - Liberty
-     - ``mds_top_shift_ss.lib``, ``mds_top_shift_ff.lib``
+     - ``flow/views.tcl``
+   * - ``mds_top_shift_ss.lib``, ``mds_top_shift_ff.lib``
      - the same for ``shift``, with ``scan_in`` and ``scan_out`` bit b timed
        against ``scan_clk`` b / 6
-   * - SPEF
-     - ``mds_top_ss.spef``, ``mds_top_ff.spef``
+     - ``flow/views.tcl``
+   * - ``mds_top.v``
+     - final netlist with the scan chains and root clock multiplexers
+     - ``flow/finish.tcl``
+   * - ``mds_top_pg.v``
+     - the same netlist with VDD and VSS as ports and connected to every
+       cell, for the chip's LVS
+     - ``flow/views.tcl``
+   * - ``mds_top_ss.spef``, ``mds_top_ff.spef``
      - parasitics of every signal net, extracted with the platform's rules
-   * - scan chain and phase description
-     - ``views/mds_scan_chains.txt``
+     - ``flow/views.tcl``
+   * - ``mds_top_func.sdc``, ``mds_top_shift.sdc``
+     - the mode's constraints without ``set_driving_cell``, as the timing
+       models were written from them
+     - ``flow/views.tcl``
+   * - ``mds_scan_chains.txt``
      - the 24 chains with their group, shift clock, ports, length, parity and
        register order, and the lockup latch of group 0
-   * - IR maps
-     - ``mds_top_ir_MODE_NET.png`` and ``.csv``
+     - ``flow/scan_chains.tcl``
+   * - ``mds_top_ir_MODE_NET.png`` and ``.csv``
      - static drop of VDD and VSS in ``func`` and ``shift``, each at the
        workload's own power
+     - ``flow/ir_map.py``
+
+The two SDC files source the sign-off command's helper ``sdc.tcl`` for
+``at_mean_arrival``, so a chip-level analysis that reads them needs that file
+or its own definition of the procedure.
 
 Each timing model is written from the routed layout with extracted wires, in
 a session that loads only its own corner, from the mode's constraints without
