@@ -105,6 +105,8 @@ it must refuse. Other targets:
 | `make bench` | the sign-off command's lock, design and bench checks |
 | `make signoff` | the flow to the GDS, every sign-off check in both modes, the shift-mode power and IR run, the project's own checks, the views and the IR maps |
 | `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
+| `make handoff`, `check-handoff` | the whole hand-off set with its manifest in `build/handoff/`, and its check |
+| `make views-commit` | the committed LEF, timing models and scan description in `views/`, refreshed from the final layout |
 | `make check-clocks`, `check-scan-clocks`, `scan-chains`, `shift-sim` | the project's own checks on the final layout and netlist |
 | `make saturation` | the histogram saturation run on the RTL, with a bin preloaded inside the design |
 | `make picture`, `picture-congestion`, `ir-pictures` | `doc/layout.png`, `doc/congestion.png` and the IR maps in `doc/` |
@@ -134,7 +136,7 @@ model.
 | `gen/` | the code and schedule generator |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/` | the self-checking top-level testbench, and the shift testbench of the netlist in `tb/scan/` |
-| `views/` | the scan chain and phase description, generated from the final layout |
+| `views/` | the LEF, the four timing models and the scan chain and phase description, generated from the final layout |
 | `tests/cases/` | generated stimulus and expected results |
 | `flow/` | constraints by mode and one layout script a stage |
 | `tools/` | everything that names a tool |
