@@ -506,8 +506,11 @@ if gds_view is not None:
            f"{arguments.top} from {box[0]:g}, {box[1]:g} to {box[2]:g}, {box[3]:g} um, DEF die "
            f"{die_box[0]:g}, {die_box[1]:g} to {die_box[2]:g}, {die_box[3]:g} um, "
            + (f"LEF {lef_size[0]:g} x {lef_size[1]:g} um" if lef_size else "no LEF to compare")
-           + ("" if arguments.top in tops else f", and {arguments.top} is not a top cell")
-           + f"; {len(tops) - (arguments.top in tops)} other top cells")
+           + ("" if arguments.top in tops else f", and {arguments.top} is not a top cell"))
+    others = sorted(name for name in tops if name != arguments.top)
+    result("gds_top_cells", arguments.top in tops and not others,
+           f"{arguments.top} is the only top cell" if not others
+           else f"{len(others)} other top cells: {' '.join(others[:5])}")
 
 # netlists against the RTL and the LEF; only the one with supplies has VDD and VSS as ports
 lef_signals = {}

@@ -21,4 +21,11 @@ for gds in os.environ["SC_GDS"].split():
 top = [cell for cell in layout.top_cells() if cell.name == os.environ["DESIGN_TOP"]]
 if len(top) != 1:
     raise SystemExit(f"expected one top cell {os.environ['DESIGN_TOP']}, found {[c.name for c in layout.top_cells()]}")
+
+# kit cells that the design does not use
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.name != os.environ["DESIGN_TOP"]]
+for index in unused:
+    layout.prune_cell(index, -1)
+if len(layout.top_cells()) != 1:
+    raise SystemExit(f"cells left beside {os.environ['DESIGN_TOP']}: {[c.name for c in layout.top_cells()]}")
 layout.write(gds_file)
