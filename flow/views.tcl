@@ -103,3 +103,28 @@ write_timing_model -library_name ${top}_${mode}_$part -cell_name $top $lib
 set block [ord::get_db_block]
 set die [$block getDieArea]
 stamp $lib "/* " " */" [format %.4f [expr {[$die dx] * [$die dy] / double([$block getDbUnitsPerMicron]) ** 2}]]
+
+# The mode's constraints for the chip's timing beside the model: the timer's own copy, with
+# only the commands on ports, clocks and the design, since the model has no inner pins and
+# its arcs already hold the port budgets and the exceptions inside the block.
+if {$part eq "ss"} {
+    set full $views/run/${top}_$mode.sdc
+    write_sdc -no_timestamp $full
+    set source [open $full]
+    set boundary [open $views/${top}_$mode.sdc w]
+    set command ""
+    foreach line [split [read $source] \n] {
+        append command $line
+        if {[string index $line end] eq "\\"} {
+            append command \n
+            continue
+        }
+        if {![regexp {get_(pins|cells|nets|lib_cells)} $command]} {
+            puts $boundary $command
+        }
+        set command ""
+    }
+    close $source
+    close $boundary
+    stamp $views/${top}_$mode.sdc "# " ""
+}
