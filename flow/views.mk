@@ -46,14 +46,14 @@ check-views:
 # The same check on mutated views in two runs, each of which must fail on exactly the items
 # listed with it. The first run has a LEF without the bm_valid pin, which every view with
 # pins then disagrees with. The second has the real LEF and a GDS with one more shape outside
-# the die, a netlist with bm_ready as an output, a netlist with supplies but no VSS port, a
+# the die and an empty second top cell, a netlist with bm_ready as an output, a netlist with supplies but no VSS port, a
 # fast functional model that carries the slow one's tables under the fast header (as a
 # session with both corners loaded writes it), a slow functional model without scan_en,
 # functional constraints with a false path to a port that does not exist, and an empty log
 # of the shift constraints, as a session that died early leaves it.
 VIEWS_BAD = $(VIEWS_DIR)/bad
 VIEWS_BAD_LEF_FAILS = lef_pins netlist_ports power_netlist_ports $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),liberty_ports_$(mode)_$(corner)))
-VIEWS_BAD_OTHER_FAILS = gds_box netlist_ports power_netlist_ports liberty_ports_func_ss ff_below_ss_func sdc_func sdc_shift
+VIEWS_BAD_OTHER_FAILS = gds_box gds_top_cells netlist_ports power_netlist_ports liberty_ports_func_ss ff_below_ss_func sdc_func sdc_shift
 
 # the items that failed in a log, against those expected; $(1): log, $(2): items
 define views_failed
@@ -76,7 +76,8 @@ check-views-bad:
 
 # the real LEF with every other view mutated
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	    layout.cell(sys.argv[3]).shapes(layout.layer(19, 0)).insert(db.DBox(322.0, 100.0, 323.0, 101.0)); layout.write(sys.argv[2])' \
+	    layout.cell(sys.argv[3]).shapes(layout.layer(19, 0)).insert(db.DBox(322.0, 100.0, 323.0, 101.0)); \
+	    layout.create_cell("stray"); layout.write(sys.argv[2])' \
 	    $(BUILD)/6_final.gds $(VIEWS_BAD)/$(DESIGN_TOP).gds $(DESIGN_TOP)
 	sed 's/^ input bm_ready;$$/ output bm_ready;/' $(BUILD)/6_final.v > $(VIEWS_BAD)/$(DESIGN_TOP).v
 	! cmp -s $(BUILD)/6_final.v $(VIEWS_BAD)/$(DESIGN_TOP).v
@@ -137,7 +138,7 @@ handoff: $(BUILD)/6_final.gds
 	$(foreach corner,$(VIEW_CORNERS),\
 	    $(call handoff_file,$(DESIGN_TOP)_$(corner).spef,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef,flow/views.tcl (make views)) &&) true
 	$(foreach mode,$(VIEW_MODES),\
-	    $(call handoff_file,$(DESIGN_TOP)_$(mode).sdc,$(VIEWS_DIR)/run/mds_$(mode).sdc,flow/views.tcl from flow/constraints/mds_$(mode).sdc (make views)) &&) true
+	    $(call handoff_file,$(DESIGN_TOP)_$(mode).sdc,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc,flow/views.tcl from flow/constraints/mds_$(mode).sdc (make views)) &&) true
 	$(call handoff_file,mds_scan_chains.txt,$(SCAN_CHAINS),flow/scan_chains.tcl (make scan-chains))
 	$(foreach mode,$(VIEW_MODES),$(foreach net,VDD VSS,$(foreach kind,png csv,\
 	    $(call handoff_file,$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),$(VIEWS_DIR)/$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),flow/ir_map.py from $(IR_RUN_$(mode)) (make ir-maps)) &&))) true
