@@ -326,9 +326,14 @@ signoff: finish macro-libs
 	for check in check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim xcheck check-views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory ir-maps IR_DIR=build/signoff/mds MODE=func || status=1; \
-	$(MAKE) --no-print-directory ir-maps IR_DIR=build/signoff/mds-shift MODE=shift || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status
+
+# the release bars on the built layout, after make signoff: every check, nothing open
+.PHONY: release
+release: macro-libs
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
 
 ci-function: macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
