@@ -612,12 +612,12 @@ Target                   Measures                                        Bad inp
                          pin at SS and FF, hold-buffer share of cell
                          area
 ``check-views``          the hand-off LEF, GDS, netlists and timing      a LEF without ``bm_valid``, and in a
-                         models and each mode's constraints read on the  second run a GDS shape outside the die,
-                         netlist, against the RTL ports, the DEF and     ``bm_ready`` as a netlist output, no
-                         each other (``check-handoff`` on the hand-off   ``VSS`` port, an FF model with the SS
-                         set)                                            tables, an SS model without ``scan_en``, a
-                                                                         false path to a missing port and an empty
-                                                                         session log
+                         models and each mode's constraints read on the  second run a GDS shape outside the die
+                         netlist, against the RTL ports, the DEF and     and a second top cell, ``bm_ready`` as a
+                         each other (``check-handoff`` on the hand-off   netlist output, no ``VSS`` port, an FF
+                         set)                                            model with the SS tables, an SS model
+                                                                         without ``scan_en``, a false path to a
+                                                                         missing port and an empty session log
 =======================  ==============================================  ==========================================
 
 Scan clock trace
