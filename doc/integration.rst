@@ -36,7 +36,7 @@ ones just built. ``make views-commit`` refreshes them from the final database.
      - merged layout of the cells, macros and routing
      - ``flow/merge_gds.py``
    * - ``mds_top.lef``
-     - abstract of the 321.408 x 200.88 um die with the 149 signal pins where
+     - abstract of the 317.952 x 198.72 um die with the 149 signal pins where
        the layout placed them (M4 on the west and east edges, M5 on the north
        and south edges), VDD and VSS as supply pins up to the M9 straps, and
        an obstruction over the whole die on every layer from M1 to M9
@@ -62,8 +62,8 @@ ones just built. ``make views-commit`` refreshes them from the final database.
      - parasitics of every signal net, extracted with the platform's rules
      - ``flow/views.tcl``
    * - ``mds_top_func.sdc``, ``mds_top_shift.sdc``
-     - the mode's constraints without ``set_driving_cell``, as the timing
-       models were written from them
+     - the mode's clocks, case analysis, port loads and the exceptions on
+       ports, as the timer held them when the models were written
      - ``flow/views.tcl``
    * - ``mds_scan_chains.txt``
      - the 24 chains with their group, shift clock, ports, length, parity and
@@ -74,9 +74,12 @@ ones just built. ``make views-commit`` refreshes them from the final database.
        workload's own power
      - ``flow/ir_map.py``
 
-The two SDC files source the sign-off command's helper ``sdc.tcl`` for
-``at_mean_arrival``, so a chip-level analysis that reads them needs that file
-or its own definition of the procedure.
+The two SDC files are written by the timer from the mode's constraints and
+keep only the commands on ports, clocks and the design. The model has no inner
+pins, and its arcs already hold the port budgets, which count from the mean
+clock arrival at the port registers (Port budgets), and the exceptions inside
+the block. The full constraints are ``flow/constraints/mds_func.sdc`` and
+``flow/constraints/mds_shift.sdc``.
 
 Each timing model is written from the routed layout with extracted wires, in
 a session that loads only its own corner, from the mode's constraints without
@@ -119,7 +122,7 @@ Outline and pins
 ----------------
 
 The abstract (``mds_top.lef``) gives the outline and the exact place of every
-pin. In run 011 the die measured 321.408 x 200.88 um. Every signal pin lies on
+pin. In run 015 the die measured 317.952 x 198.72 um. Every signal pin lies on
 the die edge, 0.24 um deep and 0.024 um wide, on a routing track of its layer.
 The pins of a group stand at an even pitch in the order below, and Floorplan
 derives their places.
@@ -176,7 +179,7 @@ The abstract carries an obstruction over the whole die on every layer from M1
 to M9, and on the threshold-voltage layers. The chip can route no wire across
 the block, and the block has no feedthrough. Signals reach the block only at the
 pins above, from outside its outline. Inside, signal wires stay on M1 to M7
-(none above M7 in run 011), and M8 and M9 carry only the VDD and VSS meshes.
+(none above M7 in run 015), and M8 and M9 carry only the VDD and VSS meshes.
 VDD and VSS are pins of the abstract on the straps of the power grid, and the
 chip connects them only through the bumps on M9 that Power describes. Layers
 above M9 are not blocked.
@@ -212,7 +215,7 @@ of the functional constraints. The specification limits the insertion delay to
 last two rows give those figures. The timing models already contain the trees
 in their port arcs.
 
-.. list-table:: Clock arrival in ps, run 011
+.. list-table:: Clock arrival in ps, run 015
    :header-rows: 1
    :widths: 44 14 14 14 14
 
@@ -222,25 +225,25 @@ in their port arcs.
      - ``rc_clk`` SS
      - ``rc_clk`` FF
    * - mean arrival at the port registers
-     - 266.1
-     - 170.7
-     - 201.9
-     - 133.2
+     - 272.6
+     - 175.0
+     - 206.3
+     - 136.3
    * - largest distance of a port register from that mean
-     - 10.0
-     - 6.4
-     - 0.9
-     - 1.3
+     - 12.4
+     - 9.2
+     - 2.5
+     - 2.3
    * - latest arrival at any register or SRAM clock pin
-     - 302.6
-     - 193.3
-     - 219.5
-     - 144.8
+     - 304.3
+     - 197.2
+     - 223.4
+     - 147.2
    * - skew over those pins
-     - 40.8
-     - 23.3
-     - 2.7
-     - 3.0
+     - 29.3
+     - 20.5
+     - 4.5
+     - 4.1
 
 Port budgets
 ------------
@@ -254,7 +257,7 @@ it. The hold uncertainty is 8 ps. The slacks below are the worst of each group,
 setup at SS and hold at FF, from the sign-off timing on extracted parasitics
 with 5% OCV. No port path passes through an SRAM.
 
-.. list-table:: Port budgets and slack, run 011
+.. list-table:: Port budgets and slack, run 015
    :header-rows: 1
    :widths: 22 13 19 12 17 17
 
@@ -268,38 +271,38 @@ with 5% OCV. No port path passes through an SRAM.
      - ``rc_clk``
      - 390 ps to the west pins
      - 688 ps
-     - +496.2 ps
-     - +13.7 ps
+     - +496.9 ps
+     - +15.7 ps
    * - ``bm_ready``
      - ``clk``
      - 415 ps to the east pin
      - 393 ps
-     - +41.3 ps
-     - +39.2 ps
+     - +79.9 ps
+     - +25.6 ps
    * - ``bm_valid``, ``bm_data``
      - ``clk``
      - 415 ps from the east pins
      - 393 ps
-     - +162.0 ps
-     - +50.9 ps
+     - +144.1 ps
+     - +55.1 ps
    * - ``scan_in``
      - ``scan_clk`` *g*
      - 1.8 ns to the south pins
      - 2.08 ns
-     - +1,756.8 ps
-     - +16.3 ps
+     - +1,741.2 ps
+     - +16.7 ps
    * - ``scan_out``
      - ``scan_clk`` *g*
      - 1.8 ns from the south pins
      - 2.08 ns
-     - +1,616.6 ps
-     - +56.2 ps
+     - +1,669.4 ps
+     - +74.8 ps
 
 Scan port bit ``b`` belongs to ``scan_clk`` *g*, where g is b / 6 rounded
 down. Every input is timed as driven by ``BUFx4_ASAP7_75t_R``. The outputs
 ``bm_valid``, ``bm_data`` and ``scan_out`` are timed with a 10 fF load. The
-path from ``bm_ready`` to the link's output register was the block's worst
-setup path in functional mode in run 011.
+path from ``bm_ready`` to the link's output register is the tightest port
+path, with +79.9 ps at SS in run 015.
 
 Buffer-manager link
 ~~~~~~~~~~~~~~~~~~~
@@ -399,19 +402,19 @@ strap in every 6 um (Floorplan). A bump feeds each M9 strap of its net under its
 pad at four points 5 um apart along the strap, and these points are the only
 sources of the block's IR analysis.
 
-.. list-table:: Bumps, run 011
+.. list-table:: Bumps, run 014
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - Value
    * - array
-     - 7 columns by 4 rows, 14 VDD and 14 VSS bumps
+     - 6 columns by 4 rows, 12 VDD and 12 VSS bumps
    * - centres, from the die's south-west corner
-     - x = 10.704 + 50 i um (i = 0 to 6), y = 25.44 + 50 j um (j = 0 to 3),
+     - x = 33.976 + 50 i um (i = 0 to 5), y = 24.36 + 50 j um (j = 0 to 3),
        VDD where i + j is even
    * - feed points
-     - 200 on VDD and 200 on VSS, listed in ``signoff/bumps.toml``
+     - 176 on VDD and 176 on VSS, listed in ``signoff/bumps.toml``
 
 The specification allows a static drop of 3% per rail at 1.25 times the power
 of each workload. Because the drop is linear in the current, the block is held
@@ -425,7 +428,7 @@ specification's 3 mW in the functional workload and 0.3 mW in the shift
 workload, together with the pin power that its view keeps. Both figures are
 therefore estimates.
 
-.. list-table:: Power and static drop at TT, run 011 (estimates)
+.. list-table:: Power and static drop at TT, runs 015 (functional) and 014 (shift), estimates
    :header-rows: 1
    :widths: 26 11 11 13 13 26
 
@@ -437,29 +440,30 @@ therefore estimates.
      - Worst points (um)
    * - functional, back-to-back low-SNR codewords at full input rate
        (``test=workload``)
-     - 112.1 mW
-     - 81.9 mW
-     - 1.96%, 13.7 mV
-     - 1.79%, 12.5 mV
-     - VDD at ``u_dec.u_v2c.u_mem0`` (169.05, 16.08), VSS at
-       ``u_dec.u_v2c.u_mem3`` (210.13, 16.08)
+     - 111.9 mW
+     - 81.8 mW
+     - 1.93%, 13.5 mV
+     - 1.70%, 11.9 mV
+     - VDD at ``u_dec.u_v2c.u_mem2`` (192.04, 16.08), VSS at
+       ``u_dec.u_v2c.u_mem5`` (233.12, 16.08)
    * - shift, random data through all chains in the four phases
        (``test=shift``)
-     - 32.9 mW
+     - 33.1 mW
      - 8.1 mW
-     - 0.34%, 2.35 mV
-     - 0.27%, 1.89 mV
-     - VDD at a clock buffer (241.38, 26.73), VSS at a clock buffer
-       (251.80, 198.18)
+     - 0.28%, 1.94 mV
+     - 0.33%, 2.32 mV
+     - VDD at a clock buffer (43.47, 74.79), VSS at a cell
+       (238.87, 27.54)
 
-At 1.25 times the functional power the block's own drop is 2.45% on VDD and
-2.24% on VSS (run 011, estimate), which leaves 0.55% of the 3% for the chip if
+At 1.25 times the functional power the block's own drop is 2.41% on VDD and
+2.12% on VSS (run 015, estimate), which leaves 0.59% of the 3% for the chip if
 it applies the same limit from its supplies.
 
 The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
 ``doc/ir_shift_VDD.png`` and ``doc/ir_shift_VSS.png`` show where the drop
-falls. In run 011 the worst functional drop lay over the variable-to-check
-register files of the south row. The CSV maps of the hand-off give the drop in 5 um bins.
+falls. In run 015 the worst functional drop lay over the variable-to-check
+register files of the south row. The CSV maps of the hand-off give the drop in
+5 um bins.
 
 Firmware
 --------
@@ -507,14 +511,14 @@ buffer manager ignores the link.
 Scan chains
 ~~~~~~~~~~~
 
-Every flip-flop of the block is a scan flip-flop, 17,802 of them in run 011.
+Every flip-flop of the block is a scan flip-flop, 17,802 of them in run 015.
 The chains fall in four phase groups, which are contiguous slices of the die
 from west to east with equal register counts. Group g shifts on ``scan_clk``
 *g*, and its six chains run from ``scan_in[6g + k]`` to ``scan_out[6g + k]``
 for k = 0 to 5, so at most a quarter of the registers switch on any one edge.
 No chain crosses a group.
 
-.. list-table:: Phase groups, run 011
+.. list-table:: Phase groups, run 015
    :header-rows: 1
    :widths: 8 13 10 10 33 26
 
@@ -529,32 +533,32 @@ No chain crosses a group.
      - 0 ns
      - 0 to 5
      - 741, 742, 742, 742, 742, 742
-     - 273.3 ps, 174.8 ps
+     - 282.1 ps, 182.9 ps
    * - 1
      - ``scan_clk1``
      - 1 ns
      - 6 to 11
      - 741, 742, 742, 741, 742, 742
-     - 251.4 ps, 161.1 ps
+     - 253.0 ps, 163.1 ps
    * - 2
      - ``scan_clk2``
      - 2 ns
      - 12 to 17
      - 741, 742, 742, 742, 742, 742
-     - 251.3 ps, 161.2 ps
+     - 249.4 ps, 157.7 ps
    * - 3
      - ``scan_clk3``
      - 3 ns
      - 18 to 23
      - 741, 742, 742, 741, 742, 742
-     - 255.4 ps, 163.0 ps
+     - 266.9 ps, 170.2 ps
 
 Each flip-flop passes its bit on from QN, and a chain can deliver the
-complement of the bit that entered it. In run 011 the chains of odd length did
+complement of the bit that entered it. In run 015 the chains of odd length did
 (chains 0, 6, 9, 12, 18 and 21). The scan chain and phase description gives
 the length, parity and register order of every chain. It is traced from the
 final layout and changes with every layout. A load or unload takes as many shift cycles as the
-longest chain, 742 in run 011 or 2.968 us at 250 MHz, and the first bits
+longest chain, 742 in run 015 or 2.968 us at 250 MHz, and the first bits
 shifted into a shorter chain leave it again as fillers.
 
 The scan ports of group g are timed against ``scan_clk`` *g* from its mean
@@ -563,7 +567,7 @@ arrival at the group's 12 port registers, given in the table above. A
 it. A ``scan_out`` bit settles within 2.08 ns after the arrival and holds until
 the next one.
 
-Chain 0 begins with the 238 registers of ``rc_clk`` (run 011) and passes to
+Chain 0 begins with the 238 registers of ``rc_clk`` (run 015) and passes to
 the ``clk`` registers through the lockup latch ``scan_lockup_0`` (DLLx1), the
 only one in the block. The latch is clocked from the ``rc_clk`` tree, is open
 while its clock is low and takes no shift cycle. In shift both trees carry

@@ -420,8 +420,9 @@ Utilization counts cells, taps and macros against the core area. At the
 specification's 56%, the core is 32,629 / 0.56, about 58,000 um2. At the
 specification's aspect ratio of 1.6:1 that is about 305 x 191 um. The placed
 cells of the first full synthesis took 12,525 um2 rather than 11,000, so the
-floorplan sizes the core for 56% of the placed total instead, at 317.09 x
-196.56 um in a die of 321.41 x 200.88 um (Floorplan).
+floorplan sizes the core for 56% of the placed total instead. The outline was
+frozen with the RTL from the 34,209 um2 placed in run 011: a core of 313.63 x
+194.4 um (56.1%) in a die of 317.95 x 198.72 um, 63,183 um2 (Floorplan).
 The die is landscape, so data flows from the read channel on the west edge to
 the buffer manager on the east edge.
 
@@ -434,11 +435,12 @@ the buffer manager on the east edge.
 The twelve tall macros sit flush with the north core edge in back-to-back
 pairs, with an 8 um pin channel between pairs and a 20 um gap in the middle for
 the clock entry and the root multiplexers. The row is 12 x 16.72 + 4 x 8 + 20 =
-252.6 um long within the 317 um width. Bank A and bank B face the rotators in
+252.6 um long within the 313.6 um width. Bank A and bank B face the rotators in
 the middle of the band. The short macros sit flush with the south edge under
 the lanes, and the candidate-run macros under the merger. The heights add up to
-84 + 65 + 42 = 191 um, and the core's 196.56 um leave the band about 70 um. Channels between macros carry soft blockages so that
-global placement does not fill them. Macros are placed in R0 or MY, so that
+84 + 65 + 42 = 191 um, and the core's 194.4 um leave the band 68.4 um.
+Channels between macros carry soft blockages so that global placement does not
+fill them. Macros are placed in R0 or MY, so that
 their M4 pins stay on a vertical edge.
 
 =====  ====  =======================================================================
