@@ -14,32 +14,29 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 
 ## Targets and results
 
-The layout and sign-off figures come from run 011, recorded in `runs/`: the
-flow rebuilt from the power grid on, the whole sign-off with `--record`, the
-shift-mode power and IR run, and the project's own checks, all on commit
-`d171d6a`. Runs 012 and 013 repeated all of it with `make signoff` on clean
-clones of commits `bb6af97` and `0b25061`, which gave the same layout and
-SIGNOFF PASS; run 013 added the faulty-macro BIST run. `make ci` passed 7 of
-7 steps on a clean clone of commit `0b25061`, in 28 minutes. Later commits
-changed only records and documents.
+This is release 1.0 of the block, at the outline frozen with the RTL. The
+figures come from runs 014 and 015, recorded in `runs/`: the flow at the
+frozen outline with the project's own checks and the shift-mode power and IR
+run (014), and the whole sign-off with `--record` on the same layout (015),
+on commit `9a8be23`. Later commits change only documents and records.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | sign-off on extracted parasitics: setup +41.3 ps (SS), hold +12.0 ps (FF) | run 011 |
-| Shift mode, 250 MHz in four phases | setup and hold met | setup +94.4 ps, hold +12.0 ps, sign-off | run 011 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 011 |
-| Size | about 80,000 cells; LANES 64 or 32 | 69,491 cells at the first synthesis (run 004), 69,383 now; 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 004, 005, 011 |
-| Utilization | 56% | 54.9% of a 62,327 um2 core | run 011 |
-| Outline | 1.6:1 | die 321.41 x 200.88 um, 1.600:1 | run 011 |
-| SLVT share | at most 25% of cells | 4.1% (3,148 of 76,789 placed cells) | run 011 |
-| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 742 flip-flops; every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 011 |
-| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 302.6 ps and 40.8 ps, rc_clk 219.5 ps and 2.7 ps, at SS over every register and SRAM clock pin | run 011 |
-| Hold buffers | under 7% of cell area | 3.83% (6,448 buffers) | run 011 |
-| Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | run 011 |
-| Static IR drop | 2.4% at each workload's power | functional 1.96% VDD, 1.79% VSS at 112.1 mW; shift 0.34% and 0.27% at 32.9 mW; SRAMs at 3 mW and 0.3 mW | run 011 |
-| Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 011, `make equiv` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 99.01% lines, 97.35% branches; 29 of 30 and 18 of 20 caught | run 013 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, record 18 of 18 within 2%; shift power and IR passed | runs 012, 013, `make signoff` on a clean clone |
+| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | sign-off on extracted parasitics: setup +50.1 ps (SS), hold +12.1 ps (FF) | run 015 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.3 ps, hold +12.1 ps | run 015 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 015 |
+| Size | about 80,000 cells; LANES 64 or 32 | 69,383 cells synthesized at LANES 64 (69,271 as the size check counts them); 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 005, 015 |
+| Utilization | 56% at RTL freeze | 56.09% of a 60,970 um2 core, held within half a point by the floorplan check | run 014 |
+| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2, 1.600:1 | run 015 |
+| SLVT share | at most 25% of cells | 2.6% of placed cells (1,981 of 76,827), 13.6% after routing | run 014 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 742 flip-flops; every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 014 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.3 ps and 29.3 ps, rc_clk 223.4 ps and 4.5 ps, at SS over every register and SRAM clock pin | run 014 |
+| Hold buffers | under 7% of cell area | 3.70% (6,271 buffers) | run 014 |
+| Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, no global-route overflow, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | runs 014, 015 |
+| Static IR drop | 2.4% at each workload's power | functional 1.93% VDD, 1.70% VSS at 111.9 mW; shift 0.28% and 0.33% at 33.1 mW; SRAMs at 3 mW and 0.3 mW | runs 015, 014 |
+| Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 015, `make equiv` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 99.01% lines, 97.35% branches; 29 of 30 and 18 of 20 caught | run 015 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, die-area goal met, committed views equal to the built ones | run 015 |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate, and their power is the specification's figure.
@@ -48,8 +45,10 @@ estimate, and their power is the specification's figure.
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS (runs 012 and 013), and every own check of the
-project passes. The RTL is frozen.
+Release 1.0. The sign-off command gives SIGNOFF PASS at the frozen outline
+(run 015), and every own check of the project passes (run 014). The RTL is
+frozen. `make handoff` builds the hand-off set in `build/handoff/`, and `make
+check-handoff` checks it.
 
 Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
 decoder, grading, floorplan and integration documents; the design review table
@@ -57,27 +56,29 @@ decoder, grading, floorplan and integration documents; the design review table
 reference model and its cases; the RTL of every unit at full size with all 27
 macros behind wrappers; the self-checking testbench with ten runs; constraints
 for the functional and shift modes; the flow from synthesis through scan
-insertion, the clock tree, routing and the GDS; the hand-off views (LEF, a
-timing model for each mode and corner, SPEF, the scan chain and phase
-description in `views/`, IR maps); the project's own checks of the clock
-trees, hold buffers, scan chains, shift, scan clocks, views and four-state
-reset behaviour; and CI, which runs the bench, coverage and mutants and the
-flow through the GDS with those checks.
+insertion, the clock tree, routing and the GDS at the frozen outline; the
+hand-off set (GDS, LEF, timing models for each mode at SS and FF, netlists with
+and without supply ports, SPEF at each corner, the constraints of each mode,
+the scan chain and phase description, IR maps of both workloads, and a
+manifest), with the LEF, the timing models and the scan description committed
+in `views/`; the integration notes (`doc/integration.rst`); the project's own
+checks of the floorplan, clock trees, hold buffers, scan chains, shift, scan
+clocks, hand-off views and four-state reset behaviour; and CI, which runs the
+bench, coverage and mutants and the flow through the GDS with those checks.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit `2863629`, its last change.
-The runs of the first full pass called for no RTL change. A later change needs
-a reason from a report, a review or a failing test. The SRAM models in
-`macros/`, which only simulation reads, later gained an optional stuck data
-bit for the memory BIST test, because two mutants survived for want of a
-failing macro; without its plusarg they behave as before.
+The runs since then called for no RTL change. The SRAM models in `macros/`,
+which only simulation reads, later gained an optional stuck data bit for the
+memory BIST test, because two mutants survived for want of a failing macro;
+without its plusarg they behave as before.
 
 Open:
 
-* the limit `cells = 160000` states twice the specification's planned size of
-  about 80,000 cells; it stands in `signoff/pending` as `limit_cells`;
 * three surviving mutants that no test at the ports can see, listed with their
   reasons in the verification document;
-* the SRAMs' timing and power rest on the kit's typical-only views.
+* the SRAMs' timing and power rest on the kit's typical-only views, so the
+  figures that involve them are estimates;
+* antennas are not judged, because the ASAP7 kit defines no antenna rules.
 
 Known limits of the design as built: LANES 32 elaborates and synthesizes but is
 not verified, and removes only 9% of the cells rather than a third, because
@@ -103,7 +104,8 @@ it must refuse. Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow through that stage, in `build/mds/` |
 | `make bench` | the sign-off command's lock, design and bench checks |
-| `make signoff` | the flow to the GDS, every sign-off check in both modes, the shift-mode power and IR run, the project's own checks, the views and the IR maps |
+| `make signoff` | the flow to the GDS, the views, every sign-off check in both modes, the shift-mode power and IR run, the project's own checks, and the hand-off set with its check |
+| `make release` | the sign-off command's release run on the built layout, after `make signoff` |
 | `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
 | `make handoff`, `check-handoff` | the whole hand-off set with its manifest in `build/handoff/`, and its check |
 | `make views-commit` | the committed LEF, timing models and scan description in `views/`, refreshed from the final layout |
