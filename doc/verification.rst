@@ -598,10 +598,10 @@ not. Each also runs on a bad input that it must refuse.
 =======================  ==============================================  ==========================================
 Target                   Measures                                        Bad input (``-bad`` target)
 =======================  ==============================================  ==========================================
-``check-floorplan``      outline, utilization, SLVT share, macros,       a macro turned by 90 degrees, ``rc_valid``
-                         pin sides, channel blockages, chain count and   on the east edge, one flip-flop's SE cut
-                         balance, ``scan_en`` on every SE pin, routing
-                         layers
+``check-floorplan``      outline, utilization at 56% within half a       a macro turned by 90 degrees, ``rc_valid``
+                         point, SLVT share, macros, pin sides, channel   on the east edge, one flip-flop's SE cut,
+                         blockages, chain count and balance,             a row across the whole die (55.3%)
+                         ``scan_en`` on every SE pin, routing layers
 ``check-flow``           unmatched constraints, unconstrained            a copy of the layout with two macros
                          endpoints, slack per mode and corner, illegal   overlapping and ``bm_valid`` unrouted, a
                          macros, supplies, unrouted nets, router         router short added, the clock period cut
