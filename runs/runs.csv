@@ -15,3 +15,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 014,repository top,313.63x194.40,routed; slack electrical power ir,69383,34199,56,50.1,0,12.1,0,0,"outline of 720 rows at 56.1%, die 317.95 x 198.72 um (63,183 um2): no overflow, 0 router violations; IR 1.93%/1.70% func and 0.28%/0.33% shift; clk 304.3/29.3 ps, rc_clk 223.4/4.5 ps; own checks pass"
 015,repository top,313.63x194.40,sign-off,69383,34199,56,50.1,0,12.1,0,0,"whole sign-off with --record on the layout of run 014: SIGNOFF PASS, 29 checks, die-area goal met"
 016,repository top,313.63x194.40,release run,69383,34199,56,50.1,0,12.1,0,0,"signoff --release on the layout of run 014: SIGNOFF PASS, 30 checks, record 18 of 18; make ci on a clean clone of e1c7eb3: 7 of 7 in 23 minutes"
+017,repository top,313.63x194.40,sign-off and release,69383,34199,56,50.1,0,12.1,0,0,"release 1.0: make signoff on a clean clone of e1c7eb3 (exit 0, 59 min, SIGNOFF PASS, own checks, hand-off set and its check) and make release (exit 0, 37 min, SIGNOFF PASS with --release, 30 checks)"

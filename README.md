@@ -14,29 +14,31 @@ built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
 
 ## Targets and results
 
-This is release 1.0 of the block, at the outline frozen with the RTL. The
-figures come from runs 014 and 015, recorded in `runs/`: the flow at the
-frozen outline with the project's own checks and the shift-mode power and IR
-run (014), and the whole sign-off with `--record` on the same layout (015),
-on commit `9a8be23`. Later commits change only documents and records.
+This is release 1.0 of the block, commit `e1c7eb3`, at the outline frozen
+with the RTL. The figures come from run 017, recorded in `runs/`: `make
+signoff` and the sign-off command's release run (`make release`) on a clean
+clone of that commit, which rebuilt the layout of runs 014 to 016 byte for
+byte and gave SIGNOFF PASS in both. Run 016 passed `make ci` on a clean clone
+of the same commit, 7 of 7 steps in 23 minutes. Later commits change only
+records and documents.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | sign-off on extracted parasitics: setup +50.1 ps (SS), hold +12.1 ps (FF) | run 015 |
-| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.3 ps, hold +12.1 ps | run 015 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 015 |
-| Size | about 80,000 cells; LANES 64 or 32 | 69,383 cells synthesized at LANES 64 (69,271 as the size check counts them); 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 005, 015 |
-| Utilization | 56% at RTL freeze | 56.09% of a 60,970 um2 core, held within half a point by the floorplan check | run 014 |
-| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2, 1.600:1 | run 015 |
-| SLVT share | at most 25% of cells | 2.6% of placed cells (1,981 of 76,827), 13.6% after routing | run 014 |
-| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 742 flip-flops; every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 014 |
-| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.3 ps and 29.3 ps, rc_clk 223.4 ps and 4.5 ps, at SS over every register and SRAM clock pin | run 014 |
-| Hold buffers | under 7% of cell area | 3.70% (6,271 buffers) | run 014 |
-| Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, no global-route overflow, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | runs 014, 015 |
-| Static IR drop | 2.4% at each workload's power | functional 1.93% VDD, 1.70% VSS at 111.9 mW; shift 0.28% and 0.33% at 33.1 mW; SRAMs at 3 mW and 0.3 mW | runs 015, 014 |
-| Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 015, `make equiv` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 99.01% lines, 97.35% branches; 29 of 30 and 18 of 20 caught | run 015 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 with nothing to judge, die-area goal met, committed views equal to the built ones | run 015 |
+| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV | sign-off on extracted parasitics: setup +50.1 ps (SS), hold +12.1 ps (FF) | run 017 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.3 ps, hold +12.1 ps | run 017 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 017 |
+| Size | about 80,000 cells; LANES 64 or 32 | 69,383 cells synthesized at LANES 64 (69,271 as the size check counts them); 63,229 at LANES 32 (run 005); LANES 64 chosen | runs 005, 017 |
+| Utilization | 56% at RTL freeze | 56.09% of a 60,970 um2 core, held within half a point by the floorplan check | run 017 |
+| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2, 1.600:1 | run 017 |
+| SLVT share | at most 25% of cells | 2.6% of placed cells (1,981 of 76,827), 13.6% after routing | run 017 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 742 flip-flops; every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 017 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.3 ps and 29.3 ps, rc_clk 223.4 ps and 4.5 ps, at SS over every register and SRAM clock pin | run 017 |
+| Hold buffers | under 7% of cell area | 3.70% (6,271 buffers) | run 017 |
+| Signal layers, routing | M1 to M7, no overflow, no router violation | no signal wire above M7, no global-route overflow, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | runs 014, 017 |
+| Static IR drop | 2.4% at each workload's power | functional 1.93% VDD, 1.70% VSS at 111.9 mW; shift 0.28% and 0.33% at 33.1 mW; SRAMs at 3 mW and 0.3 mW | run 017 |
+| Equivalence | final netlist equal to the RTL | equivalent with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 017, `make equiv` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 runs pass; 99.01% lines, 97.35% branches; 29 of 30 and 18 of 20 caught | run 017 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, die-area goal met, committed views equal to the built ones; release run SIGNOFF PASS with 30 checks and nothing open | run 017 |
 
 The macros have typical-only timing views, so every timing figure above is an
 estimate, and their power is the specification's figure.
@@ -45,10 +47,11 @@ estimate, and their power is the specification's figure.
 
 ## Status
 
-Release 1.0. The sign-off command gives SIGNOFF PASS at the frozen outline
-(run 015), and every own check of the project passes (run 014). The RTL is
-frozen. `make handoff` builds the hand-off set in `build/handoff/`, and `make
-check-handoff` checks it.
+Release 1.0 is commit `e1c7eb3`. On a clean clone of it `make signoff` gives
+SIGNOFF PASS at the frozen outline, every own check of the project passes, the
+hand-off set builds and passes its check, and the release run passes with
+nothing open (run 017). The RTL is frozen. `make handoff` builds the hand-off
+set in `build/handoff/`, and `make check-handoff` checks it.
 
 Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
 decoder, grading, floorplan and integration documents; the design review table
