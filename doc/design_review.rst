@@ -231,3 +231,216 @@ decisions recorded in the Specification and Interface documents.
      - ``test=reset_core``, a write and its read-back before any header
        after a core reset, and ``test=reset_rc``, the same after a
        read-channel reset in mid-scan
+
+Release 1.1: one revolution per track
+-------------------------------------
+
+The behaviour and the ECO method of release 1.1 (ECO document) were reviewed
+twice before the RTL patch was written, by reviewers who got only the
+requirements, the specification and the plan. The first round read a plan in
+which a track that came round was split into a new track of the same
+cylinder and head. Its first finding withdrew that rule, and the second round
+read the rule that was built, in which codewords outside the stored
+revolution are discarded. Findings of both rounds are listed, E1 to E14 from
+the first and F1 to F13 from the second. The bench run that plays the
+``rev_*`` cases is ``test=revolutions``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With a track split at each revolution, the next cylinder is joined
+       only with the last part of the split track, so a defect on cylinders
+       10 and 11 and in the first revolution of 11 loses ``joined``.
+     - serious
+     - The track is never split. A visit stores one revolution and discards
+       the codewords outside it, so the next track is joined with the whole
+       revolution.
+     - ``rev_one_and_half``, the next cylinder joined with the first
+       revolution
+   * - E2
+     - A sector cut short and read again at the same position counted as a
+       step back and ended the track, although its runs were ordered.
+     - moderate
+     - Order is judged against the last stored codeword, and a cut-short
+       codeword is not stored, so the re-read is stored. The claim of
+       unchanged records is stated for streams that only step back once, below
+       the first codeword.
+     - ``rev_step_back``
+   * - E3
+     - A position figure loaded only from some codewords could be stale when
+       the first codewords of a track were skipped.
+     - moderate
+     - The figures are loaded only from stored codewords and read only once
+       the track has one, and the first stored codeword sets all three.
+     - ``rev_skipped_end``, ``rev_core_reset``
+   * - E4
+     - A clock-gate enable that changes is outside a method that moves only
+       data inputs.
+     - moderate
+     - Enable pins are cone ends like data pins, copied cones reach every
+       phase copy of a gate, and the patch puts the new registers behind the
+       existing gate of ``track_next_position`` with hold conditions.
+     - equivalence of the ECO netlist with the patched RTL (``make equiv`` on
+       the ECO, sign-off ``equiv`` and ``rtl``)
+   * - E5
+     - Nineteen new registers in one chain make it 761 long against 741, a
+       spread of 2.7%.
+     - moderate
+     - New registers are spread over the six chains of their phase, at most
+       seven to a chain.
+     - floorplan check ``scan_balance`` and the shift simulation on the ECO
+       layout
+   * - E6
+     - Clock nets that gain sinks are rerouted whole, and release 1.0 paths
+       through nets that gain loads change without passing a new cell.
+     - moderate
+     - Clock nets keep their layers, new sinks are spread over leaf nets, and
+       timing is judged over the whole design in both modes.
+     - sign-off ``slack`` and ``clocks``, and the clock check, on the ECO
+       layout
+   * - E7
+     - No case of release 1.0 comes round or steps back, so nothing would
+       verify the new rule and every mutant of it would survive.
+     - moderate
+     - The model, the Interface document and ten ``rev_*`` cases follow the
+       rule, and each case but one gives other records under release 1.0's
+       rule.
+     - ``test=revolutions``, mutants on the patched RTL
+   * - E8
+     - A revolution end that is a track end adds a back-pressure window.
+     - minor
+     - None needed under the rule built, which adds no track end.
+     - not applicable
+   * - E9
+     - Bit 25 of the TRACK record was misstated for split tracks.
+     - minor
+     - None needed under the rule built, which keeps one TRACK record a visit.
+     - not applicable
+   * - E10
+     - The ECO's own size targets were not set before the first run.
+     - minor
+     - Cells added, cells removed and nets rerouted are set from the
+       derivation in the ECO document.
+     - goals of the ECO's sign-off configuration
+   * - E11
+     - A sweep of gates that drive nothing would also remove tap cells,
+       which have no outputs.
+     - minor
+     - Dead gates are removed only in the fan-in of the disconnected pins,
+       never registers, macros, clock-tree cells, taps or fill.
+     - sign-off ``placement`` (taps) and ``frozen`` on the ECO layout
+   * - E12
+     - Proving the ECO netlist only against the netlist that its cones came
+       from would miss a fault of that synthesis.
+     - minor
+     - The ECO netlist is proved against the patched RTL.
+     - ``make equiv`` on the ECO, sign-off ``equiv`` and ``rtl``
+   * - E13
+     - The patched copy's synthesis could overwrite release 1.0's netlist.
+     - minor
+     - The ECO has its own build folder and first compares the start
+       database's checksum with release 1.0's.
+     - the ECO stage's checksum step
+   * - E14
+     - A new cell placed under an existing M2 wire can have its pins blocked.
+     - minor
+     - Detailed routing may reroute the nets that block new pins.
+     - sign-off ``routing`` on the ECO layout, 0 router violations
+   * - F1
+     - A codeword skipped in a visit and read again a revolution later in the
+       same visit lies behind the last stored codeword and is not graded,
+       although the plan said that it would be.
+     - serious
+     - The statement is corrected: a skipped codeword is graded on a later
+       visit, and firmware ends the track before it retries a sector. The
+       Interface and integration documents give the rule.
+     - ``rev_step_back``
+   * - F2
+     - Reporting codewords outside the revolution as skipped gives SKIP
+       records over positions that were graded, and fills the 16-bit
+       ``SKIPPED`` count after a few long visits.
+     - moderate
+     - Such codewords are discarded without a SKIP record or a count, since
+       nothing is lost. A pending SKIP record leaves before a discarded
+       codeword, so no record spans one.
+     - ``rev_two_and_half``, ``rev_skipped_end``
+   * - F3
+     - At most two new registers to a chain cannot place 37 registers that
+       all belong to one phase's six chains.
+     - moderate
+     - Up to seven to a chain (35 registers, chains of at most 749 against
+       741, 1.1%), and hold is repaired in the shift mode too.
+     - floorplan check ``scan_balance``, shift simulation, sign-off
+       ``slack`` in the shift mode
+   * - F4
+     - Cells of a copied cone that connect only to other new cells have no
+       placed pins to be centred on.
+     - moderate
+     - New cells are placed from the cone's ends inwards, and repair may
+       buffer new nets.
+     - the ECO's setup slack at SS
+   * - F5
+     - All new sinks on one leaf net add about 2.5 times its load with no
+       clock target.
+     - moderate
+     - New sinks are spread over the gate's leaf nets, and insertion and
+       skew keep release 1.0's limits.
+     - the clock check and sign-off ``clocks`` on the ECO layout
+   * - F6
+     - The plan built no hand-off views from the ECO, so the committed views
+       and chain description would no longer match.
+     - moderate
+     - Views, chain description and IR maps are built from the ECO's
+       database and committed, and the view comparison moves to the ECO's
+       configuration.
+     - sign-off ``rebuilt``, ``make check-handoff``
+   * - F7
+     - Splitting of SKIP records at 4,095 becomes routine for long visits.
+     - moderate
+     - None needed under the rule built: discarded codewords are not
+       counted as skips.
+     - not applicable
+   * - F8
+     - At 32 lanes the second revolution of a track is never graded.
+     - moderate
+     - None in this ECO. The specification states that a visit at 32 lanes
+       grades one parity and that grading both stays open.
+     - not covered, 32 lanes is not built
+   * - F9
+     - The stream 10 to 8,191, 0 to 10 meets the stated condition for
+       unchanged records but stores the last codeword 10 in release 1.0 only.
+     - minor
+     - The condition adds that every codeword after the step back stays
+       below the first codeword.
+     - ``rev_one_revolution``
+   * - F10
+     - The plan said that a gap past the first codeword makes every later
+       codeword a discard, but codewords ahead of the last stored one and
+       below the first are still stored.
+     - minor
+     - The text is corrected.
+     - ``rev_gap``
+   * - F11
+     - Fill displaced by new cells would count against the cell targets.
+     - minor
+     - The sign-off command's counts leave fill and taps out, as a probe with
+       fill removed and added showed.
+     - goals of the ECO's sign-off configuration
+   * - F12
+     - A copied enable cone wired to one gate would leave that gate's phase
+       copies on the old enable.
+     - minor
+     - The cone is connected to every phase copy.
+     - no patch of release 1.1 changes an enable
+   * - F13
+     - Codeword indexes need only 17 bits, since the largest is 130,049.
+     - minor
+     - The figures are 17 bits wide, 35 registers.
+     - ``rev_two_and_half``

@@ -18,4 +18,5 @@ layered offset min-sum LDPC decoder with defect statistics on ASAP7 at 1.2 GHz.
    verification
    floorplan
    design_review
+   eco
    integration
