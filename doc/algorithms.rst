@@ -82,14 +82,37 @@ fields and snapshot. For each codeword:
 2. If the codeword is skipped, the open run is closed and the skip is counted.
 3. Otherwise a pending skip count is sent first. If the codeword's first
    position is not one past the last position of the previous codeword of the
-   track, the open run is closed. Then for each segment in order, the segment
-   is bad when its low count is above ``RUN_THRESHOLD``. A bad segment extends
-   the open run or opens one, and a good segment closes the open run.
+   track, the open run is closed.
+4. If the codeword is discarded by the revolution rule below, it ends here.
+   Otherwise for each segment in order, the segment is bad when its low count
+   is above ``RUN_THRESHOLD``. A bad segment extends the open run or opens
+   one, and a good segment closes the open run.
 
-A closed run ``(start, end)`` is stored in the track's run memory in closing
-order. A track holds 256 runs; a further run sets the track's overflow flag,
-counts in ``RUN_OVERFLOW`` and is lost. A track covers one revolution, so its
-runs are in ascending order except at most once, where the wedge number wraps.
+The previous codeword in step 3 can be a skipped or a discarded one. A closed
+run ``(start, end)`` is stored in the track's run memory in closing order. A
+track holds 256 runs; a further run sets the track's overflow flag, counts in
+``RUN_OVERFLOW`` and is lost. A run that is open when a track ends is stored
+in that track.
+
+The revolution rule keeps a track to one revolution. The codeword index of a
+codeword is ``i = (wedge x S + sector) x 2 + codeword``, its first position
+divided by 72. A track keeps ``F``, the index of its first stored codeword,
+``L``, the index of its last stored codeword, and a flag ``Z`` that tells that
+it has passed position 0. A codeword that is not skipped is judged in step 4:
+
+* If the track has no stored codeword, the codeword is stored, with
+  ``F = L = i`` and ``Z = 0``.
+* If ``Z = 0``, it is stored when ``i > L`` or ``i < F``. A stored codeword
+  with ``i <= L`` sets ``Z`` to 1, because the track has passed position 0.
+* If ``Z = 1``, it is stored when ``i > L`` and ``i < F``.
+* A stored codeword sets ``L = i``. Any other codeword is discarded, and
+  skipped and discarded codewords change neither ``F``, ``L`` nor ``Z``.
+
+The stored codewords of a track rise from ``F``, fall below ``F`` at most
+once, and stay below ``F`` after it, so the starts of its stored runs ascend
+except at most once. The wrap point is the index of the first stored run
+whose start lies below the start of the run stored before it, or 0 when there
+is none.
 
 Regions
 -------

@@ -15,8 +15,8 @@ Behaviour
 A track stores the runs of at most one revolution. Besides the run memory,
 the detector keeps three figures for the open track: the codeword index (the
 position divided by 72, 17 bits) of its first stored codeword, that of its last
-stored codeword, and a flag that is set when a stored codeword lay behind its
-predecessor, which is where the track passes position 0. A codeword is stored
+stored codeword, and a flag that is set when a stored codeword lay behind the
+last stored codeword, which is where the track passes position 0. A codeword is stored
 when its 72 counts are compared and its runs can be written, so the first
 stored codeword is the one that takes the track's run memory.
 
@@ -50,15 +50,19 @@ cycle in which the detector decides whether its runs can be stored:
      - discarded
 
 A discarded codeword lies outside the revolution that the track has stored.
-It is decoded, and it counts in ``DECODED`` and in the histograms, but its 72
-counts are discarded. It adds no run, no SKIP record and no count in
+It is decoded, and it counts in ``DECODED``, ``UNSATISFIED`` and the
+histograms, and its position and ``PAD`` are taken like those of any codeword
+of the track, but its 72 counts are discarded. It adds no run, no SKIP record and no count in
 ``SKIPPED``, because it is not lost: its positions were graded earlier in the
 same visit, or lie beyond the one revolution that a visit grades. A pending
 SKIP record of earlier skipped codewords is sent before it, as before a stored
 codeword, so a SKIP record never spans a discarded codeword. The track stays
 open, so its cylinder and head still give one TRACK record, and the next track
 is joined with it as before. As for any codeword, the open run is closed when
-the codeword does not follow the previous codeword of the track directly.
+the codeword does not follow the previous codeword of the track directly. A
+discarded codeword that does follow directly leaves the open run open without
+extending it, so that run closes at the next gap, skip or track end, with the
+``PAD`` of the codeword then.
 
 The stored runs then ascend except for one descent below the first stored
 run, which the run detector records as the wrap point as before, so the REGION
@@ -68,10 +72,11 @@ A visit therefore grades one revolution, counted from its first stored
 codeword. The records are those of release 1.0 for every stream in which each
 codeword of a track lies ahead of the one before, except for at most one step
 back below the track's first codeword, after which every codeword stays below
-that first codeword. Codewords that a visit skipped, for example one cut short
-by a header, are graded again only on a later visit of the track: a re-read
-later in the same visit lies behind the last stored codeword and is discarded.
-Firmware that retries a skipped sector ends the track first.
+that first codeword. A codeword that a visit skipped, for example one cut short
+by a header, is stored when it is read again before a later codeword of the
+track is stored, as when a sector is read again at once. Once a later codeword
+is stored, a re-read lies behind it and is discarded, so firmware that retries
+a skipped sector later ends the track first.
 
 Special cases:
 

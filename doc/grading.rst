@@ -131,30 +131,69 @@ Run detector
 ------------
 
 The run detector takes one codeword at a time from the stream. A header beat
-is followed by three cycles that form the position of segment 0 (wedge times
-sectors per wedge, plus sector, then times 144 plus 72 times the codeword
-index), and one cycle that compares the cylinder and head with the open track.
+is followed by three cycles that form the codeword index (wedge times sectors
+per wedge, plus sector, then times 2 plus the codeword within the sector) and
+the position of segment 0 (72 times the index), and one cycle that compares
+the cylinder and head with the open track.
 
 On a track change the open run is closed, a pending skip count is sent, and
 the TRACK event of the old track is queued at the merger with its run count,
 overflow flag, wrap point and memory. The new track opens without a memory. A
 skipped codeword closes the open run and adds to the pending skip count.
 
+Besides its run memory the open track has three figures that keep it to one
+revolution.
+
+==========================  ====  ==========================================================
+Register                    Bits  Contents
+==========================  ====  ==========================================================
+``track_first_codeword``    17    codeword index of the track's first stored codeword
+``track_last_codeword``     17    codeword index of its last stored codeword
+``track_passed_zero``       1     a stored codeword was not ahead of the one stored before it
+==========================  ====  ==========================================================
+
+They are loaded only when a codeword is stored, and the first stored codeword
+of a track loads all three, so they are read only while the track has a
+memory and need no reset. The 35 flip-flops sit behind the clock gate of
+``track_next_position`` with hold conditions.
+
 For an accepted codeword the detector waits for its first count beat, which is
-the point where the codeword leaves the statistics unit. If the track has no
-memory yet, it takes a free one then. If the merger holds both memories, the
-codeword is treated as skipped, its 72 beats are discarded and
-``runs_skipped`` is pulsed. Otherwise the pending skip count is sent, the
-open run is closed if the codeword does not follow the previous one of the
-track, and the 72 counts are compared with the codeword's run threshold, one
-per cycle.
+the point where the codeword leaves the statistics unit. That cycle decides
+both whether the runs can be stored and whether the codeword is stored at
+all. If the track has no memory yet, it takes a free one then. If the merger
+holds both memories, the codeword is treated as skipped, its 72 beats are
+dropped through ``RUNS_SKIP_COUNT`` and ``RUNS_DISCARD``, and
+``runs_skipped`` is pulsed. Otherwise the codeword index is compared with the
+track's figures::
+
+   codeword_ahead        = index > track_last_codeword
+   codeword_before_first = index < track_first_codeword
+   codeword_in_order     = !track_has_memory
+                           | !track_passed_zero & (codeword_ahead | codeword_before_first)
+                           | codeword_ahead & codeword_before_first
+
+A codeword in order is stored. It loads ``track_last_codeword``, the first
+stored codeword of the track also loads ``track_first_codeword`` and clears
+the flag, and a later one that is not ahead sets the flag. Stored and
+discarded codewords both go on to ``RUNS_PUSH_SKIP``, which sends the pending
+skip count, while ``skip_then_discard`` holds the decision. A stored codeword continues in
+``RUNS_SEGMENTS``, where its 72 counts are compared with its run threshold,
+one per cycle. A discarded codeword continues in ``RUNS_DISCARD``, which takes
+its 72 beats without comparing them, so it adds no run, no skip and no count
+in ``SKIPPED``. It has already been counted as decoded and in its histogram
+bin by the statistics unit.
+
+In the same cycle the open run is closed if the codeword does not follow the
+previous codeword of the track. ``track_next_position`` is loaded from every
+codeword, stored, discarded or skipped, so a discarded codeword that follows
+directly leaves the run open, and ``RUNS_DISCARD`` does not extend it.
 
 A closed run goes through a write stage one cycle later. It is written at the
 address equal to the track's run count, or counted as lost with
 ``runs_overflow`` when 256 runs are stored. The wrap point is the index of the
 first stored run whose start is below the start of the run stored before it.
-A later decrease is not recorded, so a track longer than one revolution gives
-regions out of order.
+A track stores one revolution, so the starts of its stored runs decrease at
+most once, where it passes position 0.
 
 ======  ======  ====================================================
 Bits    Field   Contents
@@ -319,7 +358,9 @@ A low ``bm_ready`` is absorbed in this order:
 The longest time that ``bm_ready`` may stay low without any skip follows from
 the window between a track change reaching the merger and the counts of the
 new track's first codeword reaching the detector. Within a track nothing waits
-for the merger, so only this window matters.
+for the merger, so only this window matters. A discarded codeword ends no
+track and waits for nothing at the merger, so keeping a track to one
+revolution adds no window and leaves the figures below as they are.
 
 =======================================================================  ========
 Term                                                                     Cycles

@@ -483,10 +483,36 @@ read-channel stream, and must keep to the rules below.
 * Read the histograms before ``BIST_START``, because the test leaves all macros
   at zero.
 * Keep at most 8 packets unanswered, the depth of the response queue.
+* Change ``SECTORS_PER_WEDGE`` only between tracks. A change inside a track
+  moves the positions that follow, and later codewords of the track can then
+  be discarded.
+* End the track before a skipped sector is read again, with ``END_OF_SCAN``
+  or with a header of another cylinder or head.
 * At 32 lanes only, set ``LANE_PARITY`` for each revolution.
 
 ``SKIPPED``, ``RUN_OVERFLOW`` and ``RESPONSE_OVERFLOW`` show whether anything
 was lost during a scan.
+
+Release 1.1 changes what the link reports for a cylinder and head that is
+read for more than one revolution. Such a visit, up to a header of another
+cylinder or head or to ``END_OF_SCAN``, still gives one TRACK record, and it
+grades one revolution counted from its first stored codeword, so its REGION
+records ascend. A codeword that lies outside that revolution, or behind the
+last codeword stored before it, is discarded by the rule in Interface. It is
+decoded and counts in ``DECODED`` and in the histograms, but it adds no
+region, no SKIP record and no count in ``SKIPPED``, so nothing on the link
+shows it. A SKIP record that is pending is sent before a discarded codeword.
+The next track is joined with the whole stored revolution, as before.
+
+A skipped sector that is read again later in the same visit is discarded once
+a codeword after it has been stored, because it then lies behind the last
+stored codeword. Only a sector read again before that, for example at once,
+is graded in the same visit, so firmware ends the track before a retry. At 32
+lanes the second revolution of a visit lies outside the first. A visit then
+grades the codewords of the parity that ``LANE_PARITY`` selected in its first
+revolution, and of the other parity at most the one codeword just below its
+first stored codeword, so grading the other parity takes a second visit. The
+block is verified at 64 lanes only.
 
 Test
 ----

@@ -96,12 +96,81 @@ snapshot, ``codeword`` is 0 or 1 within the sector and ``segment`` is 0 to 71
 (codeword bits ``256 x segment`` to ``256 x segment + 255``). A position is 24
 bits wide.
 
+Tracks
+~~~~~~
+
+A track is the set of codewords between two headers with different cylinder or
+head fields. It also ends at an END_OF_SCAN or BIST_START command, and a core
+reset drops it. The positions of its codewords play no part in where it ends.
+A track stores the runs of at most one revolution. A codeword is stored when
+its segment counts are compared and its runs can be written, and a skipped
+codeword is never stored.
+
+The codeword index ``i`` of a codeword is the position of its segment 0
+divided by 72 (17 bits). The run detector keeps three figures for the open
+track: ``F``, the index of the track's first stored codeword, ``L``, the index
+of its last stored codeword, and a flag that is set when a stored codeword was
+not ahead of ``L``, which is where the track passes position 0. The first
+codeword of a track that is not skipped is stored and sets all three. Each
+later codeword that is not skipped is judged as follows.
+
+=================================  =============================  ========================================
+Codeword                           Track has passed position 0    Outcome
+=================================  =============================  ========================================
+``i > L``                          no                             stored
+``i <= L`` and ``i < F``           no                             stored, the track passes position 0
+``i <= L`` and ``i >= F``          no                             discarded (read again or stepped back)
+``i > L`` and ``i < F``            yes                            stored
+``i > L`` and ``i >= F``           yes                            discarded (one revolution completed)
+``i <= L``                         yes                            discarded
+=================================  =============================  ========================================
+
+A discarded codeword is decoded, and it counts in ``DECODED``, in the
+``UNSATISFIED`` registers and in the histograms, but its segment counts are
+dropped. It adds no run, no SKIP record and no count in ``SKIPPED``. Skipped
+and discarded codewords change none of the three figures. The stored
+codewords of a track therefore ascend from ``F``, fall below ``F`` at most
+once, and stay below ``F`` after that, so the REGION records of a track ascend
+for any order of positions in the stream.
+
+A visit of a cylinder and head gives one TRACK record, and it grades one
+revolution counted from its first stored codeword. Codewords read after the
+track has come round are not reported. Every codeword is stored, and the rule
+changes nothing, in a stream in which each codeword of a track lies ahead of
+the one before, except for at most one step back below the track's first
+codeword, after which every codeword stays below that first codeword.
+
+A discarded codeword takes part in the run rules like any other codeword. It
+closes the open run only when its first position is not one past the last
+position of the codeword before it, and it never extends the run. A run that
+is open when the track comes round thus stays open, without growing, over the
+discarded codewords that follow directly, and it is closed by the next gap,
+skip or track end.
+
+Positions are seen only through the stream, so a gap that carries the stream
+past ``F`` after position 0 makes the codewords that follow discarded until
+the stream comes round to the part of the revolution that was not yet stored,
+ahead of ``L`` and below ``F``. A skipped codeword that is read again in the
+same visit is stored only while the table stores it, as it does when the
+sector is read again at once. Once a later codeword has been stored, the
+re-read lies behind ``L`` and is discarded, so firmware ends the track before
+it retries a skipped sector. Positions use the ``SECTORS_PER_WEDGE`` of each
+codeword's snapshot, and a change of that register inside a track moves the
+positions that follow and can make later codewords discarded. Firmware
+changes it between tracks.
+
+At 32 lanes each revolution accepts only the codewords of one index parity,
+and a whole track needs two revolutions. The second revolution of a visit
+lies outside the first and is discarded, so a visit grades the parity of its
+first revolution only. A codeword of the other parity just below ``F`` can
+still be stored. Grading both parities needs two visits of the track, and the
+block is verified at 64 lanes only.
+
 Records of a track
 ~~~~~~~~~~~~~~~~~~
 
-A track is the set of codewords between two headers with different cylinder or
-head fields. When a track ends, the merger sends its TRACK record and then one
-REGION record for each region, in ascending start position. A region is a union
+When a track ends, the merger sends its TRACK record and then one REGION
+record for each region, in ascending start position. A region is a union
 of overlapping padded runs of the finished track, extended by every padded run
 of the previous track that overlaps it. The flag ``joined`` is 1 when it
 contains a run of the previous track. A run closed by the end of its track
@@ -113,9 +182,6 @@ segments on each side, clipped at position 0. The previous track is the track
 that ended before this one, unless an end-of-scan command or a core reset came
 between them.
 
-A track ends at the first header of another track, or at an end-of-scan
-command.
-
 Skip records
 ~~~~~~~~~~~~
 
@@ -126,7 +192,9 @@ a longer sequence is split. A codeword cut short by a header or by a
 read-channel reset is skipped too. The SKIP
 record is sent when the next codeword that is not skipped finishes its
 statistics, at the end of its track, or at an end-of-scan command, whichever
-comes first. A skip ends an open run.
+comes first. A discarded codeword is not skipped, and a pending SKIP record is
+sent before it as before a stored codeword, so no SKIP record spans a
+discarded codeword. A skip ends an open run.
 
 Order
 ~~~~~
@@ -250,6 +318,11 @@ Region records and responses on the link       order between the two streams is 
 A full response queue (8 entries)              the packet is dropped and RESPONSE_OVERFLOW counts it
 Both run memories held by the merger           codewords whose runs cannot be stored are skipped
 BIST_START during traffic                      codewords after it are skipped until the test ends
+Codeword after the track came round            discarded, counted in DECODED, nothing sent on the link
+Skips pending when the track comes round       the SKIP record leaves before the first discarded codeword
+Full run memory when the track comes round     the overflow flag stays, discarded codewords lose no runs
+Track end after discarded codewords            as at any other position, and the next track's first
+                                               stored codeword sets its figures
 =============================================  ==========================================================
 
 Resets

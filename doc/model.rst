@@ -89,14 +89,14 @@ Command                                                              Effect
 
 The random numbers come from numpy's ``RandomState`` with a fixed seed per
 case, whose streams numpy keeps stable across releases, so the files are
-reproducible. Generation takes about 4 s. Before a case is written, its own
+reproducible. Generation takes about 11 s. Before a case is written, its own
 checks must pass and every listed fault of the model must change its expected
 files, so that the case exercises what it is meant to. The faults are options
 of ``decode`` and of ``Block``.
 
-=====================  ========================================================  ============
+=====================  ========================================================  =======================
 Fault                  Effect                                                    Case
-=====================  ========================================================  ============
+=====================  ========================================================  =======================
 ``offset_plus_one``    the offset is one larger                                  ``decode``
 ``wrap_q``             ``Q`` reaches -32 and keeps five bits of its magnitude    ``decode``
 ``no_clip``            -16 is not clipped on entry                               ``decode``
@@ -106,7 +106,9 @@ Fault                  Effect                                                   
 ``no_pad``             runs are not padded                                       ``grading``
 ``no_join``            the previous track is ignored                             ``grading``
 ``next_track_pad``     a run closed by a new track takes that track's PAD        ``grading``
-=====================  ========================================================  ============
+``no_revolution``      every codeword is stored, so a track keeps any number of  every revolution case
+                       revolutions, as in release 1.0                            but ``rev_one_revolution``
+=====================  ========================================================  =======================
 
 Case files
 ----------
@@ -114,9 +116,13 @@ Case files
 Each case is one folder of ``tests/cases/``. The ``workload`` and
 ``grading`` cases are played by the testbench runs of the same names, and the
 ``decode`` case by ``test=decode``, with the read-channel reset over its reset
-window, and by ``test=config``, with the core reset there. The ``.hex`` files
-are meant for ``$readmemh``. Their first line holds the number of data lines
-that follow, in hexadecimal, with as many digits as a data line.
+window, and by ``test=config``, with the core reset there. The revolution
+cases are played as a list, for example ``+test=revolutions
++case=rev_one_revolution,rev_gap``, with both resets between two cases, and
+an entry ``rev_core_reset:rst_n`` or ``rev_core_reset:rc_rst_n`` plays that
+case with the reset over its reset window. The ``.hex`` files are meant for
+``$readmemh``. Their first line holds the number of data lines that follow, in
+hexadecimal, with as many digits as a data line.
 
 =========================  =====================================================================================
 File                       Contents
@@ -128,7 +134,8 @@ File                       Contents
 ``meta.txt``               a comment line, then ``key value`` lines: ``case``, ``summary``, ``stream_lines``,
                            ``codewords``, ``records``, ``responses``, and keys of the case below
 ``codewords.txt``          for debugging only: each codeword's position fields, snapshot, unsatisfied counts,
-                           bin, saturation events and 72 segment counts
+                           bin, saturation events and 72 segment counts, and ``discarded`` for a codeword
+                           that the revolution rule discarded
 =========================  =====================================================================================
 
 The testbench drives ``stream.hex`` from its first data line after reset,
@@ -184,20 +191,91 @@ which ``P = -31`` and ``R_old = +1``, and generation requires a count above
 zero in the 5 dB codeword. A decoder that lets ``Q`` reach -32 and keeps five
 bits of its magnitude must also change the expected files.
 
+Revolution cases
+~~~~~~~~~~~~~~~~
+
+The ``rev_`` cases cover the revolution rule of the interface. Each sets
+OFFSET to 15 as the grading case does, and ``SECTORS_PER_WEDGE`` to 1, so that
+wedge ``w`` spans positions ``144w`` to ``144w + 143`` and a revolution of two
+to four wedges takes two to four sectors. ``rev_two_and_half`` sets it to 127
+instead. ``PAD`` is 1, or 0 in ``rev_run_overflow``. The expected records of
+every revolution case were worked out by hand from the positions and are
+checked against the model during generation, together with the number of
+discarded codewords, in five cases the counters ``SKIPPED``, ``DECODED`` or
+``RUN_OVERFLOW``, and two further rules.
+The REGION records that follow each TRACK record ascend without overlap, and
+the fault ``no_revolution`` changes the records of every case but
+``rev_one_revolution``, whose expected files it leaves as they are. Every case
+but ``rev_one_revolution`` thus fails on the RTL of release 1.0.
+
+===========================  =========  =========================================================================
+Case                         Codewords  Covers
+===========================  =========  =========================================================================
+``rev_one_revolution``       8          Wedges 1 and 0 of one cylinder and then of the next, two tracks of
+                                        exactly one revolution. The first ends at the next cylinder's header,
+                                        which arrives where its revolution comes round, and the second at
+                                        END_OF_SCAN. Runs at position 0, across a codeword boundary and at the
+                                        last position of wedge 1, and the second track joined with the first.
+``rev_one_and_half``         10         Wedges 1, 0 and 1 of one cylinder, the second wedge 1 discarded with a
+                                        run that only it holds. A run at position 143 stays open over the
+                                        discarded wedge without growing. Then wedges 1 and 0 of the next
+                                        cylinder, whose runs are joined with both wedges of the first
+                                        revolution, including wedge 0.
+``rev_two_and_half``         10         Wedge 258 sector 2 and wedge 0 sector 1 of one track at 127 sectors
+                                        per wedge, read as a revolution of two sectors two and a half times.
+                                        Codeword indexes 65,536 and 65,537 open the track, 2 and 3 pass
+                                        position 0, and the six codewords after them are discarded with new
+                                        runs in them. SKIPPED reads 0 and DECODED 10.
+``rev_skipped_end``          9          Wedge 1, wedge 0 cut short in its second codeword, wedge 1 cut short
+                                        in its first, where the revolution ends with two skips pending, then
+                                        wedge 1 again, whose first codeword is discarded after the SKIP record
+                                        of the two and whose second is cut short, a skip of its own. The next
+                                        cylinder's wedge 0 ends the track and is joined with it. SKIPPED reads
+                                        3 and DECODED 6.
+``rev_gap``                  10         A revolution of wedges 0 to 2 read from wedge 2: wedges 2 and 0, wedge
+                                        1 missing, wedges 2 and 0 again, discarded, then wedge 1, which is
+                                        stored. A run at the end of wedge 1 is closed by END_OF_SCAN and its
+                                        padded interval meets that of a run at the start of wedge 2.
+``rev_header_change``        8          Head 0 over wedges 1, 0 and 1, the second wedge 1 discarded, then
+                                        head 1 at wedge 0, which head 0 would discard. The head change ends
+                                        the track, and head 1 is joined with head 0.
+``rev_run_overflow``         14         Wedges 1, 2, 3 and 0 with a run in every other segment, 288 runs of
+                                        which the first 256 are stored, then wedge 1 again, discarded. The
+                                        last run stays open over it and is lost at the next cylinder's
+                                        header, and RUN_OVERFLOW reads 32. Wedge 1 of the next cylinder,
+                                        joined with the stored runs of the full track, is then read twice.
+``rev_end_of_scan``          8          Wedges 1, 0 and 1 with END_OF_SCAN right after the discarded wedge 1,
+                                        then wedge 0, which opens a track without a previous track.
+``rev_step_back``            11         Wedge 1, wedge 2 cut short in its first codeword and read again at
+                                        once, which stores that codeword after its SKIP record and cuts the
+                                        second short, then wedge 3. Wedge 2 a third time steps back: its
+                                        first codeword repeats a stored one, and its second, skipped before,
+                                        lies behind the last stored codeword, so both are discarded. Wedge 4
+                                        is stored again. SKIPPED reads 2.
+``rev_core_reset``           8          Wedge 1 and a reset window while its second codeword decodes, then
+                                        wedges 0, 1 and 0. Without a reset the second wedges 1 and 0 are
+                                        discarded. After a core reset the track opens at wedge 0 and only the
+                                        second wedge 0 is discarded.
+===========================  =========  =========================================================================
+
 Reset runs
 ~~~~~~~~~~
 
-``decode/meta.txt`` gives ``reset_first`` and ``reset_last``, data lines of
-``stream.hex`` counted from 0. The testbench holds one reset input low from
-the cycle that presents line ``reset_first`` to the cycle that presents line
-``reset_last`` (32 cycles), with both clocks running, and goes on with the
-next line. The window opens 600 cycles after the last word of the first
-sector, while its second codeword decodes and six packets wait for it (the
-OFFSET write, four reads and END_OF_SCAN), and it contains a RUN_THRESHOLD
-write, which is lost. The tags of the case stop below 63, the tag of the
-testbench's own read. The 32 idle lines after the window are free for that
-access in the first cycle after the reset ends, and its response is not in
-the files.
+The ``meta.txt`` of ``decode`` and of ``rev_core_reset`` gives ``reset_first``
+and ``reset_last``, data lines of ``stream.hex`` counted from 0. The
+testbench holds one reset input low from the cycle that presents line
+``reset_first`` to the cycle that presents line ``reset_last`` (32 cycles),
+with both clocks running, and goes on with the next line. In both cases the
+window opens 600 cycles after the last word of the first sector, while its
+second codeword decodes. In ``decode`` six packets wait for it (the OFFSET
+write, four reads and END_OF_SCAN), and the window contains a RUN_THRESHOLD
+write, which is lost. In ``rev_core_reset`` the track is open and the window
+holds only idle lines. Its next packets write OFFSET, ``SECTORS_PER_WEDGE``
+and ``PAD`` again, because a core reset returns them to their reset values,
+and the read-channel reset leaves its output as it is without a reset. The
+tags of both cases stop below 63, the tag of the testbench's own read. The 32
+idle lines after the window are free for that access in the first cycle after
+the reset ends, and its response is not in the files.
 
 =====================================  ===============================================================================
 Files                                  Expected outcome
@@ -285,6 +363,9 @@ It ends with a line of passed and failed counts.
   counts the channel syndrome weight.
 * The grading case's checks pass, and fail on a merger that ignores the
   previous track.
+* The revolution rule gives the outcome of every row of the interface's
+  track table, for 13 codewords against a track's stored revolution, two of
+  them with indexes above 65,535, and fails when every codeword is stored.
 * A noiseless codeword satisfies every check in every iteration, at
   magnitudes 1 and 15.
 

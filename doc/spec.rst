@@ -23,12 +23,14 @@ stream, together with sector headers (cylinder, head, servo wedge) and in-band
 configuration packets. The block decodes each codeword with five iterations of
 layered offset min-sum. While it decodes, the statistics unit counts the
 unsatisfied checks of each iteration and the low-magnitude posteriors of each
-256-bit segment. The run detector forms runs of bad segments along a track.
-When a track ends, the track merger pads its runs, merges them with the runs of
-the previous track, and sends the resulting regions in ascending position on a
-64-bit valid/ready link to the buffer manager. Responses to configuration
-packets share that link. The word and record formats, the registers and the
-reset behaviour seen at the ports are given in Interface.
+256-bit segment. The run detector forms runs of bad segments along a track,
+which is the scan of one cylinder and head, and keeps those of one revolution
+from the track's first stored codeword. When a track ends, the track merger
+pads its runs, merges them with the runs of the previous track, and sends the
+resulting regions in ascending position on a 64-bit valid/ready link to the
+buffer manager. Responses to configuration packets share that link. The word
+and record formats, the registers and the reset behaviour seen at the ports are
+given in Interface.
 
 Code and decoding
 -----------------
@@ -216,7 +218,16 @@ Gb/s.
 Cycles scale inversely with the lane count. At 32 lanes a codeword takes about
 9,100 cycles, which is more than one arrival time. The input then accepts only
 codewords of one index parity, set in ``LANE_PARITY`` for each revolution, and
-a track takes two revolutions. About a third of the cells would be saved.
+grading a whole track takes two revolutions. About a third of the cells would
+be saved.
+
+A track stores one revolution, so at 32 lanes the codewords of its second
+revolution are discarded, and each visit grades the parity of its first
+revolution only. A codeword of the other parity just below the first stored
+codeword can still be stored. Grading both parities needs either two visits of
+each track or the runs of two revolutions merged into one order, which stays
+open. The block is built and verified at 64 lanes only, and none of this has
+been run at 32 lanes.
 
 Acceptance
 ~~~~~~~~~~

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mds_model.cases import CASES, GENERATED, RECORD_DIGITS, run_case, write_case
 from mds_model.code import CODEWORD_BITS, Code
 from mds_model.decoder import decode, decode_literal
-from mds_model.grading import Block, ModelError
+from mds_model.grading import Block, Codeword, ModelError, Snapshot, Track
 from mds_model.stream import awgn_llrs, strong_llrs, write_hex
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -38,7 +38,7 @@ def generate(code, folder, names=None):
         if names and case.name not in names:
             continue
         block = write_case(code, case, os.path.join(folder, case.name))
-        print("%-18s %6d stream lines %4d codewords %4d records %3d responses"
+        print("%-22s %6d stream lines %4d codewords %4d records %3d responses"
               % (case.name, len(case.stream.lines), len(block.log), len(block.records), len(block.responses)))
 
 
@@ -113,6 +113,40 @@ def matrix_syndrome(code, bits):
     return int(matrix_parity(code, bits).sum())
 
 
+# the revolution rule, row by row, in codeword indexes: (first stored, last stored, passed position 0,
+# codeword, stored, passed position 0 after it)
+REVOLUTION_ROWS = [
+    (None, None, False, 6, True, False),
+    (4, 5, False, 6, True, False),
+    (4, 6, False, 2, True, True),
+    (4, 6, False, 4, False, False),
+    (4, 6, False, 5, False, False),
+    (4, 6, False, 6, False, False),
+    (4, 2, True, 3, True, True),
+    (4, 2, True, 4, False, True),
+    (4, 1, True, 6, False, True),
+    (4, 2, True, 2, False, True),
+    (4, 2, True, 0, False, True),
+    (65536, 65537, False, 2, True, True),
+    (65536, 65537, False, 65536, False, False),
+]
+
+
+def revolution_table(code, variant):
+    block = Block(code, variant=variant)
+    snapshot = Snapshot(1, 4, 16, 2, 1)
+    for first, last, passed_zero, index, stored, passed_after in REVOLUTION_ROWS:
+        block.track = Track(0x00100, 0, first=first, last=last, passed_zero=passed_zero)
+        codeword = Codeword(0, 0x00100, 0, index // 2, 0, index % 2, snapshot)
+        outcome = block.store(codeword)
+        track = block.track
+        figures = (track.first, track.last, track.passed_zero)
+        if outcome != stored or figures != (index if first is None else first, index if stored else last,
+                                            passed_after):
+            return False
+    return True
+
+
 def selftest(code):
     rng = np.random.RandomState(7)
     bits = code.encode(rng)
@@ -175,6 +209,11 @@ def selftest(code):
     same = (run_case(code, rescan).records == run_case(code, rescan, variant=("no_join",)).records)
     record("mutant check rejects", same,
            "decode has no previous track after END_OF_SCAN, so ignoring the previous track changes nothing")
+
+    record("revolution rule", revolution_table(code, ()), "%d codewords against the stored revolution"
+           % len(REVOLUTION_ROWS))
+    record("revolution rule rejects", not revolution_table(code, ("no_revolution",)),
+           "every codeword stored, as in release 1.0")
 
     # a noiseless codeword must satisfy every check in every iteration
     for magnitude in (1, 15):

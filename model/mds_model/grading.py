@@ -121,6 +121,7 @@ class Codeword:
     codeword: int
     snapshot: Snapshot
     skip: str = ""
+    discarded: bool = False
     words: list = field(default_factory=list)
     result: object = None
 
@@ -141,6 +142,9 @@ class Run:
 class Track:
     cylinder: int
     head: int
+    first: int = None
+    last: int = None
+    passed_zero: bool = False
     runs: list = field(default_factory=list)
     overflow: bool = False
     wrap: int = 0
@@ -163,7 +167,7 @@ def unpack_llrs(words):
 
 # forced_skips maps a codeword's arrival index to "input" (not accepted, so not decoded) or "runs"
 # (decoded and counted, but its runs cannot be stored); variant holds faults for the model's own tests
-# (no_rotation, close_at_codeword, no_pad, no_join, next_track_pad, no_drop)
+# (no_rotation, close_at_codeword, no_pad, no_join, next_track_pad, no_drop, no_revolution)
 class Block:
 
     def __init__(self, code, forced_skips=None, variant=(), decode_variant=()):
@@ -343,6 +347,9 @@ class Block:
         self.send_skip()
         if not contiguous or "close_at_codeword" in self.variant:
             self.close_run(codeword.snapshot.pad)
+        if not self.store(codeword):
+            codeword.discarded = True
+            return
         threshold = codeword.snapshot.run_threshold
         for segment, count in enumerate(counts):
             if count > threshold:
@@ -351,6 +358,28 @@ class Block:
                 self.run_last = position + segment
             else:
                 self.close_run(codeword.snapshot.pad)
+
+    def store(self, codeword):
+        # a track keeps one revolution: ahead of its last stored codeword, or once below its first
+        track = self.track
+        index = codeword.position // SEGMENTS
+        if track.first is None:
+            track.first = index
+            track.last = index
+            return True
+        ahead = index > track.last
+        before_first = index < track.first
+        if "no_revolution" in self.variant:
+            stored = True
+        elif track.passed_zero:
+            stored = ahead and before_first
+        else:
+            stored = ahead or before_first
+        if stored:
+            if not ahead:
+                track.passed_zero = True
+            track.last = index
+        return stored
 
     def close_run(self, pad):
         if self.open_run is None:
