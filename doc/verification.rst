@@ -549,6 +549,217 @@ these reasons.
   the result is taken in either case, so only the response moves by one
   cycle, and the interface does not fix the length of the test.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the run detector so that a track stores at most one
+revolution (ECO document). Its testbench is that of release 1.0 with the test
+patch ``eco/tb.patch``, which ``make eco-src`` applies together with the RTL
+patch to a copy of the sources in ``build/eco/src``. The sign-off
+configuration ``signoff/mds_eco.toml`` reads that copy. The patch adds a check
+to the scoreboard, a reset suffix to the case list and two runs. Everything
+else in the sections above holds for the patched bench.
+
+Region order
+~~~~~~~~~~~~
+
+The scoreboard checks every TRACK, REGION and SKIP record that it takes from
+the link against the rule of the interface document that the REGION records
+of a track follow its TRACK record in ascending start position. A REGION
+record whose start is not above that of the REGION record before it, with no
+TRACK record between them, fails the run with ``REGION start S does not
+ascend after start P in its track``. The check reads the records that arrive,
+not the expected ones, so it acts in every run, the workload, grading and
+directed runs included.
+
+Cases with a reset
+~~~~~~~~~~~~~~~~~~
+
+A name in ``+case=`` may end in ``:rst_n`` or ``:rc_rst_n``. The case is then
+played as ``test=config`` and ``test=decode`` play the decode case. The reset
+is held low over the window that the case's ``meta.txt`` gives, a register
+read goes in the first ``rc_clk`` cycle after it, and the case's
+``core_reset_`` or ``rc_reset_`` files give the expected output. Before a core
+reset, the output of the case without reset is accepted as a prefix. Any other
+suffix fails the run, and so does a case without a reset window.
+
+Runs
+~~~~
+
+The revolution cases of the model document are played in two runs of
+``test=revolutions``, with both resets between two cases. The bench knows no
+test of that name, so it plays the list of ``+case`` as it does for any
+unknown name. The cases are split so that the two runs take about the same
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Run
+     - Cases
+     - Checks
+   * - ``test=revolutions``, first list
+     - ``rev_one_revolution``, ``rev_one_and_half``, ``rev_two_and_half``,
+       ``rev_gap``, ``rev_step_back``
+     - Every record and response against the model. Tracks of exactly one
+       revolution keep the records of release 1.0. A codeword that comes
+       round to the first stored one, repeats a stored one or steps back at
+       or after it is discarded, with no SKIP record and no count in
+       SKIPPED. A step back below the first stored codeword is stored once.
+       After a gap past the first codeword, the part of the revolution not
+       yet stored is still stored. Codeword indexes above 65,535.
+   * - ``test=revolutions``, second list
+     - ``rev_header_change``, ``rev_skipped_end``, ``rev_run_overflow``,
+       ``rev_end_of_scan``, and ``rev_core_reset`` with ``rst_n`` over its
+       window
+     - The special cases of the ECO document: a head change where the
+       revolution would end, skips pending ahead of a discarded codeword, a
+       full run memory, END_OF_SCAN right after a discarded wedge, and a core
+       reset in the middle of a track, after which the first codeword opens
+       a track of its own. The read in the first cycle after the reset is
+       answered.
+
+The model document describes each case. Every case but
+``rev_one_revolution`` gives other records under the rule of release 1.0.
+
+By hand, with the bench built on the patched copy::
+
+   make eco-src
+   signoff run signoff/mds_eco.toml -j 8 --only design,bench
+
+Results
+~~~~~~~
+
+Before the test patch, ``signoff run signoff/mds_eco.toml --only
+design,bench`` passed the ten runs of release 1.0 on the patched RTL (18 of 18
+bench items, 34 s). With the test patch the same command passed 14 of 14
+design items and 20 of 20 bench items, all twelve runs with ``BENCH PASS`` and
+``codeword_cycles`` 4,737, in 75 s. The command adds up the run times and
+noted 111 s in all. An earlier run of the same bench, before one case was
+made longer and on a quieter machine, noted 87 s.
+
+=========================================  ===========  ==========
+Run                                        Simulated    Time (s)
+=========================================  ===========  ==========
+``test=workload``                          26 us        5.2
+``test=decode``                            27 us        4.6
+``test=grading``                           57 us        7.8
+``test=config``                            28 us        4.0
+``test=bist``                              21 us        3.8
+``test=bist_fault``                        3 us         0.4
+``test=backpressure``                      57 us        10.2
+``test=reset_core``                        4 us         0.5
+``test=reset_rc``                          10 us        1.8
+``test=shift``                             6 us         0.1
+``test=revolutions``, first list           272 us       36.7
+``test=revolutions``, second list          258 us       36.2
+=========================================  ===========  ==========
+
+The four-state simulator gave ``BENCH PASS`` in all twelve runs on the patched
+copy, with ``codeword_cycles`` 4,737. The patched bench also passes the ten
+runs of release 1.0 on the RTL of release 1.0, so the new check accepts that
+release's output on its own runs. ``rev_core_reset`` without a reset and with
+``rc_rst_n`` over its window passes as well.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+The patched bench was run with each revolution case alone on the RTL of
+release 1.0. Every case but ``rev_one_revolution``, which passed as intended,
+failed first on a TRACK record with more runs than expected, and each of them
+also printed the region order failure among its first twelve failures.
+
+======================================  ====================================  ======================================
+Case                                    First failure                         Region order failure
+======================================  ====================================  ======================================
+``rev_one_and_half``                    TRACK runs 7, expected 5              start 153 after start 273
+``rev_two_and_half``                    TRACK runs 10, expected 4             start 143 after start 4,718,651
+``rev_gap``                             TRACK runs 11, expected 7             start 0 after start 337
+``rev_step_back``                       TRACK runs 10, expected 7             start 173 after start 585
+``rev_header_change``                   TRACK runs 4, expected 2              start 183 after start 263
+``rev_skipped_end``                     TRACK runs 5, expected 3              start 163 after start 193
+``rev_run_overflow``                    TRACK runs 5, expected 3 (second      start 154 after start 244
+                                        cylinder)
+``rev_end_of_scan``                     TRACK runs 4, expected 2              start 148 after start 286
+``rev_core_reset`` with ``rst_n``       TRACK runs 5, expected 3              start 49 after start 139
+======================================  ====================================  ======================================
+
+Because the record comparison fails first in those runs, the region order
+check was also run where only it can fail. A copy of the patched RTL in which
+the wrap point is never recorded plays the grading case, whose second track
+wraps at wedge 0. With the error limit of a copy of the bench raised from 12
+to 1,000, the run printed ``REGION start 2 does not ascend after start 73726
+in its track`` after 142 record mismatches. ``+case=rev_gap:rst`` failed with
+``case rev_gap names an unknown reset 'rst'``, and ``+case=rev_gap:rst_n``
+with ``no usable reset window``. All of this was run outside the repository.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/mds_eco.toml -j 8 --only coverage,mutants`` on the
+patched copy gave the figures below, against run 017 of release 1.0.
+
+==========  ===========================  ===========================
+Figure      Release 1.0 (run 017)        Release 1.1
+==========  ===========================  ===========================
+lines       99.01% (1,700 of 1,717)      99.30% (1,713 of 1,725)
+branches    97.35% (734 of 754)          97.64% (745 of 763)
+==========  ===========================  ===========================
+
+Every line and branch that the RTL patch adds is reached. The branches of the
+run detector that stay unreached are those of release 1.0, where a SKIP or
+TRACK event meets a busy merger and where a skip count reaches 4,095. The
+revolution cases reach two branches of the LLR buffer that release 1.0 did
+not, where a codeword cut short by a header meets the descriptor of the next.
+
+Mutants
+~~~~~~~
+
+The same command caught 29 of 30 mutants (97%, at least 85% required, one set
+aside and drawn again) and 18 of 20 in control logic (90%, at least 70%), in
+488 s. The draw of 30 is that of release 1.0. The draw of 20 holds one mutant
+of the patch, number 104 (``track_has_memory`` stuck at 1 as the condition of
+the load of the first stored codeword), which the first list of
+``test=revolutions`` catches. Release 1.0's mutants 104 to 108 are now 105 to
+109, and its mutant 109 left the draw. The survivors are 22, 92 and 97, for the
+reasons given above, since none of them lies in the patch.
+
+Because the draw reaches the patch only once, eleven faults were planted by
+hand in a copy of the patched run detector and the two runs of
+``test=revolutions`` were played on each. Every fault failed at least one of
+them.
+
+===================================================================  ===========  ===========
+Planted fault                                                        First list   Second list
+===================================================================  ===========  ===========
+a codeword equal to the last stored one counts as ahead              fails        fails
+a codeword equal to the first stored one counts as before it         fails        fails
+the passage of position 0 is ignored when a codeword is judged       fails        fails
+no codeword is stored after the track has passed position 0          fails        fails
+the track never passes position 0                                    fails        fails
+the first stored codeword is not recorded                            fails        fails
+no codeword is discarded                                             fails        fails
+the figures are loaded from discarded codewords as well              fails        passes
+the last stored codeword is recorded only for the first              fails        fails
+a discarded codeword behind a pending SKIP record is stored          passes       fails
+the first codeword of a track is judged against stale figures        fails        fails
+===================================================================  ===========  ===========
+
+Limits
+~~~~~~
+
+The runs take 87 to 111 s in all, against the aim of 40 s that the sign-off
+command states, because each revolution case plays 8 to 14 whole codewords.
+The two runs of ``test=revolutions`` take 29 to 37 s each. The bench now has
+twelve runs, the largest number that the command takes, so a later case must
+join a list that a run already plays.
+
+The sign-off runs play ``rev_core_reset`` only with the core reset. The region
+order check compares starts only, and the model checks at generation that the
+regions of a track do not overlap. As in release 1.0, nothing is run at 32
+lanes.
+
 Shift simulation
 ----------------
 
