@@ -163,11 +163,15 @@ both whether the runs can be stored and whether the codeword is stored at
 all. If the track has no memory yet, it takes a free one then. If the merger
 holds both memories, the codeword is treated as skipped, its 72 beats are
 dropped through ``RUNS_SKIP_COUNT`` and ``RUNS_DISCARD``, and
-``runs_skipped`` is pulsed. Otherwise the codeword index is compared with the
-track's figures::
+``runs_skipped`` is pulsed. Otherwise the codeword index is judged against the
+track's figures. The two comparisons are registers loaded in every cycle, so
+the decision reads them directly. They are valid from the cycle after the
+header cycle, since the index is settled by then and the figures change only
+when a codeword is stored, at least 72 cycles before the next codeword is
+judged::
 
-   codeword_ahead        = index > track_last_codeword
-   codeword_before_first = index < track_first_codeword
+   codeword_ahead        <= index > track_last_codeword
+   codeword_before_first <= index < track_first_codeword
    codeword_in_order     = !track_has_memory
                            | !track_passed_zero & (codeword_ahead | codeword_before_first)
                            | codeword_ahead & codeword_before_first

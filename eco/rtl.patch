@@ -13,23 +13,28 @@
    logic        track_change;
    logic        memory_free;
    logic        free_memory;
-@@ -141,6 +147,15 @@
+@@ -141,6 +147,20 @@
  
    assign track_change = ~track_open | (current_cylinder != track_cylinder) | (current_head != track_head);
    assign memory_free = ~(merge_held[0] & merge_held[1]);
 +
 +  // A track stores the runs of one revolution at most, so that they ascend from its wrap point:
 +  // a codeword is stored only ahead of the last stored one, or once below the first, where the
-+  // track passes position 0. The counts of any other codeword are discarded.
-+  assign codeword_ahead = codeword_index[16:0] > track_last_codeword;
-+  assign codeword_before_first = codeword_index[16:0] < track_first_codeword;
++  // track passes position 0. The counts of any other codeword are discarded. The comparisons
++  // are registered, because the index is settled from the header cycle on and the figures
++  // change only when a codeword is stored, several cycles before the next one is judged.
++  always_ff @(posedge clk) begin
++    codeword_ahead <= codeword_index[16:0] > track_last_codeword;
++    codeword_before_first <= codeword_index[16:0] < track_first_codeword;
++  end
++
 +  assign codeword_in_order = ~track_has_memory
 +                             | ~track_passed_zero & (codeword_ahead | codeword_before_first)
 +                             | codeword_ahead & codeword_before_first;
    assign free_memory = merge_held[0];
  
    // open run and skip count
-@@ -341,6 +356,7 @@
+@@ -341,6 +361,7 @@
                  track_has_memory <= 1'b1;
                  track_memory <= free_memory;
                end
@@ -37,7 +42,7 @@
                state <= RUNS_PUSH_SKIP;
              end
            end
-@@ -359,10 +375,10 @@
+@@ -359,10 +380,10 @@
          end
          RUNS_PUSH_SKIP: begin
            if (pending_count == 12'd0) begin
@@ -50,7 +55,7 @@
            end
          end
          RUNS_SEGMENTS: begin
-@@ -440,8 +456,22 @@
+@@ -440,8 +461,22 @@
      .gclk(next_clk)
    );
  
