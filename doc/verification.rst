@@ -697,13 +697,15 @@ with ``no usable reset window``. All of this was run outside the repository.
 Coverage
 ~~~~~~~~
 
-``signoff run signoff/mds_eco.toml -j 8 --only coverage,mutants`` on the
-patched copy gave the figures below, against run 017 of release 1.0.
+``signoff run signoff/mds_eco.toml -j 6 --only coverage,mutants`` on the
+patched copy as committed, with the two comparisons of the run detector
+registered, gave the figures below, against run 017 of release 1.0. The same
+copy passed the design and bench checks again, with all twelve runs.
 
 ==========  ===========================  ===========================
 Figure      Release 1.0 (run 017)        Release 1.1
 ==========  ===========================  ===========================
-lines       99.01% (1,700 of 1,717)      99.30% (1,713 of 1,725)
+lines       99.01% (1,700 of 1,717)      99.31% (1,716 of 1,728)
 branches    97.35% (734 of 754)          97.64% (745 of 763)
 ==========  ===========================  ===========================
 
@@ -718,9 +720,9 @@ Mutants
 
 The same command caught 29 of 30 mutants (97%, at least 85% required, one set
 aside and drawn again) and 18 of 20 in control logic (90%, at least 70%), in
-488 s. The draw of 30 is that of release 1.0. The draw of 20 holds one mutant
+568 s. The draw of 30 is that of release 1.0. The draw of 20 holds one mutant
 of the patch, number 104 (``track_has_memory`` stuck at 1 as the condition of
-the load of the first stored codeword), which the first list of
+the load of the first stored codeword), which the second list of
 ``test=revolutions`` catches. Release 1.0's mutants 104 to 108 are now 105 to
 109, and its mutant 109 left the draw. The survivors are 22, 92 and 97, for the
 reasons given above, since none of them lies in the patch.
