@@ -316,42 +316,67 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 bench: macro-libs
 	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# the sign-off command, then the project's own checks of what it does not measure; the views
-# and the chain description are built first, because the command compares the committed copies
+# The sign-off command on release 1.0's layout and on the ECO's, each in both modes, the
+# project's own checks of what the command does not measure, and the hand-off set from the
+# ECO's database. Two lines run side by side, each at most one whole sign-off run at a time:
+# release 1.0's run beside the ECO's layout, views and checks, then the ECO's run beside the
+# power and drop runs of the shift mode. The ECO's views and chain description come before its
+# run, because the command compares the committed copies with them.
+SIGNOFF_LOGS = build/signoff-logs
 signoff: finish macro-libs
-	$(MAKE) --no-print-directory views $(SCAN_CHAINS); \
-	status=$$?; \
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/mds_shift.toml -j $(SIGNOFF_THREADS) --only power,ir --out build/signoff/mds-shift || status=1; \
-	for check in check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim xcheck check-views; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory check-handoff || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
+	( signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) || touch $(SIGNOFF_LOGS)/mds.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds.log & \
+	( $(MAKE) --no-print-directory check-floorplan || touch $(SIGNOFF_LOGS)/check-floorplan.failed; \
+	  $(MAKE) --no-print-directory eco-layout || touch $(SIGNOFF_LOGS)/eco-layout.failed; \
+	  $(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt || touch $(SIGNOFF_LOGS)/eco-views.failed; \
+	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed ) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
+	wait
+	( signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) || touch $(SIGNOFF_LOGS)/mds-eco.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-eco.log & \
+	( signoff run signoff/mds_shift.toml -j 4 --only power,ir --out build/signoff/mds-shift || touch $(SIGNOFF_LOGS)/mds-shift.failed; \
+	  signoff run signoff/mds_eco_shift.toml -j 4 --only power,ir --out build/signoff/mds-eco-shift || touch $(SIGNOFF_LOGS)/mds-eco-shift.failed ) \
+	    > $(SIGNOFF_LOGS)/shift.log 2>&1; \
+	wait
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/shift.log $(SIGNOFF_LOGS)/eco.log || true
+	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/eco.log || true
+	$(ECO_MAKE) handoff || touch $(SIGNOFF_LOGS)/handoff.failed
+	$(ECO_MAKE) check-handoff || touch $(SIGNOFF_LOGS)/check-handoff.failed
+	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed"
 
-# the release bars on the built layout, after make signoff: every check, nothing open
+# the release bars on the ECO's layout, after make signoff: every check, nothing open
 .PHONY: release
 release: macro-libs
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
+	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
 
-ci-function: macro-libs
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# the bench, coverage and mutants on the patched RTL
+ci-function: macro-libs eco-src
+	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# every step runs, even after a failure, so that one CI log shows them all
-CI_STEPS = generated ci-function xcheck xcheck-bad saturation saturation-bad ci-flow
+# Every step runs, even after a failure, so that one CI log shows them all. The steps on the
+# RTL and those on the layout run side by side, after the patched sources are in place.
+CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad
+CI_LAYOUT_STEPS = eco-ci-flow
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 .PHONY: ci
 ci:
-	@mkdir -p build/ci-logs; passed=0; failed=0; \
+	@mkdir -p build/ci-logs; rm -f build/ci-logs/*.verdict; \
+	$(MAKE) --no-print-directory eco-src > build/ci-logs/eco-src.log 2>&1 || { tail build/ci-logs/eco-src.log; exit 1; }; \
+	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"; do \
+	    for step in $$steps; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	        echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s" > build/ci-logs/$$step.verdict; \
+	    done & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=pass; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	    fi; \
-	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	    cat build/ci-logs/$$step.verdict 2>/dev/null || echo "ci: $$step FAIL, no verdict"; \
 	    tail -n 15 build/ci-logs/$$step.log | sed 's/^/    /'; \
+	    if grep -q ' pass in ' build/ci-logs/$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+include flow/eco.mk
+include eco/eco.mk

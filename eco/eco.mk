@@ -104,3 +104,23 @@ eco-ci-flow: $(ECO_DESIGN)
 	$(ECO_MAKE) check-views && \
 	$(ECO_MAKE) check-views-bad && \
 	echo "eco-ci-flow: passed in $$(( $$(date +%s) - start )) s"
+
+# The ECO starts from release 1.0's routed layout, which the flow must rebuild byte for byte:
+# its DEF is compared with the checksum of the released one before the ECO reads it.
+ECO_START_SUM ?= eco/release_1_0.sha256
+.PHONY: eco-start
+eco-start: $(BUILD)/6_final.gds
+	@echo "$$(cat $(ECO_START_SUM))  $(BUILD)/6_final.def" | sha256sum --check --status \
+	    || { echo "eco-start: $(BUILD)/6_final.def is not release 1.0's routed layout"; exit 1; }
+	@echo "eco-start: $(BUILD)/6_final.def is release 1.0's routed layout"
+
+# the [frozen] table of the ECO's sign-off from its lists of added and removed cells; the
+# committed copy must equal it, which the sign-off command's rebuilt check holds it to
+ECO_FROZEN = signoff/mds_eco_frozen.toml
+.PHONY: eco-frozen eco-frozen-commit
+eco-frozen: $(ECO_BUILD)/6_final.odb
+	python3 eco/frozen_toml.py --added $(ECO_BUILD)/eco_added.txt --removed $(ECO_BUILD)/eco_removed.txt \
+	    --start $(BUILD)/6_final.def --output $(ECO_BUILD)/mds_eco_frozen.toml
+
+eco-frozen-commit: eco-frozen
+	cp $(ECO_BUILD)/mds_eco_frozen.toml $(ECO_FROZEN)

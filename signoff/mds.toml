@@ -8,16 +8,3 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
-
-# committed hand-off views against those built from the final database
-[[rebuilt]]
-committed = "views/mds_top.lef"
-built = "build/views/mds_top.lef"
-
-[[rebuilt]]
-committed = "views/mds_top_*.lib"
-built = "build/views/mds_top_*.lib"
-
-[[rebuilt]]
-committed = "views/mds_scan_chains.txt"
-built = "build/scan/mds_scan_chains.txt"

@@ -1,4 +1,4 @@
-include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_eco_design.toml"]
+include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_eco_design.toml", "signoff/mds_eco_frozen.toml"]
 name = "mds-eco"
 
 # functional workload; every SRAM counts at 3 mW, accessed every cycle
@@ -9,6 +9,23 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+# committed hand-off views against those built from the ECO's database
+[[rebuilt]]
+committed = "views/mds_top.lef"
+built = "build/eco/views/mds_top.lef"
+
+[[rebuilt]]
+committed = "views/mds_top_*.lib"
+built = "build/eco/views/mds_top_*.lib"
+
+[[rebuilt]]
+committed = "views/mds_scan_chains.txt"
+built = "build/eco/scan/mds_scan_chains.txt"
+
+[[rebuilt]]
+committed = "signoff/mds_eco_frozen.toml"
+built = "build/eco/mds_eco_frozen.toml"
 
 # the ECO's own size, from its derivation in the ECO document, and the margins that release 1.0 keeps
 [[goal]]

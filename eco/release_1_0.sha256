@@ -1,0 +1,1 @@
+ceb1b77f01c27811a9dac76b3c6a67950325d16e656d72ed9fcd8f85c1be3291
