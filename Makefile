@@ -327,7 +327,7 @@ signoff: finish macro-libs
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
 	( signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) || touch $(SIGNOFF_LOGS)/mds.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds.log & \
 	( $(MAKE) --no-print-directory check-floorplan || touch $(SIGNOFF_LOGS)/check-floorplan.failed; \
-	  $(MAKE) --no-print-directory eco-layout || touch $(SIGNOFF_LOGS)/eco-layout.failed; \
+	  $(MAKE) --no-print-directory eco-layout eco-frozen || touch $(SIGNOFF_LOGS)/eco-layout.failed; \
 	  $(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt || touch $(SIGNOFF_LOGS)/eco-views.failed; \
 	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed ) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
 	wait

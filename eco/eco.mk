@@ -23,10 +23,15 @@ $(ECO_DESIGN): $(ECO_BUILD)/src.sum
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_DESIGN)
 
-# the patched copy through the synthesis of release 1.0, script and settings unchanged
-eco-synth: $(ECO_DESIGN)
+# The patched copy through the synthesis of release 1.0, script and settings unchanged. The
+# synthesis rule itself decides by content whether to run again.
+# The rule stands only outside that synthesis run, whose own build folder is the ECO's.
+eco-synth: $(ECO_BUILD)/1_synth.v
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+$(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) \
 	    RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"
+endif
 
 # The flow's checks and views on the ECO's layout. Its build folder holds the ECO's final
 # stage under the flow's stage names, and make is told that these are up to date, so that it
@@ -109,6 +114,7 @@ eco-ci-flow: $(ECO_DESIGN)
 # its DEF is compared with the checksum of the released one before the ECO reads it.
 ECO_START_SUM ?= eco/release_1_0.sha256
 .PHONY: eco-start
+$(ECO_BUILD)/eco_edits.sum $(ECO_BUILD)/eco_start_chains.sum $(ECO_BUILD)/eco_1_netlist.sum: eco-start
 eco-start: $(BUILD)/6_final.gds
 	@echo "$$(cat $(ECO_START_SUM))  $(BUILD)/6_final.def" | sha256sum --check --status \
 	    || { echo "eco-start: $(BUILD)/6_final.def is not release 1.0's routed layout"; exit 1; }

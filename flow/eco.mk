@@ -26,7 +26,11 @@ ECO_RUN = BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_BUILD)/eco_e
 
 .PHONY: eco-layout eco-edits eco-timing eco-scan-chains
 
-eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/eco_report.txt $(ECO_BUILD)/mds_scan_chains.txt
+# The rules stand only outside the flow's own runs on the ECO's folder, such as its checks,
+# where the flow's rules for the same stage names apply and nothing is built.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
+eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/eco_report.txt $(ECO_BUILD)/mds_scan_chains.txt $(ECO_BUILD)/bumps.toml
 eco-edits: $(ECO_BUILD)/eco_edits.tcl
 eco-timing: $(ECO_BUILD)/eco_report.txt
 eco-scan-chains: $(ECO_BUILD)/mds_scan_chains.txt
@@ -85,6 +89,10 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
 
+# the bump feed points of the start, whose power grid the ECO keeps
+$(ECO_BUILD)/bumps.toml: $(dir $(ECO_START))bumps.toml
+	cp $< $@
+
 # the chain description traced again from the final layout
 $(ECO_BUILD)/mds_scan_chains.txt: $(ECO_BUILD)/6_final.odb flow/scan_chains.tcl
 	BUILD=$(ECO_BUILD) SCAN_STAGE=6_final SCAN_CHAINS_FILE=$@.new $(PNR_RUN) flow/scan_chains.tcl 2>&1 | tee $(ECO_LOGS)/scan_chains.log
@@ -100,3 +108,4 @@ $(ECO_BUILD)/eco_timing_final_%.txt: $(ECO_BUILD)/6_final.odb flow/eco.tcl $(ECO
 $(ECO_BUILD)/eco_report.txt: $(ECO_BUILD)/6_final.odb $(foreach mode,$(ECO_MODES),$(ECO_BUILD)/eco_timing_start_$(mode).txt $(ECO_BUILD)/eco_timing_final_$(mode).txt)
 	cat $(ECO_BUILD)/eco_changes.txt $(filter %.txt,$^) > $@
 	cat $@
+endif

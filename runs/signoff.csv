@@ -15,3 +15,19 @@ mds,setup_slack_ns,0.050129
 mds,synth_cells,69383
 mds,timed_endpoints,78458
 mds,wire_length_um,881738
+mds-eco,bench_codeword_cycles,4737
+mds-eco,bench_lanes,64
+mds-eco,cell_area_um2,13011.1
+mds-eco,codeword_cycles_x_lanes,303168
+mds-eco,core_area_um2,60970.1
+mds-eco,die_area_um2,63183.4
+mds-eco,excepted_endpoints,37384
+mds-eco,exceptions,23
+mds-eco,hold_slack_ns,0.011358
+mds-eco,max_delays_ns,4.8333
+mds-eco,period_ns,0.8333
+mds-eco,power_mw,111.979
+mds-eco,setup_slack_ns,0.050641
+mds-eco,synth_cells,69592
+mds-eco,timed_endpoints,78606
+mds-eco,wire_length_um,896236
