@@ -318,7 +318,8 @@ bench: macro-libs
 
 # The sign-off command on release 1.0's layout and on the ECO's, each in both modes, the
 # project's own checks of what the command does not measure, and the hand-off set from the
-# ECO's database. Two lines run side by side, each at most one whole sign-off run at a time:
+# ECO's database. The ECO's functional run holds the release bars, under which nothing may
+# be open, so it is also the release run. Two lines run side by side, each at most one whole sign-off run at a time:
 # release 1.0's run beside the ECO's layout, views and checks, then the ECO's run beside the
 # power and drop runs of the shift mode. The ECO's views and chain description come before its
 # run, because the command compares the committed copies with them.
@@ -331,7 +332,7 @@ signoff: finish macro-libs
 	  $(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt || touch $(SIGNOFF_LOGS)/eco-views.failed; \
 	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed ) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
 	wait
-	( signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) || touch $(SIGNOFF_LOGS)/mds-eco.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-eco.log & \
+	( signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/mds-eco.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-eco.log & \
 	( signoff run signoff/mds_shift.toml -j 4 --only power,ir --out build/signoff/mds-shift || touch $(SIGNOFF_LOGS)/mds-shift.failed; \
 	  signoff run signoff/mds_eco_shift.toml -j 4 --only power,ir --out build/signoff/mds-eco-shift || touch $(SIGNOFF_LOGS)/mds-eco-shift.failed ) \
 	    > $(SIGNOFF_LOGS)/shift.log 2>&1; \

@@ -9,6 +9,28 @@ routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract
 blocks every layer from M1 to M9 over the whole die, so chip-level wires do not
 cross it, and the chip's power reaches it from bumps on M9.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 on its routed database (ECO document).
+For the chip it changes only the link's behaviour for a cylinder and head
+that is read for more than one revolution (Firmware), and it keeps the
+outline, the pins and their order, the power grid and the bumps, which the
+sign-off command's frozen check holds to release 1.0. The abstract differs
+from release 1.0's in its header line only. The ECO added 37 registers and
+315 cells, removed 9 gates and routed 498 nets again, all inside the run
+detector's area in the east of the die, and left the clock trees as they
+were but for the new registers' sinks.
+
+In the sign-off run of the ECO (run 021) the arcs of the timing models moved
+by at most 0.5 ps at any port: the mean clock arrival at the ``clk`` port
+registers rose by 0.2 ps at SS (272.8 ps) and 0.1 ps at FF (175.1 ps), and
+the worst output hold at FF of ``bm_valid`` fell from +55.1 ps to +55.0 ps.
+The scan chains changed, since the new registers were stitched into eight of
+them. The functional power rose from 111.94 mW to 111.98 mW and the drop is
+unchanged. The figures in the tables below are those of release 1.0 (run 015)
+unless the table names run 021.
+
 Hand-off views
 --------------
 
@@ -215,7 +237,7 @@ of the functional constraints. The specification limits the insertion delay to
 last two rows give those figures. The timing models already contain the trees
 in their port arcs.
 
-.. list-table:: Clock arrival in ps, run 015
+.. list-table:: Clock arrival in ps, run 021
    :header-rows: 1
    :widths: 44 14 14 14 14
 
@@ -225,25 +247,29 @@ in their port arcs.
      - ``rc_clk`` SS
      - ``rc_clk`` FF
    * - mean arrival at the port registers
-     - 272.6
-     - 175.0
+     - 272.8
+     - 175.1
      - 206.3
      - 136.3
    * - largest distance of a port register from that mean
-     - 12.4
-     - 9.2
+     - 12.5
+     - 9.3
      - 2.5
      - 2.3
    * - latest arrival at any register or SRAM clock pin
-     - 304.3
+     - 304.4
      - 197.2
      - 223.4
      - 147.2
    * - skew over those pins
-     - 29.3
-     - 20.5
+     - 38.9
+     - 24.0
      - 4.5
      - 4.1
+
+The skew of ``clk`` rose in release 1.1 because the two new registers that
+hold the detector's comparisons take the ungated clock from a leaf that
+arrives early (265.5 ps at SS against 304.4 ps at the latest pin).
 
 Port budgets
 ------------
@@ -537,14 +563,14 @@ buffer manager ignores the link.
 Scan chains
 ~~~~~~~~~~~
 
-Every flip-flop of the block is a scan flip-flop, 17,802 of them in run 015.
+Every flip-flop of the block is a scan flip-flop, 17,839 of them in run 021.
 The chains fall in four phase groups, which are contiguous slices of the die
 from west to east with equal register counts. Group g shifts on ``scan_clk``
 *g*, and its six chains run from ``scan_in[6g + k]`` to ``scan_out[6g + k]``
 for k = 0 to 5, so at most a quarter of the registers switch on any one edge.
 No chain crosses a group.
 
-.. list-table:: Phase groups, run 015
+.. list-table:: Phase groups, run 021
    :header-rows: 1
    :widths: 8 13 10 10 33 26
 
@@ -558,33 +584,33 @@ No chain crosses a group.
      - ``scan_clk0``
      - 0 ns
      - 0 to 5
-     - 741, 742, 742, 742, 742, 742
+     - 741, 742, 742, 742, 743, 742
      - 282.1 ps, 182.9 ps
    * - 1
      - ``scan_clk1``
      - 1 ns
      - 6 to 11
-     - 741, 742, 742, 741, 742, 742
-     - 253.0 ps, 163.1 ps
+     - 741, 742, 742, 741, 742, 743
+     - 253.2 ps, 163.2 ps
    * - 2
      - ``scan_clk2``
      - 2 ns
      - 12 to 17
      - 741, 742, 742, 742, 742, 742
-     - 249.4 ps, 157.7 ps
+     - 249.8 ps, 157.9 ps
    * - 3
      - ``scan_clk3``
      - 3 ns
      - 18 to 23
-     - 741, 742, 742, 741, 742, 742
-     - 266.9 ps, 170.2 ps
+     - 748, 749, 749, 748, 749, 742
+     - 267.3 ps, 170.5 ps
 
 Each flip-flop passes its bit on from QN, and a chain can deliver the
-complement of the bit that entered it. In run 015 the chains of odd length did
-(chains 0, 6, 9, 12, 18 and 21). The scan chain and phase description gives
+complement of the bit that entered it. In run 021 the chains of odd length did
+(chains 0, 4, 6, 9, 11, 12, 19, 20 and 22). The scan chain and phase description gives
 the length, parity and register order of every chain. It is traced from the
 final layout and changes with every layout. A load or unload takes as many shift cycles as the
-longest chain, 742 in run 015 or 2.968 us at 250 MHz, and the first bits
+longest chain, 749 in run 021 or 2.996 us at 250 MHz, and the first bits
 shifted into a shorter chain leave it again as fillers.
 
 The scan ports of group g are timed against ``scan_clk`` *g* from its mean
