@@ -119,14 +119,20 @@ recorded for release 1.0, so a start that differs stops it.
    copy with the script and settings of release 1.0. That netlist is the
    sign-off's synthesized netlist (``files.synth``).
 2. The patch changes the next state of the detector's state register and of
-   ``skip_then_discard``, and adds 35 registers: the first and last stored
-   codeword indexes (17 bits each) and the flag. The new
-   registers sit behind the existing clock gate of ``track_next_position``
-   with hold conditions, so no clock-gate enable changes and no gate is added.
+   ``skip_then_discard``, and adds 37 registers: the first and last stored
+   codeword indexes (17 bits each), the flag, and the two comparisons of the
+   index with them, which are registered so that the decision does not wait
+   for them. The 35 figure registers sit behind the existing clock gate of
+   ``track_next_position`` with hold conditions, and the two comparisons are
+   loaded in every cycle, so no clock-gate enable changes and no gate is
+   added.
    Each changed and new register gets its whole combinational fan-in cone from
    the new netlist, copied into the database with new cell and net names. The
    cone ends at register outputs, ports, macro outputs and constants, which are
    found in the database by name. Gate and net names are not matched. The
+   layout tool's netlist update then takes the database onto the edited
+   netlist. It proves most copied gates equal to gates that the database
+   already holds and keeps those, so only the rest is added. The
    enable pin of a clock gate counts as a cone endpoint like a data pin, so a
    patch that changes one is handled the same way, with the copied cone
    connected to every copy of that gate that the layout made for its shift
@@ -201,3 +207,33 @@ cells added                    at most 480
 cells removed                  at most 400
 nets rerouted                  at most 1,100
 =============================  ===================================
+
+Results
+-------
+
+The ECO as built (run 021) copied 390 gates for the two changed and 37 new
+registers. The netlist update kept 78 of them and 41 small gates of its own,
+and proved the rest equal to gates of release 1.0. Repair added 145 buffers on
+the new nets and 14 hold buffers, so 315 cells were added with the registers,
+far fewer than the derivation expected, and only 9 gates of the old cones
+drove nothing afterwards. The sign-off command measured the figures below on
+the ECO's layout.
+
+=============================  ===================  ===================
+Figure                         Target               Run 021
+=============================  ===================  ===================
+functional setup at SS         at least +41.7 ps    +50.6 ps
+hold at FF, functional         at least +10 ps      +11.4 ps
+hold at FF, shift              at least +10 ps      +11.4 ps
+router violations              0                    0
+scan chains                    within 2%            741 to 749 (1.1%)
+clk insertion and skew, SS     380 ps, 60 ps        304.4 ps, 38.9 ps
+cells added                    at most 480          315
+cells removed                  at most 400          9
+nets rerouted                  at most 1,100        498
+=============================  ===================  ===================
+
+Runs 018 to 021 record how the method reached this: a first ECO that copied
+whole cones added 643 cells and missed the cell target, the netlist update
+brought that to 435 but left a path through the unregistered comparisons
+26.6 ps short of the clock, and registering them closed it.
