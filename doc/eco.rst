@@ -236,4 +236,4 @@ nets rerouted                  at most 1,100        498
 Runs 018 to 021 record how the method reached this: a first ECO that copied
 whole cones added 643 cells and missed the cell target, the netlist update
 brought that to 435 but left a path through the unregistered comparisons
-26.6 ps short of the clock, and registering them closed it.
+26.6 ps short of the clock in the layout tool's timer, and registering them closed it.

@@ -16,3 +16,7 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 015,repository top,313.63x194.40,sign-off,69383,34199,56,50.1,0,12.1,0,0,"whole sign-off with --record on the layout of run 014: SIGNOFF PASS, 29 checks, die-area goal met"
 016,repository top,313.63x194.40,release run,69383,34199,56,50.1,0,12.1,0,0,"signoff --release on the layout of run 014: SIGNOFF PASS, 30 checks, record 18 of 18; make ci on a clean clone of e1c7eb3: 7 of 7 in 23 minutes"
 017,repository top,313.63x194.40,sign-off and release,69383,34199,56,50.1,0,12.1,0,0,"release 1.0: make signoff on a clean clone of e1c7eb3 (exit 0, 59 min, SIGNOFF PASS, own checks, hand-off set and its check) and make release (exit 0, 37 min, SIGNOFF PASS with --release, 30 checks)"
+018,release 1.0 with a draft patch,313.63x194.40,ECO final,,,56,40.9,0,12.6,0,0,"ECO method on a draft patch: 722 logic cells and registers added (432 copied, 271 repair, 19 registers), 105 removed, 1170 nets routed again; layout-tool timer; sign-off slack only: +47.0 ps setup, +12.3 ps hold; clk skew 53.5 ps"
+019,release 1.1 patch (unregistered comparisons),313.63x194.40,ECO final,,,56,38.0,0,12.3,0,0,"whole cones copied: 643 and 717 cells added at margins 20 and 45 ps, over the goal of 480; layout-tool timer"
+020,release 1.1 patch (unregistered comparisons),313.63x194.40,ECO final,,,56,-26.6,-362.5,11.8,0,0,"netlist update: 435 cells added, 7 removed, 597 nets; setup missed on the comparisons in the layout-tool timer"
+021,release 1.1,313.63x194.40,sign-off,69592,,56,50.6,0,11.4,0,0,"ECO with registered comparisons: 315 cells added, 9 removed, 498 nets rerouted; whole sign-off with --record: SIGNOFF PASS, 30 checks, goals 8 of 8"
