@@ -762,6 +762,20 @@ order check compares starts only, and the model checks at generation that the
 regions of a track do not overlap. As in release 1.0, nothing is run at 32
 lanes.
 
+On the ECO's netlist
+~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.1 is an ECO on release 1.0's routed database (ECO
+document), so its netlist is checked against the patched RTL and not only
+against the netlist that its cones came from. In run 021 the sign-off
+command's ``equiv`` check compared it with the resynthesized patched RTL and
+its ``rtl`` check with the patched RTL itself, and both passed. Its gate-level
+simulation played all twelve bench runs on the ECO's netlist (``gatesim``, 24
+of 24 items). ``make equiv`` on the ECO's build proved the netlist equal to the
+patched RTL in both of its jobs, and ``make equiv-bad`` saw the inverted
+output. The shift simulation passed all 24 chains of the ECO's netlist with the
+chain description traced from its layout.
+
 Shift simulation
 ----------------
 

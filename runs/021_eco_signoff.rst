@@ -58,7 +58,7 @@ drop, shift, VDD / VSS           0.28% / 0.33%         0.28% / 0.33%
 power, shift                     33.1 mW               33.3 mW
 ===============================  ====================  ====================
 
-Two figures moved by more than 2 ps:
+The clk skew moved by more than 2 ps, and hold moved most among the slacks:
 
 * The skew of ``clk`` rose by 9.6 ps at SS and 3.5 ps at FF. The two new
   registers that hold the comparisons take the ungated clock and sit on a leaf
