@@ -301,8 +301,9 @@ the first and F1 to F13 from the second. The bench run that plays the
      - Clock nets that gain sinks are rerouted whole, and release 1.0 paths
        through nets that gain loads change without passing a new cell.
      - moderate
-     - Clock nets keep their layers, new sinks are spread over leaf nets, and
-       timing is judged over the whole design in both modes.
+     - Clock nets keep their layers, new registers sit among the other sinks
+       of their clock net, and timing is judged over the whole design in both
+       modes.
      - sign-off ``slack`` and ``clocks``, and the clock check, on the ECO
        layout
    * - E7
@@ -390,8 +391,10 @@ the first and F1 to F13 from the second. The bench run that plays the
      - All new sinks on one leaf net add about 2.5 times its load with no
        clock target.
      - moderate
-     - New sinks are spread over the gate's leaf nets, and insertion and
-       skew keep release 1.0's limits.
+     - New registers sit among the other sinks of their clock net, and
+       insertion and skew keep release 1.0's limits. The gate of
+       ``track_next_position`` drives one net, which took all 35 new sinks
+       (run 021, clk skew 38.9 ps at SS).
      - the clock check and sign-off ``clocks`` on the ECO layout
    * - F6
      - The plan built no hand-off views from the ECO, so the committed views

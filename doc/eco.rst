@@ -142,9 +142,11 @@ recorded for release 1.0, so a start that differs stops it.
    nothing are removed, repeatedly, with their nets. Registers, macros,
    clock-tree cells, taps, fill and cells without outputs are never removed.
 4. New registers are scan flip-flops of the kind that the layout uses. Each
-   takes its clock from the leaf net of the nearest register behind the same
-   clock gate, spread over that gate's leaf nets so that no leaf gains more
-   than a few sinks, and its scan enable from the nearest scan register. They
+   takes its clock from the clock net of the nearest register behind the same
+   clock gate, or on the ungated clock, and sits among that net's other sinks,
+   so that the tree keeps its skew. Its scan enable comes from the nearest
+   scan register. The gate of ``track_next_position`` drives its 24 registers
+   from one net, which took the 35 new sinks (run 021). They
    are spread over the six chains of their shift phase, at most seven to a
    chain, each stitched in next to a nearby register of its chain. The chains
    (741 and 742 registers in release 1.0) then reach at most 749, within 2%
@@ -187,7 +189,9 @@ the new ones (about 420), the nets at the edge of the copied cones that gain
 a load (about 150), those that lose one (about 150), and the clock, scan-enable
 and chain nets of the new registers (about 80), about 800, to which the router
 adds the neighbours that it moves. Fill and tap cells are not counted: the
-sign-off command's counts leave them out.
+sign-off command's counts leave them out. The two registers that later hold
+the comparisons (run 020) add two cells and take the comparators into their
+own cones.
 
 Targets
 -------
