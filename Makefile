@@ -313,8 +313,8 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 	@mkdir -p $(@D)
 	python3 flow/macro_lib.py $< $@
 
-bench: macro-libs
-	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+bench: macro-libs eco-src
+	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
 # The sign-off command on release 1.0's layout and on the ECO's, each in both modes, the
 # project's own checks of what the command does not measure, and the hand-off set from the

@@ -20,3 +20,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 019,release 1.1 patch (unregistered comparisons),313.63x194.40,ECO final,,,56,38.0,0,12.3,0,0,"whole cones copied: 643 and 717 cells added at margins 20 and 45 ps, over the goal of 480; layout-tool timer"
 020,release 1.1 patch (unregistered comparisons),313.63x194.40,ECO final,,,56,-26.6,-362.5,11.8,0,0,"netlist update: 435 cells added, 7 removed, 597 nets; setup missed on the comparisons in the layout-tool timer"
 021,release 1.1,313.63x194.40,sign-off,69592,,56,50.6,0,11.4,0,0,"ECO with registered comparisons: 315 cells added, 9 removed, 498 nets rerouted; whole sign-off with --record: SIGNOFF PASS, 30 checks, goals 8 of 8"
+022,release 1.1,313.63x194.40,sign-off and release,69592,,56,50.6,0,11.4,0,0,"release 1.1: make signoff on a clean clone of 60180cd (exit 0, 77 min): release 1.0 SIGNOFF PASS, the ECO SIGNOFF PASS with --release, 31 checks, 315 cells added, 9 removed, 498 nets rerouted; make ci 7 of 7 in about 20 min"
