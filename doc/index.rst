@@ -19,4 +19,5 @@ layered offset min-sum LDPC decoder with defect statistics on ASAP7 at 1.2 GHz.
    floorplan
    design_review
    eco
+   speed_grade
    integration

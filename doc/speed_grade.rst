@@ -1,0 +1,194 @@
+Speed grade: 1.333 GHz
+======================
+
+The speed grade is release 1.1's function with the core clock at 1.333 GHz
+(750 ps at SS, 0.63 V, 100 C), for a drive with faster media. It is a drop-in
+for the 1.2 GHz block: outline, pins, pin order, bumps and the M8 and M9 grid
+are those of release 1.1, and every other limit of the specification keeps its
+value in absolute terms, the port budgets of 390 ps and 415 ps included.
+Release 1.1 stays the 1.2 GHz product, and releases 1.0 and 1.1 rebuild from
+the tree as before.
+
+The speed grade's sources are release 1.1's (the RTL and bench of release 1.0
+with the patches of the ECO), copied to ``build/fast/src`` by ``make
+fast-src``. Its layout runs the flow of release 1.0 from synthesis to GDS in
+``build/fast``, with the scripts of ``fast/flow``. Every script there is a link
+to release 1.0's, so the Tcl of both grades is one text, except the functional
+constraints, which differ only in the core clock. The sign-off configurations
+are ``signoff/mds_fast.toml`` and ``signoff/mds_fast_shift.toml``, with the
+limits of the speed grade.
+
+Budget at 750 ps
+----------------
+
+The speed grade's limits change the core clock alone. Everything that counts
+from the period is derived again below; the rest is as in the specification.
+
+===================================  ==================  ==================
+Item                                 1.2 GHz             1.333 GHz
+===================================  ==================  ==================
+``clk`` period at SS                 833.3 ps            750.0 ps
+setup uncertainty (3%)               25.0 ps             22.5 ps
+hold uncertainty                     8 ps                8 ps
+OCV derate, cells and nets           5% late and early   5% late and early
+OCV derate, SRAMs (typical views)    10%                 10%
+clock insertion, ``clk``, ``rc_clk``  at most 380 ps      at most 380 ps
+clock skew, ``clk``, ``rc_clk``       at most 60 ps       at most 60 ps
+register to register, before OCV     808.3 ps            727.5 ps
+===================================  ==================  ==================
+
+The insertion bound of 380 ps is now half the period. It binds the chip's
+clock distribution, not this block's paths, because every path inside the
+block sees both ends of the tree and the port budgets count from the mean
+arrival at the port registers.
+
+Port budgets
+~~~~~~~~~~~~
+
+The part of a period left inside the block is the period less the outside
+delay and the setup uncertainty. Only the east edge runs on ``clk``, so only
+its share moves, by 80.8 ps.
+
+==========================  ===========  =======  ========  ===========  ==========  ==========
+Ports                       Clock        Period   Outside   Uncertainty  Inside      At 1.2 GHz
+==========================  ===========  =======  ========  ===========  ==========  ==========
+``rc_valid``, ``rc_data``   ``rc_clk``   1111 ps  390 ps    33 ps        688 ps      688 ps
+``bm_ready``                ``clk``      750 ps   415 ps    22.5 ps      312.5 ps    393 ps
+``bm_valid``, ``bm_data``   ``clk``      750 ps   415 ps    22.5 ps      312.5 ps    393 ps
+``scan_in``, ``scan_out``   phase clock  4000 ps  1800 ps   120 ps       2080 ps     2080 ps
+==========================  ===========  =======  ========  ===========  ==========  ==========
+
+``bm_ready`` drives the load enable of the link's output register, so its
+312.5 ps cover the input buffer, the fan-out to 66 enable pins and the
+register's setup. The outputs leave registers next to the east edge.
+
+SRAMs at SS
+~~~~~~~~~~~
+
+The kit gives the four SRAM types a typical view only, with flat tables, so the
+figures below and every slack that contains them are estimates. The
+constraints derate the SRAM arcs by 10% late and early, twice the cells'
+derate.
+
+===============================  ============  =================  ==================
+Figure (all four types)          Typical view  Late, 10% derate   Path budget at 750 ps
+===============================  ============  =================  ==================
+clock to ``rd_out``, ``rdata_out``  218 ps        240 ps             487.5 ps to the capturing register
+setup of address, data, enables  50 ps         50 ps              677.5 ps from the launching register
+hold of address, data, enables   50 ps         50 ps              at FF, repaired as in release 1.0
+===============================  ============  =================  ==================
+
+Release 1.1 at 750 ps
+---------------------
+
+Release 1.1's routed layout was timed once with the speed grade's functional
+constraints (``fast/plan/classes.tcl``, run 023): setup at SS on the
+parasitics of release 1.1's sign-off run, every endpoint once with its worst
+path. Of 39,367 endpoints, 11 fail, by 118.7 ps in total and 29.6 ps at worst.
+The classes are those of the plan. Registers are grouped by the unit of the
+capturing register, and the other classes take precedence in the order of the
+table.
+
+=============================================  =========  =======  ===========
+Class                                          Endpoints  Failing  Worst slack
+=============================================  =========  =======  ===========
+register to register, statistics (``u_stats``)  4,699      5        -29.6 ps
+register to register, run detector (``u_runs``)  942        3        -14.5 ps
+register to register, configuration (``u_cfg``)  1,355      1        -8.8 ps
+register to register, lanes                    9,337      1        -2.5 ps
+east-edge ports (``bm_ready``, ``bm_*``)        71         1        -2.0 ps
+SRAM writes                                    2,810      0        +3.6 ps
+rotator                                        3,668      0        +9.2 ps
+register to register, merger (``u_merge``)      2,571      0        +9.6 ps
+clock-gate enables                             829        0        +17.9 ps
+register to register, schedule                 252        0        +18.1 ps
+running-minimum loop                           1,792      0        +20.6 ps
+register to register, posterior unit           2,452      0        +26.9 ps
+register to register, check-state unit         445        0        +29.3 ps
+SRAM reads                                     1,111      0        +34.8 ps
+register to register, LLR buffer               3,258      0        +38.6 ps
+register to register, read-channel capture     551        0        +41.9 ps
+every other class, west-edge ports included    3,224      0        +45.3 ps or more
+=============================================  =========  =======  ===========
+
+The failing paths are:
+
+=========  ==========================================================  ============================
+Slack      Path                                                        Logic
+=========  ==========================================================  ============================
+-29.6 ps   ``u_stats.low_stage1_flags[14]`` to ``low_stage2_count[5]``   population count of 64 flags
+-14.8 ps   ``u_stats.par_stage1_bits[9]`` to ``par_stage2_count[6]``     population count of parities
+-14.5 ps   ``u_runs.codeword_index[3]`` to ``base_position[23]``         index times 72, 24 bits
+-8.8 ps    ``u_cfg.decoded[0]`` to ``decoded[31]``                       32-bit counter
+-2.5 ps    ``g_lane[16].u_lane.r_old_sign`` to ``m[1]``                  sign and magnitude of q
+-2.0 ps    ``bm_ready`` to ``u_merge.out_count[1]``                      port to output count
+=========  ==========================================================  ============================
+
+Every failing path is an adder or a counter that synthesis mapped for 833 ps,
+and all classes that the architecture names as tight (SRAM reads and writes,
+the rotator, the running-minimum loop, the clock-gate enables) meet 750 ps on
+release 1.1's layout without a change.
+
+Planned fixes
+~~~~~~~~~~~~~
+
+=============================  ================================================================
+Class                          Fix
+=============================  ================================================================
+statistics, run detector,      synthesis at 750 ps, which maps the adders and counters for the
+configuration                  new clock; then the flow's repair at each stage
+lanes, east-edge ports         sizing and threshold in the flow's repair; ``bm_ready`` keeps
+                               its place at the east edge
+SRAM writes, rotator, merger   none beyond synthesis and repair at the new clock; they are
+                               watched, because their margins are under 10 ps
+other classes                  none
+=============================  ================================================================
+
+The threshold mix stays free within the specification's bound (SLVT at most
+25% of cells, LVT free). The floorplan, the macro placement and the RTL stay
+as in release 1.1. An RTL change is planned only for a class that the layout
+cannot close after three attempts, and none is expected, since the worst
+failing path is 29.6 ps short on a layout that was built for 833 ps.
+
+Throughput and latencies
+------------------------
+
+With the RTL unchanged, the cycle counts are those of release 1.1: 4,737
+cycles a codeword at 64 lanes in the workload run against the limit of 4,800,
+so 63 cycles of headroom, a posterior written back 37 cycles after its read
+(at most 41), and each lane's running minimum updated in one cycle. The
+decoding rate rises with the clock.
+
+==================================  ==================  ==================
+Figure                              1.2 GHz             1.333 GHz
+==================================  ==================  ==================
+codeword at 64 lanes                4,737 cycles        4,737 cycles
+decoding rate, 18,432 bits          4.67 Gb/s           5.19 Gb/s
+one codeword's arrival at full rate  6,144 core cycles   6,827 core cycles
+decoder busy at full input rate     77%                 69%
+==================================  ==================  ==================
+
+Power and IR drop
+-----------------
+
+An SRAM's energy per access is fixed, so the specification's 3 mW for an SRAM
+accessed every cycle at 1.2 GHz becomes 3.33 mW at 1.333 GHz, and the 0.3 mW
+of an SRAM with its chip enable held off in the shift workload becomes
+0.33 mW. The sign-off configurations of the speed grade give these figures.
+The logic's dynamic power scales with the clock in the functional workload and
+stays in shift, whose clocks do not change. Drop is linear in current, so
+release 1.1's figures give the estimates below against the limit of 2.4%.
+
+==========================  ===================  =========================
+Workload                    Release 1.1          Speed grade, estimated
+==========================  ===================  =========================
+functional power            112.0 mW             124 mW
+functional drop, VDD / VSS  1.93% / 1.70%        2.15% / 1.89%
+shift power                 33.3 mW              34.1 mW
+shift drop, VDD / VSS       0.28% / 0.33%        0.29% / 0.34%
+==========================  ===================  =========================
+
+The functional drop keeps 0.25 points below the limit, so the grid of release
+1.1 serves without change. Hold at FF in the four shift phases does not depend
+on the core clock, since the shift clocks and their constraints are those of
+release 1.1.
