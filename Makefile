@@ -27,7 +27,8 @@ export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export SC_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # synthesis
-export SYNTH_SDC ?= flow/constraints/mds_func.sdc
+export FLOW_DIR ?= flow
+export SYNTH_SDC ?= $(FLOW_DIR)/constraints/mds_func.sdc
 export SYNTH_EFFORT ?= medium
 # parameter overrides, empty for the design as planned
 export SYNTH_PARAMETERS ?=
@@ -67,42 +68,42 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	rm -rf $(SYNTH_STAGES)
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
 
-PNR_COMMON = flow/common.tcl flow/constraints/mds_flow.sdc flow/constraints/mds_func.sdc
+PNR_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/constraints/mds_flow.sdc $(FLOW_DIR)/constraints/mds_func.sdc
 PNR_VARS = $(DESIGN_TOP) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEFS) $(MACRO_LEFS) $(PNR_DONT_USE_CELLS)
 
-$(eval $(call stage_sum,2_1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(BUILD)/1_synth.v,$(PNR_VARS)))
+$(eval $(call stage_sum,2_1_floorplan,$(FLOW_DIR)/floorplan.tcl $(PNR_COMMON) $(BUILD)/1_synth.v,$(PNR_VARS)))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sum
-	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+	$(PNR_RUN) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
-$(eval $(call stage_sum,2_2_scan,flow/scan_swap.tcl $(PNR_COMMON) $(BUILD)/2_1_floorplan.odb,$(PNR_VARS)))
+$(eval $(call stage_sum,2_2_scan,$(FLOW_DIR)/scan_swap.tcl $(PNR_COMMON) $(BUILD)/2_1_floorplan.odb,$(PNR_VARS)))
 $(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.sum
-	$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
+	$(PNR_RUN) $(FLOW_DIR)/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
 
-$(eval $(call stage_sum,2_3_pdn,flow/pdn.tcl flow/bumps.tcl $(PNR_COMMON) $(BUILD)/2_2_scan.odb,$(PNR_VARS)))
+$(eval $(call stage_sum,2_3_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/bumps.tcl $(PNR_COMMON) $(BUILD)/2_2_scan.odb,$(PNR_VARS)))
 $(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.sum
-	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+	$(PNR_RUN) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
-$(eval $(call stage_sum,3_place,flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(BUILD)/2_3_pdn.odb,$(PNR_VARS)))
+$(eval $(call stage_sum,3_place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_COMMON) $(BUILD)/2_3_pdn.odb,$(PNR_VARS)))
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sum
-	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(PNR_RUN) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-$(eval $(call stage_sum,4_cts,flow/cts.tcl $(PNR_COMMON) $(BUILD)/3_place.odb,$(PNR_VARS)))
+$(eval $(call stage_sum,4_cts,$(FLOW_DIR)/cts.tcl $(PNR_COMMON) $(BUILD)/3_place.odb,$(PNR_VARS)))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sum
-	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(PNR_RUN) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(eval $(call stage_sum,5_route,flow/route.tcl $(ROUTED_REPAIR) $(PNR_COMMON) $(BUILD)/4_cts.odb,$(PNR_VARS)))
+$(eval $(call stage_sum,5_route,$(FLOW_DIR)/route.tcl $(ROUTED_REPAIR) $(PNR_COMMON) $(BUILD)/4_cts.odb,$(PNR_VARS)))
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
-	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	$(PNR_RUN) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-$(eval $(call stage_sum,6_final,flow/finish.tcl flow/merge_gds.py $(PNR_COMMON) $(BUILD)/5_route.odb,$(PNR_VARS) $(SC_GDS)))
+$(eval $(call stage_sum,6_final,$(FLOW_DIR)/finish.tcl flow/merge_gds.py $(PNR_COMMON) $(BUILD)/5_route.odb,$(PNR_VARS) $(SC_GDS)))
 $(BUILD)/6_final.gds: $(BUILD)/6_final.sum
-	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(PNR_RUN) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # floorplan and scan targets on the placed design
 export CHECK_DEF ?= $(BUILD)/3_place.def
 check-floorplan: $(BUILD)/3_place.odb
-	$(CHECK_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check on a copy of the placed design with one macro turned by 90 degrees, rc_valid
 # moved to the east edge, the scan enable cut off, and one row across the whole die, which
@@ -113,7 +114,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	    -e "/^ *- rc_valid + NET/,/;\$$/s/FIXED ( [0-9]* /FIXED ( $$((east - 120)) /" \
 	    -e '0,/( [^ ]* SE )/s/( [^ ]* SE )//' \
 	    -e '0,/^ROW /s/^ROW .*/ROW ROW_WIDE asap7sc7p5t 0 2160 N DO 5888 BY 1 STEP 54 0 ;\n&/' $(BUILD)/3_place.def > $(BUILD)/check_bad.def
-	! CHECK_DEF=$(BUILD)/check_bad.def $(CHECK_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	! CHECK_DEF=$(BUILD)/check_bad.def $(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q 'FAIL  macro_orientation: u_llr.u_mem0.u_macro R90' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FAIL  pin_sides: rc_valid on east' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FAIL  scan_enable: .* from nothing' $(LOGS)/check_floorplan_bad.log
@@ -126,11 +127,11 @@ PICTURE_DEF ?= $(BUILD)/6_final.def
 PICTURE_WIDTH = 640
 .PHONY: picture-congestion
 picture: $(BUILD)/6_final.odb
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/layout_full.png -rd target=doc/layout.png -rd width=$(PICTURE_WIDTH)
 
 picture-congestion: $(BUILD)/5_route.odb
-	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/congestion_full.png -rd target=doc/congestion.png -rd width=$(PICTURE_WIDTH)
 
 # the IR maps of the last sign-off runs of both modes, for the documents
@@ -152,7 +153,7 @@ REPORT_STAGE ?= 3_place
 .PHONY: timing-modes
 timing-modes: $(BUILD)/$(REPORT_STAGE).odb
 	for mode in func shift; do \
-	    REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PNR_RUN) flow/report_modes.tcl 2>&1 | tee $(LOGS)/$(REPORT_STAGE)_$$mode.log | grep '^timing:'; \
+	    REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PNR_RUN) $(FLOW_DIR)/report_modes.tcl 2>&1 | tee $(LOGS)/$(REPORT_STAGE)_$$mode.log | grep '^timing:'; \
 	done
 
 # flow check on the furthest stage: layout items once, then timing in each sign-off mode;
@@ -163,7 +164,7 @@ STAGES = 2_1_floorplan 2_2_scan 2_3_pdn 3_place 4_cts 5_route 6_final
 check-flow:
 	status=0; \
 	for part in $(CHECK_FLOW_PARTS); do \
-	    CHECK_PART=$$part $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_$$part.log 2>&1 || status=1; \
+	    CHECK_PART=$$part $(PNR_RUN) $(FLOW_DIR)/check_flow.tcl > $(LOGS)/check_flow_$$part.log 2>&1 || status=1; \
 	    grep '^check:' $(LOGS)/check_flow_$$part.log || status=1; \
 	done; \
 	cmp $(BUILD)/bumps.toml signoff/bumps.toml || { echo "check: FAIL  bump_sources: signoff/bumps.toml is not the flow's"; status=1; }; \
@@ -176,20 +177,20 @@ check-flow:
 CHECK_BAD = $(BUILD)/check_flow_bad
 check-flow-bad:
 	rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)/reports $(CHECK_BAD)/constraints
-	MUTATED_BUILD=$(CHECK_BAD) $(PNR_RUN) flow/check_flow_mutate.tcl > $(LOGS)/check_flow_mutate.log 2>&1
+	MUTATED_BUILD=$(CHECK_BAD) $(PNR_RUN) $(FLOW_DIR)/check_flow_mutate.tcl > $(LOGS)/check_flow_mutate.log 2>&1
 	{ cat $(BUILD)/reports/5_route_drc.rpt 2>/dev/null; printf 'violation type: Short\n\tsrcs: bm_valid net1\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n'; } > $(CHECK_BAD)/reports/5_route_drc.rpt
-	sed 's/-period 833.3 /-period 500.0 /' flow/constraints/mds_func.sdc > $(CHECK_BAD)/constraints/mds_func.sdc
+	sed 's/\(-name clk -period\) [0-9.]* /\1 500.0 /' $(FLOW_DIR)/constraints/mds_func.sdc > $(CHECK_BAD)/constraints/mds_func.sdc
 	echo 'set_false_path -to [get_ports no_such_port]' >> $(CHECK_BAD)/constraints/mds_func.sdc
-	cp flow/constraints/mds_shift.sdc $(CHECK_BAD)/constraints/
+	cp $(FLOW_DIR)/constraints/mds_shift.sdc $(CHECK_BAD)/constraints/
 	! BUILD=$(CHECK_BAD) CHECK_PART=layout CHECK_PENDING=/dev/null \
-	    $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_bad_layout.log 2>&1
+	    $(PNR_RUN) $(FLOW_DIR)/check_flow.tcl > $(LOGS)/check_flow_bad_layout.log 2>&1
 	mkdir -p $(CHECK_BAD)/timing/reports
 	for stage in $(STAGES); do \
 	    if [ -f $(BUILD)/$$stage.odb ]; then last=$$stage; fi; \
 	done; \
 	ln -sf $(abspath $(BUILD))/$$last.odb $(CHECK_BAD)/timing/$$last.odb
 	! BUILD=$(CHECK_BAD)/timing CHECK_PART=func CHECK_PENDING=/dev/null CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints \
-	    $(PNR_RUN) flow/check_flow.tcl > $(LOGS)/check_flow_bad_func.log 2>&1
+	    $(PNR_RUN) $(FLOW_DIR)/check_flow.tcl > $(LOGS)/check_flow_bad_func.log 2>&1
 	cat $(LOGS)/check_flow_bad_layout.log $(LOGS)/check_flow_bad_func.log | grep '^check: FAIL' | tee $(CHECK_BAD)/failures.txt
 	keys="flow_macros flow_unmatched_func flow_setup_func"; \
 	if [ -f $(BUILD)/5_route.odb ]; then keys="$$keys flow_unrouted flow_drc"; fi; \
@@ -206,7 +207,7 @@ CLOCK_PARTS = slow fast area
 check-clocks: $(BUILD)/6_final.odb
 	status=0; \
 	for part in $(CLOCK_PARTS); do \
-	    CLOCK_PART=$$part $(PNR_RUN) flow/check_clocks.tcl > $(LOGS)/check_clocks_$$part.log 2>&1 || status=1; \
+	    CLOCK_PART=$$part $(PNR_RUN) $(FLOW_DIR)/check_clocks.tcl > $(LOGS)/check_clocks_$$part.log 2>&1 || status=1; \
 	    grep '^check:' $(LOGS)/check_clocks_$$part.log || status=1; \
 	done; \
 	exit $$status
@@ -216,7 +217,7 @@ check-clocks: $(BUILD)/6_final.odb
 check-clocks-bad: $(BUILD)/6_final.odb
 	for part in slow area; do \
 	    ! CLOCK_PART=$$part CLOCK_LIMIT_PS=0 CLOCK_SKEW_LIMIT_PS=0 HOLD_AREA_LIMIT_PCT=0 \
-	        $(PNR_RUN) flow/check_clocks.tcl > $(LOGS)/check_clocks_bad_$$part.log 2>&1 || exit 1; \
+	        $(PNR_RUN) $(FLOW_DIR)/check_clocks.tcl > $(LOGS)/check_clocks_bad_$$part.log 2>&1 || exit 1; \
 	done
 	for key in clock_insertion_clk clock_skew_clk clock_insertion_rc_clk clock_skew_rc_clk hold_area; do \
 	    grep -h "FAIL  $$key:" $(LOGS)/check_clocks_bad_slow.log $(LOGS)/check_clocks_bad_area.log || { echo "check-clocks-bad: $$key did not fail"; exit 1; }; \
@@ -316,13 +317,15 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 bench: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# The sign-off command on release 1.0's layout and on the ECO's, each in both modes, the
-# project's own checks of what the command does not measure, and the hand-off set from the
-# ECO's database. The ECO's functional run holds the release bars, under which nothing may
-# be open, so it is also the release run. Two lines run side by side, each at most one whole sign-off run at a time:
-# release 1.0's run beside the ECO's layout, views and checks, then the ECO's run beside the
-# power and drop runs of the shift mode. The ECO's views and chain description come before its
-# run, because the command compares the committed copies with them.
+# The sign-off command on release 1.0's layout, on the ECO's and on the speed grade's, each in
+# both modes, the project's own checks of what the command does not measure, and the hand-off
+# sets of the ECO and the speed grade. The functional runs of the ECO and the speed grade hold
+# the release bars, under which nothing may be open, so they are also the release runs. Two
+# lines run side by side, the first with at most one whole sign-off run at a time: release
+# 1.0's run beside the layouts, views and checks of the ECO and the speed grade; the ECO's run
+# beside the power and drop runs of the shift mode; the speed grade's run beside the ECO's
+# hand-off set. Views and chain descriptions come before a run, because the command compares
+# the committed copies with them.
 SIGNOFF_LOGS = build/signoff-logs
 signoff: finish macro-libs
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
@@ -330,17 +333,23 @@ signoff: finish macro-libs
 	( $(MAKE) --no-print-directory check-floorplan || touch $(SIGNOFF_LOGS)/check-floorplan.failed; \
 	  $(MAKE) --no-print-directory eco-layout eco-frozen || touch $(SIGNOFF_LOGS)/eco-layout.failed; \
 	  $(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt || touch $(SIGNOFF_LOGS)/eco-views.failed; \
-	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed ) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
+	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed; \
+	  $(MAKE) --no-print-directory fast-layout fast-views || touch $(SIGNOFF_LOGS)/fast-layout.failed; \
+	  $(MAKE) --no-print-directory fast-checks || touch $(SIGNOFF_LOGS)/fast-checks.failed ) > $(SIGNOFF_LOGS)/layouts.log 2>&1; \
 	wait
 	( signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/mds-eco.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-eco.log & \
 	( signoff run signoff/mds_shift.toml -j 4 --only power,ir --out build/signoff/mds-shift || touch $(SIGNOFF_LOGS)/mds-shift.failed; \
-	  signoff run signoff/mds_eco_shift.toml -j 4 --only power,ir --out build/signoff/mds-eco-shift || touch $(SIGNOFF_LOGS)/mds-eco-shift.failed ) \
+	  signoff run signoff/mds_eco_shift.toml -j 4 --only power,ir --out build/signoff/mds-eco-shift || touch $(SIGNOFF_LOGS)/mds-eco-shift.failed; \
+	  signoff run signoff/mds_fast_shift.toml -j 4 --only power,ir --out build/signoff/mds-fast-shift || touch $(SIGNOFF_LOGS)/mds-fast-shift.failed ) \
 	    > $(SIGNOFF_LOGS)/shift.log 2>&1; \
 	wait
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/shift.log $(SIGNOFF_LOGS)/eco.log || true
-	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/eco.log || true
-	$(ECO_MAKE) handoff || touch $(SIGNOFF_LOGS)/handoff.failed
-	$(ECO_MAKE) check-handoff || touch $(SIGNOFF_LOGS)/check-handoff.failed
+	( signoff run signoff/mds_fast.toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/mds-fast.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-fast.log & \
+	( $(ECO_MAKE) handoff || touch $(SIGNOFF_LOGS)/handoff.failed; \
+	  $(ECO_MAKE) check-handoff || touch $(SIGNOFF_LOGS)/check-handoff.failed ) > $(SIGNOFF_LOGS)/eco-handoff.log 2>&1; \
+	wait
+	$(MAKE) --no-print-directory fast-handoff || touch $(SIGNOFF_LOGS)/fast-handoff.failed
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/shift.log $(SIGNOFF_LOGS)/layouts.log || true
+	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/layouts.log $(SIGNOFF_LOGS)/eco-handoff.log || true
 	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
@@ -355,15 +364,17 @@ ci-function: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Every step runs, even after a failure, so that one CI log shows them all. The steps on the
-# RTL and those on the layout run side by side, after the patched sources are in place.
-CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad
+# RTL, those on release 1.1's layout and those on the speed grade's run side by side, after
+# the patched sources are in place.
+CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad
 CI_LAYOUT_STEPS = eco-ci-flow
-CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+CI_FAST_STEPS = fast-ci-flow
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS)
 .PHONY: ci
 ci:
 	@mkdir -p build/ci-logs; rm -f build/ci-logs/*.verdict; \
-	$(MAKE) --no-print-directory eco-src > build/ci-logs/eco-src.log 2>&1 || { tail build/ci-logs/eco-src.log; exit 1; }; \
-	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"; do \
+	$(MAKE) --no-print-directory eco-src fast-src > build/ci-logs/sources.log 2>&1 || { tail build/ci-logs/sources.log; exit 1; }; \
+	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_FAST_STEPS)"; do \
 	    for step in $$steps; do \
 	        start=$$(date +%s); \
 	        if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -381,3 +392,4 @@ ci:
 	test $$failed -eq 0
 include flow/eco.mk
 include eco/eco.mk
+include fast/fast.mk

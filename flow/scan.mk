@@ -3,14 +3,15 @@ include $(TOOLS_DIR)/scan_sim.mk
 SCAN = build/scan
 SCAN_STAGE ?= 6_final
 SCAN_CHAINS = $(SCAN)/mds_scan_chains.txt
-SCAN_CHAINS_VIEW = views/mds_scan_chains.txt
+VIEWS_COMMITTED ?= views
+SCAN_CHAINS_VIEW = $(VIEWS_COMMITTED)/mds_scan_chains.txt
 
 .PHONY: scan-chains scan-chains-bad scan-chains-update shift-sim shift-sim-bad
 
 # chain and phase description, traced on the final database
-$(SCAN_CHAINS): $(BUILD)/$(SCAN_STAGE).odb flow/scan_chains.tcl
+$(SCAN_CHAINS): $(BUILD)/$(SCAN_STAGE).odb $(FLOW_DIR)/scan_chains.tcl
 	mkdir -p $(SCAN)
-	SCAN_STAGE=$(SCAN_STAGE) SCAN_CHAINS_FILE=$@.new $(PNR_RUN) flow/scan_chains.tcl 2>&1 | tee $(SCAN)/scan_chains.log
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_CHAINS_FILE=$@.new $(PNR_RUN) $(FLOW_DIR)/scan_chains.tcl 2>&1 | tee $(SCAN)/scan_chains.log
 	mv -f $@.new $@
 
 # the committed description must be the one that the current database gives; $(1): the copy

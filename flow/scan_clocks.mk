@@ -7,7 +7,7 @@ SCAN_CLOCKS_DEF ?= $(BUILD)/6_final.def
 check-scan-clocks: $(SCAN_CLOCKS_DEF)
 	@mkdir -p $(SCAN_CLOCKS)
 	status=0; start=$$(date +%s); \
-	CHECK_DEF=$(SCAN_CLOCKS_DEF) $(CHECK_RUN) flow/check_scan_clocks.tcl > $(SCAN_CLOCKS)/check_scan_clocks.log 2>&1 || status=1; \
+	CHECK_DEF=$(SCAN_CLOCKS_DEF) $(CHECK_RUN) $(FLOW_DIR)/check_scan_clocks.tcl > $(SCAN_CLOCKS)/check_scan_clocks.log 2>&1 || status=1; \
 	grep '^check:' $(SCAN_CLOCKS)/check_scan_clocks.log || status=1; \
 	grep -qx 'check: 0 failed' $(SCAN_CLOCKS)/check_scan_clocks.log || status=1; \
 	echo "check-scan-clocks: $$(( $$(date +%s) - start )) s"; \
@@ -32,7 +32,7 @@ check-scan-clocks-bad: $(SCAN_CLOCKS_DEF) $(BUILD)/scan_chains.txt
 	    { print } \
 	    END { if (removed != 1 || added != 1 || cuts != 1) { print "mutation missed: " removed + 0 " " added + 0 " " cuts + 0 > "/dev/stderr"; exit 1 } }' \
 	    $(SCAN_CLOCKS_DEF) > $(SCAN_CLOCKS_BAD_DEF) || exit 1; \
-	! CHECK_DEF=$(SCAN_CLOCKS_BAD_DEF) $(CHECK_RUN) flow/check_scan_clocks.tcl > $(SCAN_CLOCKS)/check_scan_clocks_bad.log 2>&1 || exit 1; \
+	! CHECK_DEF=$(SCAN_CLOCKS_BAD_DEF) $(CHECK_RUN) $(FLOW_DIR)/check_scan_clocks.tcl > $(SCAN_CLOCKS)/check_scan_clocks_bad.log 2>&1 || exit 1; \
 	grep '^check: FAIL' $(SCAN_CLOCKS)/check_scan_clocks_bad.log | tee $(SCAN_CLOCKS)/bad_failures.txt; \
 	grep -qx 'check: 2 failed' $(SCAN_CLOCKS)/check_scan_clocks_bad.log || { echo "check-scan-clocks-bad: not exactly two failures"; exit 1; }; \
 	grep '^check: FAIL  scan_clock_group1: 1 of ' $(SCAN_CLOCKS)/bad_failures.txt | grep -qF "$$MOVED on scan_root_clk_2_mux" \

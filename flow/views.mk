@@ -11,26 +11,26 @@ views: $(BUILD)/6_final.odb
 	mkdir -p $(VIEW_LOGS)
 	for part in lef netlist; do \
 	    start=$$(date +%s); \
-	    VIEWS_PART=$$part $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$$part.log 2>&1 || { tail $(VIEW_LOGS)/$$part.log; exit 1; }; \
+	    VIEWS_PART=$$part $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_LOGS)/$$part.log 2>&1 || { tail $(VIEW_LOGS)/$$part.log; exit 1; }; \
 	    echo "views: $$part in $$(( $$(date +%s) - start )) s"; \
 	done
 	for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
 	        start=$$(date +%s); \
-	        VIEWS_PART=$$corner VIEWS_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/$${mode}_$$corner.log 2>&1 \
+	        VIEWS_PART=$$corner VIEWS_MODE=$$mode $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_LOGS)/$${mode}_$$corner.log 2>&1 \
 	            || { tail $(VIEW_LOGS)/$${mode}_$$corner.log; exit 1; }; \
 	        echo "views: $$mode $$corner in $$(( $$(date +%s) - start )) s"; \
 	    done; \
 	done
 
-# the committed copies in views/: the abstract, the four timing models and the scan description
+# the committed copies in $(VIEWS_COMMITTED), views/ unless set: the abstract, the four timing models and the scan description
 COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode)_$(corner).lib))
 views-commit: views scan-chains-update
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/
 
 # a mode's constraints read on a netlist in a layout session; $(1): netlist, $(2): SDC, $(3): log
 define read_sdc
-SDC_NETLIST=$(1) SDC_FILE=$(2) $(PNR_RUN) flow/check_views_sdc.tcl > $(3) 2>&1 || echo "sdc: session ended with exit code $$?" >> $(3)
+SDC_NETLIST=$(1) SDC_FILE=$(2) $(PNR_RUN) $(FLOW_DIR)/check_views_sdc.tcl > $(3) 2>&1 || echo "sdc: session ended with exit code $$?" >> $(3)
 endef
 
 CHECK_VIEWS = python3 flow/check_views.py --rtl rtl/$(DESIGN_TOP).sv --top $(DESIGN_TOP) --def $(BUILD)/6_final.def
@@ -38,7 +38,7 @@ view_sdc_logs = $(foreach mode,$(VIEW_MODES),--sdc $(mode) $(1)_$(mode).log)
 
 check-views:
 	mkdir -p $(VIEW_LOGS)
-	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,flow/constraints/mds_$(mode).sdc,$(VIEW_LOGS)/sdc_$(mode).log);)
+	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,$(FLOW_DIR)/constraints/mds_$(mode).sdc,$(VIEW_LOGS)/sdc_$(mode).log);)
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(BUILD)/6_final.gds --netlist $(BUILD)/6_final.v \
 	    --power-netlist $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEW_LIBS) $(call view_sdc_logs,$(VIEW_LOGS)/sdc) \
 	    2>&1 | tee $(VIEW_LOGS)/check_views.log
@@ -67,7 +67,7 @@ check-views-bad:
 # a LEF without bm_valid, with every other view as built
 	sed '/^  PIN bm_valid$$/,/^  END bm_valid$$/d' $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef
 	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef
-	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,flow/constraints/mds_$(mode).sdc,$(VIEWS_BAD)/logs/sdc_$(mode).log);)
+	$(foreach mode,$(VIEW_MODES),$(call read_sdc,$(BUILD)/6_final.v,$(FLOW_DIR)/constraints/mds_$(mode).sdc,$(VIEWS_BAD)/logs/sdc_$(mode).log);)
 	! $(CHECK_VIEWS) --lef $(VIEWS_BAD)/lef/$(DESIGN_TOP).lef --gds $(BUILD)/6_final.gds --netlist $(BUILD)/6_final.v \
 	    --power-netlist $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEW_LIBS) $(call view_sdc_logs,$(VIEWS_BAD)/logs/sdc) \
 	    > $(VIEW_LOGS)/check_views_bad_lef.log 2>&1
@@ -91,7 +91,7 @@ check-views-bad:
 	sed '/^    pin("scan_en") {$$/,/^    }$$/d' $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib > $(VIEWS_BAD)/$(DESIGN_TOP)_func_ss.lib
 	! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib $(VIEWS_BAD)/$(DESIGN_TOP)_func_ss.lib
 	cp $(VIEWS_DIR)/$(DESIGN_TOP)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_shift_ff.lib $(VIEWS_BAD)/
-	{ cat flow/constraints/mds_func.sdc; echo 'set_false_path -to [get_ports no_such_port]'; } > $(VIEWS_BAD)/mds_func.sdc
+	{ cat $(FLOW_DIR)/constraints/mds_func.sdc; echo 'set_false_path -to [get_ports no_such_port]'; } > $(VIEWS_BAD)/mds_func.sdc
 	$(call read_sdc,$(BUILD)/6_final.v,$(VIEWS_BAD)/mds_func.sdc,$(VIEWS_BAD)/sdc_func.log)
 	: > $(VIEWS_BAD)/sdc_shift.log
 	! $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(VIEWS_BAD)/$(DESIGN_TOP).gds --netlist $(VIEWS_BAD)/$(DESIGN_TOP).v \
@@ -130,16 +130,16 @@ handoff: $(BUILD)/6_final.gds
 	rm -rf $(HANDOFF) $(HANDOFF).list && mkdir -p $(HANDOFF)
 
 	$(call handoff_file,$(DESIGN_TOP).gds,$(BUILD)/6_final.gds,flow/merge_gds.py (make finish))
-	$(call handoff_file,$(DESIGN_TOP).lef,$(VIEWS_DIR)/$(DESIGN_TOP).lef,flow/views.tcl (make views))
+	$(call handoff_file,$(DESIGN_TOP).lef,$(VIEWS_DIR)/$(DESIGN_TOP).lef,$(FLOW_DIR)/views.tcl (make views))
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	    $(call handoff_file,$(DESIGN_TOP)_$(mode)_$(corner).lib,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib,flow/views.tcl (make views)) &&)) true
-	$(call handoff_file,$(DESIGN_TOP).v,$(BUILD)/6_final.v,flow/finish.tcl (make finish))
-	$(call handoff_file,$(DESIGN_TOP)_pg.v,$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v,flow/views.tcl (make views))
+	    $(call handoff_file,$(DESIGN_TOP)_$(mode)_$(corner).lib,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib,$(FLOW_DIR)/views.tcl (make views)) &&)) true
+	$(call handoff_file,$(DESIGN_TOP).v,$(BUILD)/6_final.v,$(FLOW_DIR)/finish.tcl (make finish))
+	$(call handoff_file,$(DESIGN_TOP)_pg.v,$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v,$(FLOW_DIR)/views.tcl (make views))
 	$(foreach corner,$(VIEW_CORNERS),\
-	    $(call handoff_file,$(DESIGN_TOP)_$(corner).spef,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef,flow/views.tcl (make views)) &&) true
+	    $(call handoff_file,$(DESIGN_TOP)_$(corner).spef,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef,$(FLOW_DIR)/views.tcl (make views)) &&) true
 	$(foreach mode,$(VIEW_MODES),\
-	    $(call handoff_file,$(DESIGN_TOP)_$(mode).sdc,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc,flow/views.tcl from flow/constraints/mds_$(mode).sdc (make views)) &&) true
-	$(call handoff_file,mds_scan_chains.txt,$(SCAN_CHAINS),flow/scan_chains.tcl (make scan-chains))
+	    $(call handoff_file,$(DESIGN_TOP)_$(mode).sdc,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc,$(FLOW_DIR)/views.tcl from $(FLOW_DIR)/constraints/mds_$(mode).sdc (make views)) &&) true
+	$(call handoff_file,mds_scan_chains.txt,$(SCAN_CHAINS),$(FLOW_DIR)/scan_chains.tcl (make scan-chains))
 	$(foreach mode,$(VIEW_MODES),$(foreach net,VDD VSS,$(foreach kind,png csv,\
 	    $(call handoff_file,$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),$(VIEWS_DIR)/$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),flow/ir_map.py from $(IR_RUN_$(mode)) (make ir-maps)) &&))) true
 

@@ -1,4 +1,4 @@
-include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_design.toml"]
+include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_modes.toml", "signoff/mds_design.toml"]
 
 # functional workload; every SRAM counts at 3 mW, accessed every cycle
 [power]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/mds_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/mds_shift.sdc"]
-
 # behavioural models with the pins of the kit's views, since the kit's own register-file models
 # have other pins; Liberty copies without the power tables, whose clock energy is charged
 # whatever the chip enable does

@@ -1,4 +1,4 @@
-include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_eco_design.toml", "signoff/mds_eco_frozen.toml"]
+include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_modes.toml", "signoff/mds_eco_design.toml", "signoff/mds_eco_frozen.toml"]
 name = "mds-eco"
 
 # functional workload; every SRAM counts at 3 mW, accessed every cycle

@@ -1,4 +1,4 @@
-include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_design.toml"]
+include = ["signoff/mds.limits.toml", "signoff/bumps.toml", "signoff/mds_common.toml", "signoff/mds_modes.toml", "signoff/mds_design.toml"]
 name = "mds-shift"
 
 # shift workload; every SRAM counts at 0.3 mW, its chip enable held off
