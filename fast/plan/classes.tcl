@@ -10,6 +10,16 @@ read_sdc fast/flow/constraints/mds_func.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(PLAN_SPEF)
 
+# The SRAMs have typical views only. PLAN_SRAM_SCALE times their arcs and checks as the kit's
+# own flip-flops slow from TT to SS, with the 5% derate of the cells on the arcs.
+if {[info exists ::env(PLAN_SRAM_SCALE)]} {
+    set macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
+    set_timing_derate -late -cell_delay [expr {$::env(PLAN_SRAM_SCALE) * 1.05}] $macros
+    set_timing_derate -early -cell_delay [expr {$::env(PLAN_SRAM_SCALE) * 0.95}] $macros
+    set_timing_derate -late -cell_check $::env(PLAN_SRAM_SCALE) $macros
+    set_timing_derate -early -cell_check $::env(PLAN_SRAM_SCALE) $macros
+}
+
 # the master of a pin's cell, empty for a port
 proc master_of {pin} {
     if {[get_ports -quiet [get_full_name $pin]] ne ""} {

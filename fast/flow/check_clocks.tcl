@@ -1,0 +1,1 @@
+../../flow/check_clocks.tcl

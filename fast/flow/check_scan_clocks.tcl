@@ -1,0 +1,1 @@
+../../flow/check_scan_clocks.tcl

@@ -1,0 +1,1 @@
+../../../flow/constraints/mds_shift.sdc

@@ -1,0 +1,1 @@
+../../flow/report_modes.tcl

@@ -1,0 +1,1 @@
+../../flow/report_path.tcl
