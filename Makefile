@@ -125,10 +125,11 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # scaled down for the documents
 PICTURE_DEF ?= $(BUILD)/6_final.def
 PICTURE_WIDTH = 640
+PICTURE_TARGET ?= doc/layout.png
 .PHONY: picture-congestion
 picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/layout_full.png -rd target=doc/layout.png -rd width=$(PICTURE_WIDTH)
+	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/layout_full.png -rd target=$(PICTURE_TARGET) -rd width=$(PICTURE_WIDTH)
 
 picture-congestion: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log

@@ -30,7 +30,7 @@ FAST_LIST = python3 -c 'import json, sys; design = json.load(open(sys.argv[1]));
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_DIR=$(FAST_FLOW_DIR) \
     RTL_FILES="$$($(FAST_LIST) $(FAST_DESIGN) files)" BENCH_FILES="$$($(FAST_LIST) $(FAST_DESIGN) bench)" \
     SCAN=$(FAST_BUILD)/scan SCAN_CLOCKS=$(FAST_BUILD)/scan_clocks VIEWS_DIR=$(FAST_BUILD)/views XCHECK=$(FAST_BUILD)/xcheck \
-    SATURATION=$(FAST_BUILD)/saturation HANDOFF=$(FAST_BUILD)/handoff VIEWS_COMMITTED=fast/views \
+    SATURATION=$(FAST_BUILD)/saturation HANDOFF=$(FAST_BUILD)/handoff VIEWS_COMMITTED=fast/views PICTURE_TARGET=doc/layout_fast.png \
     IR_RUN_func=build/signoff/mds-fast IR_RUN_shift=build/signoff/mds-fast-shift IR_LIMIT_PCT=2.4
 
 # one of the flow's targets on the speed grade, e.g. make fast CHECK=route
