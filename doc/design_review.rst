@@ -447,3 +447,108 @@ the first and F1 to F13 from the second. The bench run that plays the
      - minor
      - The figures are 17 bits wide, 35 registers.
      - ``rev_two_and_half``
+
+Release 1.2: the 1.333 GHz speed grade
+--------------------------------------
+
+The plan of the speed grade (Speed grade) was reviewed before its layout was
+judged, by a reviewer who got only the requirements, the specification and the
+plan. The reviewer recomputed the budgets at 750 ps, the throughput headroom,
+the two fixed latencies, hold in the four shift phases and the drop at the
+higher power. The period, uncertainty, port shares, Gb/s, arrival and busy
+figures, the 63 cycles of headroom, both latencies with the RTL unchanged and
+the drop arithmetic were found right. Findings S1 to S10 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The SRAM views are typical, and the 10% derate does not reach SS. The
+       kit's flip-flops slow by 1.46 from TT to SS, which puts an SRAM read at
+       about 335 ps from the clock. On release 1.1's layout the SRAM reads,
+       at +34.8 ps with 10%, would then fail by 27 to 69 ps.
+     - serious
+     - The grade's layout times the SRAM arcs 1.46 times slower with the 5%
+       of the cells on top, and the reads and writes are reported at that
+       scale beside the sign-off figures, as estimates. Sign-off keeps the
+       specification's 10%.
+     - runs 024 to 026, ``fast/plan/classes.tcl`` with the SRAM scale
+   * - S2
+     - The SRAM path budgets of 487.5 ps and 677.5 ps left out the
+       registers' setup and clock to output and the offset between the
+       SRAM's and the register's clock pins, about 60 ps and over 100 ps.
+     - moderate
+     - The budgets are derived with those terms (about 430 ps and 520 to
+       580 ps).
+     - SRAM classes in the class runs
+   * - S3
+     - The east-edge share must also cover the port register's distance from
+       the mean arrival, and ``bm_ready``'s worst load is the link's output
+       count, which sizing cannot shorten (-2.0 ps on release 1.1's layout).
+     - moderate
+     - The share is stated with those terms, and the count is named among
+       ``bm_ready``'s loads; synthesis at 750 ps closes it.
+     - port budgets and port-register skew in the grade's sign-off (+21.7 ps
+       and more from run 024 on)
+   * - S4
+     - A layout built again from synthesis moves the clock arrival at the
+       port registers and changes the chains and timing models, which the
+       plan's drop-in did not cover.
+     - moderate
+     - The grade publishes its own arrival, chain description, timing
+       models and constraints, and the chip balances to them. Outline, pins,
+       pin order, bumps and grid are held by a check of the abstract.
+     - ``make fast-check-lef``, the grade's hand-off set, Integration
+   * - S5
+     - Hold in the shift phases was said not to change, but the trees,
+       groups, chains and lockup latch are all built again, and the hold
+       buffers count against 7%.
+     - moderate
+     - Hold is repaired in the functional mode and in each shift phase, and
+       the buffers are held to 7%.
+     - shift hold at FF in the grade's sign-off, ``check-clocks`` hold area,
+       the shift simulation
+   * - S6
+     - The fallback of an RTL change gave no rule for the fixed latencies. One
+       stage in the 37-cycle posterior loop breaks the odd latency, and two
+       can cost up to two cycles at each of 160 layer boundaries.
+     - moderate
+     - The plan states that the running minimum takes no stage, that the
+       loop takes stages in pairs to at most 41, and that a change is taken
+       only with a workload run of at most 4,800 cycles.
+     - no RTL change was needed; the workload run of the grade's bench
+   * - S7
+     - "For faster media" was not supported: the read channel and its clock
+       are unchanged, so the higher rate is not used by a faster stream.
+     - moderate
+     - The plan states that the grade raises the decoding rate and the idle
+       share, and that a faster read channel needs new limits.
+     - none; the grade's limits keep ``rc_clk``
+   * - S8
+     - The back-pressure guarantee of 5,400 cycles or 4.5 us agrees only at
+       833 ps, and the window behind it was not derived again.
+     - moderate
+     - The window is derived at 750 ps (6,189 cycles), and the guarantee stays
+       5,400 cycles, 4.05 us; 4.5 us (6,000 cycles) also fits.
+     - derived, not tested, as at 1.2 GHz
+   * - S9
+     - The 380 ps insertion bound was said not to bind the block's paths, but
+       OCV on unshared clock paths costs about 30 ps at 304 ps of insertion
+       and 38 ps at the bound.
+     - minor
+     - The grade's tree is held at or below release 1.1's latest arrival, and
+       sign-off counts the OCV on the clock paths.
+     - the clock check (latest arrival at SS), setup in the grade's sign-off
+   * - S10
+     - The shift workload's idle SRAM figure is scaled to 0.33 mW, although
+       an SRAM with its chip enable held off makes no access.
+     - minor
+     - None: the customer's text for the grade asks for 0.33 mW. It adds
+       0.81 mW and 0.01 points of drop.
+     - the grade's shift drop run

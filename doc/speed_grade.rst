@@ -2,12 +2,21 @@ Speed grade: 1.333 GHz
 ======================
 
 The speed grade is release 1.1's function with the core clock at 1.333 GHz
-(750 ps at SS, 0.63 V, 100 C), for a drive with faster media. It is a drop-in
-for the 1.2 GHz block: outline, pins, pin order, bumps and the M8 and M9 grid
-are those of release 1.1, and every other limit of the specification keeps its
-value in absolute terms, the port budgets of 390 ps and 415 ps included.
-Release 1.1 stays the 1.2 GHz product, and releases 1.0 and 1.1 rebuild from
-the tree as before.
+(750 ps at SS, 0.63 V, 100 C). It raises the decoding rate from 4.67 to 5.19
+Gb/s and so leaves the decoder idle for a larger share of each codeword's
+arrival, which a drive with faster media can spend. The read channel, its clock
+of 900 MHz and its port budget are those of the specification, so a faster read
+channel is outside this grade and would need new limits. The grade is a
+drop-in for the 1.2 GHz block in its slot: outline, pins, pin order, bumps and
+the M8 and M9 grid are those of release 1.1, and every other limit of the
+specification keeps its value in absolute terms, the port budgets of 390 ps
+and 415 ps included. Release 1.1 stays the 1.2 GHz product, and releases 1.0
+and 1.1 rebuild from the tree as before.
+
+The layout is built again from synthesis, so the clock trees, the scan chains
+and the timing models are the grade's own. The chip balances its trees to the
+grade's published clock arrival and loads the grade's chain description,
+timing models and constraints (Integration, Speed grades).
 
 The speed grade's sources are release 1.1's (the RTL and bench of release 1.0
 with the patches of the ECO), copied to ``build/fast/src`` by ``make
@@ -37,10 +46,12 @@ clock skew, ``clk``, ``rc_clk``       at most 60 ps       at most 60 ps
 register to register, before OCV     808.3 ps            727.5 ps
 ===================================  ==================  ==================
 
-The insertion bound of 380 ps is now half the period. It binds the chip's
-clock distribution, not this block's paths, because every path inside the
-block sees both ends of the tree and the port budgets count from the mean
-arrival at the port registers.
+The insertion bound of 380 ps is now half the period. Under 5% OCV each path
+also pays 10% of the clock path that its two ends do not share, and paths
+between phase groups share almost none, since each group has its own root
+multiplexer. At release 1.1's latest arrival of 304 ps that is about 30 ps, and
+at the bound 38 ps, so the grade's tree is held at or below release 1.1's
+latest arrival and the sign-off timing counts the OCV on the clock paths.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -58,9 +69,15 @@ Ports                       Clock        Period   Outside   Uncertainty  Inside 
 ``scan_in``, ``scan_out``   phase clock  4000 ps  1800 ps   120 ps       2080 ps     2080 ps
 ==========================  ===========  =======  ========  ===========  ==========  ==========
 
-``bm_ready`` drives the load enable of the link's output register, so its
-312.5 ps cover the input buffer, the fan-out to 66 enable pins and the
-register's setup. The outputs leave registers next to the east edge.
+The inside share counts from the mean clock arrival at the port registers, so
+each share must also cover the distance of a port register from that mean
+(12.5 ps at most in run 021), the setup of the capturing register or the clock
+to output of the launching one, and the input or output buffer.
+``bm_ready`` drives the load enable of the link's output register and the
+link's output count (``u_merge.out_count``), whose next value is chosen by
+it. On release 1.1's layout that count was the worst load, at -2.0 ps, and
+sizing alone cannot shorten its logic, so the grade relies on synthesis at the
+new clock for it. The outputs leave registers next to the east edge.
 
 SRAMs at SS
 ~~~~~~~~~~~
@@ -70,13 +87,29 @@ figures below and every slack that contains them are estimates. The
 constraints derate the SRAM arcs by 10% late and early, twice the cells'
 derate.
 
-===============================  ============  =================  ==================
-Figure (all four types)          Typical view  Late, 10% derate   Path budget at 750 ps
-===============================  ============  =================  ==================
-clock to ``rd_out``, ``rdata_out``  218 ps        240 ps             487.5 ps to the capturing register
-setup of address, data, enables  50 ps         50 ps              677.5 ps from the launching register
-hold of address, data, enables   50 ps         50 ps              at FF, repaired as in release 1.0
-===============================  ============  =================  ==================
+=================================  ============  =================
+Figure (all four types)            Typical view  Late, 10% derate
+=================================  ============  =================
+clock to ``rd_out``, ``rdata_out``  218 ps        240 ps
+setup of address, data, enables    50 ps         50 ps
+hold of address, data, enables     50 ps         50 ps
+=================================  ============  =================
+
+A read leaves 750 - 22.5 - 240 = 487.5 ps, from which the capturing
+register's setup (about 25 ps for the scan flip-flop at SS) and the offset
+between the SRAM's clock pin and the register's (up to 30 ps, since the SRAM
+pins sit in the middle of the skew window) still come off, so about 430 ps
+remain for logic and wires. A write leaves 750 - 22.5 - 50 = 677.5 ps less the
+launching register's clock to output (70 to 125 ps at SS) and the same offset,
+so about 520 to 580 ps.
+
+The typical views give no slow corner. The kit's own flip-flops slow by 1.46
+from TT to SS, and the SRAMs' real arcs at SS may well do the same, which the
+10% derate of the specification does not cover: scaled that way, with the 5%
+of the cells on top, a read takes 335 ps from the clock and a setup 73 ps. The
+grade's layout therefore times the SRAM arcs 1.46 times slower (1.533 with
+the cells' derate), and the scaled reads and writes are reported beside the
+sign-off figures as estimates. Sign-off keeps the specification's 10%.
 
 Release 1.1 at 750 ps
 ---------------------
@@ -148,7 +181,13 @@ The threshold mix stays free within the specification's bound (SLVT at most
 25% of cells, LVT free). The floorplan, the macro placement and the RTL stay
 as in release 1.1. An RTL change is planned only for a class that the layout
 cannot close after three attempts, and none is expected, since the worst
-failing path is 29.6 ps short on a layout that was built for 833 ps.
+failing path is 29.6 ps short on a layout that was built for 833 ps. Such a
+change would keep both fixed latencies. The running-minimum update takes no
+register stage, and the posterior loop takes stages only in pairs, from 37 to
+39 cycles (at most 41, and odd so that a read and a write never meet in one
+bank), with the schedule's bubbles generated again. A stage costs up to two
+cycles at each of the 160 layer boundaries of a codeword where a column is
+shared, so it is accepted only with a workload run of at most 4,800 cycles.
 
 Throughput and latencies
 ------------------------
@@ -167,6 +206,16 @@ decoding rate, 18,432 bits          4.67 Gb/s           5.19 Gb/s
 one codeword's arrival at full rate  6,144 core cycles   6,827 core cycles
 decoder busy at full input rate     77%                 69%
 ==================================  ==================  ==================
+
+The buffer manager may hold ``bm_ready`` low for 5,400 core cycles within the
+window after a track ends (Grading, Back-pressure). The window is fixed in
+time by the read channel, so it grows in core cycles: one codeword's arrival
+is 6,827 cycles, the copy loses at most 29 cycles, and the window is at least
+6,827 + 3 - 29 - 72 = 6,729 cycles. Less the merge of 522 cycles and 18 of
+queue and latency, the longest low time is 6,189 cycles. The grade keeps the
+guarantee of 5,400 cycles, which is 4.05 us at 1.333 GHz; a buffer manager
+built to 4.5 us holds ``bm_ready`` low for 6,000 cycles, which is still inside
+the derived 6,189. As at 1.2 GHz, the guarantee is derived and not tested.
 
 Power and IR drop
 -----------------
@@ -189,6 +238,20 @@ shift drop, VDD / VSS       0.28% / 0.33%        0.29% / 0.34%
 ==========================  ===================  =========================
 
 The functional drop keeps 0.25 points below the limit, so the grid of release
-1.1 serves without change. Hold at FF in the four shift phases does not depend
-on the core clock, since the shift clocks and their constraints are those of
-release 1.1.
+1.1 serves without change. Scaling every part with the clock is pessimistic,
+because leakage does not scale. The shift figure of 0.33 mW scales an idle
+SRAM as well, which the customer's text for this grade asks for, although an
+SRAM with its chip enable held off makes no access. It adds 0.81 mW and 0.01
+points of drop.
+
+Hold
+----
+
+The shift clocks and their constraints are those of release 1.1, but the
+functional trees that they run through, the phase groups, the clock-gate
+clones, the chains and the lockup latch are all built again. A chain
+neighbour's path from Q to SI can be as short as the scan flip-flop's clock to
+output at FF (about 33 ps), so hold is repaired again in the functional mode
+and in each shift phase, as in release 1.0: the layout times the shift clocks
+in the same session, and the routed repair works on extracted wires with a
+10 ps margin. The hold buffers are held to 7% of the standard-cell area.
