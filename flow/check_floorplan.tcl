@@ -240,7 +240,8 @@ if {$stitched == 0} {
     result scan_balance [expr {$longest <= 1.02 * $shortest}] "chains of $shortest to $longest flip-flops, limit 2%"
 
     # The shift mode's exceptions on D and ENA pins rest on this: every scan flip-flop and
-    # clock gate takes scan_en on its SE pin, through buffers or an even number of inverters.
+    # clock gate takes scan_en on its SE pin, through buffers or an even number of inverters
+    # (repair may use the kit's CKINVDC inverters there too).
     set wrong {}
     set checked 0
     foreach inst [$block getInsts] {
@@ -271,8 +272,8 @@ if {$stitched == 0} {
                 break
             }
             set driver_master [[$driver getMaster] getName]
-            if {[regexp {^(BUF|INV)} $driver_master]} {
-                if {[string match INV* $driver_master]} {
+            if {[regexp {^(BUF|INV|CKINVDC)} $driver_master]} {
+                if {[regexp {^(INV|CKINVDC)} $driver_master]} {
                     incr inversions
                 }
                 set net [[$driver findITerm A] getNet]
