@@ -31,3 +31,19 @@ mds-eco,setup_slack_ns,0.050641
 mds-eco,synth_cells,69592
 mds-eco,timed_endpoints,78606
 mds-eco,wire_length_um,896236
+mds-fast,bench_codeword_cycles,4738
+mds-fast,bench_lanes,64
+mds-fast,cell_area_um2,12963.7
+mds-fast,codeword_cycles_x_lanes,303232
+mds-fast,core_area_um2,60970.1
+mds-fast,die_area_um2,63183.4
+mds-fast,excepted_endpoints,37246
+mds-fast,exceptions,23
+mds-fast,hold_slack_ns,0.011079
+mds-fast,max_delays_ns,4.75
+mds-fast,period_ns,0.75
+mds-fast,power_mw,122.64
+mds-fast,setup_slack_ns,0.030516
+mds-fast,synth_cells,69592
+mds-fast,timed_endpoints,78468
+mds-fast,wire_length_um,896684

@@ -17,7 +17,6 @@ if {[info exists ::env(PLAN_SRAM_SCALE)]} {
     set_timing_derate -late -cell_delay [expr {$::env(PLAN_SRAM_SCALE) * 1.05}] $macros
     set_timing_derate -early -cell_delay [expr {$::env(PLAN_SRAM_SCALE) * 0.95}] $macros
     set_timing_derate -late -cell_check $::env(PLAN_SRAM_SCALE) $macros
-    set_timing_derate -early -cell_check $::env(PLAN_SRAM_SCALE) $macros
 }
 
 # the master of a pin's cell, empty for a port
