@@ -475,10 +475,10 @@ the drop arithmetic were found right. Findings S1 to S10 follow.
        at +34.8 ps with 10%, would then fail by 27 to 69 ps.
      - serious
      - The grade's layout times the SRAM arcs 1.46 times slower with the 5%
-       of the cells on top, and the reads and writes are reported at that
-       scale beside the sign-off figures, as estimates. Sign-off keeps the
-       specification's 10%.
-     - runs 024 to 026, ``fast/plan/classes.tcl`` with the SRAM scale
+       of the cells on top, and their setup 1.46 times longer, and the reads
+       and writes are reported at that scale beside the sign-off figures, as
+       estimates. Sign-off keeps the specification's 10%.
+     - runs 024 to 027, ``fast/plan/classes.tcl`` with the SRAM scale
    * - S2
      - The SRAM path budgets of 487.5 ps and 677.5 ps left out the
        registers' setup and clock to output and the offset between the
@@ -542,8 +542,9 @@ the drop arithmetic were found right. Findings S1 to S10 follow.
        OCV on unshared clock paths costs about 30 ps at 304 ps of insertion
        and 38 ps at the bound.
      - minor
-     - The grade's tree is held at or below release 1.1's latest arrival, and
-       sign-off counts the OCV on the clock paths.
+     - Sign-off counts the OCV on the clock paths of every path. The
+       grade's latest arrival (314.0 ps at SS) is 9.6 ps above release
+       1.1's, which its slack absorbs.
      - the clock check (latest arrival at SS), setup in the grade's sign-off
    * - S10
      - The shift workload's idle SRAM figure is scaled to 0.33 mW, although

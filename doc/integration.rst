@@ -31,6 +31,92 @@ them. The functional power rose from 111.94 mW to 111.98 mW and the drop is
 unchanged. The figures in the tables below are those of release 1.0 (run 015)
 unless the table names run 021.
 
+Speed grades
+------------
+
+Release 1.2 adds a second grade of the same block, with the core clock at
+1.333 GHz (750 ps at SS) in place of 1.2 GHz (Speed grade). It is built again
+from synthesis with release 1.1's function, so the two grades share the
+behaviour, the registers' names, the scan protocol and everything that the
+chip sees of the block's outline, and differ in what follows from the layout.
+
+.. list-table:: What the grades share and where they differ
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.2 GHz (release 1.1)
+     - 1.333 GHz (release 1.2)
+   * - abstract (``mds_top.lef``)
+     - ``views/``
+     - ``fast/views/``, equal to release 1.1's in size, pins, layers and
+       shapes (``make fast-check-lef``)
+   * - pins, pin order, bumps, power grid
+     - as release 1.0
+     - the same
+   * - scan protocol, phase groups, chain ports
+     - 24 chains of 741 to 749 flip-flops
+     - the same protocol, 24 chains of 741 to 742 flip-flops with their own
+       order (``fast/views/mds_scan_chains.txt``)
+   * - timing models, SDC, netlists, SPEF
+     - ``views/`` and the release 1.1 hand-off set
+     - the grade's own, in its hand-off set (``build/fast/handoff``)
+   * - core clock ``clk``
+     - 833.3 ps
+     - 750 ps
+   * - read-channel clock, port budgets
+     - 1111.1 ps; 390 ps west, 415 ps east
+     - the same
+   * - decoding rate at 4,737 cycles a codeword
+     - 4.67 Gb/s
+     - 5.19 Gb/s
+   * - back-pressure guarantee
+     - 5,400 cycles, 4.5 us
+     - 5,400 cycles, 4.05 us
+
+The chip balances its trees to the published arrival of the grade that it
+builds with, and reads that grade's timing models, constraints and chain
+description. The figures below come from the sign-off runs of each grade
+(run 021 for the 1.2 GHz block, run 026 for the speed grade).
+
+.. list-table:: Timing and power of the grades, in ps unless stated
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 1.2 GHz (run 021)
+     - 1.333 GHz (run 027)
+   * - mean ``clk`` arrival at the port registers, SS / FF
+     - 272.8 / 175.1
+     - 279.5 / 176.1
+   * - mean ``rc_clk`` arrival at the port registers, SS / FF
+     - 206.3 / 136.3
+     - 202.6 / 131.5
+   * - latest ``clk`` arrival and skew, SS
+     - 304.4 / 38.9
+     - 314.0 / 35.4
+   * - worst output setup slack of ``bm_valid``, ``bm_data``, SS
+     - +144.1 (run 015)
+     - +73.6
+   * - worst output hold slack of ``bm_valid``, ``bm_data``, FF
+     - +55.0
+     - +57.0
+   * - functional power, workload run
+     - 112.0 mW
+     - 122.6 mW
+   * - static drop, functional, VDD / VSS
+     - 1.93% / 1.70%
+     - 2.12% / 1.84%
+   * - shift power and drop, VDD / VSS
+     - 33.3 mW, 0.28% / 0.33%
+     - 34.1 mW, 0.31% / 0.31%
+
+The SRAMs count at 3 mW each in the functional workload of the 1.2 GHz block
+and at 3.33 mW in the speed grade's, whose shift workload counts 0.33 mW for
+an idle SRAM in place of 0.3 mW. The timing models of the two grades differ
+in every clocked arc, so a chip that changes grade changes its models, SDC
+and chain description together.
+
 Hand-off views
 --------------
 

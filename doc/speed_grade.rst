@@ -50,8 +50,10 @@ The insertion bound of 380 ps is now half the period. Under 5% OCV each path
 also pays 10% of the clock path that its two ends do not share, and paths
 between phase groups share almost none, since each group has its own root
 multiplexer. At release 1.1's latest arrival of 304 ps that is about 30 ps, and
-at the bound 38 ps, so the grade's tree is held at or below release 1.1's
-latest arrival and the sign-off timing counts the OCV on the clock paths.
+at the bound 38 ps. The sign-off timing counts that OCV on every path, so it
+needs no budget of its own, but it grows with the tree: the grade's latest
+arrival is 314.0 ps at SS, 9.6 ps later than release 1.1's, and its slack
+absorbs that.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -108,8 +110,9 @@ from TT to SS, and the SRAMs' real arcs at SS may well do the same, which the
 10% derate of the specification does not cover: scaled that way, with the 5%
 of the cells on top, a read takes 335 ps from the clock and a setup 73 ps. The
 grade's layout therefore times the SRAM arcs 1.46 times slower (1.533 with
-the cells' derate), and the scaled reads and writes are reported beside the
-sign-off figures as estimates. Sign-off keeps the specification's 10%.
+the cells' derate) and their setup 1.46 times longer, and the scaled reads and
+writes are reported beside the sign-off figures as estimates. Sign-off keeps
+the specification's 10%.
 
 Release 1.1 at 750 ps
 ---------------------
@@ -193,15 +196,16 @@ Throughput and latencies
 ------------------------
 
 With the RTL unchanged, the cycle counts are those of release 1.1: 4,737
-cycles a codeword at 64 lanes in the workload run against the limit of 4,800,
-so 63 cycles of headroom, a posterior written back 37 cycles after its read
+cycles a codeword at 64 lanes in the workload run at 833 ps against the limit
+of 4,800, so 63 cycles of headroom (4,738 at 750 ps, where the read channel's
+words meet another phase of the core clock, so 62), a posterior written back 37 cycles after its read
 (at most 41), and each lane's running minimum updated in one cycle. The
 decoding rate rises with the clock.
 
 ==================================  ==================  ==================
 Figure                              1.2 GHz             1.333 GHz
 ==================================  ==================  ==================
-codeword at 64 lanes                4,737 cycles        4,737 cycles
+codeword at 64 lanes                4,737 cycles        4,738 cycles
 decoding rate, 18,432 bits          4.67 Gb/s           5.19 Gb/s
 one codeword's arrival at full rate  6,144 core cycles   6,827 core cycles
 decoder busy at full input rate     77%                 69%
@@ -255,3 +259,38 @@ output at FF (about 33 ps), so hold is repaired again in the functional mode
 and in each shift phase, as in release 1.0: the layout times the shift clocks
 in the same session, and the routed repair works on extracted wires with a
 10 ps margin. The hold buffers are held to 7% of the standard-cell area.
+
+Results
+-------
+
+Four layouts were built (runs 024 to 027). The first ran release 1.0's
+scripts with the constraints at 750 ps and met them, but its SRAM reads missed
+at the scaled slow corner. The second timed the SRAM arcs 1.46 times slower in
+layout and closed them, but left the functional launch into ``scan_out``
+unheld. The third held it with an output delay against clk in the grade's own
+layout constraints, and the fourth also scaled the SRAMs' setup. The fourth is
+release 1.2's, and its whole sign-off passed in both modes (run 027).
+
+=================================  ====================  ====================
+Figure                             Release 1.1 (run 021)  Speed grade (run 027)
+=================================  ====================  ====================
+setup, func, SS                    +50.6 ps              +30.5 ps
+hold, func, FF                     +11.4 ps              +11.1 ps
+setup, shift, SS                   +285.5 ps             +275.4 ps
+hold, shift, FF                    +11.4 ps              +11.1 ps
+SRAM reads, writes at 1.46 (est.)  not timed             +25.8 ps, +22.6 ps
+clk insertion and skew, SS         304.4 / 38.9 ps       314.0 / 35.4 ps
+hold buffers                       3.70%                 3.23%
+SLVT, final layout                 6.2%                  6.6%
+drop, func, VDD / VSS              1.93% / 1.70%         2.12% / 1.84%
+power, func                        112.0 mW              122.6 mW
+drop, shift, VDD / VSS             0.28% / 0.33%         0.31% / 0.31%
+=================================  ====================  ====================
+
+Every class of run 023 closed through synthesis at the new clock and the
+flow's repair. No RTL change, no change of floorplan or macro placement and
+no setting of release 1.0's scripts was needed; the grade's layout differs
+from release 1.0's only in its constraints. Utilization at placement is
+56.09%, as in release 1.0, and the tree, repair and hold buffers add 5.3% to
+the area of cells and taps. The measured drop of 2.12% is 0.03 points under
+the estimate above and 0.28 points under the limit.

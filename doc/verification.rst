@@ -916,3 +916,76 @@ run sees only part of it.
 LANE_PARITY and the skip pattern at 32 lanes are not tested, because the
 design has 64 lanes. The bench cannot make a macro fail, so the compare paths
 of the memory BIST are reached only with matching data.
+
+Release 1.2
+-----------
+
+The speed grade implements release 1.1's function with its RTL and bench
+unchanged (Speed grade), built in ``build/fast/src`` from release 1.0's
+sources and release 1.1's patches. Its design description differs only in the
+core clock of 0.75 ns, so the bench runs at that period. The bench of
+``tb/`` and ``eco/tb.patch`` is that of release 1.1 and was not changed.
+
+Registered comparisons of the run detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``codeword_ahead`` and ``codeword_before_first`` are right at a decision only
+when the codeword index settled at least a cycle earlier and the track's
+figures have not changed since. A checker bound into ``mds_runs``
+(``fast/checks/mds_compare_check.sv``) asserts both against the comparisons of
+the current index and figures, on the speed grade's sources at 0.75 ns in the
+four-state simulator (``make fast-compare``). It stays out of the sign-off
+bench, because the sign-off command's design check refuses a bench that
+reaches inside the design (its item ``bench/inside`` failed on a trial with the
+bind). A decision is a cycle in ``RUNS_WAIT_BODY`` in which an unskipped
+codeword body arrives while the track has a run memory, the cycle in which
+``store_codeword`` is formed and ``skip_then_discard`` is loaded. A run with
+no decision checked fails.
+
+===================================  =========  =========
+Run                                  Decisions  Discarded
+===================================  =========  =========
+``test=workload``                    2          0
+``test=decode``                      2          0
+``test=grading``                     8          0
+``test=backpressure``                4          0
+``test=revolutions``, both lists     40, 33     14, 11
+===================================  =========  =========
+
+Every run ends with ``BENCH PASS``. In ``make fast-compare-bad`` the two
+registers are clocked behind the header fields' clock gate
+(``fast/checks/compare_bad.patch``), so they load in the header's acceptance
+cycle from the previous codeword's index. Every run then fails, in
+``test=grading`` first with ``codeword_ahead is 0 at a decision, index 1
+against last stored 0``. The checker runs on the RTL only, since the netlists
+have no ``mds_runs`` to bind to.
+
+Results on the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of ``mds-fast`` (run 027) and the project's own checks
+on the speed grade's layout gave:
+
+=========================================  ==================================================
+Check                                      Result
+=========================================  ==================================================
+bench, twelve runs at 0.75 ns              all pass; the workload run takes 4,738 cycles
+coverage                                   99.31% lines (1,716 of 1,728), 97.64% branches
+                                           (745 of 763)
+mutants                                    29 of 30 and 18 of 20 caught; survivors 22, 92
+                                           and 97, as in release 1.1
+equivalence                                the final netlist equal to the RTL, by the
+                                           sign-off command's equiv and rtl checks and by
+                                           ``make fast CHECK=equiv``
+gate-level bench                           24 of 24 (every run on the synthesized and the
+                                           final netlist, from random starts and all ones)
+four-state check after reset               ``test=config`` and ``test=shift`` pass
+                                           (``make fast CHECK=xcheck``)
+shift simulation                           all 24 chains of the final netlist
+comparison assertion                       as above, six runs, 89 decisions
+=========================================  ==================================================
+
+The survivors are those of release 1.0 and 1.1, for the reasons given under
+Mutants, since the RTL is the same. A test at the ports that sees them was
+not found, and the sign-off bench may not reach inside the design, so they
+stay open.

@@ -21,3 +21,8 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 020,release 1.1 patch (unregistered comparisons),313.63x194.40,ECO final,,,56,-26.6,-362.5,11.8,0,0,"netlist update: 435 cells added, 7 removed, 597 nets; setup missed on the comparisons in the layout-tool timer"
 021,release 1.1,313.63x194.40,sign-off,69592,,56,50.6,0,11.4,0,0,"ECO with registered comparisons: 315 cells added, 9 removed, 498 nets rerouted; whole sign-off with --record: SIGNOFF PASS, 30 checks, goals 8 of 8"
 022,release 1.1,313.63x194.40,sign-off and release,69592,,56,50.6,0,11.4,0,0,"release 1.1: make signoff on a clean clone of 60180cd (exit 0, 77 min): release 1.0 SIGNOFF PASS, the ECO SIGNOFF PASS with --release, 31 checks, 315 cells added, 9 removed, 498 nets rerouted; make ci 7 of 7 in about 20 min"
+023,release 1.1 at 750 ps,313.63x194.40,timing only,69592,,56,-29.6,-118.7,,,,"release 1.1's routed layout timed with the speed grade's functional constraints: 11 of 39,367 endpoints fail, by class in the speed-grade plan"
+024,speed grade,313.63x194.40,final,69592,12570,56,11.7,0,11.9,0,0,"release 1.0's scripts with constraints at 750 ps; flow check setup +11.7 ps; sign-off run stopped after 27 passed checks; SRAM reads at a 1.46 scale fail 9 endpoints by up to 30.2 ps (estimate)"
+025,speed grade,313.63x194.40,final,69592,,56,-145.4,-145.4,11.2,0,0,"SRAM arcs scaled 1.46 in layout: reads +26.3 ps at that scale; functional launch into scan_out[7] unheld in layout, -145.4 ps"
+026,speed grade,313.63x194.40,sign-off,69592,12570,56,25.8,0,11.5,0,0,"output delay against clk on scan_out in the grade's layout constraints; whole sign-off with --record: SIGNOFF PASS, 29 checks; one SRAM write 8.4 ps short at the 1.46 scale"
+027,speed grade,313.63x194.40,sign-off,69592,12570,56,30.5,0,11.1,0,0,"SRAM setup also scaled in layout; whole sign-off with --record: SIGNOFF PASS, 29 checks; SRAM reads and writes +25.8 and +22.6 ps at the 1.46 scale; own checks pass"
