@@ -8,93 +8,96 @@ of weak segments along each track, merges them with the adjacent track's runs
 and sends the buffer manager a list of defective regions in physical order. It
 returns no user data. The block is one level, `mds` (top module `mds_top`),
 built flat on ASAP7 with 27 SRAM macros, with a core clock of 1.2 GHz at SS
-(0.63 V, 100 C) and a 900 MHz read-channel clock.
+(0.63 V, 100 C), or 1.333 GHz in its speed grade, and a 900 MHz read-channel
+clock.
 
-<img src="doc/layout.png" alt="placed and routed layout of mds" width="480">
+<img src="doc/layout.png" alt="placed and routed layout of mds at 1.2 GHz, release 1.1" width="480">
 
 ## Targets and results
 
-This is release 1.1 of the block, commit `60180cd`, tagged `v1.1`. It is
-an ECO on the routed database of release 1.0: a track now stores at most one
-revolution, so its REGION records ascend for any order of positions, which
-release 1.0 promised but did not keep for a track read for more than one
-revolution (ECO document). The figures come from run 022, recorded in
-`runs/`: `make signoff` on a clean clone of that commit, which rebuilt
-release 1.0's layout byte for byte, ran the ECO on it and gave SIGNOFF PASS
-for both in both modes, the ECO's functional run with the release bars. Run
-022 also passed `make ci` on a clean clone of the same commit, 7 of 7 steps in
-about 20 minutes. Later commits change only records, documents, pictures and
-the configuration of `make bench`, which now runs the patched bench.
+This is release 1.2 of the block. It adds a speed grade: release 1.1's
+function with the core clock at 1.333 GHz (750 ps at SS), a drop-in for the
+1.2 GHz block with the same outline, pins, pin order, bumps and power grid,
+built again from synthesis in its own folder with its own constraints and
+sign-off configurations (Speed grade document). Release 1.1 stays the 1.2 GHz
+product and rebuilds as before, and so does release 1.0. The figures of the
+speed grade come from run 027, its whole sign-off with `--record`; those of
+release 1.1 from run 022. Both are recorded in `runs/`.
 
-| Target | Specification or ECO goal | Result | Source |
-| --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps with 25 ps uncertainty and 5% OCV; the ECO keeps +41.7 ps of setup and +10 ps of hold | sign-off on extracted parasitics: setup +50.6 ps (SS), hold +11.4 ps (FF) | run 022 |
-| Shift mode, 250 MHz in four phases | setup and hold met; the ECO keeps +10 ps of hold | setup +285.5 ps, hold +11.4 ps | run 022 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168 | `test=workload`, run 022 |
-| Size | about 80,000 cells; LANES 64 or 32 | 69,592 cells synthesized from the patched RTL at LANES 64 (69,488 as the size check counts them) | run 022 |
-| ECO size | at most 480 cells added, 400 removed and 1,100 nets rerouted (ECO document) | 315 cells added (37 of them registers), 9 removed, 498 nets rerouted; ports, pins, pin order, outline, placement and clock tree of release 1.0 kept but for those cells | run 022 |
-| Utilization | 56% at RTL freeze | 56.09% of a 60,970 um2 core at release 1.0's placement, which the ECO keeps | run 017 |
-| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2, 1.600:1, unchanged by the ECO | run 022 |
-| SLVT share | at most 25% of cells | 6.2% of the cells of the final layout (5,207 of 84,260) | run 022 |
-| Scan chains | 24 in four phase groups, balanced within 2% | 24 chains of 741 to 749 flip-flops (1.1%); every chain shifts in the netlist simulation; every scan register on its group's root multiplexer | run 022 |
-| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 ps and 38.9 ps, rc_clk 223.4 ps and 4.5 ps, at SS over every register and SRAM clock pin | run 022 |
-| Hold buffers | under 7% of cell area | 3.70% (6,283 buffers) | run 022 |
-| Signal layers, routing | M1 to M7, no router violation | no signal wire above M7, 0 violations, 0 opens; the kit has no antenna rules, so antennas are not judged | run 022 |
-| Static IR drop | 2.4% at each workload's power | functional 1.93% VDD, 1.70% VSS at 112.0 mW; shift 0.28% and 0.33% at 33.3 mW; SRAMs at 3 mW and 0.3 mW | run 022 |
-| Equivalence | final netlist equal to the RTL | the ECO's netlist equal to the patched RTL with scan held off, in CI and by the sign-off command's equiv and rtl checks | run 022, `make equiv` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass on the patched RTL, 2 of them the revolution cases; 99.31% lines, 97.64% branches; 29 of 30 and 18 of 20 caught | run 022 |
-| Sign-off | SIGNOFF PASS | release 1.0's layout: SIGNOFF PASS in both modes; the ECO: SIGNOFF PASS with the release bars and nothing open, 30 checks, goals 8 of 8, committed views equal to the built ones; its shift-mode power and IR run passed | run 022 |
+<img src="doc/layout_fast.png" alt="placed and routed layout of the 1.333 GHz speed grade" width="480">
 
-The macros have typical-only timing views, so every timing figure above is an
-estimate, and their power is the specification's figure.
+| Target | Specification | 1.2 GHz, release 1.1 | 1.333 GHz, speed grade | Source |
+| --- | --- | --- | --- | --- |
+| Core clock at SS, functional mode | 833.3 ps (1.2 GHz) or 750 ps (1.333 GHz), 3% uncertainty, 5% OCV | setup +50.6 ps (SS), hold +11.4 ps (FF) | setup +30.5 ps (SS), hold +11.1 ps (FF) | runs 022, 027 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.5 ps, hold +11.4 ps | setup +275.4 ps, hold +11.1 ps | runs 022, 027 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168; 4.67 Gb/s | 4,738 x 64 = 303,232; 5.19 Gb/s | `test=workload`, runs 022, 027 |
+| Size | about 80,000 cells | 69,592 cells synthesized | 69,592 cells synthesized | runs 022, 027 |
+| Utilization | 56% at RTL freeze | 56.09% at release 1.0's placement | 56.09% at placement; +5.3% of cell area from tree, repair and hold buffers | runs 017, 027 |
+| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2 | the same, abstract equal to release 1.1's in size, pins, layers and shapes | runs 022, 027 |
+| SLVT share | at most 25% of cells | 6.2% (5,207 of 84,260) | 6.6% (5,511 of 83,733) | runs 022, 027 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 741 to 749 flip-flops (1.1%) | 743 to 744 flip-flops (0.1%) | runs 022, 027 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 / 38.9 ps, rc_clk 223.4 / 4.5 ps at SS | clk 314.0 / 35.4 ps, rc_clk 219.9 / 6.5 ps at SS | runs 022, 027 |
+| Hold buffers | under 7% of cell area | 3.70% (6,283) | 3.23% (5,499) | runs 022, 027 |
+| Signal layers, routing | M1 to M7, no router violation | no wire above M7, 0 violations | no wire above M7, 0 violations | runs 022, 027 |
+| Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | runs 022, 027 |
+| Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | runs 022, 027 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | runs 022, 027 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS in both modes, 29 checks | runs 022, 027 |
 
-<img src="doc/ir_func_VDD.png" alt="static VDD drop in the functional workload" width="480">
+The SRAMs have typical-only timing views, so every timing figure that
+involves them is an estimate, and their power is the specification's figure,
+scaled with the clock for the speed grade (3.33 mW and 0.33 mW). At a slow
+corner scaled from the kit's own flip-flops (1.46 times the typical arcs and
+setup), the speed grade's SRAM reads keep +25.8 ps and its writes +22.6 ps
+(estimates, run 027).
+
+<img src="doc/ir_func_VDD.png" alt="static VDD drop in the functional workload of release 1.1" width="480">
 
 ## Status
 
-Release 1.1 is commit `60180cd`. On a clean clone of it `make signoff`
-rebuilds release 1.0's layout, checks it against the released checksum, runs
-the ECO on it, gives SIGNOFF PASS for both layouts in both modes, passes every
-own check of the project on the ECO's layout, and builds the hand-off set from
-the ECO's database with its check (run 022). `make handoff` and `make
-check-handoff` build and check the set of release 1.0; `make eco-check
-CHECK=handoff` and `make eco-check CHECK=check-handoff` those of release 1.1,
-in `build/handoff/`.
+Release 1.2 adds the speed grade to release 1.1. `make signoff` on a clean
+clone builds release 1.0, the ECO of release 1.1 and the speed grade, runs
+every sign-off check of each in both modes (the ECO's and the speed grade's
+functional runs with the release bars), the project's own checks on the ECO's
+and the speed grade's layouts, and the hand-off sets of both with their
+checks. `make fast-handoff` builds and checks the speed grade's set in
+`build/fast/handoff/`.
 
-What changed from release 1.0: the run detector keeps the first and last
-stored codeword of each track and a flag, and discards the counts of a
-codeword outside the stored revolution (Interface, Tracks). Such a codeword
-counts in `DECODED` and the histograms but gives no region, no SKIP record and
-no count in `SKIPPED`. A visit still gives one TRACK record, and the next track
-is joined with it. Firmware changes `SECTORS_PER_WEDGE` only between tracks and
-ends the track before it retries a skipped sector. Pins, outline, power grid
-and bumps are those of release 1.0, and the port arcs of the timing models
-moved by at most 0.5 ps (integration notes).
+What the speed grade changes: the core clock (750 ps) and what follows from a
+new layout, namely the clock arrival at the port registers, the timing
+models, the chain order and the power (integration notes, Speed grades). Its
+RTL and bench are release 1.1's, built in `build/fast/src/`. Its layout runs
+release 1.0's scripts, linked from `fast/flow/`, with its own functional
+constraints and its own layout constraints, which time the SRAMs 1.46 times
+slower and hold the functional launch into `scan_out`. No RTL change, no
+floorplan change and no change of a release 1.0 script was needed. A bench
+assertion on the run detector's registered comparisons runs beside the
+grade's bench (`make fast-compare`).
 
 Release 1.0 stays rebuildable: its RTL (frozen at commit `2863629`),
-testbench and layout scripts are unchanged in this tree, `make finish` rebuilds its routed database in
-`build/mds/` byte for byte, and the ECO starts from that database only if its
-DEF matches the checksum in `eco/release_1_0.sha256`. The tag `v1.0` marks
-release 1.0's own commit, whose README and views are those of release 1.0.
+testbench and layout scripts are unchanged in this tree, `make finish`
+rebuilds its routed database in `build/mds/` byte for byte, and the ECO of
+release 1.1 starts from that database only if its DEF matches the checksum in
+`eco/release_1_0.sha256`. The tags `v1.0` and `v1.1` mark their own commits.
 The RTL change and the test change of release 1.1 are the patches in `eco/`,
-which make applies to a copy in `build/eco/src/`.
+which make applies to copies in `build/eco/src/` and `build/fast/src/`.
 
-Done: the specification (`doc/spec.rst`) with the interface, unit, algorithm,
-decoder, grading, floorplan, ECO and integration documents; the design review
-table (`doc/design_review.rst`), with the two review rounds of release 1.1;
-the code and schedule generator; the bit-exact reference model and its cases,
-ten of them for the revolution rule; the RTL of every unit at full size with
-all 27 macros behind wrappers; the self-checking testbench with twelve runs;
-constraints for the functional and shift modes; the flow from synthesis
-through scan insertion, the clock tree, routing and the GDS at the frozen
-outline; the ECO stage on the routed database; the hand-off set (GDS, LEF,
-timing models for each mode at SS and FF, netlists with and without supply
-ports, SPEF at each corner, the constraints of each mode, the scan chain and
-phase description, IR maps of both workloads, and a manifest), with the LEF,
-the timing models and the scan description of release 1.1 committed in
-`views/`; the integration notes; the project's own checks of the floorplan,
-clock trees, hold buffers, scan chains, shift, scan clocks, hand-off views and
-four-state reset behaviour; and CI.
+Done: the specification with the interface, unit, algorithm, decoder,
+grading, floorplan, ECO, speed-grade and integration documents; the design
+review table, with the review rounds of release 1.1 and of the speed grade;
+the code and schedule generator; the bit-exact reference model and its cases;
+the RTL; the self-checking testbench with twelve runs; constraints for both
+modes at both clocks; the flow from synthesis through scan insertion, the
+clock tree, routing and the GDS; the ECO stage; the speed grade's layout; the
+hand-off sets (GDS, LEF, timing models for each mode at SS and FF, netlists
+with and without supply ports, SPEF at each corner, the constraints of each
+mode, the scan chain and phase description, IR maps of both workloads, and a
+manifest), with release 1.1's LEF, timing models and scan description in
+`views/` and the speed grade's in `fast/views/`; the integration notes; the
+project's own checks of the floorplan, clock trees, hold buffers, scan
+chains, shift, scan clocks, hand-off views, four-state reset behaviour, the
+speed grade's abstract against release 1.1's and the run detector's
+comparisons; and CI.
 
 Open:
 
@@ -103,13 +106,14 @@ Open:
 * the SRAMs' timing and power rest on the kit's typical-only views, so the
   figures that involve them are estimates;
 * antennas are not judged, because the ASAP7 kit defines no antenna rules;
-* at 32 lanes a visit grades the codewords of one parity only, and grading
-  both needs a second visit or the runs of two revolutions merged into one
-  order. LANES 32 elaborates and synthesizes but is not verified, and removes
-  only 9% of the cells rather than a third, because each lane keeps the state
-  of two rows;
+* at 32 lanes a visit grades the codewords of one parity only, and LANES 32
+  is not verified;
 * a skipped sector read again later in the same visit is not graded (firmware
-  ends the track first).
+  ends the track first);
+* the back-pressure guarantee of 5,400 cycles is derived for both grades but
+  not tested;
+* the bench's runs take 87 to 111 s against the sign-off command's aim of
+  40 s.
 
 ## Building and testing
 
@@ -124,16 +128,22 @@ and the histogram saturation run. Beside them it takes release 1.0 through the
 layout flow to the GDS with its floorplan check, runs the ECO on that
 database, and runs the floorplan, flow, equivalence, early sign-off,
 clock-tree, scan-clock, scan-chain, shift-simulation and hand-off-view checks
-on the ECO's layout. Each of the project's own checks also runs on a bad input
-that it must refuse. Other targets:
+on the ECO's layout. A third line takes the speed grade through the flow to
+the GDS and runs its floorplan, flow and equivalence checks, its early
+sign-off and the check of its abstract, and the function line also runs the
+bench assertion on the run detector's comparisons. Each of the project's own
+checks also runs on a bad input that it must refuse. Other targets:
 
 | Target | Result |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | release 1.0's flow through that stage, in `build/mds/` |
 | `make eco-src`, `eco-synth`, `eco-layout` | the patched sources, their synthesis and the ECO on release 1.0's database, in `build/eco/` |
 | `make eco-check CHECK=target` | one of the flow's targets below on the ECO's layout |
+| `make fast-src`, `fast-layout`, `fast-views`, `fast-checks` | the speed grade's sources, its flow to the GDS, its views and its own checks, in `build/fast/` |
+| `make fast CHECK=target` | one of the flow's targets below on the speed grade's layout |
+| `make fast-compare`, `fast-check-lef`, `fast-handoff`, `fast-release` | the comparison assertion, the drop-in check of the abstract, the speed grade's hand-off set with its check, and its release run |
 | `make bench` | the sign-off command's lock, design and bench checks on the patched RTL |
-| `make signoff` | both layouts to the GDS, every sign-off check of both in both modes (the ECO's with the release bars), the project's own checks on the ECO's layout, and its hand-off set with its check |
+| `make signoff` | the three layouts to the GDS, every sign-off check of each in both modes (the ECO's and the speed grade's with the release bars), the project's own checks on the ECO's and the speed grade's layouts, and their hand-off sets with their checks |
 | `make release` | the sign-off command's release run on the ECO's layout, after `make signoff` |
 | `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
 | `make handoff`, `check-handoff` | the whole hand-off set with its manifest in `build/handoff/`, and its check |
@@ -150,7 +160,8 @@ layout run, and runs repeat exactly at a fixed thread count.
 ## Tools
 
 The sign-off command `signoff` is required; it judges the design against the
-specification's limits in `signoff/mds.limits.toml`. Synthesis, layout,
+specification's limits in `signoff/mds.limits.toml`, and the speed grade
+against `signoff/mds_fast.limits.toml`. Synthesis, layout,
 simulation and equivalence run through the make include `tools/tools.mk`;
 `tools/README.rst` names the tools, their versions and the step that each one
 runs. OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs the
@@ -161,7 +172,7 @@ model.
 
 | Path | Contents |
 | --- | --- |
-| `doc/` | specification, interface, units, algorithms, decoder, grading, floorplan, verification, model, code, integration notes, design review |
+| `doc/` | specification, interface, units, algorithms, decoder, grading, floorplan, verification, model, code, ECO, speed grade, integration notes, design review |
 | `rtl/` | SystemVerilog, one module a file; `mds_schedule_pkg.sv` is generated |
 | `macros/` | behavioural models of the four SRAM macros, for simulation |
 | `gen/` | the code and schedule generator |
@@ -171,6 +182,7 @@ model.
 | `tests/cases/` | generated stimulus and expected results |
 | `flow/` | constraints by mode, one layout script a stage, and the ECO stage |
 | `eco/` | release 1.1's RTL and test patches, the changed registers, release 1.0's checksum and the ECO's make rules |
+| `fast/` | the speed grade: its make rules, design description generator, layout scripts (links to `flow/`) and constraints, class timing, drop-in check, comparison assertion and committed views |
 | `tools/` | everything that names a tool |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO and the speed grade, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
