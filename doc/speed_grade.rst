@@ -269,7 +269,10 @@ at the scaled slow corner. The second timed the SRAM arcs 1.46 times slower in
 layout and closed them, but left the functional launch into ``scan_out``
 unheld. The third held it with an output delay against clk in the grade's own
 layout constraints, and the fourth also scaled the SRAMs' setup. The fourth is
-release 1.2's, and its whole sign-off passed in both modes (run 027).
+release 1.2's, and its whole sign-off passed in both modes (run 027). The
+release run (run 028, ``make signoff`` on a clean clone of the release commit)
+rebuilt it byte for byte and passed it with the release bars, with all 18
+recorded figures matching run 027's.
 
 =================================  ====================  ====================
 Figure                             Release 1.1 (run 021)  Speed grade (run 027)

@@ -26,3 +26,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 025,speed grade,313.63x194.40,final,69592,,56,-145.4,-145.4,11.2,0,0,"SRAM arcs scaled 1.46 in layout: reads +26.3 ps at that scale; functional launch into scan_out[7] unheld in layout, -145.4 ps"
 026,speed grade,313.63x194.40,sign-off,69592,12570,56,25.8,0,11.5,0,0,"output delay against clk on scan_out in the grade's layout constraints; whole sign-off with --record: SIGNOFF PASS, 29 checks; one SRAM write 8.4 ps short at the 1.46 scale"
 027,speed grade,313.63x194.40,sign-off,69592,12570,56,30.5,0,11.1,0,0,"SRAM setup also scaled in layout; whole sign-off with --record: SIGNOFF PASS, 29 checks; SRAM reads and writes +25.8 and +22.6 ps at the 1.46 scale; own checks pass"
+028,release 1.2,313.63x194.40,sign-off and release,69592,12570,56,30.5,0,11.1,0,0,"release 1.2: make signoff on a clean clone of 04d3c1d (exit 0, 126 min): release 1.0 SIGNOFF PASS, the ECO SIGNOFF PASS with --release (+50.6 ps), the speed grade SIGNOFF PASS with --release, 29 checks, record 18 of 18 against run 027, DEF equal to run 027's; both hand-off sets pass their checks"

@@ -20,9 +20,15 @@ function with the core clock at 1.333 GHz (750 ps at SS), a drop-in for the
 1.2 GHz block with the same outline, pins, pin order, bumps and power grid,
 built again from synthesis in its own folder with its own constraints and
 sign-off configurations (Speed grade document). Release 1.1 stays the 1.2 GHz
-product and rebuilds as before, and so does release 1.0. The figures of the
-speed grade come from run 027, its whole sign-off with `--record`; those of
-release 1.1 from run 022. Both are recorded in `runs/`.
+product and rebuilds as before, and so does release 1.0. Release 1.2 is
+commit `04d3c1d`, tagged `v1.2`: `make signoff` on a clean clone of it
+(run 028) gave SIGNOFF PASS to release 1.0, to the ECO of release 1.1 and to
+the speed grade in both modes, the ECO's and the speed grade's functional
+runs with the release bars, and every own check and both hand-off sets
+passed. The figures of the speed grade come from run 027, its whole sign-off
+with `--record` on the same layout, which run 028 rebuilt byte for byte from
+`04d3c1d` and matched in all 18 recorded figures; those of release 1.1 come
+from run 022, which run 028 also matched. All are recorded in `runs/`.
 
 <img src="doc/layout_fast.png" alt="placed and routed layout of the 1.333 GHz speed grade" width="480">
 
@@ -42,7 +48,7 @@ release 1.1 from run 022. Both are recorded in `runs/`.
 | Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | runs 022, 027 |
 | Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | runs 022, 027 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | runs 022, 027 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS in both modes, 29 checks | runs 022, 027 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | runs 022, 028 |
 
 The SRAMs have typical-only timing views, so every timing figure that
 involves them is an estimate, and their power is the specification's figure,
@@ -60,7 +66,9 @@ clone builds release 1.0, the ECO of release 1.1 and the speed grade, runs
 every sign-off check of each in both modes (the ECO's and the speed grade's
 functional runs with the release bars), the project's own checks on the ECO's
 and the speed grade's layouts, and the hand-off sets of both with their
-checks. `make fast-handoff` builds and checks the speed grade's set in
+checks. On a clean clone of `04d3c1d` it ended with every run and check
+passed in about 126 minutes (run 028), and `make ci` passed 10 of 10 steps in
+16 minutes. `make fast-handoff` builds and checks the speed grade's set in
 `build/fast/handoff/`.
 
 What the speed grade changes: the core clock (750 ps) and what follows from a
