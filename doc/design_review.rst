@@ -550,6 +550,7 @@ the drop arithmetic were found right. Findings S1 to S10 follow.
      - The shift workload's idle SRAM figure is scaled to 0.33 mW, although
        an SRAM with its chip enable held off makes no access.
      - minor
-     - None: the customer's text for the grade asks for 0.33 mW. It adds
-       0.81 mW and 0.01 points of drop.
+     - None: the speed grade's power rule in its shift-mode sign-off
+       configuration scales every SRAM with the core clock, to 0.33 mW. The
+       rule adds 0.81 mW and 0.01 points of drop.
      - the grade's shift drop run

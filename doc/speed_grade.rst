@@ -243,9 +243,10 @@ shift drop, VDD / VSS       0.28% / 0.33%        0.29% / 0.34%
 
 The functional drop keeps 0.25 points below the limit, so the grid of release
 1.1 serves without change. Scaling every part with the clock is pessimistic,
-because leakage does not scale. The shift figure of 0.33 mW scales an idle
-SRAM as well, which the customer's text for this grade asks for, although an
-SRAM with its chip enable held off makes no access. It adds 0.81 mW and 0.01
+because leakage does not scale. The speed grade's shift-mode sign-off
+configuration counts every SRAM at 0.33 mW, the shift figure of 0.3 mW scaled
+with the core clock like the functional one, although an SRAM with its chip
+enable held off makes no access. The rule is pessimistic by 0.81 mW and 0.01
 points of drop.
 
 Hold

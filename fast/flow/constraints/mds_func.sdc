@@ -22,7 +22,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # The SRAMs have typical views only. Layout times their arcs and setup 1.46 times slower, as
 # the kit's scan flip-flop slows from TT to SS, so that reads and writes keep a margin at the
-# real slow corner at 750 ps; sign-off keeps the 10% of the specification.
+# real slow corner at 750 ps; sign-off keeps the 10% of the specification. The arcs' late
+# derate of 1.533 is that 1.46 with the cells' 5% on top.
 if {[info exists ::layout_modes]} {
     set_timing_derate -late -cell_delay 1.533 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
     set_timing_derate -late -cell_check 1.46 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
