@@ -393,4 +393,5 @@ ci:
 	test $$failed -eq 0
 include flow/eco.mk
 include eco/eco.mk
+include eco/metal/metal_src.mk
 include fast/fast.mk

@@ -316,7 +316,8 @@ BIST_START                  as END_OF_SCAN, then waits for ``stats_idle``, pulse
 Completed entries are sent in queue order on ``rsp_valid``/``rsp_ready``. The
 data field is 0 in write acknowledgements, command completions and unmapped
 responses. The mapped addresses are those of the register table in Interface,
-with the histogram windows 0x1000 to 0x1FFF and 0x2000 to 0x2FFF.
+with the histogram windows 0x1000 to 0x1FFF and 0x2000 to 0x2FFF, and in metal
+revision 1 also 0x0062 to 0x0065.
 
 BIST_START sets ``cfg_hold`` from the cycle after it is parsed until it
 completes, so codewords that start in between are skipped. It closes the open
@@ -343,6 +344,16 @@ waiting count reaches 0, which is two cycles after the last ``stats_retire``,
 so a read includes the counts of every earlier codeword.
 ``DECODED_LOW`` and ``DECODED_HIGH`` are read separately, so firmware reads
 high, low and high again to detect a carry in between.
+
+In metal revision 1 the clearing reads at 0x0062 to 0x0064 and ``REVISION``
+at 0x0065 execute as register reads. The register multiplexer reads address
+bit 6 as 0, so a clearing read selects the same counter as its plain read,
+and ``REVISION`` selects nothing and adds its tie value in bits 3:0. In the
+cycle in which a clearing read samples its counter (``EXEC_SELECT``), the
+counter is loaded with that cycle's events in place of its value plus those
+events. An event of that cycle is thus counted after the clear.
+``SKIPPED`` can take three events in one cycle, from ``runs_skipped``,
+``stats_skipped`` and ``stats_lost``.
 
 Back-pressure
 -------------

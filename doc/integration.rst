@@ -603,7 +603,11 @@ read-channel stream, and must keep to the rules below.
 * At 32 lanes only, set ``LANE_PARITY`` for each revolution.
 
 ``SKIPPED``, ``RUN_OVERFLOW`` and ``RESPONSE_OVERFLOW`` show whether anything
-was lost during a scan.
+was lost during a scan. They count from the core reset and hold at 65,535. On
+the base layers only a core reset restarts them, and it also returns every
+setting to its reset value and clears the histograms. Metal revision 1 adds a
+clearing read of each counter, so that every scan can be read on its own
+(Revisions below).
 
 Release 1.1 changes what the link reports for a cylinder and head that is
 read for more than one revolution. Such a visit, up to a header of another
@@ -625,6 +629,44 @@ grades the codewords of the parity that ``LANE_PARITY`` selected in its first
 revolution, and of the other parity at most the one codeword just below its
 first stored codeword, so grading the other parity takes a second visit. The
 block is verified at 64 lanes only.
+
+Revisions
+~~~~~~~~~
+
+The 1.2 GHz block of release 1.3 is built as base layers with spare cells and
+release 1.1's function, and as metal revision 1 of those base layers, which
+changes the configuration unit only. Metal revision 1 maps the clearing reads
+``SKIPPED_CLEAR``, ``RESPONSE_OVERFLOW_CLEAR`` and ``RUN_OVERFLOW_CLEAR``
+(0x0062 to 0x0064) and ``REVISION`` (0x0065), which Interface specifies.
+Nothing else that the chip or firmware sees differs between the revisions.
+
+.. list-table:: What firmware sees of each layout
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout
+     - ``REVISION`` read
+     - Loss counters restart at
+   * - base layers of release 1.3, release 1.1, and the 1.333 GHz speed grade
+       of release 1.2
+     - kind 3 (not mapped), data 0
+     - a core reset
+   * - metal revision 1 of release 1.3
+     - kind 1, data 1
+     - a core reset, and each counter at its clearing read
+
+Firmware reads ``REVISION`` once after reset and uses the clearing reads only
+when the answer had kind 1. On such a block it sends the three clearing reads
+after the response to a scan's ``END_OF_SCAN``. Each returns the losses since
+the counter's last clearing read or the core reset and starts the count again
+from 0. A loss that meets the read is counted in the next scan's figure, and
+never in both or in neither. A figure of 65,535 means at least that many. On
+the base layers a clearing read is answered as not mapped and changes nothing,
+so firmware that reads the plain addresses 0x0022 to 0x0024 works on every
+layout.
+
+The speed grade has no spare cells, so no metal revision can be made of it
+without a full mask set, and it keeps release 1.1's register map.
 
 Test
 ----

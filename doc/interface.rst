@@ -260,8 +260,10 @@ Address  Name                 R/W   Reset    Function
 =======  ===================  ====  =======  ================================================
 
 Reads of a write-only address return 0. Writes to a read-only address are
-acknowledged and change nothing. A packet that finds the response queue full
-is dropped without effect, a write included, and counted in
+acknowledged and change nothing. A packet to an address that is not mapped is
+answered in its place among the responses, without waiting for codewords or
+for the histogram clear. A packet that finds the response queue full is
+dropped without effect, a write included, and counted in
 ``RESPONSE_OVERFLOW``.
 
 A histogram bin counts decoded codewords of its wedge whose fifth-iteration
@@ -283,6 +285,39 @@ Bin  Unsatisfied
 A HISTOGRAM_CLEAR read returns the bin and clears it in one read-modify-write
 of the histogram memory, in the same pipeline as the updates, so no update is
 lost.
+
+Revisions
+~~~~~~~~~
+
+The block exists in two revisions with the same ports and the same behaviour
+in all else. The base layers have the register map of the register table
+above. Metal revision 1 also maps the four read-only addresses below. On the
+base layers these addresses are not mapped, so a read of them is answered with
+kind 3 and data 0, as for any such address. Firmware tells the revisions apart
+by the response kind of a ``REVISION`` read.
+
+=======  =======================  ====  =====  ===============================================
+Address  Name                     R/W   Reset  Function
+=======  =======================  ====  =====  ===============================================
+0x0062   SKIPPED_CLEAR            R     0      ``SKIPPED``, read and cleared
+0x0063   RESPONSE_OVERFLOW_CLEAR  R     0      ``RESPONSE_OVERFLOW``, read and cleared
+0x0064   RUN_OVERFLOW_CLEAR       R     0      ``RUN_OVERFLOW``, read and cleared
+0x0065   REVISION                 R     1      metal revision (3:0), 1 in metal revision 1,
+                                               with bits 15:4 at 0
+=======  =======================  ====  =====  ===============================================
+
+A clearing read sits at the address of its counter plus 0x40, as
+``HISTOGRAM_CLEAR`` sits at ``HISTOGRAM`` plus 0x1000. It returns what a read
+of the counter's own address returns at that point, and clears the counter in
+the same operation. The value is taken and the counter cleared in one cycle.
+An event of the counter in that cycle (a skipped codeword, a dropped packet or
+a lost run) is counted after the clear, so the counter then holds the events
+of that cycle, up to three for ``SKIPPED``. Every event is therefore counted
+exactly once, either in the value returned or in the counter after it. A
+clearing read of a saturated counter returns 65,535. Clearing reads and
+``REVISION`` are held like every register read, and reads of 0x0022 to 0x0024
+do not clear. Writes to 0x0062 to 0x0065 are acknowledged with kind 0 and
+change nothing.
 
 Commands
 ~~~~~~~~
@@ -323,6 +358,13 @@ Skips pending when the track comes round       the SKIP record leaves before the
 Full run memory when the track comes round     the overflow flag stays, discarded codewords lose no runs
 Track end after discarded codewords            as at any other position, and the next track's first
                                                stored codeword sets its figures
+Loss event in a clearing read's cycle          counted after the clear, so the read returns the count
+                                               without it and the counter then holds it
+Clearing read of a saturated counter           returns 65,535, and the counter then holds the events of
+                                               the read's cycle
+Clearing read queued as ``rst_n`` falls        lost with its response; every counter is 0 after the
+                                               reset, and a later clearing read waits for the histogram clear
+Clearing read queued as ``rc_rst_n`` falls     answered, and the counters keep their values
 =============================================  ==========================================================
 
 Resets

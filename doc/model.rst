@@ -110,6 +110,14 @@ Fault                  Effect                                                   
                        revolutions, as in release 1.0                            but ``rev_one_revolution``
 =====================  ========================================================  =======================
 
+``Block`` also takes ``revision``, 0 for the base layers and 1 for metal
+revision 1. At 0 the addresses 0x0062 to 0x0065 are unassigned, and at 1 the
+clearing reads and ``REVISION`` answer as the interface states. Every case is
+generated at 0, the register map that every layout shares, so the cases and
+their files are those of release 1.1. The model has no cycles, so in it a
+clearing read never meets an event of its own cycle. The testbench's directed
+sequences of metal revision 1 cover that case (Verification).
+
 Case files
 ----------
 
@@ -368,6 +376,11 @@ It ends with a line of passed and failed counts.
   them with indexes above 65,535, and fails when every codeword is stored.
 * A noiseless codeword satisfies every check in every iteration, at
   magnitudes 1 and 15.
+* After a skipped codeword, six packets (a clearing read of ``SKIPPED``, its
+  plain read, a write to its clearing address, ``REVISION``, a clearing read
+  of ``RUN_OVERFLOW`` and the unassigned 0x0066) are answered as the interface
+  states at revision 0 and at revision 1, and the answers at revision 0 differ
+  from those expected at revision 1.
 
 Decoder arithmetic
 ~~~~~~~~~~~~~~~~~~

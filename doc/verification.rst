@@ -989,3 +989,195 @@ The survivors are those of release 1.0 and 1.1, for the reasons given under
 Mutants, since the RTL is the same. A test at the ports that sees them was
 not found, and the sign-off bench may not reach inside the design, so they
 stay open.
+
+Metal revision 1
+----------------
+
+Metal revision 1 of release 1.3 adds the clearing reads of the three loss
+counters and ``REVISION`` (Interface). Its testbench is release 1.1's with the
+test patch ``eco/metal/tb.patch``, which ``make metal-src`` applies in
+``build/metal/src`` after release 1.1's patches and the revision's RTL patch.
+The sign-off configuration ``signoff/mds_metal.toml`` reads that copy.
+
+The sign-off command takes at most twelve runs, and release 1.1's bench has
+twelve (a thirteenth failed its design check, ``bench/runs: 13 runs (at most
+12)``). The new tests are therefore directed sequences that a list of
+``+case`` may name beside the model's cases, and they join the lists of the two
+``test=revolutions`` runs behind the cases of release 1.1, which run first and
+unchanged. The bench applies both resets before each sequence, as between
+cases, and plays each sequence in a process of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 11 36 34
+
+   * - Sequence
+     - List
+     - Stimulus
+     - Checks
+   * - ``clearing_reads``
+     - first
+     - Reads of the four addresses and of seven unassigned neighbours (0x0025,
+       0x0041, 0x0060, 0x0061, 0x0066, 0x0070, 0x00E2). Six times, with
+       ``bm_ready`` at 0, eight packets and 48 more reads into the full
+       response queue, the last two of the eight a plain read of
+       ``RESPONSE_OVERFLOW`` and its clearing read, with 0 to 5 writes among
+       the six ahead of them. Writes to the four addresses. A sector, the
+       pair behind it and 5,400 reads while it decodes.
+     - ``REVISION`` reads 1 with kind 1, the neighbours answer with kind 3.
+       The clearing read is not below the plain read, and it and the count
+       read afterwards add up to the count before and the packets dropped
+       (sent less answered), with some dropped after it. The writes are
+       acknowledged with kind 0 and change no counter, setting or
+       ``REVISION``, and a plain read does not clear.
+   * - ``loss_counters``
+     - second
+     - At OFFSET 15 and LOW_THRESHOLD 14, codewords with every odd segment
+       bad, 36 runs each, fill a track's run memory in four sectors. Behind
+       each of four sectors, a plain read of ``RUN_OVERFLOW``, 0 to 3 writes
+       to ``REVISION`` and 7 to 4 clearing reads of ``RUN_OVERFLOW`` and
+       ``SKIPPED`` in turn, then three codewords cut short, whose skips close
+       the sector's last run. END_OF_SCAN held by the link, then 65,600 reads
+       into the full queue.
+     - Over all clearing reads and a final read, ``SKIPPED`` adds up to the 12
+       codewords cut short and ``RUN_OVERFLOW`` to the 248 runs beyond 256.
+       The SKIP, TRACK and 256 REGION records. ``RESPONSE_OVERFLOW`` reads
+       65,535, its clearing read 65,535, the plain read after it 0, and it
+       counts the next dropped packets from 0.
+   * - ``new_addresses_after_reset`` with ``:rst_n`` and ``:rc_rst_n``
+     - first
+     - Four times each: dropped packets, then a write and a clearing read
+       answered but held on the link, and a sector 1,000 words in, when the
+       reset falls. A read of one of the four addresses in the first
+       ``rc_clk`` cycle after the reset ends.
+     - After ``rst_n`` the held answers are lost, every counter reads 0 and
+       the read waits for the histogram clear. After ``rc_rst_n`` the held
+       answers arrive and the counters are kept, ``SKIPPED`` counting the
+       cut codeword or not. Each clearing read leaves its counter at 0.
+
+The cycle in which a clearing read takes its value is not seen at the ports,
+so the sequences judge the rule by counting. The value returned and the count
+read afterwards must add up to the count before and the events between, which
+the bench knows from its stimulus, so an event lost or counted twice at the
+clear fails the run. The sequences place the clearing reads where events are
+dense, and the writes among the packets move them by a cycle from one point
+to the next. A probe bound into ``u_cfg`` outside the repository counted the
+clearing reads that met an event of their own counter in the same cycle: 4 of
+11 for ``RESPONSE_OVERFLOW``, 1 of 15 for ``RUN_OVERFLOW`` (the run closed by
+a cut codeword's skip, 7 cycles after the sector's last codeword retired) and
+1 of 21 for ``SKIPPED`` (the second cut codeword, 15 cycles after it).
+
+``+revision=0`` makes the sequences expect the base layers: the four
+addresses answer with kind 3 and data 0, at once after a core reset, and the
+parts that need clearing reads are left out. With it the three sequences pass
+on release 1.1's RTL and fail on the revision's at the first ``REVISION``
+read. No sign-off run uses it.
+
+Release 1.1's RTL
+~~~~~~~~~~~~~~~~~
+
+With release 1.1's RTL (``build/eco/src``) and the patched bench, the ten runs
+of release 1.0 pass, and so do the revolution cases of both lists, but both
+list runs then fail at their first new address:
+
+* ``mismatch: got RESPONSE kind 3 tag 1 address 0065 data 0000
+  (4c10194000000000), expected RESPONSE kind 1 tag 1 address 0065 data 0001
+  (4410194000000001) [REVISION]``
+* ``mismatch: got RESPONSE kind 3 tag 5 address 0064 data 0000
+  (4c50190000000000), expected RESPONSE kind 1 tag 5 address 0064 data 0000
+  (4450190000000000) [clearing read as runs are lost]``
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each check of the sequences was made to fail on a copy of the revision's RTL
+with one planted fault, or on a copy of the bench, built and run outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Planted fault
+     - Sequence
+     - First failure printed
+   * - the counter is cleared without the events of the clearing read's cycle
+     - ``clearing_reads``, ``loss_counters``
+     - ``RESPONSE_OVERFLOW, 1 writes ahead: the clearing read returned 43 and
+       39 were counted after it, against 38 before and 45 events``, and
+       ``SKIPPED: the clearing reads gave 10 and 1 remain, against 12
+       codewords cut short`` (``RUN_OVERFLOW`` 247 and 0 against 248)
+   * - the clear one cycle after the value is taken
+     - both
+     - the same two lines
+   * - the clearing reads select no counter
+     - ``clearing_reads``
+     - ``the clearing read returned 0 and 38 were counted after it, against 0
+       before and 45 events``, then ``less than the plain read before it``
+   * - ``REVISION`` reads 0
+     - ``clearing_reads``
+     - ``mismatch: got RESPONSE kind 1 tag 1 address 0065 data 0000 ...
+       [REVISION]``
+   * - a write to a clearing address clears the counter
+     - ``clearing_reads``
+     - ``... address 0023 data 0000, expected ... data 002d [RESPONSE_OVERFLOW
+       kept through the writes]``
+   * - 0x0060 to 0x0067 mapped
+     - ``clearing_reads``
+     - ``got RESPONSE kind 1 tag 7 address 0060 ..., expected RESPONSE kind 3
+       ... [read of the unassigned address 0060]``
+   * - ``RESPONSE_OVERFLOW`` kept through a core reset
+     - ``:rst_n``
+     - ``... address 0023 data 0001, expected ... data 0000 [RESPONSE_OVERFLOW
+       after rst_n]``
+   * - clearing reads not held by the histogram clear
+     - ``:rst_n``
+     - ``the read of 0062 was answered 14.6 ns after the core reset, inside the
+       histogram clear``
+   * - the clearing read of ``SKIPPED`` does not clear
+     - ``:rc_rst_n``
+     - ``SKIPPED read 1 after the first read after rc_rst_n``
+   * - the bench sends 3 reads into the full queue in place of 48
+     - ``clearing_reads``
+     - ``RESPONSE_OVERFLOW, 0 writes ahead: the clearing read came after the
+       last event, so it met none of them``
+
+Results
+~~~~~~~
+
+``signoff run signoff/mds_metal.toml -j 8 --only
+design,bench,coverage,mutants`` on the copy as committed (folder
+``build/signoff/metal-fn``) passed the design check (14 of 14 items) and all
+twelve runs (20 of 20 bench items), with ``codeword_cycles`` 4,737.
+
+=====================================  ==========================  ==========================
+Figure                                 Release 1.1                 Metal revision 1
+=====================================  ==========================  ==========================
+lines                                  99.31% (1,716 of 1,728)     99.31% (1,721 of 1,733)
+branches                               97.64% (745 of 763)         97.65% (748 of 766)
+mutants, all modules                   29 of 30                    29 of 30 (one set aside)
+mutants, control logic                 18 of 20                    18 of 20
+first list of ``test=revolutions``     272 us, 36.7 s              313 us, 47.5 s
+second list of ``test=revolutions``    258 us, 36.2 s              415 us, 58.8 s
+all runs                               111 s                       142 s
+=====================================  ==========================  ==========================
+
+Every line and branch of the RTL patch is reached. The survivors are 22, 92
+and 97, those of release 1.1, for the reasons given under Mutants. The draw
+holds no mutant of the patch, so the planted faults above stand in for it.
+The times were taken with other jobs on the machine.
+
+Limits
+~~~~~~
+
+The meeting of a clearing read and an event of its own cycle rests on the
+timing of this RTL, and for ``SKIPPED`` and ``RUN_OVERFLOW`` on one clearing
+read each. A change of a cycle in the statistics or the run detector can move
+them apart, which the sums would not show, and the probe that counts them
+reaches inside the design, so it is not part of the sign-off bench. Three
+``SKIPPED`` events in one cycle are not produced. Saturation is tested on
+``RESPONSE_OVERFLOW`` only, because ``SKIPPED`` and ``RUN_OVERFLOW`` would
+need 65,535 skipped codewords or lost runs. ``RUN_OVERFLOW`` is 0 before each
+reset of ``new_addresses_after_reset``, so its reads there would pass without
+the reset. The runs take 142 s in all, against the 40 s that the sign-off
+command aims at.

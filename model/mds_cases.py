@@ -13,8 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mds_model.cases import CASES, GENERATED, RECORD_DIGITS, run_case, write_case
 from mds_model.code import CODEWORD_BITS, Code
 from mds_model.decoder import decode, decode_literal
-from mds_model.grading import Block, Codeword, ModelError, Snapshot, Track
-from mds_model.stream import awgn_llrs, strong_llrs, write_hex
+from mds_model.grading import (REG_REVISION, REG_RUN_OVERFLOW_CLEAR, REG_SKIPPED, REG_SKIPPED_CLEAR, RESPONSE_READ,
+                                RESPONSE_UNMAPPED, RESPONSE_WRITE, Block, Codeword, ModelError, Snapshot, Track)
+from mds_model.stream import Stream, awgn_llrs, strong_llrs, write_hex
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_PATH = os.path.join(ROOT, "tests", "cases")
@@ -147,6 +148,33 @@ def revolution_table(code, variant):
     return True
 
 
+# metal revision 1 after one skipped codeword: (address, write) and the (kind, data) of its response at
+# revisions 0 and 1
+REVISION_PACKETS = [
+    ((REG_SKIPPED_CLEAR, False), (RESPONSE_UNMAPPED, 0), (RESPONSE_READ, 1)),
+    ((REG_SKIPPED, False), (RESPONSE_READ, 1), (RESPONSE_READ, 0)),
+    ((REG_SKIPPED_CLEAR, True), (RESPONSE_UNMAPPED, 0), (RESPONSE_WRITE, 0)),
+    ((REG_REVISION, False), (RESPONSE_UNMAPPED, 0), (RESPONSE_READ, 1)),
+    ((REG_RUN_OVERFLOW_CLEAR, False), (RESPONSE_UNMAPPED, 0), (RESPONSE_READ, 0)),
+    ((REG_REVISION + 1, False), (RESPONSE_UNMAPPED, 0), (RESPONSE_UNMAPPED, 0)),
+]
+
+
+def revision_registers(code, revision, expected_revision):
+    stream = Stream()
+    stream.header(0x00200, 0, 0, 0)
+    stream.codeword(np.full(CODEWORD_BITS, 15))
+    for (address, write), _, _ in REVISION_PACKETS:
+        if write:
+            stream.write(address, 0xFFFF)
+        else:
+            stream.read(address)
+    block = Block(code, forced_skips={0: "input"}, revision=revision)
+    block.feed(stream.words())
+    answers = [((response >> 58) & 0x3, response & 0xFFFF) for response in block.responses]
+    return answers == [outcomes[expected_revision] for _, *outcomes in REVISION_PACKETS]
+
+
 def selftest(code):
     rng = np.random.RandomState(7)
     bits = code.encode(rng)
@@ -214,6 +242,11 @@ def selftest(code):
            % len(REVOLUTION_ROWS))
     record("revolution rule rejects", not revolution_table(code, ("no_revolution",)),
            "every codeword stored, as in release 1.0")
+
+    record("revision map", revision_registers(code, 0, 0) and revision_registers(code, 1, 1),
+           "%d packets after a skipped codeword on the base layers and in metal revision 1" % len(REVISION_PACKETS))
+    record("revision map rejects", not revision_registers(code, 0, 1),
+           "the base layers' answers against metal revision 1's")
 
     # a noiseless codeword must satisfy every check in every iteration
     for magnitude in (1, 15):

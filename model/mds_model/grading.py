@@ -50,6 +50,14 @@ REG_RUN_OVERFLOW = 0x0024
 REG_UNSATISFIED = 0x0030
 REG_HISTOGRAM = 0x1000
 REG_HISTOGRAM_CLEAR = 0x2000
+
+# metal revision 1: a clearing read of each loss counter at its address + 0x40, and REVISION
+CLEAR_OFFSET = 0x0040
+REG_SKIPPED_CLEAR = REG_SKIPPED + CLEAR_OFFSET
+REG_RESPONSE_OVERFLOW_CLEAR = REG_RESPONSE_OVERFLOW + CLEAR_OFFSET
+REG_RUN_OVERFLOW_CLEAR = REG_RUN_OVERFLOW + CLEAR_OFFSET
+REG_REVISION = 0x0065
+CLEARING_READS = {REG_SKIPPED_CLEAR, REG_RESPONSE_OVERFLOW_CLEAR, REG_RUN_OVERFLOW_CLEAR}
 WEDGES = 512
 BINS = 8
 BLOCK_ID = 0x4D53
@@ -80,7 +88,9 @@ def is_histogram(address):
     return REG_HISTOGRAM <= address < REG_HISTOGRAM_CLEAR + WEDGES * BINS
 
 
-def is_mapped(address):
+def is_mapped(address, revision=0):
+    if revision >= 1 and (address in CLEARING_READS or address == REG_REVISION):
+        return True
     return address in SETTINGS or address in READ_ONLY or address in COMMANDS or is_histogram(address)
 
 
@@ -167,14 +177,16 @@ def unpack_llrs(words):
 
 # forced_skips maps a codeword's arrival index to "input" (not accepted, so not decoded) or "runs"
 # (decoded and counted, but its runs cannot be stored); variant holds faults for the model's own tests
-# (no_rotation, close_at_codeword, no_pad, no_join, next_track_pad, no_drop, no_revolution)
+# (no_rotation, close_at_codeword, no_pad, no_join, next_track_pad, no_drop, no_revolution); revision
+# is 0 for the base layers, whose register map is release 1.1's, and 1 for metal revision 1
 class Block:
 
-    def __init__(self, code, forced_skips=None, variant=(), decode_variant=()):
+    def __init__(self, code, forced_skips=None, variant=(), decode_variant=(), revision=0):
         self.code = code
         self.forced_skips = dict(forced_skips or {})
         self.variant = set(variant)
         self.decode_variant = tuple(decode_variant)
+        self.revision = revision
         self.records = []
         self.responses = []
         self.log = []
@@ -463,7 +475,7 @@ class Block:
 
     def answer(self, packet):
         address = packet.address
-        if not is_mapped(address):
+        if not is_mapped(address, self.revision):
             return RESPONSE_UNMAPPED, 0
         if packet.write:
             if address == REG_END_OF_SCAN:
@@ -482,6 +494,15 @@ class Block:
             return self.registers[address]
         if address in COMMANDS:
             return 0
+        if address == REG_REVISION:
+            return self.revision
+        if address in CLEARING_READS:
+            value = self.read(address - CLEAR_OFFSET)
+            if address == REG_SKIPPED_CLEAR:
+                self.skipped = 0
+            elif address == REG_RUN_OVERFLOW_CLEAR:
+                self.run_overflow = 0
+            return value
         if is_histogram(address):
             wedge, bin_number = divmod(address & 0xFFF, BINS)
             value = int(self.histogram[wedge, bin_number])
