@@ -395,3 +395,4 @@ include flow/eco.mk
 include eco/eco.mk
 include eco/metal/metal_src.mk
 include fast/fast.mk
+include flow/spare.mk

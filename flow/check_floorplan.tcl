@@ -246,6 +246,9 @@ if {$stitched == 0} {
     set checked 0
     foreach inst [$block getInsts] {
         if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        # spare flip-flops, clocked by a tie cell, keep their scan enable tied
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL" && [llength [lmap iterm [$clock getITerms] {expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} ? 1 : [continue]}}]]} continue
         incr checked
         set net [[$inst findITerm SE] getNet]
         set source ""

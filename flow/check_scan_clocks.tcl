@@ -195,13 +195,22 @@ proc scan_source {net} {
     }
 }
 
+# Spare flip-flops are clocked by a tie cell and stay outside the chains.
+proc is_spare {inst} {
+    lassign [driver_of [[$inst findITerm CLK] getNet]] kind what
+    return [expr {$kind eq "pin" && [[[$what getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}}]
+}
+
 set registers {}
+set spares {}
 set latches {}
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend srams $inst
+    } elseif {[string match SDF* [$master getName]] && [is_spare $inst]} {
+        lappend spares $inst
     } elseif {[string match SDF* [$master getName]]} {
         lappend registers $inst
     } elseif {[regexp {^(DLL|DHL)} [$master getName]]} {
@@ -346,7 +355,7 @@ if {![llength $registers]} {
     lappend wrong "no scan flip-flop in the design"
 }
 result scan_membership [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? [join $wrong "; "] : "[llength $registers] scan flip-flops, each on one chain"}]
+    [expr {[llength $wrong] ? [join $wrong "; "] : "[llength $registers] scan flip-flops, each on one chain, and [llength $spares] spares outside them"}]
 
 set placed {}
 foreach lockup $lockups {

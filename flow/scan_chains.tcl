@@ -132,9 +132,19 @@ proc next_element {net} {
     return [lindex $found 0]
 }
 
+# Spare flip-flops are clocked by a tie cell and stay outside the chains.
+proc is_spare {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [driver_of $net] kind what
+    return [expr {$kind eq "inst" && [[$what getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}}]
+}
+
 set registers 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         incr registers
     }
 }

@@ -1,0 +1,1 @@
+b1fb2e141c4e1156e0eb7ddcefa446c6a2e0b14c6a420ae2ba184bd05b751992
