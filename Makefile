@@ -396,3 +396,4 @@ include eco/eco.mk
 include eco/metal/metal_src.mk
 include fast/fast.mk
 include flow/spare.mk
+include flow/metal.mk

@@ -142,6 +142,8 @@ handoff: $(BUILD)/6_final.gds
 	$(call handoff_file,mds_scan_chains.txt,$(SCAN_CHAINS),$(FLOW_DIR)/scan_chains.tcl (make scan-chains))
 	$(foreach mode,$(VIEW_MODES),$(foreach net,VDD VSS,$(foreach kind,png csv,\
 	    $(call handoff_file,$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),$(VIEWS_DIR)/$(DESIGN_TOP)_ir_$(mode)_$(net).$(kind),flow/ir_map.py from $(IR_RUN_$(mode)) (make ir-maps)) &&))) true
+	$(foreach extra,$(HANDOFF_EXTRA),\
+	    $(call handoff_file,$(word 1,$(subst :, ,$(extra))),$(word 2,$(subst :, ,$(extra))),$(HANDOFF_EXTRA_GENERATOR)) &&) true
 
 	commit=$$(git rev-parse HEAD) || exit 1; \
 	changed=$$(git status --porcelain | wc -l); \
