@@ -202,6 +202,32 @@ foreach inst [$block getInsts] {
 if {$stitched == 0} {
     puts "check: note  scan_chains: no chain stitched yet"
 } else {
+    # a metal revision's AND-OR gate that selects SI with scan_en on A1 passes the chain on A2
+    proc from_scan_enable {net} {
+        set inversions 0
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_en"} {
+                    return [expr {$inversions % 2 == 0}]
+                }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+                return 0
+            }
+            if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+                incr inversions
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        return 0
+    }
+
     # traced back from each scan_out, through buffers, inverters and lockup latches
     for {set chain 0} {$chain < 24} {incr chain} {
         set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -223,6 +249,8 @@ if {$stitched == 0} {
                     set next [[$cell findITerm SI] getNet]
                 } elseif {[regexp {^(BUF|INV|CKINV|HB|DLL|DHL)} $master]} {
                     set next [[$cell findITerm [expr {[string match D* $master] ? "D" : "A"}]] getNet]
+                } elseif {[string match AO21* $master] && [from_scan_enable [[$cell findITerm A1] getNet]]} {
+                    set next [[$cell findITerm A2] getNet]
                 } else {
                     set start $master
                 }
@@ -279,6 +307,10 @@ if {$stitched == 0} {
                 if {[regexp {^(INV|CKINVDC)} $driver_master]} {
                     incr inversions
                 }
+                set net [[$driver findITerm A] getNet]
+            } elseif {[string match OR2* $driver_master] && $inversions % 2 == 0} {
+                # a metal revision's OR of scan_en with a functional select keeps SE high in
+                # shift; the trace goes on through the input that comes from scan_en
                 set net [[$driver findITerm A] getNet]
             } else {
                 set source $driver_master

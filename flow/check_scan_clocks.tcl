@@ -168,6 +168,16 @@ if {![dict size $mux_clocks]} {
     result root_mux 0 "no AO22 instance named *_mux"
 }
 
+# A metal revision may select a flip-flop's SI with scan_en through an AND-OR gate, whose A1
+# takes scan_en and A2 the chain; the trace passes it on A2.
+proc is_scan_mux {inst} {
+    if {![string match AO21* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    lassign [port_source [[$inst findITerm A1] getNet]] name inversions
+    return [expr {$name eq "scan_en" && $inversions % 2 == 0}]
+}
+
 # Chain links, traced back from every SI pin, lockup latch D pin and scan_out port. A
 # forward walk would have to choose among the functional loads of each QN net.
 proc scan_source {net} {
@@ -187,6 +197,10 @@ proc scan_source {net} {
         set pin [[$what getMTerm] getName]
         if {([string match SDF* $master] && $pin eq "QN") || ([regexp {^(DLL|DHL)} $master] && $pin eq "Q")} {
             return [list cell $inst]
+        }
+        if {[is_scan_mux $inst]} {
+            set net [[$inst findITerm A2] getNet]
+            continue
         }
         if {![is_buffer $master]} {
             return [list none "net [$net getName] driven by [$inst getName] ($master)"]

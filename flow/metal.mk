@@ -17,7 +17,7 @@ METAL_TARGET_MASKS = M1 V1 M2 V2 M3 V3 M4
 METAL_MASKS ?= $(METAL_TARGET_MASKS) V4 M5 V5 M6 V6 M7
 
 METAL_RUN = BUILD=$(METAL_BUILD) METAL_START=$(METAL_START) METAL_EDITS=$(METAL_BUILD)/metal_edits.txt \
-    METAL_SCRATCH=$(METAL_BUILD)/metal_2_scratch.def METAL_LAYERS=$(METAL_LAYERS) $(PNR_RUN) flow/metal.tcl
+    $(PNR_RUN) flow/metal.tcl
 
 .PHONY: metal-layout metal-synth check-masks check-masks-bad
 
@@ -41,35 +41,44 @@ endef
 # The change as gates on the base's nets, each on the nearest free spare of its kind; its pins
 # moved in the base's database; its nets routed in a scratch layout. Where the router leaves a
 # violation at a spare's pins, the next round maps the change again without the spares within
-# 2 um of it, for at most METAL_ROUNDS rounds. The wiring is then spliced into the base's.
+# 2 um of it, for at most METAL_ROUNDS rounds. The tie nets of REVISION's bits are routed last,
+# on METAL_TIE_LAYERS alone, so that a later revision flips a bit on those layers. The wiring of
+# each pass is spliced into the base's.
 METAL_ROUNDS ?= 4
+METAL_TIE_LAYERS ?= M2-M3
 METAL_PATCH = python3 flow/metal_patch.py --netlist $(METAL_START_NETLIST) --def $(METAL_START_DEF) --spares $(METAL_SPARES) \
     --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --liberty $(LIB_FILES) --avoid $(METAL_BUILD)/metal_avoid.txt \
     --output $(METAL_BUILD)/metal_edits.txt --report $(METAL_BUILD)/metal_map.txt
+METAL_PASS = python3 flow/metal_route.py scratch --def $(1) --nets $(METAL_BUILD)/$(2)_nets.txt \
+        --output $(METAL_BUILD)/$(2).def && \
+    METAL_STAGE=route METAL_SCRATCH=$(METAL_BUILD)/$(2).def METAL_LAYERS=$(3) $(METAL_RUN) && \
+    python3 flow/metal_route.py violations --nets $(METAL_BUILD)/$(2)_nets.txt --drc $(METAL_BUILD)/reports/$(2)_drc.rpt \
+        --edits $(METAL_BUILD)/metal_edits.txt --spares $(METAL_SPARES) $(if $(4),--avoid $(4))
 
 $(eval $(call metal_stage_sum,metal_base,flow/metal.tcl $(PNR_COMMON) $(METAL_START),$(PNR_VARS)))
 $(METAL_BUILD)/metal_base_cells.txt: $(METAL_BUILD)/metal_base.sum
 	METAL_STAGE=base $(METAL_RUN) 2>&1 | tee $(METAL_LOGS)/metal_base.log
 
 $(eval $(call metal_stage_sum,metal_2_route,flow/metal_patch.py flow/eco_cones.py flow/metal.tcl flow/metal_route.py \
-    $(PNR_COMMON) $(METAL_START) $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SPARES),$(PNR_VARS) $(METAL_LAYERS) $(METAL_ROUNDS)))
+    $(PNR_COMMON) $(METAL_START) $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SPARES),$(PNR_VARS) $(METAL_LAYERS) $(METAL_TIE_LAYERS) $(METAL_ROUNDS)))
 $(METAL_BUILD)/metal_2_route.def: $(METAL_BUILD)/metal_2_route.sum
-	rm -f $(METAL_BUILD)/metal_avoid.txt && touch $(METAL_BUILD)/metal_avoid.txt
+	rm -f $(METAL_BUILD)/metal_avoid.txt $@ && touch $(METAL_BUILD)/metal_avoid.txt
 	for round in $$(seq $(METAL_ROUNDS)); do \
 	    echo "metal route: round $$round"; \
 	    $(METAL_PATCH) || exit 1; \
 	    METAL_STAGE=netlist $(METAL_RUN) || exit 1; \
-	    python3 flow/metal_route.py scratch --def $(METAL_BUILD)/metal_1_netlist.def --nets $(METAL_BUILD)/metal_1_nets.txt \
-	        --output $(METAL_BUILD)/metal_2_scratch.def || exit 1; \
-	    METAL_STAGE=route $(METAL_RUN) || exit 1; \
-	    if python3 flow/metal_route.py violations --nets $(METAL_BUILD)/metal_1_nets.txt --drc $(METAL_BUILD)/reports/metal_2_drc.rpt \
-	        --edits $(METAL_BUILD)/metal_edits.txt --spares $(METAL_SPARES) --avoid $(METAL_BUILD)/metal_avoid.txt; then \
+	    grep -v '^metal1_revision_tie' $(METAL_BUILD)/metal_1_nets.txt > $(METAL_BUILD)/metal_2_nets.txt; \
+	    grep '^metal1_revision_tie' $(METAL_BUILD)/metal_1_nets.txt > $(METAL_BUILD)/metal_2_ties_nets.txt; \
+	    if $(call METAL_PASS,$(METAL_BUILD)/metal_1_netlist.def,metal_2,$(METAL_LAYERS),$(METAL_BUILD)/metal_avoid.txt); then \
 	        python3 flow/metal_route.py splice --def $(METAL_BUILD)/metal_1_netlist.def \
-	            --routed $(METAL_BUILD)/metal_2_scratch_routed.def --output $@.new || exit 1; \
+	            --routed $(METAL_BUILD)/metal_2_routed.def --output $(METAL_BUILD)/metal_2_main.def || exit 1; \
+	        $(call METAL_PASS,$(METAL_BUILD)/metal_2_main.def,metal_2_ties,$(METAL_TIE_LAYERS),) || exit 1; \
+	        python3 flow/metal_route.py splice --def $(METAL_BUILD)/metal_2_main.def \
+	            --routed $(METAL_BUILD)/metal_2_ties_routed.def --output $@.new || exit 1; \
 	        mv -f $@.new $@; exit 0; \
 	    fi; \
 	done 2>&1 | tee $(METAL_LOGS)/metal_2_route.log; \
-	test -f $@ -a $@ -nt $(METAL_BUILD)/metal_2_route.sum || { echo "metal route: no round left the revision's nets clean"; exit 1; }
+	test -f $@ || { echo "metal route: no round left the revision's nets clean"; exit 1; }
 
 $(eval $(call metal_stage_sum,6_final,flow/metal.tcl flow/merge_gds.py $(PNR_COMMON) $(METAL_BUILD)/metal_2_route.def $(METAL_BUILD)/metal_base_cells.txt,$(PNR_VARS) $(SC_GDS)))
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/6_final.sum
@@ -78,10 +87,16 @@ $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/6_final.sum
 $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(METAL_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(METAL_LOGS)/6_gds.log
 
-# what the revision changed against the base: nets, layers and lengths of the new wiring
-$(METAL_BUILD)/metal_report.txt: $(METAL_BUILD)/6_final.odb flow/metal_route.py
+# the final layout timed in each sign-off mode on extracted wires
+$(METAL_BUILD)/metal_timing_%.txt: $(METAL_BUILD)/6_final.odb flow/metal.tcl flow/constraints/mds_%.sdc
+	METAL_STAGE=mode METAL_MODE=$* $(METAL_RUN) 2>&1 | tee $(METAL_LOGS)/metal_timing_$*.log
+
+# what the revision changed against the base: nets, layers and lengths of the new wiring, and
+# the timing of both modes
+$(METAL_BUILD)/metal_report.txt: $(METAL_BUILD)/6_final.odb flow/metal_route.py $(METAL_BUILD)/metal_timing_func.txt $(METAL_BUILD)/metal_timing_shift.txt
 	python3 flow/metal_route.py report --def $(METAL_START_DEF) --routed $(METAL_BUILD)/6_final.def \
 	    --nets $(METAL_BUILD)/metal_1_nets.txt --output $@ 2>&1 | tee $(METAL_LOGS)/metal_report.log
+	cat $(METAL_BUILD)/metal_timing_func.txt $(METAL_BUILD)/metal_timing_shift.txt >> $@
 
 $(METAL_BUILD)/bumps.toml: $(dir $(METAL_START))bumps.toml
 	cp $< $@

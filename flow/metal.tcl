@@ -117,15 +117,16 @@ if {$stage eq "netlist"} {
 
 # The scratch layout holds every other net as special wiring, which the router leaves, and
 # offers it the lower layers alone. The revision's nets come without their wires and are
-# routed anew, which left no violation where keeping their wires left some (runs 031, 034).
+# routed anew; keeping their wires left violations at crowded spares (run 034).
 if {$stage eq "route"} {
     read_def $::env(METAL_SCRATCH)
     set_routing_layers -signal $::env(METAL_LAYERS)
     set top [lindex [split $::env(METAL_LAYERS) -] end]
     set bottom [lindex [split $::env(METAL_LAYERS) -] 0]
-    global_route -congestion_report_file $::reports/metal_2_congestion.rpt
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::reports/metal_2_drc.rpt
-    write_def $::build/metal_2_scratch_routed.def
+    set name [file rootname [file tail $::env(METAL_SCRATCH)]]
+    global_route -congestion_report_file $::reports/${name}_congestion.rpt
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::reports/${name}_drc.rpt
+    write_def $::build/${name}_routed.def
 }
 
 # The spliced layout is read back, and checked against the base: no cell added, removed,
@@ -179,4 +180,32 @@ if {$stage eq "base"} {
         }
     }
     write_lines $::build/metal_base_wires.txt $lines
+}
+
+# The final layout timed in one sign-off mode on extracted wires, setup at the slow corner and
+# hold at the fast one; the stage fails on a negative slack, which sign-off would fail too.
+if {$stage eq "mode"} {
+    set mode $::env(METAL_MODE)
+    read_db $::build/6_final.odb
+    set ::clock_tree_built 1
+    read_sdc $::constraints/mds_$mode.sdc
+    set_propagated_clock [all_clocks]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::build/metal_timing_$mode.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/metal_timing_$mode.spef
+    }
+    file delete $::build/metal_timing_$mode.spef
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    set line [format "%s setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $mode $setup $hold]
+    write_lines $::build/metal_timing_$mode.txt [list $line]
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end > $::reports/metal_${mode}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -format end > $::reports/metal_${mode}_hold.rpt
+    report_checks -path_delay max -corner slow -fields {slew cap fanout input_pins} > $::reports/metal_${mode}_worst.rpt
+    puts "metal: timing $line"
+    if {$setup < 0 || $hold < 0} {
+        error "metal: $mode fails timing: $line"
+    }
 }

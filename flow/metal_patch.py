@@ -10,7 +10,7 @@ import sys
 from eco_cones import Netlist, NetlistError, read_lefs
 
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "fake")
-GROUP_SHARE = 5
+GROUP_SHARE = 6
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 
@@ -130,8 +130,9 @@ class Patch:
         self.gates = []
         self.moves = []
         self.names = set()
+        self.functional = None
 
-    def gate(self, name, kind, *inputs, group=None):
+    def gate(self, name, kind, *inputs, group=None, near_input=False, midway=False):
         if name in self.names:
             raise PatchError(f"gate {name} twice")
         self.names.add(name)
@@ -139,7 +140,7 @@ class Patch:
         if len(inputs) != len(pins):
             raise PatchError(f"{name}: {kind} takes {len(pins)} inputs")
         self.gates.append({"name": name, "kind": kind, "inputs": dict(zip(pins, inputs)), "output": f"metal1_{name}",
-                           "group": group})
+                           "group": group, "near_input": near_input, "midway": midway})
         return f"metal1_{name}"
 
     def move(self, inst, pin, net):
@@ -293,10 +294,10 @@ def events_gates(patch, name, inputs, table):
 def counter_clear(design, patch, counter, width, low_bits, clearing, reset_register, reset_high, reset_low):
     """Bits from low_bits up are zero after a clear, so their final gate takes the clear as a
     reset. The low bits take the events of the read's own cycle, computed from the inputs of
-    their cone, in a multiplexer at their data input, so the adder keeps its timing."""
+    their cone."""
     tree = reset_tree(design, reset_register)
     registers = [design.register(f"u_cfg.{counter}[{bit}]") for bit in range(width)]
-    taken = patch.gate(f"{counter}_taken", "and3", *clearing, reset_low)
+    taken = patch.gate(f"{counter}_taken", "and4", *clearing, reset_low)
     keep = patch.gate(f"{counter}_keep", "nor2", reset_high, taken)
     drop = None
     for bit in range(low_bits, width):
@@ -308,21 +309,31 @@ def counter_clear(design, patch, counter, width, low_bits, clearing, reset_regis
                     patch.move(gate, pin, keep)
                 else:
                     if drop is None:
-                        drop = patch.gate(f"{counter}_drop", "inv", keep)
+                        drop = patch.gate(f"{counter}_drop", "or2", reset_high, taken)
                     patch.move(gate, pin, drop)
                 moved += 1
         if not moved:
             raise PatchError(f"{counter}[{bit}]: no reset pin on {gate}")
+    # The low bits' data input ends the counter's carry chain, the block's slowest path here,
+    # so their cycle's events enter through the scan multiplexer of the flip-flop instead:
+    # SE takes scan_en or the clear, and SI takes the chain while scan_en is high and the
+    # events while it is low.
     own = set(registers)
     for bit in range(low_bits):
-        inputs = cone_inputs(design, registers[bit], own, tree)
+        register = registers[bit]
+        inputs = cone_inputs(design, register, own, tree)
         if not 1 <= len(inputs) <= 3:
             raise PatchError(f"{counter}[{bit}]: {len(inputs)} nets enter its cone")
         events = events_gates(patch, f"{counter}_events{bit}", inputs,
-                              events_table(design, registers[bit], registers, inputs, tree))
-        held = patch.gate(f"{counter}_held{bit}", "and2", design.pin_net(registers[bit], "D"), keep)
-        value = patch.gate(f"{counter}_next{bit}", "ao21", taken, events, held)
-        patch.move(registers[bit], "D", value)
+                              events_table(design, register, registers, inputs, tree))
+        enable = design.pin_net(register, "SE")
+        if patch.functional is None:
+            patch.functional = patch.gate("scan_enable_low", "inv", enable)
+        loaded = patch.gate(f"{counter}_load{bit}", "and2", events, patch.functional)
+        select = patch.gate(f"{counter}_select{bit}", "or2", enable, taken)
+        scan_in = patch.gate(f"{counter}_scan_in{bit}", "ao21", enable, design.pin_net(register, "SI"), loaded)
+        patch.move(register, "SE", select)
+        patch.move(register, "SI", scan_in)
 
 
 def broadcast_root(design, registers, pin):
@@ -345,8 +356,9 @@ def broadcast_root(design, registers, pin):
 
 
 def net_layers(def_path, names):
-    """the metal layers of each named net's wiring in a DEF"""
+    """the metal layers of each named net's wiring in a DEF, and its length in DEF units"""
     layers = {name: set() for name in names}
+    lengths = {name: 0 for name in names}
     inside = False
     current = None
     for line in open(def_path):
@@ -363,7 +375,11 @@ def net_layers(def_path, names):
         if current in layers:
             layers[current].update(re.findall(r"(?:ROUTED|NEW) (M\d)", line))
             layers[current].update(f"M{upper}" for upper in re.findall(r"VIA\d(\d)", line))
-    return layers
+            segment = re.search(r"\( (-?\d+) (-?\d+) [^)]*\) \( (-?\d+|\*) (-?\d+|\*)", line)
+            if segment:
+                x, y, x2, y2 = segment.groups()
+                lengths[current] += abs(int(x2) - int(x)) if x2 != "*" else abs(int(y2) - int(y))
+    return layers, lengths
 
 
 def build(design, def_path):
@@ -381,13 +397,14 @@ def build(design, def_path):
             raise PatchError(f"{label} has no inverter")
         return sorted(found)[0]
 
-    # The read address's high bits lie at the band's west end and its low bits, the state and
-    # the counters at the east end, so the west part is decoded there and crosses once.
+    # Only register reads reach the select cycle, so the decode takes address bits 6:0, as the
+    # RTL does. Bit 6 lies at the band's west end and the rest, the state and the counters at
+    # its east end, so bit 6 crosses once, through a buffer beside its register.
     value_registers = {design.register(f"u_cfg.register_value[{bit}]") for bit in range(16)}
     bit6 = true_output(ra[6], "read_address[6]")
-    high_a = patch.gate("read_high_a", "and4", ra[13], ra[12], ra[11], ra[10])
-    high_b = patch.gate("read_high_b", "and4", ra[9], ra[8], ra[7], bit6)
-    west = patch.gate("read_west", "and2", high_a, high_b)
+    crossing = patch.gate("read_bit6", "buf", bit6, near_input=True)
+    crossing = patch.gate("read_bit6_repeat", "buf", crossing, midway=True)
+
     # the true outputs from the base's own inverters where it has them, so that fewer new pins
     # crowd the groups beside the counters
     def positive(net, name):
@@ -398,14 +415,16 @@ def build(design, def_path):
     bit0 = positive(ra[0], "read_bit0")
     bit1 = positive(ra[1], "read_bit1")
     bit2 = positive(ra[2], "read_bit2")
-    block = patch.gate("read_block", "and3", ra[4], ra[3], bit5)
+
+    # the east bits and the state first, so that bit 6, which comes last, meets a single gate
+    block = patch.gate("read_block", "and3", bit5, ra[4], ra[3])
     select = patch.gate("select_state", "and4", state[3], state[2], state[1], true_output(state[0], "exec_state[0]"))
     selected = patch.gate("read_selected", "and2", block, select)
-    east_skipped = patch.gate("east_skipped", "and4", selected, ra[2], bit1, ra[0])
-    east_response = patch.gate("east_response", "and4", selected, ra[2], bit1, bit0)
-    east_run = patch.gate("east_run", "and4", selected, bit2, ra[1], ra[0])
+    low_skipped = patch.gate("low_skipped", "and3", ra[2], bit1, ra[0])
+    low_response = patch.gate("low_response", "and3", ra[2], bit1, bit0)
+    low_run = patch.gate("low_run", "and3", bit2, ra[1], ra[0])
     east_revision = patch.gate("east_revision", "and4", block, bit2, ra[1], bit0)
-    revision = patch.gate("revision_select", "and2", west, east_revision)
+    revision = patch.gate("revision_select", "and2", crossing, east_revision)
 
     # the read mux takes address bit 6 as 0: its loads of the bit read a tie cell
     mux_loads = []
@@ -423,21 +442,20 @@ def build(design, def_path):
     # counters; the reset nets are the nearest of the tree that stay below M5
     reset_register = design.register("u_cfg.reset_q")
     tree = reset_tree(design, reset_register)
+    layers, lengths = net_layers(def_path, list(tree))
+
+    # The inverse reset from the tree's net nearest the counters that stays below M5, so that
+    # its new loads do not move its wires onto the held layers, and the reset itself from a
+    # spare inverter beside them: the tree's nets of that level are far or reach M5.
     centre = mean([design.position[design.register(f"u_cfg.skipped[{bit}]")] for bit in range(16)])
-    layers = net_layers(def_path, list(tree))
-
-    def reset_net(level):
-        options = [net for net, value in tree.items() if value == level]
-        if not options:
-            raise PatchError(f"the reset tree has no net of level {level}")
-        return min(options, key=lambda net: (bool(layers[net] - {"M1", "M2", "M3", "M4"}),
-                                             distance(design.position[design.drivers[net][0]], centre)))
-
-    reset_high = reset_net(1)
-    reset_low = reset_net(0)
-    counter_clear(design, patch, "skipped", 16, 2, (west, east_skipped), reset_register, reset_high, reset_low)
-    counter_clear(design, patch, "response_overflow", 16, 1, (west, east_response), reset_register, reset_high, reset_low)
-    counter_clear(design, patch, "run_overflow", 16, 1, (west, east_run), reset_register, reset_high, reset_low)
+    options = [net for net, value in tree.items() if value == 0 and not layers[net] - {"M1", "M2", "M3", "M4"}]
+    if not options:
+        raise PatchError("the reset tree has no inverse reset net below M5")
+    reset_low = min(options, key=lambda net: (distance(design.position[design.drivers[net][0]], centre), net))
+    reset_high = patch.gate("reset_high", "inv", reset_low)
+    counter_clear(design, patch, "skipped", 16, 2, (crossing, selected, low_skipped), reset_register, reset_high, reset_low)
+    counter_clear(design, patch, "response_overflow", 16, 1, (crossing, selected, low_response), reset_register, reset_high, reset_low)
+    counter_clear(design, patch, "run_overflow", 16, 1, (crossing, selected, low_run), reset_register, reset_high, reset_low)
 
     # REVISION: one AND-OR and one tie cell for each bit
     for bit in range(4):
@@ -516,18 +534,33 @@ def map_spares(design, patch, spares):
         for inst in moved_to.get(gate["output"], []):
             points.append(design.position[inst])
         fixed[gate["name"]] = points
+    # a buffer that drives a long new wire stands at its source
     place = {}
+    for gate in patch.gates:
+        if gate["near_input"]:
+            place[gate["name"]] = design.position[design.drivers[next(iter(gate["inputs"].values()))][0]]
     for _ in range(40):
         for gate in patch.gates:
+            if gate["near_input"]:
+                continue
             points = list(fixed[gate["name"]])
             for net in gate["inputs"].values():
-                if net in gates and gates[net]["name"] in place:
+                if net in gates and gates[net]["name"] in place and not (gates[net]["near_input"] or gates[net]["midway"]):
                     points.append(place[gates[net]["name"]])
             for other in loads_of.get(gate["output"], []):
                 if other in place:
                     points.append(place[other])
             if points:
                 place[gate["name"]] = mean(points)
+    # a repeater halves the way from its driver to the centre of its loads
+    for gate in patch.gates:
+        if gate["midway"]:
+            source = next(iter(gate["inputs"].values()))
+            start = place[gates[source]["name"]] if source in gates else design.position[design.drivers[source][0]]
+            ends = [place[other] for other in loads_of.get(gate["output"], []) if other in place]
+            if ends:
+                end = mean(ends)
+                place[gate["name"]] = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
     free = dict(spares)
     choice = {}
     used_groups = set()

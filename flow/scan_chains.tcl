@@ -99,6 +99,35 @@ proc clock_of {net} {
     return $result
 }
 
+# A metal revision may select a flip-flop's SI with scan_en through an AND-OR gate, whose A1
+# takes scan_en and A2 the chain; the chain passes it.
+proc from_scan_enable {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return [expr {$inversions % 2 == 0}]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return 0
+        }
+        incr inversions [is_inverter $driver]
+        set net [input_net $driver]
+    }
+    return 0
+}
+
+proc is_scan_mux {inst pin} {
+    return [expr {[string match AO21* [[$inst getMaster] getName]] && $pin eq "A2" && [from_scan_enable [[$inst findITerm A1] getNet]]}]
+}
+
 # The next scan element behind a net, through buffers and inverters, as
 # {kind object inversions}: kind is register (an SI pin), lockup (a latch's D pin) or port.
 proc next_element {net} {
@@ -123,6 +152,8 @@ proc next_element {net} {
                 lappend found [list lockup $inst $inversions]
             } elseif {[is_buffer $inst]} {
                 lappend queue [list [output_net $inst] [expr {$inversions + [is_inverter $inst]}]]
+            } elseif {[is_scan_mux $inst $pin]} {
+                lappend queue [list [output_net $inst] $inversions]
             }
         }
     }
