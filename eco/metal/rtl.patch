@@ -26,7 +26,7 @@
      end
    end
  
-@@ -500,6 +509,18 @@
+@@ -500,6 +509,20 @@
    logic [26:0] bist_failures;
    logic        bist_clk;
  
@@ -37,15 +37,17 @@
 +  logic clear_response_overflow;
 +  logic clear_run_overflow;
 +
++  // Only register reads reach the select cycle, and their addresses differ in bits 6:0, so
++  // the clear decodes those alone; the upper bits lie at the far end of the band.
 +  assign select_cycle = exec_state == EXEC_SELECT;
-+  assign clear_skipped = select_cycle & (read_address == REG_SKIPPED_CLEAR);
-+  assign clear_response_overflow = select_cycle & (read_address == REG_RESPONSE_OVERFLOW_CLEAR);
-+  assign clear_run_overflow = select_cycle & (read_address == REG_RUN_OVERFLOW_CLEAR);
++  assign clear_skipped = select_cycle & (read_address[6:0] == REG_SKIPPED_CLEAR[6:0]);
++  assign clear_response_overflow = select_cycle & (read_address[6:0] == REG_RESPONSE_OVERFLOW_CLEAR[6:0]);
++  assign clear_run_overflow = select_cycle & (read_address[6:0] == REG_RUN_OVERFLOW_CLEAR[6:0]);
 +
    always_ff @(posedge clk) begin
      if (reset_q) begin
        decoded <= '0;
-@@ -508,9 +529,10 @@
+@@ -508,9 +531,10 @@
        run_overflow <= '0;
      end else begin
        decoded <= decoded + 32'(stats_decoded);
@@ -59,7 +61,7 @@
      end
    end
  
-@@ -536,7 +558,7 @@
+@@ -536,7 +560,7 @@
    // register read
  
    logic [15:0] register_mux;
@@ -68,7 +70,7 @@
  
    logic [15:0] read_setting;
  
-@@ -545,9 +567,13 @@
+@@ -545,9 +569,13 @@
      read_setting <= exec_request.setting;
    end
  
@@ -83,11 +85,11 @@
        REG_ID: begin
          register_mux = mds_pkg::BLOCK_ID;
        end
-@@ -612,6 +638,9 @@
+@@ -612,6 +640,9 @@
          register_mux = '0;
        end
      endcase
-+    if (read_address == REG_REVISION) begin
++    if (read_address[6:0] == REG_REVISION[6:0]) begin
 +      register_mux[3:0] = register_mux[3:0] | METAL_REVISION;
 +    end
    end
