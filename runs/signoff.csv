@@ -47,3 +47,20 @@ mds-fast,setup_slack_ns,0.030516
 mds-fast,synth_cells,69592
 mds-fast,timed_endpoints,78468
 mds-fast,wire_length_um,896684
+mds-spare,bench_codeword_cycles,4737
+mds-spare,bench_lanes,64
+mds-spare,cell_area_um2,13254.3
+mds-spare,codeword_cycles_x_lanes,303168
+mds-spare,core_area_um2,60970.1
+mds-spare,die_area_um2,63183.4
+mds-spare,excepted_endpoints,37384
+mds-spare,exceptions,23
+mds-spare,hold_slack_ns,0.011354
+mds-spare,max_delays_ns,4.8333
+mds-spare,period_ns,0.8333
+mds-spare,power_mw,111.984
+mds-spare,setup_slack_ns,0.050687
+mds-spare,spare_area_um2,243.125
+mds-spare,synth_cells,69592
+mds-spare,timed_endpoints,78606
+mds-spare,wire_length_um,897459
