@@ -318,39 +318,52 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 bench: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# The sign-off command on release 1.0's layout, on the ECO's and on the speed grade's, each in
-# both modes, the project's own checks of what the command does not measure, and the hand-off
-# sets of the ECO and the speed grade. The functional runs of the ECO and the speed grade hold
-# the release bars, under which nothing may be open, so they are also the release runs. Two
-# lines run side by side, the first with at most one whole sign-off run at a time: release
-# 1.0's run beside the layouts, views and checks of the ECO and the speed grade; the ECO's run
-# beside the power and drop runs of the shift mode; the speed grade's run beside the ECO's
-# hand-off set. Views and chain descriptions come before a run, because the command compares
-# the committed copies with them.
+# The sign-off command on the layouts of release 1.1, the speed grade, the spare base and metal
+# revision 1, each in both modes, the project's own checks of what the command does not
+# measure, and the hand-off sets. Release 1.0 is not signed off again: its routed DEF is rebuilt
+# and compared with the released one's checksum (eco/release_1_0.sha256) before release 1.1's
+# ECO reads it, and its SIGNOFF PASS stands in runs 017 and 022. The functional runs hold the
+# release bars, under which nothing may be open. Two lines run side by side, the first with at
+# most one whole sign-off run at a time, the second with the layouts, views, checks, the shift
+# power and drop runs and the hand-off sets that the next whole run or set needs. Views and
+# chain descriptions come before a run, because the command compares the committed copies.
 SIGNOFF_LOGS = build/signoff-logs
+signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
+    2>&1 | tee $(SIGNOFF_LOGS)/$(2).log
+shift_run = signoff run signoff/$(1).toml -j 4 --only power,ir --out build/signoff/$(2) || touch $(SIGNOFF_LOGS)/$(2).failed
+step = $(1) || touch $(SIGNOFF_LOGS)/$(2).failed
 signoff: finish macro-libs
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
-	( signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) || touch $(SIGNOFF_LOGS)/mds.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds.log & \
-	( $(MAKE) --no-print-directory check-floorplan || touch $(SIGNOFF_LOGS)/check-floorplan.failed; \
-	  $(MAKE) --no-print-directory eco-layout eco-frozen || touch $(SIGNOFF_LOGS)/eco-layout.failed; \
-	  $(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt || touch $(SIGNOFF_LOGS)/eco-views.failed; \
-	  $(MAKE) --no-print-directory eco-checks || touch $(SIGNOFF_LOGS)/eco-checks.failed; \
-	  $(MAKE) --no-print-directory fast-layout fast-views || touch $(SIGNOFF_LOGS)/fast-layout.failed; \
-	  $(MAKE) --no-print-directory fast-checks || touch $(SIGNOFF_LOGS)/fast-checks.failed ) > $(SIGNOFF_LOGS)/layouts.log 2>&1; \
+	( $(call step,$(MAKE) --no-print-directory check-floorplan,check-floorplan); \
+	  $(call step,$(MAKE) --no-print-directory eco-layout eco-frozen,eco-layout); \
+	  $(call step,$(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt,eco-views) ) > $(SIGNOFF_LOGS)/layouts.log 2>&1
+	$(call signoff_run,mds_eco,mds-eco) & \
+	( $(call step,$(MAKE) --no-print-directory eco-checks,eco-checks); \
+	  $(call step,$(MAKE) --no-print-directory fast-layout fast-views,fast-layout); \
+	  $(call step,$(MAKE) --no-print-directory fast-checks,fast-checks); \
+	  $(call step,$(MAKE) --no-print-directory spare-layout,spare-layout); \
+	  $(call step,$(MAKE) --no-print-directory spare-checks,spare-checks) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
 	wait
-	( signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/mds-eco.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-eco.log & \
-	( signoff run signoff/mds_shift.toml -j 4 --only power,ir --out build/signoff/mds-shift || touch $(SIGNOFF_LOGS)/mds-shift.failed; \
-	  signoff run signoff/mds_eco_shift.toml -j 4 --only power,ir --out build/signoff/mds-eco-shift || touch $(SIGNOFF_LOGS)/mds-eco-shift.failed; \
-	  signoff run signoff/mds_fast_shift.toml -j 4 --only power,ir --out build/signoff/mds-fast-shift || touch $(SIGNOFF_LOGS)/mds-fast-shift.failed ) \
-	    > $(SIGNOFF_LOGS)/shift.log 2>&1; \
+	$(call signoff_run,mds_fast,mds-fast) & \
+	( $(call step,$(MAKE) --no-print-directory metal-layout metal-synth,metal-layout); \
+	  $(call step,$(MAKE) --no-print-directory metal-checks,metal-checks); \
+	  $(call step,$(MAKE) --no-print-directory check-masks check-masks-bad,check-masks); \
+	  $(call shift_run,mds_eco_shift,mds-eco-shift); \
+	  $(call step,$(ECO_MAKE) handoff,eco-handoff); \
+	  $(call step,$(ECO_MAKE) check-handoff,eco-check-handoff) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
 	wait
-	( signoff run signoff/mds_fast.toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/mds-fast.failed ) 2>&1 | tee $(SIGNOFF_LOGS)/mds-fast.log & \
-	( $(ECO_MAKE) handoff || touch $(SIGNOFF_LOGS)/handoff.failed; \
-	  $(ECO_MAKE) check-handoff || touch $(SIGNOFF_LOGS)/check-handoff.failed ) > $(SIGNOFF_LOGS)/eco-handoff.log 2>&1; \
+	$(call signoff_run,mds_spare,mds-spare) & \
+	( $(call shift_run,mds_fast_shift,mds-fast-shift); \
+	  $(call step,$(MAKE) --no-print-directory fast-handoff,fast-handoff); \
+	  $(call shift_run,mds_spare_shift,mds-spare-shift) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
 	wait
-	$(MAKE) --no-print-directory fast-handoff || touch $(SIGNOFF_LOGS)/fast-handoff.failed
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/shift.log $(SIGNOFF_LOGS)/layouts.log || true
-	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/layouts.log $(SIGNOFF_LOGS)/eco-handoff.log || true
+	$(call signoff_run,mds_metal,mds-metal) & \
+	( $(call step,$(MAKE) --no-print-directory spare-handoff,spare-handoff); \
+	  $(call shift_run,mds_metal_shift,mds-metal-shift) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
+	wait
+	$(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) >> $(SIGNOFF_LOGS)/layouts.log 2>&1
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/layouts.log || true
+	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/layouts.log || true
 	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
@@ -365,17 +378,18 @@ ci-function: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Every step runs, even after a failure, so that one CI log shows them all. The steps on the
-# RTL, those on release 1.1's layout and those on the speed grade's run side by side, after
-# the patched sources are in place.
+# RTL, those on release 1.1's layout, those on the speed grade's and those on the spare base and
+# metal revision run side by side, after the patched sources are in place.
 CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad
 CI_LAYOUT_STEPS = eco-ci-flow
 CI_FAST_STEPS = fast-ci-flow
-CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS)
+CI_METAL_STEPS = metal-ci-flow
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS) $(CI_METAL_STEPS)
 .PHONY: ci
 ci:
 	@mkdir -p build/ci-logs; rm -f build/ci-logs/*.verdict; \
-	$(MAKE) --no-print-directory eco-src fast-src > build/ci-logs/sources.log 2>&1 || { tail build/ci-logs/sources.log; exit 1; }; \
-	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_FAST_STEPS)"; do \
+	$(MAKE) --no-print-directory eco-src fast-src metal-src > build/ci-logs/sources.log 2>&1 || { tail build/ci-logs/sources.log; exit 1; }; \
+	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_FAST_STEPS)" "$(CI_METAL_STEPS)"; do \
 	    for step in $$steps; do \
 	        start=$$(date +%s); \
 	        if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -395,5 +409,5 @@ include flow/eco.mk
 include eco/eco.mk
 include eco/metal/metal_src.mk
 include fast/fast.mk
-include flow/spare.mk
 include flow/metal.mk
+include flow/spare.mk

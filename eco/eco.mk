@@ -86,10 +86,10 @@ eco-early: macro-libs $(ECO_DESIGN)
 # the ECO's layout. The -bad targets pass only when their check fails on its mutated input.
 eco-ci-flow: $(ECO_DESIGN)
 	start=$$(date +%s) && \
-	$(MAKE) --no-print-directory finish && \
+	flock build/ci-layout.lock $(MAKE) --no-print-directory finish && \
 	$(MAKE) --no-print-directory check-floorplan && \
 	$(MAKE) --no-print-directory check-floorplan-bad && \
-	$(MAKE) --no-print-directory eco-layout && \
+	flock build/ci-layout.lock $(MAKE) --no-print-directory eco-layout && \
 	$(ECO_MAKE) check-floorplan && \
 	$(MAKE) --no-print-directory eco-floorplan-bad && \
 	$(ECO_MAKE) check-flow && \
