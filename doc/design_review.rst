@@ -554,3 +554,137 @@ the drop arithmetic were found right. Findings S1 to S10 follow.
        configuration scales every SRAM with the core clock, to 0.33 mW. The
        rule adds 0.81 mW and 0.01 points of drop.
      - the grade's shift drop run
+
+Release 1.3: spare cells and metal revision 1
+---------------------------------------------
+
+The metal-ECO plan (Metal-only changes) was reviewed by a reviewer who got
+only the requirements, the specification and the plan, with the spare base and
+the first routed revision (44 gates, run 030) to work cases on. The reviewer
+mapped the change gate by gate onto the spares and checked kinds, polarities
+and the nearest free spare against the base netlist, followed the longest new
+wire, read the new paths' setup at SS and hold at FF in both modes from the
+sign-off slack runs, walked a spare flip-flop's clock, enable and chain, and set
+the base's margins against release 1.1's. The logic of every gate, a clearing
+read that meets an event in its own cycle, the clear of a saturated counter and
+the new request kinds were found right, and the base kept every margin of
+release 1.1 within 1.2 ps. Findings M1 to M14 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Functional setup at SS failed by 381.9 ps on 48 endpoints (by 25 ps
+       at TT): the clear entered the counters' adder through masks on the low
+       bits, behind a five-gate decode of address bits at both ends of the
+       band.
+     - serious
+     - The clear decodes address bits 6:0 only (the RTL says so: only
+       register reads reach the select cycle); bit 6 crosses the band once
+       through two buffers; the high bits take the clear on their reset
+       pins, and the low bits load the cycle's events through their scan
+       multiplexer, off the carry chain.
+     - run 034; ``mds-metal`` slack and goals (run 035)
+   * - M2
+     - Two register outputs drove about 100 um each and broke the slew limit
+       (346 ps against 320 ps at SS).
+     - serious
+     - Address bit 6 is the only signal that crosses, from a buffer at its
+       source and one halfway; the other bits are decoded beside their
+       registers, from the base's own inverters where it has them.
+     - ``mds-metal`` electrical (run 035)
+   * - M3
+     - The metal stage had no timing step, so M1 and M2 showed first at
+       sign-off.
+     - serious
+     - The final stage times both modes on extracted wires and fails on a
+       negative slack; the report lists both figures.
+     - ``make metal-layout``, CI's metal line
+   * - M4
+     - 13 masks are remade against a target of 7, and two splice methods were
+       not tried; the runs cited had no records, and the mask list was stale.
+     - minor
+     - Runs 030 to 033 are recorded; reset and event nets are taken below M5
+       where the tree has one; the target stays open in the pending list with
+       its figure and cause, and the plan names the splice method for a later
+       revision. ``make check-masks`` lists the masks again on every build.
+     - runs 030 to 034, ``make check-masks``
+   * - M5
+     - ``check-floorplan`` failed on the spare base, whose 115 spare
+       flip-flops have their scan enable tied low.
+     - serious
+     - The chain trace, the scan-clock check and the floorplan check take a
+       scan flip-flop clocked by a tie cell for a spare outside the chains,
+       and hold every other one as before.
+     - ``make spare-checks``, ``check-floorplan-bad`` (still fails on the cut
+       enable)
+   * - M6
+     - The spare flip-flop rule chose its clock by distance alone (a BIST
+       gated clock lay 0.07 um farther), its enable and chain nets reach M5,
+       and its room figure (14) was wrong for a chain of 749.
+     - minor
+     - The rule takes the leaf of the nearest register with the same clock
+       source and gate, joins that register's chain behind it, gives each
+       chain's room from the check's 2% (six for a chain of 749), and says
+       that the nets it joins can reach M5.
+     - the plan; no change of revision 1 uses a spare flip-flop
+   * - M7
+     - The configuration region left out the read address, so 14 gates took
+       spares from the decoder's groups; the need table's ties were wrong.
+     - minor
+     - The decode of bits 6:0 now lies beside the east cluster; the need
+       table is the revision's final count (59 spares).
+     - the plan report, ``flow/spares.toml``
+   * - M8
+     - The spare base rerouted 187 of release 1.1's nets, one a clock leaf,
+       and lifted decaps, which the plan did not say.
+     - minor
+     - The plan states the lifted fill, the rerouted nets and that the trees'
+       cells, places and sinks stay; the frozen table and the clock check
+       show it.
+     - ``mds-spare`` frozen and clocks (run 029)
+   * - M9
+     - No drop figure for the base or the revision.
+     - minor
+     - Both are signed off with power and IR in both modes.
+     - runs 029 and 035
+   * - M10
+     - A later REVISION flip on the lowest layers was not assured: the tie
+       nets used M3 and M4.
+     - minor
+     - The tie nets are routed last, on M2 and M3 alone, beside a free tie
+       cell of the other value in the same group.
+     - the metal report's layers (run 034)
+   * - M11
+     - The base's unassigned-address answer is tested only by hand
+       (``+revision=0``).
+     - minor
+     - Open: no sign-off run of the base carries the switch, since the
+       command takes at most twelve runs; the equivalence of the base with
+       release 1.1's RTL, whose bench answers kind 3 there, stands for it.
+     - ``mds-spare`` equiv and rtl (run 029)
+   * - M12
+     - The mix lacks AO22 and strong buffers, and the area leaves 0.13% to
+       the 2% limit.
+     - minor
+     - Kept: revision 1 built its multiplexers from AO21 and the scan
+       multiplexers, and its long wire from two BUFx2; a later plan can trade
+       an AND2 for an AO22 within the area.
+     - the plan report
+   * - M13
+     - An interface row on a clearing read at a core reset read garbled.
+     - note
+     - Restated.
+     - the interface document
+   * - M14
+     - The mapping changed during the review.
+     - note
+     - The final mapping (59 spares) is the one in the plan, argued and
+       proved again by equivalence.
+     - ``mds-metal`` equiv and rtl (run 035)

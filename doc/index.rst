@@ -20,4 +20,5 @@ layered offset min-sum LDPC decoder with defect statistics on ASAP7 at 1.2 GHz.
    design_review
    eco
    speed_grade
+   metal_eco
    integration
