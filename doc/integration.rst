@@ -31,6 +31,34 @@ them. The functional power rose from 111.94 mW to 111.98 mW and the drop is
 unchanged. The figures in the tables below are those of release 1.0 (run 015)
 unless the table names run 021.
 
+Release 1.3: base layers and metal revisions
+--------------------------------------------
+
+Release 1.3 makes the 1.2 GHz block ready for changes in metal alone
+(Metal-only changes). Its base layers are release 1.1's layout with 2,645
+spare cells in 115 groups added in free sites, inputs tied and outputs open,
+and no other cell moved; a tape-out takes these layers. Metal revision 1 of
+the base changes the configuration unit with 59 of the spares and new wiring
+(Revisions, under Firmware), and adds, removes, resizes and moves no cell.
+
+For the chip both are release 1.1's block: the outline, the pins and their
+order, the power grid and the bumps are those of release 1.1, and the
+abstracts of both equal release 1.1's in size, pins, layers and shapes
+(``make spare-handoff`` and ``make metal-handoff`` check them). The timing
+margins of both are release 1.1's (functional setup +50.7 ps at SS, hold
++11.4 ps at FF), the scan chains keep their 24 chains of 741 to 749
+flip-flops and their order, and the drop is release 1.1's. The spare
+flip-flops are outside the chains and clocked by nothing.
+
+Metal revision 1 remakes the masks of M1 to M7 and V1 to V6; every layer below
+M1 and V7 to M9 stay those of the base. ``masks.txt`` in its hand-off set lists
+them, as ``make check-masks`` finds them from the two GDS files. The low bits
+of its three loss counters take their clear through the scan multiplexer of
+their flip-flops, so in shift the chains behave as before.
+
+The 1.333 GHz speed grade of release 1.2 holds no spare cells. It keeps
+release 1.1's register map, and any change of it needs a full mask set.
+
 Speed grades
 ------------
 

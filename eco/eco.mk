@@ -9,8 +9,8 @@ ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_SRC_INPUTS = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES) eco/design_paths.py
 $(ECO_BUILD)/src.sum: FORCE
 	@mkdir -p $(@D)
-	@for file in $(ECO_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; for file in $(ECO_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(ECO_DESIGN): $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)

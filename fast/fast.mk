@@ -11,8 +11,8 @@ FAST_BENCH = $(sort $(wildcard fast/tb/*.sv))
 FAST_SRC_INPUTS = $(ECO_SRC_INPUTS) $(FAST_PATCHES) $(FAST_BENCH) fast/design_fast.py
 $(FAST_BUILD)/src.sum: FORCE
 	@mkdir -p $(@D)
-	@for file in $(FAST_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; for file in $(FAST_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(FAST_DESIGN): $(FAST_BUILD)/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)

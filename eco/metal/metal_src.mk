@@ -8,8 +8,8 @@ METAL_DESIGN = $(METAL_SRC)/design.json
 METAL_SRC_INPUTS = $(ECO_SRC_INPUTS) $(METAL_PATCHES)
 $(METAL_BUILD)/src.sum: FORCE
 	@mkdir -p $(@D)
-	@for file in $(METAL_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; for file in $(METAL_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # release 1.1's patches first, then the revision's, each in name order
 $(METAL_DESIGN): $(METAL_BUILD)/src.sum
