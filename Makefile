@@ -58,8 +58,8 @@ finish: $(BUILD)/6_final.gds
 define stage_sum
 $(BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D) $(LOGS) $(SYNTH_REPORTS)
-	@{ echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 SYNTH_VARS = $(DESIGN_TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_EFFORT) $(SYNTH_PARAMETERS)

@@ -40,8 +40,8 @@ eco-scan-chains: $(ECO_BUILD)/mds_scan_chains.txt
 define eco_stage_sum
 $(ECO_BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D) $(ECO_LOGS) $(ECO_BUILD)/reports
-	@{ echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 # cones of the changed and new registers, copied from the new netlist

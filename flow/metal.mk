@@ -34,8 +34,8 @@ $(METAL_BUILD)/1_synth.v: $(METAL_DESIGN) FORCE
 define metal_stage_sum
 $(METAL_BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D) $(METAL_LOGS) $(METAL_BUILD)/reports
-	@{ echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 # The change as gates on the base's nets, each on the nearest free spare of its kind; its pins

@@ -19,8 +19,8 @@ spare-plan: $(SPARE_BUILD)/spare_groups.txt
 define spare_stage_sum
 $(SPARE_BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D) $(SPARE_LOGS) $(SPARE_BUILD)/reports
-	@{ echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 # the groups and their checks, from the start's DEF
