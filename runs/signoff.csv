@@ -47,6 +47,22 @@ mds-fast,setup_slack_ns,0.030516
 mds-fast,synth_cells,69592
 mds-fast,timed_endpoints,78468
 mds-fast,wire_length_um,896684
+mds-metal,bench_codeword_cycles,4737
+mds-metal,bench_lanes,64
+mds-metal,cell_area_um2,13254.3
+mds-metal,codeword_cycles_x_lanes,303168
+mds-metal,core_area_um2,60970.1
+mds-metal,die_area_um2,63183.4
+mds-metal,excepted_endpoints,37384
+mds-metal,exceptions,23
+mds-metal,hold_slack_ns,0.011354
+mds-metal,max_delays_ns,4.8333
+mds-metal,period_ns,0.8333
+mds-metal,power_mw,111.99
+mds-metal,setup_slack_ns,0.050656
+mds-metal,synth_cells,69660
+mds-metal,timed_endpoints,78610
+mds-metal,wire_length_um,899554
 mds-spare,bench_codeword_cycles,4737
 mds-spare,bench_lanes,64
 mds-spare,cell_area_um2,13254.3

@@ -15,40 +15,57 @@ clock.
 
 ## Targets and results
 
-This is release 1.2 of the block. It adds a speed grade: release 1.1's
-function with the core clock at 1.333 GHz (750 ps at SS), a drop-in for the
-1.2 GHz block with the same outline, pins, pin order, bumps and power grid,
-built again from synthesis in its own folder with its own constraints and
-sign-off configurations (Speed grade document). Release 1.1 stays the 1.2 GHz
-product and rebuilds as before, and so does release 1.0. Release 1.2 is
-commit `04d3c1d`, tagged `v1.2`: `make signoff` on a clean clone of it
-(run 028) gave SIGNOFF PASS to release 1.0, to the ECO of release 1.1 and to
-the speed grade in both modes, the ECO's and the speed grade's functional
-runs with the release bars, and every own check and both hand-off sets
-passed. The figures of the speed grade come from run 027, its whole sign-off
-with `--record` on the same layout, which run 028 rebuilt byte for byte from
-`04d3c1d` and matched in all 18 recorded figures; those of release 1.1 come
-from run 022, which run 028 also matched. All are recorded in `runs/`.
+This is release 1.2 of the block, with release 1.3 built and signed off
+layout by layout but not yet released. Release 1.2 adds a speed grade:
+release 1.1's function with the core clock at 1.333 GHz (750 ps at SS), a
+drop-in for the 1.2 GHz block with the same outline, pins, pin order, bumps and
+power grid, built again from synthesis in its own folder with its own
+constraints and sign-off configurations (Speed grade document). Release 1.1
+stays the 1.2 GHz product and rebuilds as before, and so does release 1.0.
+Release 1.2 is commit `04d3c1d`, tagged `v1.2`: `make signoff` on a clean
+clone of it (run 028) gave SIGNOFF PASS to release 1.0, to the ECO of release
+1.1 and to the speed grade in both modes, the ECO's and the speed grade's
+functional runs with the release bars, and every own check and both hand-off
+sets passed. The figures of the speed grade come from run 027, its whole
+sign-off with `--record`, which run 028 matched in all 18 recorded figures;
+those of release 1.1 come from run 022, which run 028 also matched.
+
+Release 1.3 makes the 1.2 GHz product ready for changes in metal alone
+(Metal-only changes document). Its base layers are release 1.1's routed layout
+with 2,645 spare cells (243.1 um2, 1.87% of the standard cells) in 115 groups,
+and nothing else changed; metal revision 1 of that base adds clearing reads of
+the three loss counters and a `REVISION` register (Interface) with 59 of the
+spares and new wiring alone. The whole sign-off run of each with `--record`
+passed every check but one goal: the spare base's in run 029 (its bound
+counted free tie cells that the figure leaves out, corrected in the
+configuration), and metal revision 1's in run 035, whose count of added cells
+takes the five free tie cells it connects for new cells, which stands open as a
+fault of the sign-off command with the mask check in its place. Their own
+checks and hand-off sets pass. Still to do for the release: `make signoff` on a
+clean clone with the release bars on both, and the tag `v1.3`. Metal revision
+1 remakes 13 masks (M1 to M7 and V1 to V6) against the plan's target of M1 to
+M4 and V1 to V3, which stays open. The figures come from the layouts that the
+flow at the commit of this README rebuilds, and all are recorded in `runs/`.
 
 <img src="doc/layout_fast.png" alt="placed and routed layout of the 1.333 GHz speed grade" width="480">
 
-| Target | Specification | 1.2 GHz, release 1.1 | 1.333 GHz, speed grade | Source |
-| --- | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps (1.2 GHz) or 750 ps (1.333 GHz), 3% uncertainty, 5% OCV | setup +50.6 ps (SS), hold +11.4 ps (FF) | setup +30.5 ps (SS), hold +11.1 ps (FF) | runs 022, 027 |
-| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.5 ps, hold +11.4 ps | setup +275.4 ps, hold +11.1 ps | runs 022, 027 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168; 4.67 Gb/s | 4,738 x 64 = 303,232; 5.19 Gb/s | `test=workload`, runs 022, 027 |
-| Size | about 80,000 cells | 69,592 cells synthesized | 69,592 cells synthesized | runs 022, 027 |
-| Utilization | 56% at RTL freeze | 56.09% at release 1.0's placement | 56.09% at placement; +5.3% of cell area from tree, repair and hold buffers | runs 017, 027 |
-| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2 | the same, abstract equal to release 1.1's in size, pins, layers and shapes | runs 022, 027 |
-| SLVT share | at most 25% of cells | 6.2% (5,207 of 84,260) | 6.6% (5,511 of 83,733) | runs 022, 027 |
-| Scan chains | 24 in four phase groups, balanced within 2% | 741 to 749 flip-flops (1.1%) | 743 to 744 flip-flops (0.1%) | runs 022, 027 |
-| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 / 38.9 ps, rc_clk 223.4 / 4.5 ps at SS | clk 314.0 / 35.4 ps, rc_clk 219.9 / 6.5 ps at SS | runs 022, 027 |
-| Hold buffers | under 7% of cell area | 3.70% (6,283) | 3.23% (5,499) | runs 022, 027 |
-| Signal layers, routing | M1 to M7, no router violation | no wire above M7, 0 violations | no wire above M7, 0 violations | runs 022, 027 |
-| Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | runs 022, 027 |
-| Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | runs 022, 027 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | runs 022, 027 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | runs 022, 028 |
+| Target | Specification | 1.2 GHz, release 1.1 | 1.333 GHz, speed grade | 1.2 GHz, release 1.3 base layers | metal revision 1 | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, functional mode | 833.3 ps (1.2 GHz) or 750 ps (1.333 GHz), 3% uncertainty, 5% OCV | setup +50.6 ps (SS), hold +11.4 ps (FF) | setup +30.5 ps (SS), hold +11.1 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | runs 022, 027, 029, 035 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.5 ps, hold +11.4 ps | setup +275.4 ps, hold +11.1 ps | setup +285.2 ps, hold +11.4 ps | setup +285.2 ps, hold +11.4 ps | runs 022, 027, 029, 035 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168; 4.67 Gb/s | 4,738 x 64 = 303,232; 5.19 Gb/s | 4,737 x 64 = 303,168 | 4,737 x 64 = 303,168 | `test=workload`, runs 022, 027, 029, 035 |
+| Size | about 80,000 cells | 69,592 cells synthesized | 69,592 cells synthesized | 69,592 cells synthesized, 2,645 spares | 69,660 cells synthesized from its RTL; layout keeps the base's cells | runs 022, 027, 029, 035 |
+| Utilization | 56% at RTL freeze | 56.09% at release 1.0's placement | 56.09% at placement; +5.3% of cell area from tree, repair and hold buffers | as release 1.1; spares 243.1 um2 (1.87% of cell area) | as the base | runs 017, 027, 029, 035 |
+| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2 | the same, abstract equal to release 1.1's in size, pins, layers and shapes | the same, abstract equal to release 1.1's | the same, abstract equal to release 1.1's | runs 022, 027, 029, 035 |
+| SLVT share | at most 25% of cells | 6.2% (5,207 of 84,260) | 6.6% (5,511 of 83,733) | 6.0% (5,207 of 86,905 placed cells) | the base's | runs 022, 027, 029, 035 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 741 to 749 flip-flops (1.1%) | 743 to 744 flip-flops (0.1%) | 741 to 749 flip-flops, release 1.1's chains; 115 spare flip-flops outside them | the base's chains | runs 022, 027, 029, 035 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 / 38.9 ps, rc_clk 223.4 / 4.5 ps at SS | clk 314.0 / 35.4 ps, rc_clk 219.9 / 6.5 ps at SS | clk 304.4 / 38.9 ps at SS, as release 1.1 | the base's trees | runs 022, 027, 029, 035 |
+| Hold buffers | under 7% of cell area | 3.70% (6,283) | 3.23% (5,499) | 3.63% of a larger cell area | the base's | runs 022, 027, 029, 035 |
+| Signal layers, routing | M1 to M7, no router violation | no wire above M7, 0 violations | no wire above M7, 0 violations | no wire above M7, 0 violations | M1 to M7 and V1 to V6 remade, 0 violations | runs 022, 027, 029, 035 |
+| Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | runs 022, 027, 029, 035 |
+| Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | equal to release 1.1's RTL | equal to its patched RTL | runs 022, 027, 029, 035 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | release 1.1's | 12 runs pass, with the new sequences; 99.31% / 97.65%; 29 of 30, 18 of 20 | runs 022, 027, 029, 035 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | SIGNOFF PASS but the spare-count goal, which the configuration corrected (run 029) | every check but cells_added, which counts the five free tie cells it connects as added (a 'tool:' row); base layers frozen (run 035) | runs 022, 028, 029, 035 |
 
 The SRAMs have typical-only timing views, so every timing figure that
 involves them is an estimate, and their power is the specification's figure,
@@ -60,6 +77,20 @@ setup), the speed grade's SRAM reads keep +25.8 ps and its writes +22.6 ps
 <img src="doc/ir_func_VDD.png" alt="static VDD drop in the functional workload of release 1.1" width="480">
 
 ## Status
+
+Release 1.3, in progress: the spare stage (`make spare-layout`) puts 115
+groups of 23 spare cells on release 1.1's routed database by the plan of the
+Metal-only changes document, and the metal stage (`make metal-layout`) maps
+metal revision 1 onto them, routes its nets on M2 to M4 in a scratch layout
+that holds every other wire, and times both modes. `make spare-checks`,
+`metal-checks`, `check-masks`, `spare-handoff` and `metal-handoff` run the
+project's own checks and build the hand-off sets (the revision's with the list
+of masks it remakes). `make signoff` now takes all four layouts through
+sign-off in both modes; it has not yet run on a clean clone with them. Release
+1.0 is not signed off again there: its DEF is rebuilt byte for byte and
+compared with `eco/release_1_0.sha256`, and its SIGNOFF PASS stands in runs
+017 and 022. The review of the plan (findings M1 to M14) is in the design
+review.
 
 Release 1.2 adds the speed grade to release 1.1. `make signoff` on a clean
 clone builds release 1.0, the ECO of release 1.1 and the speed grade, runs
@@ -121,7 +152,17 @@ Open:
 * the back-pressure guarantee of 5,400 cycles is derived for both grades but
   not tested;
 * the bench's runs take 87 to 111 s against the sign-off command's aim of
-  40 s.
+  40 s (142 s with metal revision 1's sequences);
+* release 1.3: the release run on a clean clone and the tag `v1.3`;
+* metal revision 1 remakes M5 to M7 and V4 to V6 besides the plan's M1 to M4 and
+  V1 to V3, because thirteen nets of the change reach above M4 in the base and
+  the router routes such a net anew (runs 030 to 034);
+* the sign-off command counts the free tie cells that metal revision 1
+  connects as added cells; the mask check stands in;
+* the base's answer at the new addresses (kind 3) is tested by a bench switch
+  run by hand only, since the command takes twelve runs at most;
+* the speed grade has no spare cells, so any change of it needs a full mask
+  set.
 
 ## Building and testing
 
@@ -136,7 +177,9 @@ and the histogram saturation run. Beside them it takes release 1.0 through the
 layout flow to the GDS with its floorplan check, runs the ECO on that
 database, and runs the floorplan, flow, equivalence, early sign-off,
 clock-tree, scan-clock, scan-chain, shift-simulation and hand-off-view checks
-on the ECO's layout. A third line takes the speed grade through the flow to
+on the ECO's layout. A fourth line builds the spare base and metal revision 1
+on that layout and runs their floorplan, flow and equivalence checks and the
+mask check. A third line takes the speed grade through the flow to
 the GDS and runs its floorplan, flow and equivalence checks, its early
 sign-off and the check of its abstract, and the function line also runs the
 bench assertion on the run detector's comparisons. Each of the project's own
@@ -150,8 +193,12 @@ checks also runs on a bad input that it must refuse. Other targets:
 | `make fast-src`, `fast-layout`, `fast-views`, `fast-checks` | the speed grade's sources, its flow to the GDS, its views and its own checks, in `build/fast/` |
 | `make fast CHECK=target` | one of the flow's targets below on the speed grade's layout |
 | `make fast-compare`, `fast-check-lef`, `fast-handoff`, `fast-release` | the comparison assertion, the drop-in check of the abstract, the speed grade's hand-off set with its check, and its release run |
+| `make spare-layout`, `spare-checks`, `spare-handoff` | release 1.3's base layers: spares on release 1.1's database, the flow's checks and the hand-off set, in `build/spare/` |
+| `make metal-src`, `metal-synth`, `metal-layout`, `metal-checks`, `metal-handoff` | metal revision 1: its sources, their synthesis for equivalence, the change on the spares, the flow's checks and the hand-off set with its list of masks, in `build/metal/` |
+| `make spare-check CHECK=target`, `metal-check CHECK=target` | one of the flow's targets below on the spare base or the revision |
+| `make check-masks`, `check-masks-bad` | the masks that the revision remakes, from its GDS and the base's, and the check on a copy with a moved cell |
 | `make bench` | the sign-off command's lock, design and bench checks on the patched RTL |
-| `make signoff` | the three layouts to the GDS, every sign-off check of each in both modes (the ECO's and the speed grade's with the release bars), the project's own checks on the ECO's and the speed grade's layouts, and their hand-off sets with their checks |
+| `make signoff` | release 1.0's layout rebuilt against its checksum, the layouts of release 1.1, the speed grade, the spare base and metal revision 1, every sign-off check of each in both modes with the release bars, the project's own checks on each, and their hand-off sets with their checks |
 | `make release` | the sign-off command's release run on the ECO's layout, after `make signoff` |
 | `make views`, `check-views` | the hand-off views in `build/views/`, and their check |
 | `make handoff`, `check-handoff` | the whole hand-off set with its manifest in `build/handoff/`, and its check |
@@ -172,7 +219,8 @@ specification's limits in `signoff/mds.limits.toml`, and the speed grade
 against `signoff/mds_fast.limits.toml`. Synthesis, layout,
 simulation and equivalence run through the make include `tools/tools.mk`;
 `tools/README.rst` names the tools, their versions and the step that each one
-runs. OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs the
+runs. OpenROAD draws the pictures, KLayout merges the GDS and its Python module
+compares the masks of two GDS files, Verilator runs the
 sign-off bench, and Python 3 with NumPy runs the generator and the reference
 model.
 
@@ -180,7 +228,7 @@ model.
 
 | Path | Contents |
 | --- | --- |
-| `doc/` | specification, interface, units, algorithms, decoder, grading, floorplan, verification, model, code, ECO, speed grade, integration notes, design review |
+| `doc/` | specification, interface, units, algorithms, decoder, grading, floorplan, verification, model, code, ECO, speed grade, metal-only changes, integration notes, design review |
 | `rtl/` | SystemVerilog, one module a file; `mds_schedule_pkg.sv` is generated |
 | `macros/` | behavioural models of the four SRAM macros, for simulation |
 | `gen/` | the code and schedule generator |
@@ -188,9 +236,9 @@ model.
 | `tb/` | the self-checking top-level testbench, and the shift testbench of the netlist in `tb/scan/` |
 | `views/` | the LEF, the four timing models and the scan chain and phase description, generated from the final layout |
 | `tests/cases/` | generated stimulus and expected results |
-| `flow/` | constraints by mode, one layout script a stage, and the ECO stage |
-| `eco/` | release 1.1's RTL and test patches, the changed registers, release 1.0's checksum and the ECO's make rules |
+| `flow/` | constraints by mode, one layout script a stage, the ECO stage, the spare and metal stages and the mask check |
+| `eco/` | release 1.1's RTL and test patches, the changed registers, release 1.0's and release 1.1's checksums and the ECO's make rules; `eco/metal/` holds metal revision 1's RTL and test patches |
 | `fast/` | the speed grade: its make rules, design description generator, layout scripts (links to `flow/`) and constraints, class timing, drop-in check, comparison assertion and committed views |
 | `tools/` | everything that names a tool |
-| `signoff/` | the sign-off configurations of release 1.0, the ECO and the speed grade, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO, the speed grade, the spare base and metal revision 1, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
