@@ -27,3 +27,10 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 026,speed grade,313.63x194.40,sign-off,69592,12570,56,25.8,0,11.5,0,0,"output delay against clk on scan_out in the grade's layout constraints; whole sign-off with --record: SIGNOFF PASS, 29 checks; one SRAM write 8.4 ps short at the 1.46 scale"
 027,speed grade,313.63x194.40,sign-off,69592,12570,56,30.5,0,11.1,0,0,"SRAM setup also scaled in layout; whole sign-off with --record: SIGNOFF PASS, 29 checks; SRAM reads and writes +25.8 and +22.6 ps at the 1.46 scale; own checks pass"
 028,release 1.2,313.63x194.40,sign-off and release,69592,12570,56,30.5,0,11.1,0,0,"release 1.2: make signoff on a clean clone of 04d3c1d (exit 0, 126 min): release 1.0 SIGNOFF PASS, the ECO SIGNOFF PASS with --release (+50.6 ps), the speed grade SIGNOFF PASS with --release, 29 checks, record 18 of 18 against run 027, DEF equal to run 027's; both hand-off sets pass their checks"
+029,release 1.3 base,313.63x194.40,sign-off,69592,,56,50.7,0,11.4,0,0,"spare base on release 1.1's routed database: 115 groups, 2,645 spares, 243.1 um2 (1.87%), reach 29.5 um; whole sign-off with --record: every check passes but the spare-count goal, which counted the 345 free tie cells that the figure leaves out (corrected)"
+030,metal revision 1,313.63x194.40,final,69660,,56,-381.9,-13370,11.4,0,0,"44 gates on spares, nets routed anew on M2-M4 in a scratch layout: 0 router violations, equivalence passes; M5-M7 and V4-V6 remade; functional setup -381.9 ps at SS (slack only)"
+031,metal revision 1,313.63x194.40,final,69660,,56,,,,0,0,"nets keep their wires, incremental route: nets with wire above M4 routed anew all the same; same masks"
+032,metal revision 1,313.63x194.40,route,69660,,56,,,,,149,"wires above M4 as special wiring of the same nets: 149 violations on the revision's nets; dropped"
+033,metal revision 1,313.63x194.40,route,69660,,56,,,,,0,"guides over old wires, router to M7: 552 new shapes on M5-M6; with M5-M7 blocked elsewhere: as run 031"
+034,metal revision 1,313.63x194.40,final,69660,,56,50.7,0,11.4,0,0,"59 spares: decode of bits 6:0, bit 6 through two buffers, high bits cleared on reset pins, low bits' events through the scan multiplexers; flow +39.5 ps; sign-off slack +50.7 ps"
+035,metal revision 1,313.63x194.40,sign-off,69660,,56,50.7,0,11.4,0,0,"whole sign-off with --record: every check passes but cells_added, which counts the five free tie cells connected as added (base_layers passes); shift power and IR pass; own checks and hand-off pass"
