@@ -33,18 +33,18 @@ Budget at 750 ps
 The speed grade's limits change the core clock alone. Everything that counts
 from the period is derived again below; the rest is as in the specification.
 
-===================================  ==================  ==================
-Item                                 1.2 GHz             1.333 GHz
-===================================  ==================  ==================
-``clk`` period at SS                 833.3 ps            750.0 ps
-setup uncertainty (3%)               25.0 ps             22.5 ps
-hold uncertainty                     8 ps                8 ps
-OCV derate, cells and nets           5% late and early   5% late and early
-OCV derate, SRAMs (typical views)    10%                 10%
-clock insertion, ``clk``, ``rc_clk``  at most 380 ps      at most 380 ps
-clock skew, ``clk``, ``rc_clk``       at most 60 ps       at most 60 ps
-register to register, before OCV     808.3 ps            727.5 ps
-===================================  ==================  ==================
+======================================  ==================  ==================
+Item                                    1.2 GHz             1.333 GHz
+======================================  ==================  ==================
+``clk`` period at SS                    833.3 ps            750.0 ps
+setup uncertainty (3%)                  25.0 ps             22.5 ps
+hold uncertainty                        8 ps                8 ps
+OCV derate, cells and nets              5% late and early   5% late and early
+OCV derate, SRAMs (typical views)       10%                 10%
+clock insertion, ``clk``, ``rc_clk``    at most 380 ps      at most 380 ps
+clock skew, ``clk``, ``rc_clk``         at most 60 ps       at most 60 ps
+register to register, before OCV        808.3 ps            727.5 ps
+======================================  ==================  ==================
 
 The insertion bound of 380 ps is now half the period. Under 5% OCV each path
 also pays 10% of the clock path that its two ends do not share, and paths
@@ -89,13 +89,13 @@ figures below and every slack that contains them are estimates. The
 constraints derate the SRAM arcs by 10% late and early, twice the cells'
 derate.
 
-=================================  ============  =================
-Figure (all four types)            Typical view  Late, 10% derate
-=================================  ============  =================
-clock to ``rd_out``, ``rdata_out``  218 ps        240 ps
-setup of address, data, enables    50 ps         50 ps
-hold of address, data, enables     50 ps         50 ps
-=================================  ============  =================
+====================================  ============  =================
+Figure (all four types)               Typical view  Late, 10% derate
+====================================  ============  =================
+clock to ``rd_out``, ``rdata_out``    218 ps        240 ps
+setup of address, data, enables       50 ps         50 ps
+hold of address, data, enables        50 ps         50 ps
+====================================  ============  =================
 
 A read leaves 750 - 22.5 - 240 = 487.5 ps, from which the capturing
 register's setup (about 25 ps for the scan flip-flop at SS) and the offset
