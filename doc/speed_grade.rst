@@ -125,40 +125,40 @@ The classes are those of the plan. Registers are grouped by the unit of the
 capturing register, and the other classes take precedence in the order of the
 table.
 
-=============================================  =========  =======  ===========
-Class                                          Endpoints  Failing  Worst slack
-=============================================  =========  =======  ===========
-register to register, statistics (``u_stats``)  4,699      5        -29.6 ps
+===============================================  =========  =======  ===========
+Class                                            Endpoints  Failing  Worst slack
+===============================================  =========  =======  ===========
+register to register, statistics (``u_stats``)   4,699      5        -29.6 ps
 register to register, run detector (``u_runs``)  942        3        -14.5 ps
 register to register, configuration (``u_cfg``)  1,355      1        -8.8 ps
-register to register, lanes                    9,337      1        -2.5 ps
-east-edge ports (``bm_ready``, ``bm_*``)        71         1        -2.0 ps
-SRAM writes                                    2,810      0        +3.6 ps
-rotator                                        3,668      0        +9.2 ps
-register to register, merger (``u_merge``)      2,571      0        +9.6 ps
-clock-gate enables                             829        0        +17.9 ps
-register to register, schedule                 252        0        +18.1 ps
-running-minimum loop                           1,792      0        +20.6 ps
-register to register, posterior unit           2,452      0        +26.9 ps
-register to register, check-state unit         445        0        +29.3 ps
-SRAM reads                                     1,111      0        +34.8 ps
-register to register, LLR buffer               3,258      0        +38.6 ps
-register to register, read-channel capture     551        0        +41.9 ps
-every other class, west-edge ports included    3,224      0        +45.3 ps or more
-=============================================  =========  =======  ===========
+register to register, lanes                      9,337      1        -2.5 ps
+east-edge ports (``bm_ready``, ``bm_*``)         71         1        -2.0 ps
+SRAM writes                                      2,810      0        +3.6 ps
+rotator                                          3,668      0        +9.2 ps
+register to register, merger (``u_merge``)       2,571      0        +9.6 ps
+clock-gate enables                               829        0        +17.9 ps
+register to register, schedule                   252        0        +18.1 ps
+running-minimum loop                             1,792      0        +20.6 ps
+register to register, posterior unit             2,452      0        +26.9 ps
+register to register, check-state unit           445        0        +29.3 ps
+SRAM reads                                       1,111      0        +34.8 ps
+register to register, LLR buffer                 3,258      0        +38.6 ps
+register to register, read-channel capture       551        0        +41.9 ps
+every other class, west-edge ports included      3,224      0        +45.3 ps or more
+===============================================  =========  =======  ===========
 
 The failing paths are:
 
-=========  ==========================================================  ============================
-Slack      Path                                                        Logic
-=========  ==========================================================  ============================
--29.6 ps   ``u_stats.low_stage1_flags[14]`` to ``low_stage2_count[5]``   population count of 64 flags
--14.8 ps   ``u_stats.par_stage1_bits[9]`` to ``par_stage2_count[6]``     population count of parities
--14.5 ps   ``u_runs.codeword_index[3]`` to ``base_position[23]``         index times 72, 24 bits
--8.8 ps    ``u_cfg.decoded[0]`` to ``decoded[31]``                       32-bit counter
--2.5 ps    ``g_lane[16].u_lane.r_old_sign`` to ``m[1]``                  sign and magnitude of q
--2.0 ps    ``bm_ready`` to ``u_merge.out_count[1]``                      port to output count
-=========  ==========================================================  ============================
+========  ===========================================================  ============================
+Slack     Path                                                         Logic
+========  ===========================================================  ============================
+-29.6 ps  ``u_stats.low_stage1_flags[14]`` to ``low_stage2_count[5]``  population count of 64 flags
+-14.8 ps  ``u_stats.par_stage1_bits[9]`` to ``par_stage2_count[6]``    population count of parities
+-14.5 ps  ``u_runs.codeword_index[3]`` to ``base_position[23]``        index times 72, 24 bits
+-8.8 ps   ``u_cfg.decoded[0]`` to ``decoded[31]``                      32-bit counter
+-2.5 ps   ``g_lane[16].u_lane.r_old_sign`` to ``m[1]``                 sign and magnitude of q
+-2.0 ps   ``bm_ready`` to ``u_merge.out_count[1]``                     port to output count
+========  ===========================================================  ============================
 
 Every failing path is an adder or a counter that synthesis mapped for 833 ps,
 and all classes that the architecture names as tight (SRAM reads and writes,
@@ -202,14 +202,14 @@ words meet another phase of the core clock, so 62), a posterior written back 37 
 (at most 41), and each lane's running minimum updated in one cycle. The
 decoding rate rises with the clock.
 
-==================================  ==================  ==================
-Figure                              1.2 GHz             1.333 GHz
-==================================  ==================  ==================
-codeword at 64 lanes                4,737 cycles        4,738 cycles
-decoding rate, 18,432 bits          4.67 Gb/s           5.19 Gb/s
-one codeword's arrival at full rate  6,144 core cycles   6,827 core cycles
-decoder busy at full input rate     77%                 69%
-==================================  ==================  ==================
+===================================  =================  =================
+Figure                               1.2 GHz            1.333 GHz
+===================================  =================  =================
+codeword at 64 lanes                 4,737 cycles       4,738 cycles
+decoding rate, 18,432 bits           4.67 Gb/s          5.19 Gb/s
+one codeword's arrival at full rate  6,144 core cycles  6,827 core cycles
+decoder busy at full input rate      77%                69%
+===================================  =================  =================
 
 The buffer manager may hold ``bm_ready`` low for 5,400 core cycles within the
 window after a track ends (Grading, Back-pressure). The window is fixed in
@@ -275,21 +275,21 @@ release run (run 028, ``make signoff`` on a clean clone of the release commit)
 rebuilt it byte for byte and passed it with the release bars, with all 18
 recorded figures matching run 027's.
 
-=================================  ====================  ====================
+=================================  =====================  =====================
 Figure                             Release 1.1 (run 021)  Speed grade (run 027)
-=================================  ====================  ====================
-setup, func, SS                    +50.6 ps              +30.5 ps
-hold, func, FF                     +11.4 ps              +11.1 ps
-setup, shift, SS                   +285.5 ps             +275.4 ps
-hold, shift, FF                    +11.4 ps              +11.1 ps
-SRAM reads, writes at 1.46 (est.)  not timed             +25.8 ps, +22.6 ps
-clk insertion and skew, SS         304.4 / 38.9 ps       314.0 / 35.4 ps
-hold buffers                       3.70%                 3.23%
-SLVT, final layout                 6.2%                  6.6%
-drop, func, VDD / VSS              1.93% / 1.70%         2.12% / 1.84%
-power, func                        112.0 mW              122.6 mW
-drop, shift, VDD / VSS             0.28% / 0.33%         0.31% / 0.31%
-=================================  ====================  ====================
+=================================  =====================  =====================
+setup, func, SS                    +50.6 ps               +30.5 ps
+hold, func, FF                     +11.4 ps               +11.1 ps
+setup, shift, SS                   +285.5 ps              +275.4 ps
+hold, shift, FF                    +11.4 ps               +11.1 ps
+SRAM reads, writes at 1.46 (est.)  not timed              +25.8 ps, +22.6 ps
+clk insertion and skew, SS         304.4 / 38.9 ps        314.0 / 35.4 ps
+hold buffers                       3.70%                  3.23%
+SLVT, final layout                 6.2%                   6.6%
+drop, func, VDD / VSS              1.93% / 1.70%          2.12% / 1.84%
+power, func                        112.0 mW               122.6 mW
+drop, shift, VDD / VSS             0.28% / 0.33%          0.31% / 0.31%
+=================================  =====================  =====================
 
 Every class of run 023 closed through synthesis at the new clock and the
 flow's repair. No RTL change, no change of floorplan or macro placement and

@@ -7,19 +7,19 @@ stored revolution are discarded: 35 new registers and new next states for
 each, 381 gates, and repaired the new paths to a setup margin in the layout
 tool's timer, once at 45 ps and once at 20 ps.
 
-=============================  ==============  ==============
-Figure                         Margin 45 ps    Margin 20 ps
-=============================  ==============  ==============
-cells added (logic, registers) 717             643
-of them copied gates           374             374
-of them rebuffers              189             139
-of them hold buffers           119             95
-gates removed                  42              42
-nets routed again              1,128           1,017
-router violations              0               0
-setup, layout tool, func       +45.6 ps        +38.0 ps
-chains                         741 to 755      741 to 755
-=============================  ==============  ==============
+==============================  ============  ============
+Figure                          Margin 45 ps  Margin 20 ps
+==============================  ============  ============
+cells added (logic, registers)  717           643
+of them copied gates            374           374
+of them rebuffers               189           139
+of them hold buffers            119           95
+gates removed                   42            42
+nets routed again               1,128         1,017
+router violations               0             0
+setup, layout tool, func        +45.6 ps      +38.0 ps
+chains                          741 to 755    741 to 755
+==============================  ============  ============
 
 Both runs missed the goal of at most 480 added cells, the first by 237 and the
 second by 163, although the second already gave up setup margin. The cones

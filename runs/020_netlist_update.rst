@@ -5,17 +5,17 @@ With the netlist update (run 019) the same patch added 78 copied gates and 32
 gates of the update's own, so the cells fell within the goal, and the chains
 stayed within seven new registers each (741 to 749):
 
-=============================  ==============  ==============
-Figure                         Margin 20 ps    Margin 35 ps
-=============================  ==============  ==============
-cells added (logic, registers) 435             456
-gates removed                  7               7
-nets routed again              597             628
-router violations              0               0
-setup, layout tool, func       -26.6 ps        -28.8 ps
-TNS, layout tool, func         -362.5 ps       -513.3 ps
-hold, layout tool, func        +11.8 ps        +11.7 ps
-=============================  ==============  ==============
+==============================  ============  ============
+Figure                          Margin 20 ps  Margin 35 ps
+==============================  ============  ============
+cells added (logic, registers)  435           456
+gates removed                   7             7
+nets routed again               597           628
+router violations               0             0
+setup, layout tool, func        -26.6 ps      -28.8 ps
+TNS, layout tool, func          -362.5 ps     -513.3 ps
+hold, layout tool, func         +11.8 ps      +11.7 ps
+==============================  ============  ============
 
 Setup failed on the new paths, and more repair made it worse. The worst path
 runs from the codeword index through the comparison with the last stored

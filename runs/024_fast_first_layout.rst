@@ -26,15 +26,15 @@ scan flip-flop from TT to SS) and the 5% derate on top, the layout failed
 9 endpoints, all SRAM reads, by up to 30.2 ps (149.0 ps in total), which is an
 estimate on typical-only views:
 
-=============================  ===================  =====================
-Class                          Sign-off derate      SRAMs scaled by 1.46
-=============================  ===================  =====================
-SRAM reads                     passes               9 failing, -30.2 ps
-SRAM writes                    +36.7 ps             +13.7 ps
-scan outputs (bounded in func)  +8.7 ps              +8.7 ps
-register to register, merger   +18.3 ps             +18.3 ps
-east-edge ports                +24.1 ps             +24.1 ps
-=============================  ===================  =====================
+==============================  ===============  ====================
+Class                           Sign-off derate  SRAMs scaled by 1.46
+==============================  ===============  ====================
+SRAM reads                      passes           9 failing, -30.2 ps
+SRAM writes                     +36.7 ps         +13.7 ps
+scan outputs (bounded in func)  +8.7 ps          +8.7 ps
+register to register, merger    +18.3 ps         +18.3 ps
+east-edge ports                 +24.1 ps         +24.1 ps
+==============================  ===============  ====================
 
 The next layout (run 025) times the SRAM arcs at the scaled figure during
 layout. Not checked here: gatesim, mutants and drc, whose run was stopped.

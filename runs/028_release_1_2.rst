@@ -29,23 +29,23 @@ DEF equals run 027's byte for byte (SHA-256 ``7b95f416...``), and its run held
 the release bars and passed with nothing open, record 18 of 18 against run
 027:
 
-=================================  ====================  ====================
-Figure                             Release 1.1 (run 028)  Speed grade (run 028)
-=================================  ====================  ====================
-setup, func, SS                    +50.6 ps              +30.5 ps
-hold, func, FF                     +11.4 ps              +11.1 ps
-setup, shift, SS                   +285.5 ps             +275.4 ps
-hold, shift, FF                    +11.4 ps              +11.1 ps
-codeword cycles at 64 lanes        4,737                 4,738
-lines, branches                    99.31%, 97.64%        99.31%, 97.64%
-mutants, all and control           96.7%, 90.0%          96.7%, 90.0%
-placed cells                       84,260                83,733
-power, func                        112.0 mW              122.6 mW
-drop, func, worse rail             1.93%                 2.12%
-power, shift                       33.3 mW               34.1 mW
-drop, shift, worse rail            0.33%                 0.31%
-router violations                  0                     0
-=================================  ====================  ====================
+===========================  =====================  =====================
+Figure                       Release 1.1 (run 028)  Speed grade (run 028)
+===========================  =====================  =====================
+setup, func, SS              +50.6 ps               +30.5 ps
+hold, func, FF               +11.4 ps               +11.1 ps
+setup, shift, SS             +285.5 ps              +275.4 ps
+hold, shift, FF              +11.4 ps               +11.1 ps
+codeword cycles at 64 lanes  4,737                  4,738
+lines, branches              99.31%, 97.64%         99.31%, 97.64%
+mutants, all and control     96.7%, 90.0%           96.7%, 90.0%
+placed cells                 84,260                 83,733
+power, func                  112.0 mW               122.6 mW
+drop, func, worse rail       1.93%                  2.12%
+power, shift                 33.3 mW                34.1 mW
+drop, shift, worse rail      0.33%                  0.31%
+router violations            0                      0
+===========================  =====================  =====================
 
 The three shift-mode power and IR runs (release 1.0, the ECO and the speed
 grade, ``--only power,ir``) passed their two checks each; the command marks
