@@ -37,8 +37,9 @@ and nothing else changed; metal revision 1 of that base adds clearing reads of
 the three loss counters and a `REVISION` register (Interface) with 59 of the
 spares and new wiring alone. The whole sign-off run of each with `--record`
 passed every check but one goal: the spare base's in run 029 (its bound
-counted free tie cells that the figure leaves out, corrected in the
-configuration), and metal revision 1's in run 035, whose count of added cells
+counted free tie cells that the figure leaves out; with it corrected, the
+spare base got SIGNOFF PASS under the release bars in run 037), and metal
+revision 1's in run 035, whose count of added cells
 takes the five free tie cells it connects for new cells, which stands open as a
 fault of the sign-off command with the mask check in its place. Their own
 checks and hand-off sets pass. Still to do for the release: `make signoff` on a
@@ -65,7 +66,7 @@ flow at the commit of this README rebuilds, and all are recorded in `runs/`.
 | Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | runs 022, 027, 029, 035 |
 | Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | equal to release 1.1's RTL | equal to its patched RTL | runs 022, 027, 029, 035 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | release 1.1's | 12 runs pass, with the new sequences; 99.31% / 97.65%; 29 of 30, 18 of 20 | runs 022, 027, 029, 035 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | every check but the spare-count goal, whose bound the configuration corrected (run 029) | every check but cells_added, which counts the five free tie cells it connects as added (a 'tool:' row); base layers frozen (run 035) | runs 022, 028, 029, 035 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | SIGNOFF PASS with the release bars, 30 checks (run 037) | every check but cells_added, which counts the five free tie cells it connects as added (a 'tool:' row); base layers frozen (run 035) | runs 022, 028, 035, 037 |
 
 The SRAMs have typical-only timing views, so every timing figure that
 involves them is an estimate, and their power is the specification's figure,
