@@ -380,7 +380,8 @@ ci-function: macro-libs eco-src
 # Every step runs, even after a failure, so that one CI log shows them all. The steps on the
 # RTL, those on release 1.1's layout, those on the speed grade's and those on the spare base and
 # metal revision run side by side, after the patched sources are in place.
-CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad
+CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad \
+    metal-base-answer metal-base-answer-bad
 CI_LAYOUT_STEPS = eco-ci-flow
 CI_FAST_STEPS = fast-ci-flow
 CI_METAL_STEPS = metal-ci-flow

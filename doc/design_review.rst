@@ -665,10 +665,12 @@ release 1.1 within 1.2 ps. Findings M1 to M14 follow.
      - The base's unassigned-address answer is tested only by hand
        (``+revision=0``).
      - minor
-     - Open: no sign-off run of the base carries the switch, since the
-       command takes at most twelve runs; the equivalence of the base with
-       release 1.1's RTL, whose bench answers kind 3 there, stands for it.
-     - ``mds-spare`` equiv and rtl (run 029)
+     - No sign-off run of the base carries the switch, since the command
+       takes at most twelve runs. ``make metal-base-answer`` runs the
+       sequences with it on release 1.1's RTL in CI, and the base's
+       equivalence with that RTL carries the result to the base;
+       ``make metal-base-answer-bad`` fails on the revision's RTL.
+     - ``make metal-base-answer`` in CI; ``mds-spare`` equiv and rtl (run 029)
    * - M12
      - The mix lacks AO22 and strong buffers, and the area leaves 0.13% to
        the 2% limit.

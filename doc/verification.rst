@@ -1068,10 +1068,19 @@ a cut codeword's skip, 7 cycles after the sector's last codeword retired) and
 1 of 21 for ``SKIPPED`` (the second cut codeword, 15 cycles after it).
 
 ``+revision=0`` makes the sequences expect the base layers: the four
-addresses answer with kind 3 and data 0, at once after a core reset, and the
+addresses answer with kind 3 and data 0, at once after each reset too, and the
 parts that need clearing reads are left out. With it the three sequences pass
 on release 1.1's RTL and fail on the revision's at the first ``REVISION``
-read. No sign-off run uses it.
+read. No sign-off run uses it, since the command takes at most twelve bench
+runs; ``make metal-base-answer`` runs the three sequences so in the simulator
+on release 1.1's sources with the revision's bench patch alone, and passes on
+``BENCH PASS`` with all eight first-cycle reads (four addresses after each of
+the two resets) answered. The spare base keeps release 1.1's function (its
+equivalence with release 1.1's RTL is part of its sign-off), so this RTL run
+stands for the base. ``make metal-base-answer-bad`` runs the same on the
+revision's sources and must fail at the ``REVISION`` read
+(``mismatch: got RESPONSE kind 1 tag 1 address 0065 data 0001 ...,
+expected RESPONSE kind 3 ...``). CI runs both.
 
 Release 1.1's RTL
 ~~~~~~~~~~~~~~~~~

@@ -160,8 +160,6 @@ Open:
   the router routes such a net anew (runs 030 to 034);
 * the sign-off command counts the free tie cells that metal revision 1
   connects as added cells; the mask check stands in;
-* the base's answer at the new addresses (kind 3) is tested by a bench switch
-  run by hand only, since the command takes twelve runs at most;
 * the speed grade has no spare cells, so any change of it needs a full mask
   set.
 
@@ -180,7 +178,9 @@ database, and runs the floorplan, flow, equivalence, early sign-off,
 clock-tree, scan-clock, scan-chain, shift-simulation and hand-off-view checks
 on the ECO's layout. A fourth line builds the spare base and metal revision 1
 on that layout and runs their floorplan, flow and equivalence checks and the
-mask check. A third line takes the speed grade through the flow to
+mask check, and the function line runs the revision's bench sequences on
+release 1.1's RTL, which the base keeps, expecting the base's answer at the
+new addresses (`make metal-base-answer`). A third line takes the speed grade through the flow to
 the GDS and runs its floorplan, flow and equivalence checks, its early
 sign-off and the check of its abstract, and the function line also runs the
 bench assertion on the run detector's comparisons. Each of the project's own
@@ -197,6 +197,7 @@ checks also runs on a bad input that it must refuse. Other targets:
 | `make spare-layout`, `spare-checks`, `spare-handoff` | release 1.3's base layers: spares on release 1.1's database, the flow's checks and the hand-off set, in `build/spare/` |
 | `make metal-src`, `metal-synth`, `metal-layout`, `metal-checks`, `metal-handoff` | metal revision 1: its sources, their synthesis for equivalence, the change on the spares, the flow's checks and the hand-off set with its list of masks, in `build/metal/` |
 | `make spare-check CHECK=target`, `metal-check CHECK=target` | one of the flow's targets below on the spare base or the revision |
+| `make metal-base-answer`, `metal-base-answer-bad` | the revision's sequences expecting the base's answer at the four new addresses, on release 1.1's RTL, and the same on the revision's RTL, which must fail |
 | `make check-masks`, `check-masks-bad` | the masks that the revision remakes, from its GDS and the base's, and the check on a copy with a moved cell |
 | `make bench` | the sign-off command's lock, design and bench checks on the patched RTL |
 | `make signoff` | release 1.0's layout rebuilt against its checksum, the layouts of release 1.1, the speed grade, the spare base and metal revision 1, every sign-off check of each in both modes with the release bars, the project's own checks on each, and their hand-off sets with their checks |
