@@ -361,7 +361,7 @@ signoff: finish macro-libs
 	( $(call step,$(MAKE) --no-print-directory spare-handoff,spare-handoff); \
 	  $(call shift_run,mds_metal_shift,mds-metal-shift) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
 	wait
-	$(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) >> $(SIGNOFF_LOGS)/layouts.log 2>&1
+	( $(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/layouts.log || true
 	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/layouts.log || true
 	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \

@@ -118,7 +118,8 @@ check-masks-bad: $(METAL_BUILD)/6_final.gds
 	$(MASK_CHECK) --move-one $(METAL_BUILD)/6_final.gds $(METAL_BUILD)/masks_bad/6_final.gds --report /dev/null
 	! $(MASK_CHECK) --base $(METAL_START_GDS) --revision $(METAL_BUILD)/masks_bad/6_final.gds \
 	    --report $(METAL_BUILD)/masks_bad/masks.txt > $(METAL_BUILD)/masks_bad/check.log 2>&1
-	grep 'check: FAIL  masks: held layers differ: .*Gate' $(METAL_BUILD)/masks_bad/check.log
+	grep -q 'check: FAIL  masks: held layers differ: .*Gate' $(METAL_BUILD)/masks_bad/check.log
+	@sed -n 's/^check: FAIL  masks: /check-masks-bad: refused, as it must be: /p' $(METAL_BUILD)/masks_bad/check.log
 	@echo "check-masks-bad: the moved cell was caught, as it must be"
 
 endif
