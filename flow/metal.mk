@@ -134,7 +134,8 @@ METAL_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(METAL_STAGE_FILES)) 
     SATURATION=$(METAL_BUILD)/saturation CHECK_DEF=$(METAL_BUILD)/6_final.def CHECK_PLACED_DEF=$(BUILD)/3_place.def \
     HANDOFF=$(METAL_BUILD)/handoff HANDOFF_EXTRA=masks.txt:$(METAL_BUILD)/masks.txt \
     HANDOFF_EXTRA_GENERATOR="flow/check_masks.py (make check-masks)" \
-    IR_RUN_func=build/signoff/mds-metal IR_RUN_shift=build/signoff/mds-metal-shift IR_LIMIT_PCT=2.4
+    IR_RUN_func=build/signoff/mds-metal IR_RUN_shift=build/signoff/mds-metal-shift IR_LIMIT_PCT=2.4 \
+    PICTURE_TARGET=doc/layout_metal.png
 
 .PHONY: metal-check metal-checks metal-handoff metal-check-lef metal-ci-flow
 

@@ -76,7 +76,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_STAGE_FILES)) 
     RTL_FILES="$$($(ECO_LIST) $(ECO_DESIGN) files)" BENCH_FILES="$$($(ECO_LIST) $(ECO_DESIGN) bench)" \
     SCAN=$(SPARE_BUILD)/scan SCAN_CLOCKS=$(SPARE_BUILD)/scan_clocks VIEWS_DIR=$(SPARE_BUILD)/views XCHECK=$(SPARE_BUILD)/xcheck \
     SATURATION=$(SPARE_BUILD)/saturation CHECK_DEF=$(SPARE_BUILD)/6_final.def CHECK_PLACED_DEF=$(BUILD)/3_place.def \
-    SYNTH_STAGES=$(ECO_BUILD)/synth_stages HANDOFF=$(SPARE_BUILD)/handoff IR_RUN_func=build/signoff/mds-spare IR_RUN_shift=build/signoff/mds-spare-shift IR_LIMIT_PCT=2.4
+    SYNTH_STAGES=$(ECO_BUILD)/synth_stages HANDOFF=$(SPARE_BUILD)/handoff IR_RUN_func=build/signoff/mds-spare IR_RUN_shift=build/signoff/mds-spare-shift IR_LIMIT_PCT=2.4 \
+    PICTURE_TARGET=$(SPARE_BUILD)/layout.png
 
 # one of the flow's targets on the spare layout, e.g. make spare-check CHECK=shift-sim
 spare-check: $(ECO_DESIGN)
