@@ -36,3 +36,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 035,metal revision 1,313.63x194.40,sign-off,69660,,56,50.7,0,11.4,0,0,"whole sign-off with --record: every check passes but cells_added, which counts the five free tie cells connected as added (base_layers passes); shift power and IR pass; own checks and hand-off pass"
 036,release 1.3,313.63x194.40,CI,69592,,56,,,,0,0,"make ci on a clean clone of 835eb2f: 11 of 11 in 22 min; the spare base and metal revision 1 rebuild byte for byte; both hand-off sets pass"
 037,release 1.3 base,313.63x194.40,sign-off,69592,,56,50.7,0,11.4,0,0,"mds-spare with --release in the checkout at ae471a7: SIGNOFF PASS, 30 checks, goals 14 of 14, record 19 of 19"
+038,release 1.3,313.63x194.40,sign-off,69660,,56,50.7,0,11.4,0,0,"make signoff on a clean clone of 8da8792, 195 min: SIGNOFF PASS for mds-eco, mds-fast and mds-spare with the release bars; mds-metal FAIL on cells_added alone (tool row, 5 free tie cells); every DEF byte-identical; own checks, mask check and four hand-off sets pass"

@@ -15,58 +15,63 @@ clock.
 
 ## Targets and results
 
-This is release 1.2 of the block, with release 1.3 built and signed off
-layout by layout but not yet released. Release 1.2 adds a speed grade:
-release 1.1's function with the core clock at 1.333 GHz (750 ps at SS), a
-drop-in for the 1.2 GHz block with the same outline, pins, pin order, bumps and
-power grid, built again from synthesis in its own folder with its own
-constraints and sign-off configurations (Speed grade document). Release 1.1
-stays the 1.2 GHz product and rebuilds as before, and so does release 1.0.
-Release 1.2 is commit `04d3c1d`, tagged `v1.2`: `make signoff` on a clean
-clone of it (run 028) gave SIGNOFF PASS to release 1.0, to the ECO of release
-1.1 and to the speed grade in both modes, the ECO's and the speed grade's
-functional runs with the release bars, and every own check and both hand-off
-sets passed. The figures of the speed grade come from run 027, its whole
-sign-off with `--record`, which run 028 matched in all 18 recorded figures;
-those of release 1.1 come from run 022, which run 028 also matched.
+This is release 1.3 of the block: commit `8da8792`, tagged `v1.3`, with one
+item of its sign-off open as a fault of the sign-off command (below). Release
+1.3 makes the 1.2 GHz product ready for changes in metal alone (Metal-only
+changes document). Its base layers, the database that a tape-out takes, are
+release 1.1's routed layout with 2,645 spare cells (243.1 um2, 1.87% of
+release 1.1's standard-cell area) in 115 groups placed in free sites, their
+inputs tied and their ties routed, and nothing else changed. Metal revision 1
+of that base adds clearing reads of the three loss counters and a `REVISION`
+register (Interface) with 59 of the spares and new wiring alone: no cell is
+added, removed, resized or moved, fill included, and 128 nets are rerouted.
 
-Release 1.3 makes the 1.2 GHz product ready for changes in metal alone
-(Metal-only changes document). Its base layers are release 1.1's routed layout
-with 2,645 spare cells (243.1 um2, 1.87% of the standard cells) in 115 groups,
-and nothing else changed; metal revision 1 of that base adds clearing reads of
-the three loss counters and a `REVISION` register (Interface) with 59 of the
-spares and new wiring alone. The whole sign-off run of each with `--record`
-passed every check but one goal: the spare base's in run 029 (its bound
-counted free tie cells that the figure leaves out; with it corrected, the
-spare base got SIGNOFF PASS under the release bars in run 037), and metal
-revision 1's in run 035, whose count of added cells
-takes the five free tie cells it connects for new cells, which stands open as a
-fault of the sign-off command with the mask check in its place. Their own
-checks and hand-off sets pass. Still to do for the release: `make signoff` on a
-clean clone with the release bars on both, and the tag `v1.3`. Metal revision
-1 remakes 13 masks (M1 to M7 and V1 to V6) against the plan's target of M1 to
-M4 and V1 to V3, which stays open. The figures come from the layouts that the
-flow at the commit of this README rebuilds, and all are recorded in `runs/`.
+`make signoff` on a clean clone of `8da8792` (run 038, 195 minutes) rebuilt
+every layout byte for byte and gave SIGNOFF PASS with the release bars to the
+ECO of release 1.1, to the speed grade and to the spare base; the project's
+own checks, the mask check and all four hand-off sets passed. Metal revision 1
+passed 28 checks under the release bars, goals 9 of 10, and failed on the
+tenth: the command's count of added cells reads 5, the five free tie cells of
+the base that the revision connects, which it counts as fill in the base
+while its own frozen item `base_layers` (the same cells in the same places,
+fill too) passes. That goal stands in `signoff/pending` with the reason
+'tool:', the mask check (`make check-masks`, which fails on any base layer
+that differs) stands in for it, and `make signoff` ends with
+`signoff: failed: mds-metal` until the command counts those cells right. The
+revision remakes 13 masks, M1 to M7 and V1 to V6, against the plan's target of
+M1 to M4 and V1 to V3 (open, `metal:masks`). The figures of release 1.3 come
+from run 038; those of the speed grade from run 027, which run 038 repeated,
+and those of release 1.1 from run 022, which run 038 also repeated.
+
+Release 1.2 (commit `04d3c1d`, tag `v1.2`) added the speed grade: release
+1.1's function with the core clock at 1.333 GHz (750 ps at SS), a drop-in for
+the 1.2 GHz block with the same outline, pins, pin order, bumps and power
+grid, built again from synthesis in its own folder with its own constraints
+and sign-off configurations (Speed grade document). It has no spare cells.
+Release 1.1 (`v1.1`) is the 1.2 GHz product without spares, and release 1.0
+(`v1.0`) its first version; both rebuild as before.
+
+<img src="doc/layout_metal.png" alt="placed and routed layout of metal revision 1 of release 1.3 (make metal-check CHECK=picture)" width="480">
 
 <img src="doc/layout_fast.png" alt="placed and routed layout of the 1.333 GHz speed grade" width="480">
 
 | Target | Specification | 1.2 GHz, release 1.1 | 1.333 GHz, speed grade | 1.2 GHz, release 1.3 base layers | metal revision 1 | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, functional mode | 833.3 ps (1.2 GHz) or 750 ps (1.333 GHz), 3% uncertainty, 5% OCV | setup +50.6 ps (SS), hold +11.4 ps (FF) | setup +30.5 ps (SS), hold +11.1 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | runs 022, 027, 029, 035 |
-| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.5 ps, hold +11.4 ps | setup +275.4 ps, hold +11.1 ps | setup +285.2 ps, hold +11.4 ps | setup +285.2 ps, hold +11.4 ps | runs 022, 027, 029, 035 |
-| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168; 4.67 Gb/s | 4,738 x 64 = 303,232; 5.19 Gb/s | 4,737 x 64 = 303,168 | 4,737 x 64 = 303,168 | `test=workload`, runs 022, 027, 029, 035 |
-| Size | about 80,000 cells | 69,592 cells synthesized | 69,592 cells synthesized | 69,592 cells synthesized, 2,645 spares | 69,660 cells synthesized from its RTL; layout keeps the base's cells | runs 022, 027, 029, 035 |
-| Utilization | 56% at RTL freeze | 56.09% at release 1.0's placement | 56.09% at placement; +5.3% of cell area from tree, repair and hold buffers | as release 1.1; spares 243.1 um2 (1.87% of cell area) | as the base | runs 017, 027, 029, 035 |
-| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2 | the same, abstract equal to release 1.1's in size, pins, layers and shapes | the same, abstract equal to release 1.1's | the same, abstract equal to release 1.1's | runs 022, 027, 029, 035 |
-| SLVT share | at most 25% of cells | 6.2% (5,207 of 84,260) | 6.6% (5,511 of 83,733) | 6.0% (5,207 of 86,905 placed cells) | the base's | runs 022, 027, 029, 035 |
-| Scan chains | 24 in four phase groups, balanced within 2% | 741 to 749 flip-flops (1.1%) | 743 to 744 flip-flops (0.1%) | 741 to 749 flip-flops, release 1.1's chains; 115 spare flip-flops outside them | the base's chains | runs 022, 027, 029, 035 |
-| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 / 38.9 ps, rc_clk 223.4 / 4.5 ps at SS | clk 314.0 / 35.4 ps, rc_clk 219.9 / 6.5 ps at SS | clk 304.4 / 38.9 ps at SS, as release 1.1 | the base's trees | runs 022, 027, 029, 035 |
-| Hold buffers | under 7% of cell area | 3.70% (6,283) | 3.23% (5,499) | 3.63% of a larger cell area | the base's | runs 022, 027, 029, 035 |
-| Signal layers, routing | M1 to M7, no router violation | no wire above M7, 0 violations | no wire above M7, 0 violations | no wire above M7, 0 violations | M1 to M7 and V1 to V6 remade, 0 violations | runs 022, 027, 029, 035 |
-| Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | runs 022, 027, 029, 035 |
-| Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | equal to release 1.1's RTL | equal to its patched RTL | runs 022, 027, 029, 035 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | release 1.1's | 12 runs pass, with the new sequences; 99.31% / 97.65%; 29 of 30, 18 of 20 | runs 022, 027, 029, 035 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | SIGNOFF PASS with the release bars, 30 checks (run 037) | every check but cells_added, which counts the five free tie cells it connects as added (a 'tool:' row); base layers frozen (run 035) | runs 022, 028, 035, 037 |
+| Core clock at SS, functional mode | 833.3 ps (1.2 GHz) or 750 ps (1.333 GHz), 3% uncertainty, 5% OCV | setup +50.6 ps (SS), hold +11.4 ps (FF) | setup +30.5 ps (SS), hold +11.1 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | setup +50.7 ps (SS), hold +11.4 ps (FF) | runs 022, 027, 038 |
+| Shift mode, 250 MHz in four phases | setup and hold met | setup +285.5 ps, hold +11.4 ps | setup +275.4 ps, hold +11.1 ps | setup +285.2 ps, hold +11.4 ps | setup +285.2 ps, hold +11.4 ps | runs 022, 027, 038 |
+| Throughput | codeword cycles x lanes at most 307,200 (4,800 at 64 lanes) | 4,737 x 64 = 303,168; 4.67 Gb/s | 4,738 x 64 = 303,232; 5.19 Gb/s | 4,737 x 64 = 303,168 | 4,737 x 64 = 303,168 | `test=workload`, runs 022, 027, 038 |
+| Size | about 80,000 cells | 69,592 cells synthesized | 69,592 cells synthesized | 69,592 cells synthesized, 2,645 spares | 69,660 cells synthesized from its RTL; layout keeps the base's cells | runs 022, 027, 038 |
+| Utilization | 56% at RTL freeze | 56.09% at release 1.0's placement | 56.09% at placement; +5.3% of cell area from tree, repair and hold buffers | as release 1.1; spares 243.1 um2 (1.87% of cell area) | as the base | runs 017, 027, 038 |
+| Outline | 1.6:1; die at most 63,400 um2 | die 317.95 x 198.72 um, 63,183 um2 | the same, abstract equal to release 1.1's in size, pins, layers and shapes | the same, abstract equal to release 1.1's | the same, abstract equal to release 1.1's | runs 022, 027, 038 |
+| SLVT share | at most 25% of cells | 6.2% (5,207 of 84,260) | 6.6% (5,511 of 83,733) | 6.0% (5,207 of 86,905 placed cells) | the base's | runs 022, 027, 038 |
+| Scan chains | 24 in four phase groups, balanced within 2% | 741 to 749 flip-flops (1.1%) | 743 to 744 flip-flops (0.1%) | 741 to 749 flip-flops, release 1.1's chains; 115 spare flip-flops outside them | the base's chains | runs 022, 027, 038 |
+| Clock trees | insertion at most 380 ps, skew within 60 ps | clk 304.4 / 38.9 ps, rc_clk 223.4 / 4.5 ps at SS | clk 314.0 / 35.4 ps, rc_clk 219.9 / 6.5 ps at SS | clk 304.4 / 38.9 ps at SS, as release 1.1 | the base's trees | runs 022, 027, 038 |
+| Hold buffers | under 7% of cell area | 3.70% (6,283) | 3.23% (5,499) | 3.63% of a larger cell area | the base's | runs 022, 027, 038 |
+| Signal layers, routing | M1 to M7, no router violation | no wire above M7, 0 violations | no wire above M7, 0 violations | no wire above M7, 0 violations | M1 to M7 and V1 to V6 remade, 0 violations | runs 022, 027, 038 |
+| Static IR drop | 2.4% at each workload's power | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 2.12% / 1.84% at 122.6 mW; shift 0.31% / 0.31% at 34.1 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | functional 1.93% / 1.70% at 112.0 mW; shift 0.28% / 0.33% at 33.3 mW | runs 022, 027, 038 |
+| Equivalence | final netlist equal to the RTL | equal, in CI and at sign-off | equal, in CI and at sign-off | equal to release 1.1's RTL | equal to its patched RTL | runs 022, 027, 038 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 99.31% / 97.64%; 29 of 30, 18 of 20 | 12 runs pass at 0.75 ns; 99.31% / 97.64%; 29 of 30, 18 of 20 | release 1.1's | 12 runs pass, with the new sequences; 99.31% / 97.65%; 29 of 30, 18 of 20 | runs 022, 027, 038 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | SIGNOFF PASS with the release bars, 29 checks; shift power and IR pass | SIGNOFF PASS with the release bars, 29 checks (lock not applicable outside the checkout, where it passes); shift power and IR pass | under the release bars 28 checks pass and goals fail on cells_added alone: 5 for the five free tie cells it connects, a 'tool:' row, with the mask check standing in; shift power and IR pass | runs 022, 027, 038 |
 
 The SRAMs have typical-only timing views, so every timing figure that
 involves them is an estimate, and their power is the specification's figure,
@@ -79,19 +84,26 @@ setup), the speed grade's SRAM reads keep +25.8 ps and its writes +22.6 ps
 
 ## Status
 
-Release 1.3, in progress: the spare stage (`make spare-layout`) puts 115
-groups of 23 spare cells on release 1.1's routed database by the plan of the
-Metal-only changes document, and the metal stage (`make metal-layout`) maps
-metal revision 1 onto them, routes its nets on M2 to M4 in a scratch layout
-that holds every other wire, and times both modes. `make spare-checks`,
-`metal-checks`, `check-masks`, `spare-handoff` and `metal-handoff` run the
-project's own checks and build the hand-off sets (the revision's with the list
-of masks it remakes). `make signoff` now takes all four layouts through
-sign-off in both modes; it has not yet run on a clean clone with them. Release
-1.0 is not signed off again there: its DEF is rebuilt byte for byte and
-compared with `eco/release_1_0.sha256`, and its SIGNOFF PASS stands in runs
-017 and 022. The review of the plan (findings M1 to M14) is in the design
-review.
+Release 1.3 (commit `8da8792`, tag `v1.3`): the spare stage (`make
+spare-layout`) puts 115 groups of 23 spare cells on release 1.1's routed
+database by the plan of the Metal-only changes document, and the metal stage
+(`make metal-layout`) maps metal revision 1 onto them, routes its nets on M2
+to M4 in a scratch layout that holds every other wire, and times both modes.
+`make spare-checks`, `metal-checks`, `check-masks`, `spare-handoff` and
+`metal-handoff` run the project's own checks and build the hand-off sets (the
+revision's with the list of masks it remakes). `make signoff` takes release
+1.1, the speed grade, the spare base and metal revision 1 through sign-off in
+both modes; on a clean clone of `8da8792` it ran 195 minutes (run 038) and
+every run and check passed but metal revision 1's under the release bars,
+which stops on the command's count of added cells (above). Release 1.0 is not
+signed off again there: its DEF is rebuilt byte for byte and compared with
+`eco/release_1_0.sha256`, and its SIGNOFF PASS stands in runs 017 and 022. The
+review of the plan (findings M1 to M14) is in the design review. The commits
+after `8da8792` add CI's run of the base's answer at the new addresses (`make
+metal-base-answer`), correct two lines of `make signoff`'s summary, name the
+spare and metal layouts' pictures, and add the records; CI passed on a clean
+clone of `fa5c9cf` (13 of 13 steps, about 22 minutes) and runs again on each
+commit.
 
 Release 1.2 adds the speed grade to release 1.1. `make signoff` on a clean
 clone builds release 1.0, the ECO of release 1.1 and the speed grade, runs
@@ -137,7 +149,9 @@ manifest), with release 1.1's LEF, timing models and scan description in
 project's own checks of the floorplan, clock trees, hold buffers, scan
 chains, shift, scan clocks, hand-off views, four-state reset behaviour, the
 speed grade's abstract against release 1.1's and the run detector's
-comparisons; and CI.
+comparisons; the Metal-only changes document with its spare plan, the spare
+and metal stages, metal revision 1's RTL and bench patches, the mask check and
+the base's answer at the new addresses; and CI.
 
 Open:
 
@@ -154,12 +168,13 @@ Open:
   not tested;
 * the bench's runs take 87 to 111 s against the sign-off command's aim of
   40 s (142 s with metal revision 1's sequences);
-* release 1.3: the release run on a clean clone and the tag `v1.3`;
 * metal revision 1 remakes M5 to M7 and V4 to V6 besides the plan's M1 to M4 and
   V1 to V3, because thirteen nets of the change reach above M4 in the base and
   the router routes such a net anew (runs 030 to 034);
-* the sign-off command counts the free tie cells that metal revision 1
-  connects as added cells; the mask check stands in;
+* metal revision 1 is not signed off under the release bars: the sign-off
+  command counts the five free tie cells that it connects as added cells
+  (5 against a goal of 0) while its `base_layers` item passes, a 'tool:' row
+  in `signoff/pending`, with the mask check standing in (runs 035 and 038);
 * the speed grade has no spare cells, so any change of it needs a full mask
   set.
 
@@ -171,19 +186,19 @@ The test command, which continuous integration runs on a clean clone:
 
 It checks the generated files against their generators, runs the reference
 model's self-test, and on the patched RTL runs the sign-off command's lock,
-design, bench, coverage and mutant checks, the four-state check after reset
-and the histogram saturation run. Beside them it takes release 1.0 through the
+design, bench, coverage and mutant checks, the four-state check after reset,
+the histogram saturation run, the bench assertion on the run detector's
+comparisons, and the revision's bench sequences on release 1.1's RTL, which
+the base keeps, expecting the base's answer at the new addresses (`make
+metal-base-answer`). Beside them a second line takes release 1.0 through the
 layout flow to the GDS with its floorplan check, runs the ECO on that
 database, and runs the floorplan, flow, equivalence, early sign-off,
 clock-tree, scan-clock, scan-chain, shift-simulation and hand-off-view checks
-on the ECO's layout. A fourth line builds the spare base and metal revision 1
-on that layout and runs their floorplan, flow and equivalence checks and the
-mask check, and the function line runs the revision's bench sequences on
-release 1.1's RTL, which the base keeps, expecting the base's answer at the
-new addresses (`make metal-base-answer`). A third line takes the speed grade through the flow to
+on the ECO's layout. A third line takes the speed grade through the flow to
 the GDS and runs its floorplan, flow and equivalence checks, its early
-sign-off and the check of its abstract, and the function line also runs the
-bench assertion on the run detector's comparisons. Each of the project's own
+sign-off and the check of its abstract. A fourth line builds the spare base
+and metal revision 1 on the ECO's layout and runs their floorplan, flow and
+equivalence checks and the mask check. Each of the project's own
 checks also runs on a bad input that it must refuse. Other targets:
 
 | Target | Result |
@@ -207,7 +222,7 @@ checks also runs on a bad input that it must refuse. Other targets:
 | `make views-commit` | the committed LEF, timing models and scan description in `views/`, refreshed from the final layout |
 | `make check-clocks`, `check-scan-clocks`, `scan-chains`, `shift-sim` | the project's own checks on the final layout and netlist |
 | `make saturation` | the histogram saturation run on the RTL, with a bin preloaded inside the design |
-| `make picture`, `picture-congestion`, `ir-pictures` | `doc/layout.png`, `doc/congestion.png` and the IR maps in `doc/` |
+| `make picture`, `picture-congestion`, `ir-pictures` | `doc/layout.png`, `doc/congestion.png` and the IR maps in `doc/`, from the layout in `build/mds/` (`make eco-check CHECK=picture` draws the committed `doc/layout.png`, release 1.1's); `make metal-check CHECK=picture` draws `doc/layout_metal.png` and `make fast CHECK=picture` `doc/layout_fast.png` |
 | `make cases` | `tests/cases/` from the reference model |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a
