@@ -119,3 +119,11 @@ run printed its expected ``check: FAIL  masks: ...`` line, which the summary
 showed among failing checks. Both are fixed in the commit after this run
 (the hand-off set's 22 files and its passing checks were read from the
 terminal's log).
+
+CI
+--
+
+``.ci/run`` (``make ci``) with an empty home folder passed 13 of 13 steps on
+clean clones of ``fa5c9cf`` (about 22 minutes) and ``532d5ae`` (about 20
+minutes), the commits after the release commit that add ``make
+metal-base-answer`` to CI, correct the summary and add this record.

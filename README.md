@@ -101,9 +101,8 @@ signed off again there: its DEF is rebuilt byte for byte and compared with
 review of the plan (findings M1 to M14) is in the design review. The commits
 after `8da8792` add CI's run of the base's answer at the new addresses (`make
 metal-base-answer`), correct two lines of `make signoff`'s summary, name the
-spare and metal layouts' pictures, and add the records; CI passed on a clean
-clone of `fa5c9cf` (13 of 13 steps, about 22 minutes) and runs again on each
-commit.
+spare and metal layouts' pictures, and add the records; CI passed on clean
+clones of `fa5c9cf` and `532d5ae` (13 of 13 steps, 20 to 22 minutes).
 
 Release 1.2 adds the speed grade to release 1.1. `make signoff` on a clean
 clone builds release 1.0, the ECO of release 1.1 and the speed grade, runs
