@@ -412,3 +412,4 @@ include eco/metal/metal_src.mk
 include fast/fast.mk
 include flow/metal.mk
 include flow/spare.mk
+include flow/fast_spare.mk

@@ -42,13 +42,14 @@ endef
 # moved in the base's database; its nets routed in a scratch layout. Where the router leaves a
 # violation at a spare's pins, the next round maps the change again without the spares within
 # 2 um of it, for at most METAL_ROUNDS rounds. The tie nets of REVISION's bits are routed last,
-# on METAL_TIE_LAYERS alone, so that a later revision flips a bit on those layers. The wiring of
-# each pass is spliced into the base's.
+# on METAL_TIE_LAYERS alone, so that a later revision flips a bit on those layers, and a
+# violation there starts the next round in the same way. The wiring of each pass is spliced into
+# the base's.
 METAL_ROUNDS ?= 4
 METAL_TIE_LAYERS ?= M2-M3
 METAL_PATCH = python3 flow/metal_patch.py --netlist $(METAL_START_NETLIST) --def $(METAL_START_DEF) --spares $(METAL_SPARES) \
     --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --liberty $(LIB_FILES) --avoid $(METAL_BUILD)/metal_avoid.txt \
-    --output $(METAL_BUILD)/metal_edits.txt --report $(METAL_BUILD)/metal_map.txt
+    --output $(METAL_BUILD)/metal_edits.txt --report $(METAL_BUILD)/metal_map.txt $(METAL_PATCH_OPTIONS)
 METAL_PASS = python3 flow/metal_route.py scratch --def $(1) --nets $(METAL_BUILD)/$(2)_nets.txt \
         --output $(METAL_BUILD)/$(2).def && \
     METAL_STAGE=route METAL_SCRATCH=$(METAL_BUILD)/$(2).def METAL_LAYERS=$(3) $(METAL_RUN) && \
@@ -60,7 +61,7 @@ $(METAL_BUILD)/metal_base_cells.txt: $(METAL_BUILD)/metal_base.sum
 	METAL_STAGE=base $(METAL_RUN) 2>&1 | tee $(METAL_LOGS)/metal_base.log
 
 $(eval $(call metal_stage_sum,metal_2_route,flow/metal_patch.py flow/eco_cones.py flow/metal.tcl flow/metal_route.py \
-    $(PNR_COMMON) $(METAL_START) $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SPARES),$(PNR_VARS) $(METAL_LAYERS) $(METAL_TIE_LAYERS) $(METAL_ROUNDS)))
+    $(PNR_COMMON) $(METAL_START) $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SPARES),$(PNR_VARS) $(METAL_LAYERS) $(METAL_TIE_LAYERS) $(METAL_ROUNDS) $(METAL_PATCH_OPTIONS)))
 $(METAL_BUILD)/metal_2_route.def: $(METAL_BUILD)/metal_2_route.sum
 	rm -f $(METAL_BUILD)/metal_avoid.txt $@ && touch $(METAL_BUILD)/metal_avoid.txt
 	for round in $$(seq $(METAL_ROUNDS)); do \
@@ -72,7 +73,7 @@ $(METAL_BUILD)/metal_2_route.def: $(METAL_BUILD)/metal_2_route.sum
 	    if $(call METAL_PASS,$(METAL_BUILD)/metal_1_netlist.def,metal_2,$(METAL_LAYERS),$(METAL_BUILD)/metal_avoid.txt); then \
 	        python3 flow/metal_route.py splice --def $(METAL_BUILD)/metal_1_netlist.def \
 	            --routed $(METAL_BUILD)/metal_2_routed.def --output $(METAL_BUILD)/metal_2_main.def || exit 1; \
-	        $(call METAL_PASS,$(METAL_BUILD)/metal_2_main.def,metal_2_ties,$(METAL_TIE_LAYERS),) || exit 1; \
+	        $(call METAL_PASS,$(METAL_BUILD)/metal_2_main.def,metal_2_ties,$(METAL_TIE_LAYERS),$(METAL_BUILD)/metal_avoid.txt) || continue; \
 	        python3 flow/metal_route.py splice --def $(METAL_BUILD)/metal_2_main.def \
 	            --routed $(METAL_BUILD)/metal_2_ties_routed.def --output $@.new || exit 1; \
 	        mv -f $@.new $@; exit 0; \

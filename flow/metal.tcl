@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_DIR) common.tcl]
 set stage $::env(METAL_STAGE)
 
 proc db_name {name} {
@@ -200,7 +200,16 @@ if {$stage eq "mode"} {
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
     set line [format "%s setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $mode $setup $hold]
-    write_lines $::build/metal_timing_$mode.txt [list $line]
+
+    # the change's own paths, through the outputs of the spares that it uses
+    set outputs [get_pins -quiet spare_*/Y]
+    set new_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $outputs] 0] slack]
+    set new_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $outputs] 0] slack]
+    set new_line [format "%s new paths: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $mode $new_setup $new_hold]
+    report_checks -path_delay max -corner slow -through $outputs -fields {slew cap fanout} > $::reports/metal_${mode}_new_setup.rpt
+    report_checks -path_delay min -corner fast -through $outputs -fields {slew cap fanout} > $::reports/metal_${mode}_new_hold.rpt
+    puts "metal: timing $new_line"
+    write_lines $::build/metal_timing_$mode.txt [list $line $new_line]
     report_checks -path_delay max -corner slow -group_path_count 10 -format end > $::reports/metal_${mode}_setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 10 -format end > $::reports/metal_${mode}_hold.rpt
     report_checks -path_delay max -corner slow -fields {slew cap fanout input_pins} > $::reports/metal_${mode}_worst.rpt

@@ -13,6 +13,7 @@ SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "fake")
 GROUP_SHARE = 6
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
+CROSSING_UM = 60
 
 # spare kind -> input pins, output pin
 KINDS = {
@@ -131,6 +132,14 @@ class Patch:
         self.moves = []
         self.names = set()
         self.functional = None
+        self.tapped = False
+        self.taps = {}
+
+    def tap(self, net, name):
+        """a buffer of the change's own beside the driver of a net that it loads more than once"""
+        if net not in self.taps:
+            self.taps[net] = self.gate(name, "buf", net, near_input=True)
+        return self.taps[net]
 
     def gate(self, name, kind, *inputs, group=None, near_input=False, midway=False):
         if name in self.names:
@@ -324,8 +333,11 @@ def counter_clear(design, patch, counter, width, low_bits, clearing, reset_regis
         inputs = cone_inputs(design, register, own, tree)
         if not 1 <= len(inputs) <= 3:
             raise PatchError(f"{counter}[{bit}]: {len(inputs)} nets enter its cone")
-        events = events_gates(patch, f"{counter}_events{bit}", inputs,
-                              events_table(design, register, registers, inputs, tree))
+        table = events_table(design, register, registers, inputs, tree)
+        if patch.tapped and len(inputs) > 1:
+            inputs = [patch.tap(net, f"event_tap{len(patch.taps)}") if design.master(design.drivers[net][0]).startswith(SEQUENTIAL)
+                      else net for net in inputs]
+        events = events_gates(patch, f"{counter}_events{bit}", inputs, table)
         enable = design.pin_net(register, "SE")
         if patch.functional is None:
             patch.functional = patch.gate("scan_enable_low", "inv", enable)
@@ -382,7 +394,7 @@ def net_layers(def_path, names):
     return layers, lengths
 
 
-def build(design, def_path):
+def build(design, def_path, tapped_address=False, revision_through_scan=False):
     patch = Patch(design)
     qn = lambda base: design.pin_net(design.register(base), "QN")
     ra = [qn(f"u_cfg.read_address[{bit}]") for bit in range(14)]
@@ -397,19 +409,37 @@ def build(design, def_path):
             raise PatchError(f"{label} has no inverter")
         return sorted(found)[0]
 
-    # Only register reads reach the select cycle, so the decode takes address bits 6:0, as the
-    # RTL does. Bit 6 lies at the band's west end and the rest, the state and the counters at
-    # its east end, so bit 6 crosses once, through a buffer beside its register.
-    value_registers = {design.register(f"u_cfg.register_value[{bit}]") for bit in range(16)}
-    bit6 = true_output(ra[6], "read_address[6]")
-    crossing = patch.gate("read_bit6", "buf", bit6, near_input=True)
-    crossing = patch.gate("read_bit6_repeat", "buf", crossing, midway=True)
+    # The true outputs from the base's own inverters where it has them, so that fewer new pins
+    # crowd the groups beside the counters. The speed grade's read mux has no room for more load
+    # on the address registers, so there the decode reads them through an inverter and a buffer
+    # of its own beside each register.
+    own = {}
+    patch.tapped = tapped_address
+    if tapped_address:
+        for bit in (0, 1, 2, 5):
+            own[f"read_bit{bit}"] = patch.gate(f"read_bit{bit}", "inv", ra[bit], near_input=True)
+        ra = [patch.gate(f"read_tap{bit}", "buf", net, near_input=True) if bit < 5 else net for bit, net in enumerate(ra)]
 
-    # the true outputs from the base's own inverters where it has them, so that fewer new pins
-    # crowd the groups beside the counters
     def positive(net, name):
+        if name in own:
+            return own[name]
         found = [design.pin_net(load, "Y") for load, _ in design.loads[net] if design.master(load).startswith(INVERTERS)]
         return sorted(found)[0] if found else patch.gate(name, "inv", net)
+
+    # Only register reads reach the select cycle, so the decode takes address bits 6:0, as the
+    # RTL does. Where bit 6 lies far from the state register, at the band's other end, it
+    # crosses once, through a buffer beside its register and one halfway.
+    value_registers = {design.register(f"u_cfg.register_value[{bit}]") for bit in range(16)}
+    bit6_register = design.register("u_cfg.read_address[6]")
+    state_register = design.register("u_cfg.exec_state[0]")
+    if distance(design.position[bit6_register], design.position[state_register]) > CROSSING_UM:
+        bit6 = true_output(ra[6], "read_address[6]")
+        crossing = patch.gate("read_bit6", "buf", bit6, near_input=True)
+        crossing = patch.gate("read_bit6_repeat", "buf", crossing, midway=True)
+    else:
+        found = [design.pin_net(load, "Y") for load, _ in design.loads[ra[6]] if design.master(load).startswith(INVERTERS)]
+        bit6 = sorted(found)[0] if found else None
+        crossing = bit6 or patch.gate("read_bit6", "inv", ra[6])
 
     bit5 = positive(ra[5], "read_bit5")
     bit0 = positive(ra[0], "read_bit0")
@@ -418,7 +448,7 @@ def build(design, def_path):
 
     # the east bits and the state first, so that bit 6, which comes last, meets a single gate
     block = patch.gate("read_block", "and3", bit5, ra[4], ra[3])
-    select = patch.gate("select_state", "and4", state[3], state[2], state[1], true_output(state[0], "exec_state[0]"))
+    select = patch.gate("select_state", "and4", state[3], state[2], state[1], positive(state[0], "exec_state0"))
     selected = patch.gate("read_selected", "and2", block, select)
     low_skipped = patch.gate("low_skipped", "and3", ra[2], bit1, ra[0])
     low_response = patch.gate("low_response", "and3", ra[2], bit1, bit0)
@@ -426,18 +456,35 @@ def build(design, def_path):
     east_revision = patch.gate("east_revision", "and4", block, bit2, ra[1], bit0)
     revision = patch.gate("revision_select", "and2", crossing, east_revision)
 
-    # the read mux takes address bit 6 as 0: its loads of the bit read a tie cell
-    mux_loads = []
-    for load, pin in design.loads[bit6]:
-        reached = {end for end, _ in design.endpoints(load)} if not design.master(load).startswith(SEQUENTIAL) else {load}
-        if not reached <= value_registers:
-            raise PatchError(f"read_address[6] feeds {load}, which reaches more than the read mux")
-        mux_loads.append((load, pin))
-    if not mux_loads:
+    # The read mux takes address bit 6 as 0: its loads of the true bit read a tie-low cell, and
+    # those of the register's inverted output a tie-high cell. The chain keeps its own load.
+    def mux_loads(net, inverted):
+        found = []
+        for load, pin in design.loads[net]:
+            if inverted and design.master(load).startswith(INVERTERS):
+                continue
+            if design.master(load).startswith(SEQUENTIAL):
+                reached = {(load, pin)}
+            else:
+                reached = set(design.endpoints(load))
+            if {end for end, _ in reached} <= value_registers:
+                found.append((load, pin))
+            elif not (inverted and all(end_pin == "SI" for _, end_pin in reached)):
+                raise PatchError(f"read_address[6] feeds {load}, which reaches more than the read mux")
+        return found
+
+    true_loads = mux_loads(bit6, False) if bit6 else []
+    inverted_loads = mux_loads(ra[6], True)
+    if not true_loads and not inverted_loads:
         raise PatchError("read_address[6] feeds nothing of the read mux")
-    ignore6 = patch.gate("read_ignore6", "tielo")
-    for load, pin in mux_loads:
-        patch.move(load, pin, ignore6)
+    if true_loads:
+        ignore6 = patch.gate("read_ignore6", "tielo")
+        for load, pin in true_loads:
+            patch.move(load, pin, ignore6)
+    if inverted_loads:
+        ignore6_n = patch.gate("read_ignore6_n", "tiehi")
+        for load, pin in inverted_loads:
+            patch.move(load, pin, ignore6_n)
 
     # counters; the reset nets are the nearest of the tree that stay below M5
     reset_register = design.register("u_cfg.reset_q")
@@ -457,12 +504,22 @@ def build(design, def_path):
     counter_clear(design, patch, "response_overflow", 16, 1, (crossing, selected, low_response), reset_register, reset_high, reset_low)
     counter_clear(design, patch, "run_overflow", 16, 1, (crossing, selected, low_run), reset_register, reset_high, reset_low)
 
-    # REVISION: one AND-OR and one tie cell for each bit
+    # REVISION: one AND-OR and one tie cell for each bit. Where the read mux has no room for a
+    # gate before D, the bit loads its tie through the flip-flop's scan multiplexer, as the
+    # counters' low bits load their events.
     for bit in range(4):
         register = design.register(f"u_cfg.register_value[{bit}]")
         tie = patch.gate(f"revision_tie{bit}", "tiehi" if bit == 0 else "tielo", group=f"revision{bit}")
-        value = patch.gate(f"revision_bit{bit}", "ao21", revision, tie, design.pin_net(register, "D"), group=f"revision{bit}")
-        patch.move(register, "D", value)
+        if not revision_through_scan:
+            value = patch.gate(f"revision_bit{bit}", "ao21", revision, tie, design.pin_net(register, "D"), group=f"revision{bit}")
+            patch.move(register, "D", value)
+            continue
+        enable = design.pin_net(register, "SE")
+        loaded = patch.gate(f"revision_load{bit}", "and2", tie, patch.functional, group=f"revision{bit}")
+        select = patch.gate(f"revision_select{bit}", "or2", enable, revision)
+        scan_in = patch.gate(f"revision_bit{bit}", "ao21", enable, design.pin_net(register, "SI"), loaded)
+        patch.move(register, "SE", select)
+        patch.move(register, "SI", scan_in)
 
     # command decode of the new addresses 0x0062 to 0x0065
     cmd_a = patch.gate("cmd_high_a", "and4", ca[13], ca[12], ca[11], ca[10])
@@ -493,6 +550,11 @@ def build(design, def_path):
            lambda root: patch.gate("kind0", "or2", root, patch.gate("cmd_new_write", "inv", new_write_n)))
     insert(16, lambda root: patch.gate("action0", "ao21", new, write, root),
            lambda root: patch.gate("action0", "oa21", old, is_write, root))
+
+    # taps whose net the events' gates did not read
+    read = {net for gate in patch.gates for net in gate["inputs"].values()}
+    unused = {tap for tap in patch.taps.values() if tap not in read}
+    patch.gates = [gate for gate in patch.gates if gate["output"] not in unused]
     return patch
 
 
@@ -617,6 +679,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--avoid", help="spares that an earlier round of routing could not reach")
+    parser.add_argument("--tapped-address", action="store_true", help="the decode reads the address through cells of its own")
+    parser.add_argument("--revision-through-scan", action="store_true", help="REVISION's bits load through their scan multiplexers")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -625,7 +689,7 @@ def main():
         masters = read_lefs(args.lef)
         design = Design(Netlist(args.netlist, masters), masters, args.def_path)
         design.functions = read_functions(args.liberty)
-        patch = build(design, args.def_path)
+        patch = build(design, args.def_path, args.tapped_address, args.revision_through_scan)
         spares = read_spares(args.spares)
         if args.avoid:
             for name in open(args.avoid).read().split():

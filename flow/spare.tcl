@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_DIR) common.tcl]
 set stage $::env(SPARE_STAGE)
 
 # lines split at single spaces, since database names hold backslashes

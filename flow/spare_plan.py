@@ -120,13 +120,16 @@ parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--slow-liberty", nargs="+", required=True)
 parser.add_argument("--fast-liberty", nargs="+", required=True)
-parser.add_argument("--settings", required=True)
+parser.add_argument("--settings", nargs="+", required=True)
 parser.add_argument("--groups", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
-with open(args.settings, "rb") as settings_file:
-    settings = tomllib.load(settings_file)
+# a later settings file replaces whole tables of an earlier one
+settings = {}
+for path in args.settings:
+    with open(path, "rb") as settings_file:
+        settings.update(tomllib.load(settings_file))
 suffix = settings["suffix"]
 mix = settings["group"]["cells"]
 tie_master = settings["group"]["tie"] + suffix
@@ -189,6 +192,16 @@ for cell in members:
         clusters.append({"cells": []})
     clusters[-1]["cells"].append(cell)
     clusters[-1]["right"] = middle
+# a cluster may split again by y, at the same gap
+if region.get("split_y"):
+    columns, clusters = clusters, []
+    for column in columns:
+        for cell in sorted(column["cells"], key=lambda cell: cell["box"][1] + cell["box"][3]):
+            middle = (cell["box"][1] + cell["box"][3]) / 2
+            if not clusters or clusters[-1]["column"] is not column or middle - clusters[-1]["top"] > region["gap_um"]:
+                clusters.append({"cells": [], "column": column})
+            clusters[-1]["cells"].append(cell)
+            clusters[-1]["top"] = middle
 strays = [cell["name"] for cluster in clusters if len(cluster["cells"]) < region["least_registers"] for cell in cluster["cells"]]
 clusters = [cluster for cluster in clusters if len(cluster["cells"]) >= region["least_registers"]]
 if len(clusters) != len(region["least_groups"]):

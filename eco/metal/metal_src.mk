@@ -11,14 +11,16 @@ $(METAL_BUILD)/src.sum: FORCE
 	@new=$@.new.$$$$; for file in $(METAL_SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
-# release 1.1's patches first, then the revision's, each in name order
+# release 1.1's patches first, then the revision's, each in name order; the description's paths
+# and clocks are set by METAL_DESIGN_SCRIPT, which the speed grade's revision replaces
+METAL_DESIGN_SCRIPT ?= python3 eco/design_paths.py $(METAL_SRC)
 $(METAL_DESIGN): $(METAL_BUILD)/src.sum
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cp -r design.json rtl tb $(METAL_SRC)/
 	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
 	    patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 eco/design_paths.py $(METAL_SRC)
+	$(METAL_DESIGN_SCRIPT)
 
 .PHONY: metal-src
 metal-src: $(METAL_DESIGN)

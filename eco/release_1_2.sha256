@@ -1,0 +1,1 @@
+7b95f416bd4564cd3678bc5a019d97a1fe87c6d28d55bf3735d1629333773f46
