@@ -378,12 +378,13 @@ ci-function: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Every step runs, even after a failure, so that one CI log shows them all. The steps on the
-# RTL, those on release 1.1's layout, those on the speed grade's and those on the spare base and
-# metal revision run side by side, after the patched sources are in place.
+# RTL, those on release 1.1's layout, those on the speed grade's with its spare base and
+# revision, and those on the 1.2 GHz spare base and revision run side by side, after the patched
+# sources are in place.
 CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad \
-    metal-base-answer metal-base-answer-bad
+    metal-base-answer metal-base-answer-bad backpressure backpressure-bad
 CI_LAYOUT_STEPS = eco-ci-flow
-CI_FAST_STEPS = fast-ci-flow
+CI_FAST_STEPS = fast-ci-flow fast-metal-ci-flow
 CI_METAL_STEPS = metal-ci-flow
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS) $(CI_METAL_STEPS)
 .PHONY: ci
@@ -413,3 +414,4 @@ include fast/fast.mk
 include flow/metal.mk
 include flow/spare.mk
 include flow/fast_spare.mk
+include tb/backpressure/backpressure.mk

@@ -395,7 +395,10 @@ The guarantee is therefore 5,400 cycles, or 4.5 us, in total within that
 window, with ``bm_ready`` high otherwise. In a simulation of the four units
 with a window of 6,072 cycles, full run memories of both tracks and
 ``bm_ready`` low from the track change on, 5,500 cycles gave no skip and 5,600
-cycles skipped the new track's first codeword.
+cycles skipped the new track's first codeword. ``make backpressure`` runs the
+whole block with the longest merge and a full response queue: 5,561 cycles
+gave no skip at 1.2 GHz and 6,245 at 1.333 GHz (Verification, Back-pressure
+guarantee).
 
 Ports between the units
 -----------------------

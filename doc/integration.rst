@@ -454,10 +454,16 @@ without forming a loop. A record is taken in every cycle in which both are 1,
 and a record that is not taken is held. While ``bm_ready`` is low, records and
 responses wait. The buffer manager may hold ``bm_ready`` low for up to 5,400
 cycles (4.5 us) within the 6,000 cycles after a track ends without any
-codeword being skipped, as Interface states. A longer stall loses nothing
-silently. Codewords whose runs cannot be stored are reported in SKIP records,
-and packets that find the response queue full are counted in
-``RESPONSE_OVERFLOW``.
+codeword being skipped, as Interface states. In simulation of the RTL with
+full run memories and a full response queue (``make backpressure``), the
+longest stall without a skip was 5,561 cycles at 1.2 GHz and 6,245 at
+1.333 GHz. Up to about 80,000 cycles, a longer stall loses nothing silently:
+codewords whose runs cannot be stored are reported in SKIP records and counted
+in ``SKIPPED``, and packets that find the response queue full are counted in
+``RESPONSE_OVERFLOW``. Beyond that, runs by hand at 1.2 GHz on one-sector
+tracks lost a codeword's descriptor at 84,000 cycles, which ``SKIPPED``
+counted and no SKIP record named, and at 100,000 cycles two tracks sent no
+record. The buffer manager must not stall that long.
 
 Resets
 ------

@@ -213,7 +213,9 @@ rate and with at most 8 pending responses. Longer stalls are absorbed in this
 order: the merger keeps the finished track's run memory, the next track waits
 for a free memory, and a codeword whose runs cannot be stored is skipped. Its
 statistics and histogram update still count, and it counts in ``DECODED`` and
-in ``SKIPPED``.
+in ``SKIPPED``. A stall longer than about 80,000 cycles can also fill the
+descriptor queue: a codeword that finds it full is counted in ``SKIPPED`` but
+named in no SKIP record.
 
 Configuration
 -------------

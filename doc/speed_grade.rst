@@ -219,7 +219,9 @@ is 6,827 cycles, the copy loses at most 29 cycles, and the window is at least
 queue and latency, the longest low time is 6,189 cycles. The grade keeps the
 guarantee of 5,400 cycles, which is 4.05 us at 1.333 GHz; a buffer manager
 built to 4.5 us holds ``bm_ready`` low for 6,000 cycles, which is still inside
-the derived 6,189. As at 1.2 GHz, the guarantee is derived and not tested.
+the derived 6,189. ``make backpressure`` runs the guarantee at both clock
+periods: the longest stall without a skip was 5,561 cycles at 1.2 GHz and
+6,245 at 1.333 GHz (Verification, Back-pressure guarantee).
 
 Power and IR drop
 -----------------

@@ -888,8 +888,10 @@ during the test skipped.
 
 The interface leaves open whether a partial codeword dropped by a
 read-channel reset is reported as skipped, and the bench accepts both. The
-5,400 cycles for which ``bm_ready`` may stay low without a skip are not
-tested.
+5,400 cycles for which ``bm_ready`` may stay low without a skip are tested by
+``make backpressure`` on the RTL at both grades' clock periods, outside the
+sign-off runs. It measured 161 cycles of margin at 0.8333 ns and 845 at
+0.75 ns (Back-pressure guarantee, under Release 1.2).
 
 A histogram bin saturates at 65,535, which takes 65,535 codewords of one
 wedge, about 335 ms of input at full rate. ``test=saturation`` therefore
@@ -989,6 +991,104 @@ The survivors are those of release 1.0 and 1.1, for the reasons given under
 Mutants, since the RTL is the same. A test at the ports that sees them was
 not found, and the sign-off bench may not reach inside the design, so they
 stay open.
+
+Back-pressure guarantee
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades implement release 1.1's RTL, so ``make backpressure`` runs it
+with release 1.1's bench at 0.8333 ns and at 0.75 ns in the four-state
+simulator. A module compiled as a second top beside the bench
+(``tb/backpressure/mds_tb_stall.sv``) drives ``bm_ready`` and times the stall
+from the run detector and the merger. Because it reaches inside the design,
+the runs stay on the RTL and out of the sign-off bench.
+
+The case is written with the reference model by
+``tb/backpressure/stall_cases.py`` into ``build/backpressure/cases``. It
+holds three tracks of four sectors each, sent back to back at full input
+rate. Every codeword is received at 2.5 dB, except that its 32 odd segments
+below segment 64 are received at -2 dB. At RUN_THRESHOLD 150 and PAD 0 each
+codeword gives exactly 32 runs of one segment, so both run memories are full
+with 256 runs, and every run of the second track is joined with a run of the
+first. This is the longest merge of the derivation (Grading, Back-pressure).
+Eight register reads between the second and the third track wait for the
+second track's last codeword, so the response queue is full when the stall
+begins.
+
+``bm_ready`` falls when the statistics of the second track's last codeword
+complete, which releases the eight reads, and rises 5,400 cycles after the
+end of that track has reached the merger, 7 cycles after the fall. This is
+the placement of the derivation: the merger can pass only three records into
+the link register and its queue, and the eight responses are interleaved
+with the regions once ``bm_ready`` rises.
+
+=============  ================================================================================
+Sequence       Checks
+=============  ================================================================================
+guarantee      Every record and response as in the model's files (``BENCH PASS``), no SKIP
+               record, SKIPPED and RESPONSE_OVERFLOW read 0. The run prints the margin between
+               the release of the first track's run memory and the counts of the third track's
+               first codeword at the run detector. A stall of 5,400 cycles plus the margin must
+               then pass as well, and one a cycle longer must skip that codeword.
+long           A stall of 21,600 cycles, four times the guarantee. A first run collects the SKIP
+               records. The model replays the case with those codewords skipped at the run
+               detector, that is decoded and counted but not graded, and a second run must match
+               the replay record for record and repeat the SKIP records. The register dump
+               after END_OF_SCAN holds SKIPPED, DECODED_LOW and the wedge's histogram bins.
+=============  ================================================================================
+
+``make backpressure`` gave the figures below in 27 s.
+
+================================================  ==========  ==========
+Figure                                            0.8333 ns   0.75 ns
+================================================  ==========  ==========
+guarantee sequence                                BENCH PASS  BENCH PASS
+SKIP records, SKIPPED, RESPONSE_OVERFLOW          0, 0, 0     0, 0, 0
+track end to the new track's first codeword       6,077       6,761
+track end to the release of the run memory        5,916       5,916
+margin                                            161         845
+longest stall after the track end without a skip  5,561       6,245
+long sequence                                     BENCH PASS  BENCH PASS
+codewords skipped in the long sequence            3           3
+================================================  ==========  ==========
+
+Figures are in cycles of the clock period. The longest stalls lie above the
+5,503 and 6,189 cycles derived in Grading and in Speed grade. In the long
+sequence one SKIP record names the third track's first three codewords,
+SKIPPED reads 3 and DECODED_LOW 24.
+
+``make backpressure-bad`` runs each sequence at 0.8333 ns on a copy of one
+RTL file with a fault (``tb/backpressure/*.patch``) and passes only when the
+sequence fails with the message below.
+
+===========================================  ==========  ===================================================
+Fault                                        Sequence    First failure printed
+===========================================  ==========  ===================================================
+the merger takes two cycles for each step    guarantee   mismatch: got SKIP cylinder a02 head 2 first 13824
+                                                         count 1
+the run detector drops a codeword that       long        mismatch: got TRACK cylinder a02 head 2 runs 160,
+finds both memories held, without a trace                expected TRACK ... runs 256
+the run detector reports that codeword but   long        mismatch: got RESPONSE ... address 0022 data 0000,
+does not count it                                        expected ... data 0003
+===========================================  ==========  ===================================================
+
+Each run sees one phase between ``clk`` and ``rc_clk`` at the stall. At
+another phase the copy of the new track's first codeword can lose up to 32
+cycles to input writes, so the margin can be up to 32 cycles smaller. A sweep
+by hand, outside the repository, moved the start of a stall of 5,400 cycles in
+all from 7 cycles before the track end to 200 cycles after it. The smallest
+margin, 157 cycles at 0.8333 ns and 841 at 0.75 ns, came with starts 9 to 17
+cycles after the track end, 4 cycles below the placement that the sequence
+uses.
+
+The long sequence spans one track change, so only the second step of the
+order in Grading, Back-pressure is reached. By hand, with one-sector tracks
+at 0.8333 ns and ``bm_ready`` low from a track end, stalls of up to 80,000
+cycles put every skipped codeword into a SKIP record. At 84,000 cycles the
+descriptor of one codeword found the descriptor queue full and was lost.
+SKIPPED counted it, 13 against 12 codewords in SKIP records, but no record
+names it, and its track's TRACK record lists only the other codeword's runs.
+At 100,000 cycles two whole tracks sent no record at all. Such a loss is
+counted but not located.
 
 Metal revision 1
 ----------------
