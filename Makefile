@@ -318,52 +318,56 @@ $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 bench: macro-libs eco-src
 	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# The sign-off command on the layouts of release 1.1, the speed grade, the spare base and metal
-# revision 1, each in both modes, the project's own checks of what the command does not
-# measure, and the hand-off sets. Release 1.0 is not signed off again: its routed DEF is rebuilt
-# and compared with the released one's checksum (eco/release_1_0.sha256) before release 1.1's
-# ECO reads it, and its SIGNOFF PASS stands in runs 017 and 022. The functional runs hold the
-# release bars, under which nothing may be open. Two lines run side by side, the first with at
-# most one whole sign-off run at a time, the second with the layouts, views, checks, the shift
-# power and drop runs and the hand-off sets that the next whole run or set needs. Views and
-# chain descriptions come before a run, because the command compares the committed copies.
+# The sign-off command on the four layouts that ship, each in both modes: the 1.2 GHz product's
+# spare base and metal revision 1 and the speed grade's. Releases 1.0, 1.1 and 1.2 are built as
+# their starts and compared with their committed checksums (eco/release_1_*.sha256) before the
+# next stage reads them; they are not signed off again, and their SIGNOFF PASS stands in runs
+# 017 and 022 (1.0), 022 and 038 (1.1), and 027, 028 and 038 (1.2). The functional runs hold the
+# release bars, under which nothing may be open. The two products' layouts are built side by
+# side, then each pair of sign-off runs goes side by side at SIGNOFF_PAIR_THREADS each, beside a
+# line of the project's own checks, the mask checks, the shift power and drop runs and the
+# hand-off sets.
 SIGNOFF_LOGS = build/signoff-logs
-signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
-    2>&1 | tee $(SIGNOFF_LOGS)/$(2).log
+SIGNOFF_PAIR_THREADS ?= 4
+signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_PAIR_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
+    > $(SIGNOFF_LOGS)/$(2).log 2>&1
 shift_run = signoff run signoff/$(1).toml -j 4 --only power,ir --out build/signoff/$(2) || touch $(SIGNOFF_LOGS)/$(2).failed
 step = $(1) || touch $(SIGNOFF_LOGS)/$(2).failed
-signoff: finish macro-libs
+signoff: macro-libs
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
 	( $(call step,$(MAKE) --no-print-directory check-floorplan,check-floorplan); \
-	  $(call step,$(MAKE) --no-print-directory eco-layout eco-frozen,eco-layout); \
-	  $(call step,$(ECO_MAKE) views $(ECO_BUILD)/scan/mds_scan_chains.txt,eco-views) ) > $(SIGNOFF_LOGS)/layouts.log 2>&1
-	$(call signoff_run,mds_eco,mds-eco) & \
-	( $(call step,$(MAKE) --no-print-directory eco-checks,eco-checks); \
-	  $(call step,$(MAKE) --no-print-directory fast-layout fast-views,fast-layout); \
-	  $(call step,$(MAKE) --no-print-directory fast-checks,fast-checks); \
+	  $(call step,$(MAKE) --no-print-directory finish,release-1.0-layout); \
+	  $(call step,$(MAKE) --no-print-directory eco-layout eco-frozen,release-1.1-layout); \
 	  $(call step,$(MAKE) --no-print-directory spare-layout,spare-layout); \
-	  $(call step,$(MAKE) --no-print-directory spare-checks,spare-checks) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
-	wait
-	$(call signoff_run,mds_fast,mds-fast) & \
-	( $(call step,$(MAKE) --no-print-directory metal-layout metal-synth,metal-layout); \
-	  $(call step,$(MAKE) --no-print-directory metal-checks,metal-checks); \
-	  $(call step,$(MAKE) --no-print-directory check-masks check-masks-bad,check-masks); \
-	  $(call shift_run,mds_eco_shift,mds-eco-shift); \
-	  $(call step,$(ECO_MAKE) handoff,eco-handoff); \
-	  $(call step,$(ECO_MAKE) check-handoff,eco-check-handoff) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
+	  $(call step,$(MAKE) --no-print-directory metal-layout metal-synth,metal-layout) ) > $(SIGNOFF_LOGS)/layouts.log 2>&1 & \
+	( $(call step,$(MAKE) --no-print-directory fast-layout,release-1.2-layout); \
+	  $(call step,$(MAKE) --no-print-directory fast-spare-layout,fast-spare-layout); \
+	  $(call step,$(MAKE) --no-print-directory fast-metal-layout fast-metal-synth,fast-metal-layout) ) > $(SIGNOFF_LOGS)/fast-layouts.log 2>&1; \
 	wait
 	$(call signoff_run,mds_spare,mds-spare) & \
-	( $(call shift_run,mds_fast_shift,mds-fast-shift); \
-	  $(call step,$(MAKE) --no-print-directory fast-handoff,fast-handoff); \
-	  $(call shift_run,mds_spare_shift,mds-spare-shift) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
+	$(call signoff_run,mds_fast_spare,mds-fast-spare) & \
+	( $(call step,$(MAKE) --no-print-directory spare-checks,spare-checks); \
+	  $(call step,$(MAKE) --no-print-directory fast-spare-checks,fast-spare-checks); \
+	  $(call step,$(MAKE) --no-print-directory check-masks check-masks-bad,check-masks); \
+	  $(call step,$(MAKE) --no-print-directory fast-check-masks fast-check-masks-bad,fast-check-masks) ) > $(SIGNOFF_LOGS)/checks.log 2>&1; \
 	wait
 	$(call signoff_run,mds_metal,mds-metal) & \
-	( $(call step,$(MAKE) --no-print-directory spare-handoff,spare-handoff); \
-	  $(call shift_run,mds_metal_shift,mds-metal-shift) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1; \
+	$(call signoff_run,mds_fast_metal,mds-fast-metal) & \
+	( $(call step,$(MAKE) --no-print-directory metal-checks,metal-checks); \
+	  $(call step,$(MAKE) --no-print-directory fast-metal-checks,fast-metal-checks); \
+	  $(call shift_run,mds_spare_shift,mds-spare-shift); \
+	  $(call shift_run,mds_fast_spare_shift,mds-fast-spare-shift); \
+	  $(call step,$(MAKE) --no-print-directory spare-handoff,spare-handoff); \
+	  $(call step,$(MAKE) --no-print-directory fast-spare-handoff,fast-spare-handoff) ) >> $(SIGNOFF_LOGS)/checks.log 2>&1; \
 	wait
-	( $(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) ) >> $(SIGNOFF_LOGS)/layouts.log 2>&1
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/layouts.log || true
-	grep -h '^check: FAIL' $(SIGNOFF_LOGS)/layouts.log || true
+	( $(call shift_run,mds_metal_shift,mds-metal-shift); \
+	  $(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) ) >> $(SIGNOFF_LOGS)/checks.log 2>&1 & \
+	( $(call shift_run,mds_fast_metal_shift,mds-fast-metal-shift); \
+	  $(call step,$(MAKE) --no-print-directory fast-metal-handoff,fast-metal-handoff) ) > $(SIGNOFF_LOGS)/fast-handoff.log 2>&1; \
+	wait
+	@cat $(SIGNOFF_LOGS)/mds-*.log $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/fast-handoff.log | grep -h '^SIGNOFF' || true
+	@grep -h '^eco-start\|^spare-start' $(SIGNOFF_LOGS)/layouts.log $(SIGNOFF_LOGS)/fast-layouts.log | sort -u || true
+	@grep -h '^check: FAIL\|^handoff:' $(SIGNOFF_LOGS)/*.log || true
 	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
