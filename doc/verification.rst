@@ -1175,9 +1175,9 @@ read. No sign-off run uses it, since the command takes at most twelve bench
 runs; ``make metal-base-answer`` runs the three sequences so in the simulator
 on release 1.1's sources with the revision's bench patch alone, and passes on
 ``BENCH PASS`` with all eight first-cycle reads (four addresses after each of
-the two resets) answered. The spare base keeps release 1.1's function (its
-equivalence with release 1.1's RTL is part of its sign-off), so this RTL run
-stands for the base. ``make metal-base-answer-bad`` runs the same on the
+the two resets) answered, at 0.8333 ns and at 0.75 ns. Both grades' spare
+bases keep release 1.1's function (their equivalence with release 1.1's RTL is
+part of their sign-off), so this RTL run stands for both bases. ``make metal-base-answer-bad`` runs the same on the
 revision's sources and must fail at the ``REVISION`` read
 (``mismatch: got RESPONSE kind 1 tag 1 address 0065 data 0001 ...,
 expected RESPONSE kind 3 ...``). CI runs both.

@@ -37,7 +37,8 @@ BASE_ANSWER_DESIGN = $(BASE_ANSWER_SRC)/design.json
 BASE_ANSWER_PATCHES = $(ECO_PATCHES) $(filter %/tb.patch,$(METAL_PATCHES))
 BASE_ANSWER_ARGS = +test=revolutions \
     +case=clearing_reads,loss_counters,new_addresses_after_reset:rst_n,new_addresses_after_reset:rc_rst_n \
-    +revision=0 +period_ns=0.8333
+    +revision=0
+BASE_ANSWER_PERIODS = 0.8333 0.75
 
 $(BASE_ANSWER_DESIGN): $(METAL_BUILD)/src.sum
 	rm -rf $(BASE_ANSWER_SRC) && mkdir -p $(BASE_ANSWER_SRC)
@@ -47,21 +48,25 @@ $(BASE_ANSWER_DESIGN): $(METAL_BUILD)/src.sum
 	done
 	python3 eco/design_paths.py $(BASE_ANSWER_SRC)
 
-# $(1): the design description whose RTL runs, $(2): the log
+# $(1): the design description whose RTL runs, $(2): the log, $(3): the clock period
 base_answer_run = $(XSIM_RUN) --top mds_tb $$($(ECO_LIST) $(1) files) $(MACRO_MODELS) $(XSIM_CELL_MODELS) \
-    $$($(ECO_LIST) $(BASE_ANSWER_DESIGN) bench) $(BASE_ANSWER_ARGS) > $(2) 2>&1
+    $$($(ECO_LIST) $(BASE_ANSWER_DESIGN) bench) $(BASE_ANSWER_ARGS) +period_ns=$(3) > $(2) 2>&1
 
+# both grades' bases, at each grade's clock period
 .PHONY: metal-base-answer metal-base-answer-bad
 metal-base-answer: $(BASE_ANSWER_DESIGN)
-	$(call base_answer_run,$(BASE_ANSWER_DESIGN),$(BASE_ANSWER)/base.log) || { tail $(BASE_ANSWER)/base.log; exit 1; }
-	@if grep -q 'BENCH FAIL' $(BASE_ANSWER)/base.log || ! tail -n 20 $(BASE_ANSWER)/base.log | grep -qx 'BENCH PASS'; then \
-	    tail $(BASE_ANSWER)/base.log; echo "metal-base-answer: FAIL, no BENCH PASS on release 1.1's RTL"; exit 1; fi
-	@test $$(grep -c 'read 0 in the first cycle after r' $(BASE_ANSWER)/base.log) -eq 8 \
-	    || { echo "metal-base-answer: FAIL, not all eight first-cycle reads (four addresses, two resets) were answered"; exit 1; }
-	@echo "metal-base-answer: the base's RTL answers the four new addresses as unassigned ones"
+	@for period in $(BASE_ANSWER_PERIODS); do \
+	    log=$(BASE_ANSWER)/base_$$period.log; \
+	    $(call base_answer_run,$(BASE_ANSWER_DESIGN),$$log,$$period) || { tail $$log; exit 1; }; \
+	    if grep -q 'BENCH FAIL' $$log || ! tail -n 20 $$log | grep -qx 'BENCH PASS'; then \
+	        tail $$log; echo "metal-base-answer: FAIL at $$period ns, no BENCH PASS on release 1.1's RTL"; exit 1; fi; \
+	    test $$(grep -c 'read 0 in the first cycle after r' $$log) -eq 8 \
+	        || { echo "metal-base-answer: FAIL at $$period ns, not all eight first-cycle reads (four addresses, two resets) were answered"; exit 1; }; \
+	    echo "metal-base-answer: at $$period ns the base's RTL answers the four new addresses as unassigned ones"; \
+	done
 
 metal-base-answer-bad: $(BASE_ANSWER_DESIGN) $(METAL_DESIGN)
-	$(call base_answer_run,$(METAL_DESIGN),$(BASE_ANSWER)/bad.log) || true
+	$(call base_answer_run,$(METAL_DESIGN),$(BASE_ANSWER)/bad.log,0.8333) || true
 	@grep -q 'BENCH FAIL mismatch: .*address 0065 data 0001.*\[REVISION\]' $(BASE_ANSWER)/bad.log \
 	    || { tail $(BASE_ANSWER)/bad.log; echo "metal-base-answer-bad: FAIL, the revision's RTL was not caught"; exit 1; }
 	@if tail -n 20 $(BASE_ANSWER)/bad.log | grep -qx 'BENCH PASS'; then echo "metal-base-answer-bad: FAIL, BENCH PASS"; exit 1; fi
