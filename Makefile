@@ -135,6 +135,11 @@ picture-congestion: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/congestion_full.png -rd target=doc/congestion.png -rd width=$(PICTURE_WIDTH)
 
+# the README's small copy of metal revision 1's picture, in a palette of 256 colours
+.PHONY: readme-picture
+readme-picture:
+	$(GDS_RUN) flow/picture_scale.py -rd source=doc/layout_metal.png -rd target=doc/layout_small.png -rd width=320 -rd palette=1
+
 # the IR maps of the last sign-off runs of both modes, for the documents
 .PHONY: ir-pictures
 ir-pictures:
