@@ -11,7 +11,11 @@ FAST_METAL_DESIGN = $(FAST_METAL_SRC)/design.json
 FAST_SPARE_VARS = FLOW_DIR=$(FAST_FLOW_DIR) SPARE_BUILD=$(FAST_SPARE_BUILD) SPARE_START=$(FAST_BUILD)/6_final.odb \
     SPARE_START_SUM=eco/release_1_2.sha256 SPARE_SETTINGS="flow/spares.toml flow/spares_fast.toml"
 FAST_METAL_VARS = $(FAST_SPARE_VARS) METAL_BUILD=$(FAST_METAL_BUILD) METAL_PATCH_OPTIONS="--tapped-address --revision-through-scan" \
+    METAL_MASKS="$(FAST_METAL_MASKS)" \
     METAL_DESIGN_SCRIPT="python3 fast/design_fast.py $(FAST_METAL_SRC) $(FAST_FLOW_DIR)/constraints/mds_func.sdc"
+
+# the masks that the speed grade's revision remakes (run 041), which its mask check holds it to
+FAST_METAL_MASKS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 
 .PHONY: fast-spare-layout fast-spare-plan fast-metal-src fast-metal-layout fast-metal-synth fast-check-masks fast-check-masks-bad
 

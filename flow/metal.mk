@@ -89,7 +89,7 @@ $(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.odb
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(METAL_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(METAL_LOGS)/6_gds.log
 
 # the final layout timed in each sign-off mode on extracted wires
-$(METAL_BUILD)/metal_timing_%.txt: $(METAL_BUILD)/6_final.odb flow/metal.tcl flow/constraints/mds_%.sdc
+$(METAL_BUILD)/metal_timing_%.txt: $(METAL_BUILD)/6_final.odb flow/metal.tcl $(FLOW_DIR)/constraints/mds_%.sdc
 	METAL_STAGE=mode METAL_MODE=$* $(METAL_RUN) 2>&1 | tee $(METAL_LOGS)/metal_timing_$*.log
 
 # what the revision changed against the base: nets, layers and lengths of the new wiring, and

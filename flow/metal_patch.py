@@ -653,7 +653,10 @@ def map_spares(design, patch, spares):
     used = {}
     for name in choice.values():
         used[spares[name]["group"]] = used.get(spares[name]["group"], 0) + 1
-    order = sorted((gate for gate in patch.gates if gate["name"] not in choice), key=lambda gate: -len(fixed[gate["name"]]))
+    # Taps of the change's own go first, so that the cap has not yet filled the groups beside
+    # their registers.
+    order = sorted((gate for gate in patch.gates if gate["name"] not in choice),
+                   key=lambda gate: (not (patch.tapped and gate["near_input"]), -len(fixed[gate["name"]])))
     for gate in order:
         at = place.get(gate["name"])
         options = [(distance(spare["at"], at) if at else 0.0, name) for name, spare in free.items()
