@@ -690,3 +690,110 @@ release 1.1 within 1.2 ps. Findings M1 to M14 follow.
      - The final mapping (59 spares) is the one in the plan, argued and
        proved again by equivalence.
      - ``mds-metal`` equiv and rtl (run 035)
+
+Release 1.4: the speed grade's spares and metal revision 1
+----------------------------------------------------------
+
+The speed grade's spare plan and revision 1 mapping (Metal-only changes, The
+speed grade) were reviewed by a reviewer with no part in them, who got the
+requirements, the specification documents and the plan, with the spare base
+and the revision of run 041 to work cases on. The reviewer checked every gate's
+kind, inputs and polarity against the RTL patch and the speed grade's netlist,
+the 77 spares and 93 moved pins against the map and the need table, the chains
+in shift mode, hold on the new SI paths, and the plan's area, reach and region
+figures, and found them right. The reviewer's own runs (equivalence of the
+revision's netlist with the patched RTL, the shift simulation of all 24 chains,
+the mask check held to 11 masks, timing of the base and the revision) passed;
+they are not the project's runs, which the last column names. Findings F1 to
+F12 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The new paths' setup (+103.5 ps) counts paths through the spares only.
+       The event gates' loads on ``stats_skipped`` cost the carry chain of
+       ``SKIPPED`` 31.5 to 37.8 ps (+72.9 to +41.4 ps).
+     - minor
+     - The plan gives the setup of every endpoint whose cone the change loads
+       against the base's (``SKIPPED`` +43.4 ps against +72.9 in the final
+       mapping), beside the new paths and the whole layout.
+     - run 042; ``mds-fast-metal`` slack
+   * - F2
+     - The taps stood 12 to 16 um from their registers although free buffers
+       lay 4 to 6 um away: one-input gates were mapped last, after the
+       six-cell share had filled the groups beside the registers.
+     - minor
+     - Taps are mapped first in the speed grade's mapping; they now stand 4.5
+       to 11.5 um from their pins' centre, and the new paths rose to
+       +134.7 ps.
+     - run 042, the metal map
+   * - F3
+     - The reason given for REVISION through the scan multiplexer was wrong:
+       the read mux (+66.5 ps) is not the unit's slowest path.
+     - note
+     - Restated with the figures of run 040 and the final +63.3 ps.
+     - the plan
+   * - F4
+     - The region rule changes in three ways, not two: a part needs five
+       registers, which leaves the four BIST bits out.
+     - minor
+     - Stated.
+     - the plan report (run 041)
+   * - F5
+     - Runs 039 to 041 had no records, and the release notes no section for
+       the speed grade's revision.
+     - minor
+     - Runs 039 to 042 are recorded; the release notes give the sign-off
+       figures of release 1.4.
+     - ``runs/``, the release notes
+   * - F6
+     - The revision had no project equivalence, bench, shift simulation or
+       sign-off, and ``cells_added`` was expected to count its five
+       connected free tie cells as in run 038.
+     - minor
+     - ``make fast-metal-checks`` and the ``mds-fast-metal`` sign-offs run;
+       the command's count stands under the widened 'tool:' row if it fails.
+     - ``mds-fast-metal`` equiv, bench, gatesim and goals; ``make
+       fast-metal-checks``
+   * - F7
+     - The speed grade's mask check allowed 13 masks, so a revision that
+       remade M7 would pass.
+     - minor
+     - ``make fast-check-masks`` holds it to the 11 masks of run 041.
+     - ``make fast-check-masks``
+   * - F8
+     - ``scan_enable_low`` (73 um, eight loads) is constant in both modes, so
+       nothing times its slew; with ``scan_en`` free it reaches 219.9 ps at
+       SS, the block's worst, against 320 ps.
+     - note
+     - Stated in the plan, with the rule for a later change.
+     - the plan
+   * - F9
+     - The metal stage's timing depended on the 1.2 GHz constraints, so an
+       edit of the speed grade's did not retime its revision.
+     - minor
+     - The timing step depends on the constraints of its flow folder.
+     - ``flow/metal.mk``
+   * - F10
+     - The spare flip-flop rule gave the 1.2 GHz chains only.
+     - note
+     - The speed grade's figures (743 and 744, room for 14 and 13) are added.
+     - the plan
+   * - F11
+     - The shift setup of the new paths was not quoted.
+     - note
+     - Quoted (+3,422.5 ps in the final mapping).
+     - run 042
+   * - F12
+     - Four spares come from a group just outside the region, and the tie
+       nets of REVISION run to AND gates in other groups.
+     - note
+     - None; the plan says where the tie nets run.
+     - the plan

@@ -56,8 +56,20 @@ them, as ``make check-masks`` finds them from the two GDS files. The low bits
 of its three loss counters take their clear through the scan multiplexer of
 their flip-flops, so in shift the chains behave as before.
 
-The 1.333 GHz speed grade of release 1.2 holds no spare cells. It keeps
-release 1.1's register map, and any change of it needs a full mask set.
+Release 1.4: the speed grade's base layers and metal revision
+-------------------------------------------------------------
+
+Release 1.4 does the same for the 1.333 GHz speed grade. Its base layers are
+release 1.2's layout with 2,806 spare cells in 122 groups, and its metal
+revision 1 makes the same change of the configuration unit with 77 of them.
+For the chip both are release 1.2's block: outline, pins, pin order, power
+grid and bumps are release 1.2's, the abstracts of both equal release 1.2's
+(``make fast-spare-handoff`` and ``make fast-metal-handoff`` check them), and
+the scan chains keep release 1.2's 24 chains of 743 to 744 flip-flops and
+their order (``fast/views/mds_scan_chains.txt``). The revision remakes the
+masks of M1 to M6 and V1 to V5, which its ``masks.txt`` lists. Both grades
+now carry spares, and firmware sees the same revisions on both (Revisions,
+under Firmware).
 
 Speed grades
 ------------
@@ -84,7 +96,7 @@ chip sees of the block's outline, and differ in what follows from the layout.
      - the same
    * - scan protocol, phase groups, chain ports
      - 24 chains of 741 to 749 flip-flops
-     - the same protocol, 24 chains of 741 to 742 flip-flops with their own
+     - the same protocol, 24 chains of 743 to 744 flip-flops with their own
        order (``fast/views/mds_scan_chains.txt``)
    * - timing models, SDC, netlists, SPEF
      - ``views/`` and the release 1.1 hand-off set
@@ -667,9 +679,10 @@ block is verified at 64 lanes only.
 Revisions
 ~~~~~~~~~
 
-The 1.2 GHz block of release 1.3 is built as base layers with spare cells and
-release 1.1's function, and as metal revision 1 of those base layers, which
-changes the configuration unit only. Metal revision 1 maps the clearing reads
+Each grade is built as base layers with spare cells and the function of
+release 1.1, and as metal revision 1 of those base layers, which changes the
+configuration unit only: the 1.2 GHz block in release 1.3 and the 1.333 GHz
+speed grade in release 1.4. Metal revision 1 maps the clearing reads
 ``SKIPPED_CLEAR``, ``RESPONSE_OVERFLOW_CLEAR`` and ``RUN_OVERFLOW_CLEAR``
 (0x0062 to 0x0064) and ``REVISION`` (0x0065), which Interface specifies.
 Nothing else that the chip or firmware sees differs between the revisions.
@@ -681,11 +694,11 @@ Nothing else that the chip or firmware sees differs between the revisions.
    * - Layout
      - ``REVISION`` read
      - Loss counters restart at
-   * - base layers of release 1.3, release 1.1, and the 1.333 GHz speed grade
-       of release 1.2
+   * - base layers of either grade (releases 1.3 and 1.4), release 1.1, and
+       release 1.2
      - kind 3 (not mapped), data 0
      - a core reset
-   * - metal revision 1 of release 1.3
+   * - metal revision 1 of either grade (releases 1.3 and 1.4)
      - kind 1, data 1
      - a core reset, and each counter at its clearing read
 
@@ -699,8 +712,11 @@ the base layers a clearing read is answered as not mapped and changes nothing,
 so firmware that reads the plain addresses 0x0022 to 0x0024 works on every
 layout.
 
-The speed grade has no spare cells, so no metal revision can be made of it
-without a full mask set, and it keeps release 1.1's register map.
+Firmware tells a base from revision 1 by the answer to a ``REVISION`` read
+(0x0065): not mapped on a base, 1 on revision 1, on either grade. The four new
+addresses answer as not mapped on both bases, at once after each reset too
+(``make metal-base-answer``). No register tells the two grades apart, since
+they share the RTL.
 
 Test
 ----

@@ -6,10 +6,13 @@ base layers are release 1.1's routed layout with spare cells added in free
 sites, and nothing else changed. Metal revision 1 then changes the function of
 the configuration unit on that base with spare cells and the lower metal
 layers only, so that the masks below M1 and from V4 up are those of the base.
-The speed grade of release 1.2 keeps its layout without spare cells.
+Release 1.4 takes the 1.333 GHz speed grade of release 1.2 through the same
+two stages, so both products carry spares and the same metal revision.
 
-Both stages take their start database as a make variable (``SPARE_START`` and
-``METAL_START``), so that they can later serve the speed grade.
+Both stages take their start database and flow folder as make variables
+(``SPARE_START``, ``METAL_START`` and ``FLOW_DIR``). The speed grade's stages
+run with its own constraints in ``build/fast_spare`` and ``build/fast_metal``
+(``flow/fast_spare.mk``).
 
 ==================  ================================  =====================================
 Layout              Start                             Scripts
@@ -317,3 +320,141 @@ gates of the bits lie in four groups, each of which keeps a free tie cell of
 the other value beside the one used, and the tie nets are routed on M2 and M3
 alone, so a later revision flips a bit by moving one connection between two
 neighbouring tie cells on M1 to M3.
+
+The speed grade
+---------------
+
+The speed grade's base layers are release 1.2's routed layout with spare
+cells, planned by the rules above from its own netlist and placement. Its
+metal revision 1 maps the same change (release 1.3's revision patches) onto
+those spares. Release 1.2's layout differs from release 1.1's in one way that
+matters here: the configuration unit's registers and the parser's command
+registers stand in one cluster, x 250 to 280 um and y 50 to 115 um, at the east
+end of the band, with four BIST counter bits apart near the top edge. Every
+register that the change reads lies in that cluster, so no signal crosses the
+band.
+
+Spare plan
+~~~~~~~~~~
+
+The group mix is kept: the speed grade's revision uses no kind that the mix
+lacks, and BUF, of which a group holds one, is the kind that binds. The
+region rule changes in three ways (``flow/spares_fast.toml``, which replaces
+the region and need tables of ``flow/spares.toml``). The cluster is split again
+by y at the same 50 um gap, a part needs five registers instead of four, so the
+four BIST bits are left out, and the region takes 19 groups instead of twice the
+need. The change's gates meet 83 ps less period than in the 1.2 GHz product,
+and with 14 groups in a region that ran up to the top edge they stood 20 to
+38 um from their pins' centre and failed setup by 74.9 ps (runs 039 and 040).
+19 groups are as many as the area allows: one more gives 2.006%.
+
+=============================================  ==========================================
+Item                                           Speed grade's spare base
+=============================================  ==========================================
+groups                                         122: 96 over the logic, 12 more in the
+                                               configuration unit's region, 14 for reach
+spare cells                                    2,806 (23 a group)
+spare area                                     257.9 um2, 1.99% of release 1.2's 12,963.7
+                                               um2 of standard cells (target 1% to 2%)
+farthest standard cell from a group            28.5 um (target at most 30 um), mean 6.8 um
+largest move of a spare from its group centre  3.6 um, mean 0.9 um
+configuration region                           x 249.2 to 283.8 um, y 51.2 to 116.2 um,
+                                               19 groups
+=============================================  ==========================================
+
+==========  ============  =====  ======  =====
+Unit        Cells         Share  Groups  Share
+==========  ============  =====  ======  =====
+decoder     54,132        64.6%  69      56.6%
+statistics  9,132         10.9%  15      12.3%
+LLR buffer  8,157         9.7%   10      8.2%
+merger      5,064         6.0%   8       6.6%
+config      2,691         3.2%   10      8.2%
+runs        2,068         2.5%   4       3.3%
+others      2,489         3.0%   6       4.9%
+==========  ============  =====  ======  =====
+
+The region's 19 groups hold 38 cells of each kind that a group has two of and
+19 of the others, at least twice what the speed grade's revision uses of each
+kind (13 AND2 against 38, 7 BUF against 19). The spare stage lifts fill within
+5 um of each group centre, and 2,143 fill and decap cells give way to spares.
+The router, given the 122 tie nets, rerouted 189 of release 1.2's nets next to
+them; no other cell moves.
+
+The speed grade's chains hold 743 and 744 flip-flops, and the floorplan
+check's 2% allows 757, so a spare flip-flop joins a chain of 744 thirteen
+times and one of 743 fourteen times.
+
+Mapping
+~~~~~~~
+
+The change's gates are those of the 1.2 GHz product, found by query in the
+speed grade's netlist, with four differences that its layout and period call
+for. ``flow/metal_patch.py`` takes them as options (``--tapped-address`` and
+``--revision-through-scan``), which the 1.2 GHz revision does not set.
+
+* Address bit 6 lies beside the other bits, so it takes one inverter on the
+  register's output and no crossing buffers. Its register has no inverter in
+  the base, and the read mux reads its inverted output: those three pins move
+  to a tie-high cell, which reads the bit as 0. The bit's chain load stays.
+* The read mux hangs on the register outputs of the read address, and in the
+  first mapping the decode's loads and wires on them took it from +66.5 ps to
+  -13.3 ps at a bit with no new gate (run 040). The decode reads bits 0 to 4 through a buffer of its own and bits 0,
+  1, 2 and 5 through an inverter of its own.
+* The events of ``SKIPPED``'s low bits that come straight from a register
+  (two of them) enter through a buffer, since the same outputs start the
+  counter's carry chain.
+* Each bit of ``REVISION`` loads its tie cell through the flip-flop's scan
+  multiplexer, as the counters' low bits load their events: SE takes
+  ``scan_en`` or the select, and SI the chain while ``scan_en`` is high and
+  the tie while it is low. The read mux has +66.5 ps at SS in the base, and an
+  AND-OR gate before D took 49 ps of it on top of the decode's loads (run
+  040); through the scan multiplexer it keeps +63.3 ps. A later revision still
+  flips a bit by moving one connection between the two tie cells of the
+  AND-OR gate's group, whose net then runs to the bit's AND gate in a
+  neighbouring group (up to 48 um).
+
+The taps (the buffers and inverters above) are mapped before the other gates,
+so that the six-cell share of a group has not yet filled the groups beside
+their registers; they stand 4.5 to 11.5 um from their pins' centre. That is 77
+spares: AND2 13, AO21 10, OR2 10, INV 9, AND4 7, BUF 7, AND3 6, NOR2 5,
+TIELO 3, XOR2 3, NAND2 2 and TIEHI 2, with 93 moved pins.
+
+================================================  ===============================================
+Item                                              Speed grade's metal revision 1 (run 042)
+================================================  ===============================================
+nets routed anew                                  144, 77 of them new
+wire of those nets                                M2 398.8 um, M3 1,318.1 um, M4 943.9 um
+longest new wire                                  ``scan_enable_low``, 75.8 um on M2 to M4
+new paths, functional mode                        setup +134.7 ps at SS, hold +59.3 ps at FF
+new paths, shift mode                             setup +3,422.5 ps at SS, hold +45.9 ps at FF
+endpoints whose cones the change loads,           ``SKIPPED`` +43.4 ps (base +72.9),
+functional setup at SS                            ``RESPONSE_OVERFLOW`` +92.8 (+100.7),
+                                                  ``RUN_OVERFLOW`` +99.7 (+100.9),
+                                                  read mux +63.3 (+66.5)
+whole layout, functional mode                     setup +20.5 ps at SS, hold +11.4 ps at FF,
+                                                  as the base in the same step
+whole layout, shift mode                          setup +263.7 ps at SS, hold +11.4 ps at FF,
+                                                  as the base
+masks remade                                      11: M1 to M6 and V1 to V5
+================================================  ===============================================
+
+The timing figures come from the metal stage's own step on extracted wires,
+which reads about 10 ps below sign-off; the sign-off figures are in the release
+notes. The stage lists a change's own paths, through the outputs of the spares
+that it uses. Those paths miss the loads that the change hangs on base nets:
+the taps take most of them, and the carry chain of ``SKIPPED`` still loses
+29.5 ps, which leaves it 22.9 ps above the layout's worst path.
+
+The inverse of ``scan_en`` is the longest new wire, because it reaches the low
+bits of all three counters and the four ``REVISION`` bits from one inverter
+into eight AND gates. It is constant in both timing modes, so no mode times
+its slew; with ``scan_en`` left free, a timing of the first final mapping gave
+219.9 ps at SS against the limit of 320 ps. A later change that adds loads to
+it drives it from a buffer or splits it by counter.
+
+The revision remakes 11 masks, two fewer than the 1.2 GHz revision (13, M1 to
+M7 and V1 to V6) and four more than the plan's target. Nets of the change that
+reach M5 and M6 in the base are routed anew on M2 to M4, as in the 1.2 GHz
+product. ``make fast-check-masks`` holds the speed grade's revision to those
+11 masks.

@@ -37,3 +37,6 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 036,release 1.3,313.63x194.40,CI,69592,,56,,,,0,0,"make ci on a clean clone of 835eb2f: 11 of 11 in 22 min; the spare base and metal revision 1 rebuild byte for byte; both hand-off sets pass"
 037,release 1.3 base,313.63x194.40,sign-off,69592,,56,50.7,0,11.4,0,0,"mds-spare with --release in the checkout at ae471a7: SIGNOFF PASS, 30 checks, goals 14 of 14, record 19 of 19"
 038,release 1.3,313.63x194.40,sign-off,69660,,56,50.7,0,11.4,0,0,"make signoff on a clean clone of 8da8792, 195 min: SIGNOFF PASS for mds-eco, mds-fast and mds-spare with the release bars; mds-metal FAIL on cells_added alone (tool row, 5 free tie cells); every DEF byte-identical; own checks, mask check and four hand-off sets pass"
+039,speed grade base,313.63x194.40,final,69592,,56,,,,0,0,"speed grade's spare plan: one cluster of configuration registers (release 1.1 has two); region of 12 groups gives 112 groups, 2,576 spares, 1.83%, reach 28.5 um; 179 nets rerouted"
+040,speed grade revision 1,313.63x194.40,final,69660,,56,-106.7,,11.4,0,0,"first mappings at 750 ps: REVISION's AND-OR before D and address loads -106.7 ps; with taps and REVISION through the scan inputs -74.9 ps on wires of 20 to 38 um between gates"
+041,speed grade revision 1,313.63x194.40,final,69660,,56,20.5,0,11.4,0,0,"region split by y with 19 groups (122 groups, 2,806 spares, 1.99%); event taps: +20.5 ps as the base (flow timing), new paths +103.5 / +60.1 ps; 77 spares, 93 pins, 143 nets; masks M1 to M6 and V1 to V5"
