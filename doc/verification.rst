@@ -1290,3 +1290,27 @@ need 65,535 skipped codewords or lost runs. ``RUN_OVERFLOW`` is 0 before each
 reset of ``new_addresses_after_reset``, so its reads there would pass without
 the reset. The runs take 142 s in all, against the 40 s that the sign-off
 command aims at.
+
+The speed grade's base and revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's revision runs the same RTL and bench as the 1.2 GHz
+revision at 750 ps: ``make fast-metal-src`` makes the copy in
+``build/fast_metal/src`` with the speed grade's design description, which
+``signoff/mds_fast_metal.toml`` reads. Its spare base keeps release 1.1's RTL,
+and ``make metal-base-answer`` runs the base's answer at the four new
+addresses at both clock periods. Each layout gets the project's own checks
+(``make fast-spare-checks`` and ``make fast-metal-checks``: floorplan, flow,
+clock trees, scan clocks, chain description, shift simulation of all 24
+chains, four-state check of the revision, views and their check) and the mask
+check (``make fast-check-masks``, which fails on ``make
+fast-check-masks-bad``'s copy with one moved cell). The chain description of
+both equals release 1.2's committed one. CI builds both layouts and runs their
+floorplan, flow, equivalence and mask checks (``make fast-metal-ci-flow``).
+
+The change's mapping differs from the 1.2 GHz one in its taps and in how
+``REVISION`` loads (Metal-only changes, The speed grade), so the gate-level
+bench, the equivalence of its netlist with the patched RTL and the shift
+simulation, which passes through the OR gates on SE and the AND-OR gates on SI
+of the four ``REVISION`` bits, are its tests; no planted fault was run on the
+speed grade's netlist.
