@@ -47,6 +47,39 @@ mds-fast,setup_slack_ns,0.030516
 mds-fast,synth_cells,69592
 mds-fast,timed_endpoints,78468
 mds-fast,wire_length_um,896684
+mds-fast-metal,bench_codeword_cycles,4738
+mds-fast-metal,bench_lanes,64
+mds-fast-metal,cell_area_um2,13221.7
+mds-fast-metal,codeword_cycles_x_lanes,303232
+mds-fast-metal,core_area_um2,60970.1
+mds-fast-metal,die_area_um2,63183.4
+mds-fast-metal,excepted_endpoints,37246
+mds-fast-metal,exceptions,23
+mds-fast-metal,hold_slack_ns,0.011079
+mds-fast-metal,max_delays_ns,4.75
+mds-fast-metal,period_ns,0.75
+mds-fast-metal,power_mw,122.649
+mds-fast-metal,setup_slack_ns,0.030335
+mds-fast-metal,synth_cells,69660
+mds-fast-metal,timed_endpoints,78472
+mds-fast-metal,wire_length_um,899838
+mds-fast-spare,bench_codeword_cycles,4738
+mds-fast-spare,bench_lanes,64
+mds-fast-spare,cell_area_um2,13221.7
+mds-fast-spare,codeword_cycles_x_lanes,303232
+mds-fast-spare,core_area_um2,60970.1
+mds-fast-spare,die_area_um2,63183.4
+mds-fast-spare,excepted_endpoints,37246
+mds-fast-spare,exceptions,23
+mds-fast-spare,hold_slack_ns,0.011079
+mds-fast-spare,max_delays_ns,4.75
+mds-fast-spare,period_ns,0.75
+mds-fast-spare,power_mw,122.646
+mds-fast-spare,setup_slack_ns,0.030469
+mds-fast-spare,spare_area_um2,257.969
+mds-fast-spare,synth_cells,69592
+mds-fast-spare,timed_endpoints,78468
+mds-fast-spare,wire_length_um,897907
 mds-metal,bench_codeword_cycles,4737
 mds-metal,bench_lanes,64
 mds-metal,cell_area_um2,13254.3
