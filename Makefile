@@ -329,11 +329,11 @@ bench: macro-libs eco-src
 # next stage reads them; they are not signed off again, and their SIGNOFF PASS stands in runs
 # 017 and 022 (1.0), 022 and 038 (1.1), and 027, 028 and 038 (1.2). The functional runs hold the
 # release bars, under which nothing may be open. The two products' layouts are built side by
-# side, then each pair of sign-off runs goes side by side at SIGNOFF_PAIR_THREADS each, beside a
-# line of the project's own checks, the mask checks, the shift power and drop runs and the
-# hand-off sets.
+# side, then each pair of sign-off runs goes side by side at SIGNOFF_PAIR_THREADS each (their
+# gate-level runs hold a core each for up to 20 minutes), beside a line of the project's own
+# checks, the mask checks, the shift power and drop runs and the hand-off sets.
 SIGNOFF_LOGS = build/signoff-logs
-SIGNOFF_PAIR_THREADS ?= 4
+SIGNOFF_PAIR_THREADS ?= 6
 signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_PAIR_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
     > $(SIGNOFF_LOGS)/$(2).log 2>&1
 shift_run = signoff run signoff/$(1).toml -j 4 --only power,ir --out build/signoff/$(2) || touch $(SIGNOFF_LOGS)/$(2).failed
