@@ -22,3 +22,4 @@ layered offset min-sum LDPC decoder with defect statistics on ASAP7 at 1.2 GHz.
    speed_grade
    metal_eco
    integration
+   release_notes
