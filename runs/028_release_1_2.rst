@@ -60,4 +60,4 @@ blockages and vias equal) and the comparison assertion on the run detector.
 Both hand-off sets were built with their manifests naming commit ``04d3c1d``,
 and both passed their checks. The own checks' runs on bad inputs are part of
 ``make ci``, which passed 10 of 10 on a clean clone of ``04d3c1d`` through
-``.ci/run`` in 16 minutes. The tag ``v1.2`` marks commit ``04d3c1d``.
+``.ci/run`` in 16 minutes.
