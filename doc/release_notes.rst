@@ -7,7 +7,71 @@ run, ``make signoff`` on a clean clone of the release commit, and by CI on a
 clean clone. The figures below come from the run named in each table. Every
 timing figure that involves the SRAMs is an estimate, because their views are
 typical only. Later releases keep the earlier layouts rebuildable, and the
-current release is described in the README.
+current release is also described in the README.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``1726ff0``. It gives the 1.333 GHz speed grade
+of release 1.2 base layers with 2,806 LVT spare cells in 122 groups of 23
+(257.9 um2, 1.99% of its standard-cell area) and a metal revision 1 that makes
+release 1.3's change with 77 of them (Metal-only changes, The speed grade).
+No cell is added, removed, resized or moved, fill included, and 144 nets are
+rerouted. Both grades now carry spares, and firmware sees the same revisions
+on both (Integration, Revisions). The back-pressure guarantee is tested at
+both clock periods (``make backpressure``), the README is short, and the
+history of releases moved into this document.
+
+``make signoff`` now signs off the four layouts that ship: both grades' spare
+bases and metal revisions, each with its shift-mode power and IR run, its own
+checks, its mask check and its hand-off set. Releases 1.0, 1.1 and 1.2 are
+rebuilt and compared with their committed checksums
+(``eco/release_1_0.sha256``, ``eco/release_1_1.sha256``,
+``eco/release_1_2.sha256``) and not signed off again. Their SIGNOFF PASS
+stands in runs 017 and 022, 022 and 038, and 027, 028 and 038.
+
+The release run is run 043. It took 158 minutes and ended with exit 2. Every
+DEF equalled the one recorded before, and every own check, both mask checks
+and all four hand-off sets passed.
+
+==================================  ===============================================
+Configuration                       Verdict with the release bars (run 043)
+==================================  ===============================================
+``mds-spare``, 1.2 GHz base         SIGNOFF PASS, 29 checks
+``mds-metal``, 1.2 GHz revision     27 checks pass; ``cells_added`` fails, and one
+                                    gate-level run timed out (24 of 24 alone)
+``mds-fast-spare``, 1.333 GHz base  SIGNOFF PASS, 29 checks
+``mds-fast-metal``, 1.333 GHz       27 checks pass; ``cells_added`` fails, and one
+revision                            gate-level run timed out (24 of 24 alone)
+==================================  ===============================================
+
+``cells_added`` reads 5 against 0 on both revisions: the command counts the
+free tie cells that each connects as added, although ``base_layers`` passes.
+It stands in ``signoff/pending`` as a fault of the command, and the mask
+checks stand in for it. The gate-level run that timed out ran beside CI,
+which was started during the release run; run alone in the same clone, the
+gate-level check passed 24 of 24 on both revisions. The revisions' longest
+gate-level runs take 1,061 to 1,122 s against the command's 1,200 s.
+
+=================================  ===================  ===================
+Figure (run 043)                   1.333 GHz base       1.333 GHz revision 1
+=================================  ===================  ===================
+setup, func, SS                    +30.5 ps             +30.3 ps
+hold, func, FF                     +11.1 ps             +11.1 ps
+setup, shift, SS                   +275.4 ps            +275.4 ps
+hold, shift, FF                    +11.1 ps             +11.1 ps
+functional power, drop             122.6 mW, 2.12%      122.6 mW, 2.12%
+shift power, drop                  34.1 mW, 0.31%       34.1 mW, 0.31%
+spare cells, area                  2,806, 257.97 um2    77 used, 93 pins moved
+nets rerouted                      189                  144 (at most 150)
+masks remade                       full set             M1 to M6, V1 to V5
+=================================  ===================  ===================
+
+Release 1.2's margins (run 027) are +30.5 / +11.1 ps and +275.4 / +11.1 ps in
+shift, so the base keeps them and the revision loses 0.2 ps of functional
+setup. The 1.2 GHz base and revision repeat run 038's figures.
+``make backpressure`` measured the longest stall without a skip at 5,561
+cycles at 1.2 GHz and 6,245 at 1.333 GHz, against the guarantee of 5,400.
 
 Release 1.3
 -----------

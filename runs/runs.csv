@@ -41,3 +41,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 040,speed grade revision 1,313.63x194.40,final,69660,,56,-106.7,,11.4,0,0,"first mappings at 750 ps: REVISION's AND-OR before D and address loads -106.7 ps; with taps and REVISION through the scan inputs -74.9 ps on wires of 20 to 38 um between gates"
 041,speed grade revision 1,313.63x194.40,final,69660,,56,20.5,0,11.4,0,0,"region split by y with 19 groups (122 groups, 2,806 spares, 1.99%); event taps: +20.5 ps as the base (flow timing), new paths +103.5 / +60.1 ps; 77 spares, 93 pins, 143 nets; masks M1 to M6 and V1 to V5"
 042,speed grade base and revision 1,313.63x194.40,sign-off,69660,,56,30.3,0,11.1,0,0,"taps mapped first (new paths +134.7 ps); --record runs in the checkout: mds-fast-spare SIGNOFF PASS (+30.5 / +11.1 ps, shift +275.4 / +11.1); mds-fast-metal fails cells_added alone (5 free tie cells, tool row widened), +30.3 / +11.1 ps; own checks pass"
+043,release 1.4,313.63x194.40,sign-off,69660,,56,30.3,0,11.1,0,0,"make signoff on a clean clone of 1726ff0, 158 min: SIGNOFF PASS for mds-spare and mds-fast-spare with the release bars; both revisions fail cells_added (tool row) and one gate-level run each timed out beside CI (24 of 24 when run again alone); every DEF byte-identical; own checks, mask checks and four hand-off sets pass"
