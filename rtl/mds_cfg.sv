@@ -19,8 +19,9 @@ module mds_cfg (
   output logic         cfg_hold,
 
   input  logic         stats_retire,
+  input  logic         stats_absorbed,
   input  logic         stats_lost,
-  input  logic         stats_skipped,
+  input  logic [11:0]  stats_skipped,
   input  logic         stats_decoded,
   input  logic         stats_idle,
   input  logic         stats_clearing,
@@ -75,8 +76,8 @@ module mds_cfg (
 
   localparam int unsigned DEPTH = 8;
 
-  // metal revision, one tie cell a bit in the layout
-  localparam logic [3:0] METAL_REVISION = 4'd1;
+  // layout revision, read at REVISION
+  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
 
   typedef enum logic [1:0] {
     ACTION_NONE,
@@ -104,7 +105,7 @@ module mds_cfg (
     EXEC_BIST_RUN
   } exec_state_t;
 
-  function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [1:0] increment);
+  function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [12:0] increment);
     logic [16:0] sum;
     sum = {1'b0, value} + 17'(increment);
     if (sum[16]) begin
@@ -247,14 +248,15 @@ module mds_cfg (
     end
   end
 
-  // codewords in flight
+  // Entries of the statistics unit in flight. A codeword that joins the skip entry before it
+  // is absorbed, and only the reads that counted it as the last entry stop waiting for it.
 
   logic [4:0] in_flight;
   logic [4:0] in_flight_next;
   logic [1:0] retired;
 
   assign retired = 2'(stats_retire) + 2'(stats_lost);
-  assign in_flight_next = in_flight + 5'(desc_valid) - 5'(retired);
+  assign in_flight_next = in_flight + 5'(desc_valid) - 5'(retired) - 5'(stats_absorbed);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -318,11 +320,15 @@ module mds_cfg (
       end
     end
 
+    logic [1:0] waited;
+
+    assign waited = retired + 2'(stats_absorbed & (pending[i] == in_flight));
+
     always_ff @(posedge clk) begin
       if (accept & (tail_index == 3'(i))) begin
         pending[i] <= in_flight_next;
-      end else if (pending[i] > 5'(retired)) begin
-        pending[i] <= pending[i] - 5'(retired);
+      end else if (pending[i] > 5'(waited)) begin
+        pending[i] <= pending[i] - 5'(waited);
       end else begin
         pending[i] <= '0;
       end
@@ -360,6 +366,7 @@ module mds_cfg (
   // execution, one packet at a time in order
 
   exec_state_t exec_state;
+  logic        bist_finished;
   logic        exec_waiting;
   logic        exec_ready;
   logic        exec_histogram;
@@ -368,6 +375,10 @@ module mds_cfg (
   assign exec_waiting = exec_pointer != tail_pointer;
   assign exec_ready = exec_waiting & (pending[exec_index] == 5'd0);
   assign exec_histogram = (exec_request.address[13:12] == 2'b01) | (exec_request.address[13:12] == 2'b10);
+
+  // The BIST keeps bist_done from its last test until the cycle after bist_start, so the
+  // start cycle itself never ends the command.
+  assign bist_finished = bist_done & ~bist_start;
 
   always_comb begin
     exec_done = 1'b0;
@@ -388,7 +399,7 @@ module mds_cfg (
         exec_done = eos_done & (exec_request.action == ACTION_END_OF_SCAN);
       end
       EXEC_BIST_RUN: begin
-        exec_done = bist_done;
+        exec_done = bist_finished;
       end
       default: begin
         exec_done = 1'b0;
@@ -467,7 +478,7 @@ module mds_cfg (
           end
         end
         default: begin
-          if (bist_done) begin
+          if (bist_finished) begin
             exec_state <= EXEC_IDLE;
           end
         end
@@ -532,15 +543,15 @@ module mds_cfg (
     end else begin
       decoded <= decoded + 32'(stats_decoded);
       skipped <= saturating_add(clear_skipped ? 16'd0 : skipped,
-                                2'(runs_skipped) + 2'(stats_skipped) + 2'(stats_lost));
-      response_overflow <= saturating_add(clear_response_overflow ? 16'd0 : response_overflow, 2'(dropped));
-      run_overflow <= saturating_add(clear_run_overflow ? 16'd0 : run_overflow, 2'(runs_overflow));
+                                13'(runs_skipped) + 13'(stats_skipped) + 13'(stats_lost));
+      response_overflow <= saturating_add(clear_response_overflow ? 16'd0 : response_overflow, 13'(dropped));
+      run_overflow <= saturating_add(clear_run_overflow ? 16'd0 : run_overflow, 13'(runs_overflow));
     end
   end
 
   mds_clock_gate u_bist_gate (
     .clk(clk),
-    .enable(reset_q | bist_start | ((exec_state == EXEC_BIST_RUN) & bist_done)),
+    .enable(reset_q | bist_start | ((exec_state == EXEC_BIST_RUN) & bist_finished)),
     .test_enable(scan_en),
     .gclk(bist_clk)
   );
@@ -641,7 +652,7 @@ module mds_cfg (
       end
     endcase
     if (read_address[6:0] == REG_REVISION[6:0]) begin
-      register_mux[3:0] = register_mux[3:0] | METAL_REVISION;
+      register_mux[3:0] = register_mux[3:0] | LAYOUT_REVISION;
     end
   end
 

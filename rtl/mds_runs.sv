@@ -15,6 +15,7 @@ module mds_runs (
   input  logic [8:0]   cw_run_threshold,
   input  logic [7:0]   cw_pad,
   input  logic [6:0]   cw_sectors_per_wedge,
+  input  logic [11:0]  cw_count,
   input  logic [8:0]   seg_count,
 
   output logic         runmem_write,
@@ -83,6 +84,7 @@ module mds_runs (
   logic [8:0]  current_threshold;
   logic [7:0]  current_pad;
   logic [6:0]  current_sectors_per_wedge;
+  logic [11:0] current_count;
 
   assign header_accept = (state == RUNS_IDLE) & ~eos_pending & cw_valid & cw_header;
 
@@ -103,6 +105,7 @@ module mds_runs (
     current_threshold <= cw_run_threshold;
     current_pad <= cw_pad;
     current_sectors_per_wedge <= cw_sectors_per_wedge;
+    current_count <= cw_count;
   end
 
   // position of segment 0
@@ -172,6 +175,9 @@ module mds_runs (
   logic [11:0] pending_count;
   logic [23:0] pending_first;
   logic        skip_then_discard;
+  logic [11:0] skip_increment;
+  logic [12:0] skip_sum;
+  logic        skip_full;
   logic [23:0] segment_position;
   logic [6:0]  segment_index;
   logic        beat;
@@ -179,6 +185,11 @@ module mds_runs (
   logic        last_beat;
 
   assign beat = cw_valid & cw_ready;
+
+  // A skip header stands for a count of skipped codewords. A count that does not fit the open
+  // SKIP record sends that record first and starts the next one from the header's codeword.
+  assign skip_sum = 13'(pending_count) + 13'(skip_increment);
+  assign skip_full = skip_sum > 13'(SKIP_LIMIT);
   assign segment_bad = seg_count > current_threshold;
   assign last_beat = segment_index == 7'(mds_pkg::SEGMENTS - 1);
 
@@ -237,7 +248,7 @@ module mds_runs (
   logic event_track_end;
 
   assign event_skip = ((state == RUNS_END_SKIP) | (state == RUNS_PUSH_SKIP)) & (pending_count != 12'd0)
-                      | (state == RUNS_SKIP_COUNT) & (pending_count == SKIP_LIMIT);
+                      | (state == RUNS_SKIP_COUNT) & skip_full;
   assign event_track_end = (state == RUNS_END_TRACK) & ~write_valid;
   assign event_valid = event_skip | event_track_end;
   assign event_track = event_track_end;
@@ -270,6 +281,7 @@ module mds_runs (
       run_open <= 1'b0;
       pending_count <= '0;
       skip_then_discard <= 1'b0;
+      skip_increment <= '0;
       segment_index <= '0;
       wait_count <= '0;
     end else begin
@@ -342,6 +354,7 @@ module mds_runs (
         RUNS_CODEWORD: begin
           if (current_skip) begin
             skip_then_discard <= 1'b0;
+            skip_increment <= current_count;
             state <= RUNS_SKIP_COUNT;
           end else begin
             state <= RUNS_WAIT_BODY;
@@ -351,10 +364,12 @@ module mds_runs (
           if (cw_valid & ~cw_header) begin
             if (cw_skip) begin
               skip_then_discard <= 1'b0;
+              skip_increment <= 12'd1;
               state <= RUNS_SKIP_COUNT;
             end else if (~track_has_memory & ~memory_free) begin
               runs_skipped <= 1'b1;
               skip_then_discard <= 1'b1;
+              skip_increment <= 12'd1;
               state <= RUNS_SKIP_COUNT;
             end else begin
               if (~track_has_memory) begin
@@ -367,8 +382,8 @@ module mds_runs (
           end
         end
         RUNS_SKIP_COUNT: begin
-          if (pending_count != SKIP_LIMIT) begin
-            pending_count <= pending_count + 12'd1;
+          if (~skip_full) begin
+            pending_count <= skip_sum[11:0];
             if (skip_then_discard) begin
               state <= RUNS_DISCARD;
             end else begin

@@ -35,13 +35,15 @@ module mds_stats (
   output logic [8:0]   cw_run_threshold,
   output logic [7:0]   cw_pad,
   output logic [6:0]   cw_sectors_per_wedge,
+  output logic [11:0]  cw_count,
   output logic [8:0]   seg_count,
 
   input  logic         cmd_fence,
   input  logic         cmd_fence_done,
   output logic         stats_retire,
+  output logic         stats_absorbed,
   output logic         stats_lost,
-  output logic         stats_skipped,
+  output logic [11:0]  stats_skipped,
   output logic         stats_decoded,
   output logic         stats_idle,
   output logic         stats_clearing,
@@ -69,9 +71,9 @@ module mds_stats (
   localparam int unsigned SEGMENTS = mds_pkg::SEGMENTS;
   localparam int unsigned ITERATIONS = mds_pkg::ITERATIONS;
   localparam int unsigned CONGESTED = 6;
+  localparam logic [11:0] COUNT_LIMIT = 12'hFFF;
 
   typedef struct packed {
-    logic        skip;
     logic [19:0] cylinder;
     logic [3:0]  head;
     logic [8:0]  wedge;
@@ -133,13 +135,21 @@ module mds_stats (
     reset_q <= core_rst;
   end
 
-  // descriptor fifo
+  // descriptor fifo, in arrival order
+  // A skip entry stands for consecutive skipped codewords of one track and scan, the first of
+  // which gives its fields. A skip, or a codeword cut short, joins the skip entry at the tail
+  // instead of taking an entry, so only accepted codewords and changes of track or scan fill
+  // the fifo. The head entry is never changed, since the run detector may be reading it.
 
   descriptor_t entry [DEPTH];
+  logic [DEPTH-1:0] entry_skip;
+  logic [11:0] entry_count [DEPTH];
   logic [DEPTH-1:0] entry_dropped;
   logic [DEPTH-1:0] entry_decoded;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] tail;
+  logic [2:0] before_tail;
   logic [3:0] fifo_count;
   logic       fifo_full;
   logic       push;
@@ -147,12 +157,16 @@ module mds_stats (
   logic [3:0] fence_count;
   logic [3:0] fence_done_count;
   descriptor_t incoming;
+  logic       skip_joins;
+  logic       drop_joins;
+  logic       drop_converts;
+  logic       drop_marks;
 
   assign fifo_full = fifo_count == 4'(DEPTH);
-  assign push = desc_valid & ~fifo_full;
+  assign tail = write_pointer - 3'd1;
+  assign before_tail = write_pointer - 3'd2;
 
   always_comb begin
-    incoming.skip = desc_skip;
     incoming.cylinder = desc_cylinder;
     incoming.head = desc_head;
     incoming.wedge = desc_wedge;
@@ -163,6 +177,29 @@ module mds_stats (
     incoming.sectors_per_wedge = desc_sectors_per_wedge;
     incoming.epoch = fence_count + 4'(cmd_fence);
   end
+
+  // a skipped codeword joins a skip entry of its track and scan at the tail, unless that is the head
+  assign skip_joins = desc_valid & desc_skip & (fifo_count >= 4'd2) & entry_skip[tail]
+                      & (entry_count[tail] != COUNT_LIMIT)
+                      & (entry[tail].cylinder == incoming.cylinder) & (entry[tail].head == incoming.head)
+                      & (entry[tail].epoch == incoming.epoch);
+  assign push = desc_valid & ~fifo_full & ~skip_joins;
+
+  // A codeword cut short is the tail entry. It joins a skip entry of its track and scan just
+  // before it, or else becomes a skip entry itself; at the head it is only marked, as the run
+  // detector may have taken its header.
+  logic [2:0] dropped_entry;
+  logic       order_drop;
+  logic       drop_at_tail;
+
+  assign drop_at_tail = order_drop & ~desc_valid & (dropped_entry == tail) & (fifo_count >= 4'd2);
+  assign drop_joins = drop_at_tail & (fifo_count >= 4'd3) & entry_skip[before_tail]
+                      & (entry_count[before_tail] != COUNT_LIMIT)
+                      & (entry[before_tail].cylinder == entry[tail].cylinder)
+                      & (entry[before_tail].head == entry[tail].head)
+                      & (entry[before_tail].epoch == entry[tail].epoch);
+  assign drop_converts = drop_at_tail & ~drop_joins;
+  assign drop_marks = order_drop & ~drop_at_tail;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
@@ -183,6 +220,19 @@ module mds_stats (
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push & (write_pointer == 3'(i))) begin
+        entry_skip[i] <= desc_skip;
+        entry_count[i] <= 12'd1;
+      end else if ((skip_joins & (tail == 3'(i))) | (drop_joins & (before_tail == 3'(i)))) begin
+        entry_count[i] <= entry_count[i] + 12'd1;
+      end else if (drop_converts & (tail == 3'(i))) begin
+        entry_skip[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -192,11 +242,13 @@ module mds_stats (
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
+      end else if (drop_joins) begin
+        write_pointer <= tail;
       end
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      fifo_count <= fifo_count + 4'(push) - 4'(pop);
+      fifo_count <= fifo_count + 4'(push) - 4'(pop) - 4'(drop_joins);
       fence_count <= fence_count + 4'(cmd_fence);
       fence_done_count <= fence_done_count + 4'(cmd_fence_done);
     end
@@ -210,10 +262,8 @@ module mds_stats (
   logic [3:0] order_count;
   logic       order_push;
   logic       order_pop;
-  logic       order_drop;
   logic [2:0] order_last;
   logic [2:0] decoded_entry;
-  logic [2:0] dropped_entry;
 
   assign order_push = push & ~desc_skip;
   assign order_drop = desc_drop & (order_count != 4'd0);
@@ -421,6 +471,7 @@ module mds_stats (
 
   stream_state_t stream_state;
   descriptor_t   head_entry;
+  logic          head_skip;
   logic          head_open;
   logic          handshake;
   logic          body_dropped;
@@ -433,6 +484,7 @@ module mds_stats (
   logic          finish;
 
   assign head_entry = entry[read_pointer];
+  assign head_skip = entry_skip[read_pointer];
   assign head_open = (fifo_count != 4'd0) & (head_entry.epoch == fence_done_count);
   assign body_dropped = entry_dropped[read_pointer];
   assign body_ready = entry_decoded[read_pointer] & count_loaded;
@@ -445,7 +497,7 @@ module mds_stats (
     if (stream_state == STREAM_HEADER) begin
       cw_valid = head_open;
       cw_header = 1'b1;
-      cw_skip = head_entry.skip;
+      cw_skip = head_skip;
     end else if (body_dropped) begin
       cw_valid = 1'b1;
       cw_skip = 1'b1;
@@ -462,6 +514,7 @@ module mds_stats (
   assign cw_run_threshold = head_entry.run_threshold;
   assign cw_pad = head_entry.pad;
   assign cw_sectors_per_wedge = head_entry.sectors_per_wedge;
+  assign cw_count = entry_count[read_pointer];
   assign handshake = cw_valid & cw_ready;
   assign body_advance = handshake & (stream_state == STREAM_BODY) & ~body_dropped;
 
@@ -489,7 +542,7 @@ module mds_stats (
     finish = 1'b0;
     if (handshake) begin
       if (stream_state == STREAM_HEADER) begin
-        finish = head_entry.skip;
+        finish = head_skip;
       end else begin
         finish = body_dropped | last_segment;
       end
@@ -528,7 +581,7 @@ module mds_stats (
         entry_dropped[i] <= 1'b0;
         entry_decoded[i] <= 1'b0;
       end else begin
-        if ((dec_finish & final_full & (decoded_entry == 3'(i))) | (order_drop & (dropped_entry == 3'(i)))) begin
+        if ((dec_finish & final_full & (decoded_entry == 3'(i))) | (drop_marks & (dropped_entry == 3'(i)))) begin
           entry_dropped[i] <= 1'b1;
         end
         if (copy_counts & (decoded_entry == 3'(i))) begin
@@ -543,14 +596,19 @@ module mds_stats (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       stats_retire <= 1'b0;
+      stats_absorbed <= 1'b0;
       stats_lost <= 1'b0;
-      stats_skipped <= 1'b0;
+      stats_skipped <= '0;
       stats_decoded <= 1'b0;
       stats_congested <= 1'b0;
     end else begin
       stats_retire <= finish;
-      stats_lost <= desc_valid & fifo_full;
-      stats_skipped <= finish & ((stream_state == STREAM_HEADER) | body_dropped);
+      stats_absorbed <= skip_joins | drop_joins;
+      stats_skipped <= '0;
+      if (finish & ((stream_state == STREAM_HEADER) | body_dropped)) begin
+        stats_skipped <= (stream_state == STREAM_HEADER) ? cw_count : 12'd1;
+      end
+      stats_lost <= desc_valid & fifo_full & ~skip_joins;
       stats_decoded <= dec_finish;
       stats_congested <= fifo_count >= 4'(CONGESTED);
     end

@@ -108,10 +108,12 @@ module mds_top
   logic [8:0] cw_run_threshold;
   logic [7:0] cw_pad;
   logic [6:0] cw_sectors_per_wedge;
+  logic [11:0] cw_count;
   logic [8:0] seg_count;
   logic stats_retire;
+  logic stats_absorbed;
   logic stats_lost;
-  logic stats_skipped;
+  logic [11:0] stats_skipped;
   logic stats_decoded;
   logic stats_idle;
   logic stats_clearing;
@@ -222,6 +224,7 @@ module mds_top
     .cfg_lane_parity       (cfg_lane_parity),
     .cfg_hold              (cfg_hold),
     .stats_retire          (stats_retire),
+    .stats_absorbed        (stats_absorbed),
     .stats_lost            (stats_lost),
     .stats_skipped         (stats_skipped),
     .stats_decoded         (stats_decoded),
@@ -364,10 +367,12 @@ module mds_top
     .cw_run_threshold       (cw_run_threshold),
     .cw_pad                 (cw_pad),
     .cw_sectors_per_wedge   (cw_sectors_per_wedge),
+    .cw_count               (cw_count),
     .seg_count              (seg_count),
     .cmd_fence              (cmd_fence),
     .cmd_fence_done         (cmd_fence_done),
     .stats_retire           (stats_retire),
+    .stats_absorbed         (stats_absorbed),
     .stats_lost             (stats_lost),
     .stats_skipped          (stats_skipped),
     .stats_decoded          (stats_decoded),
@@ -407,6 +412,7 @@ module mds_top
     .cw_run_threshold     (cw_run_threshold),
     .cw_pad               (cw_pad),
     .cw_sectors_per_wedge (cw_sectors_per_wedge),
+    .cw_count             (cw_count),
     .seg_count            (seg_count),
     .runmem_write         (runmem_write),
     .runmem_select        (runmem_select),

@@ -1123,18 +1123,18 @@ module mds_tb;
   endtask
 `endif
 
-  // metal revision 1: a clearing read of each loss counter at its address + 0x40, and REVISION
+  // a clearing read of each loss counter at its address + 0x40, and REVISION
   localparam logic [13:0] SKIPPED_CLEAR_ADDRESS = 14'h0062;
   localparam logic [13:0] RESPONSE_OVERFLOW_CLEAR_ADDRESS = 14'h0063;
   localparam logic [13:0] RUN_OVERFLOW_CLEAR_ADDRESS = 14'h0064;
   localparam logic [13:0] REVISION_ADDRESS = 14'h0065;
-  localparam logic [15:0] REVISION_VALUE = 16'h0001;
+  localparam logic [15:0] REVISION_VALUE = 16'h0002;
   localparam logic [15:0] SATURATED = 16'hffff;
 
   // +revision=0 expects the base layers, on which the four addresses are not mapped
   int revision = 1;
 
-  // a read of one of the four addresses: its value in metal revision 1, not mapped on the base layers
+  // a read of one of the four addresses: its value, or not mapped on the base layers of release 1.3
   function automatic int read_new(input logic [13:0] address, input logic [15:0] data, input string label,
                                   input bit optional = 1'b0);
     logic [5:0] number;
