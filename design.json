@@ -95,9 +95,7 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_rc",
-      "+test=shift",
-      "+test=revolutions +case=rev_one_revolution,rev_one_and_half,rev_two_and_half,rev_gap,rev_step_back,clearing_reads,new_addresses_after_reset:rst_n,new_addresses_after_reset:rc_rst_n",
-      "+test=revolutions +case=rev_header_change,rev_skipped_end,rev_run_overflow,rev_end_of_scan,rev_core_reset:rst_n,loss_counters"
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

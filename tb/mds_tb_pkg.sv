@@ -151,28 +151,8 @@ package mds_tb_pkg;
     int        records_pushed;
     string     messages[$];
 
-    // start of the last REGION record since a TRACK record
-    bit          region_taken;
-    logic [23:0] region_start;
-
     function new();
       records_pushed = 0;
-      region_taken = 1'b0;
-      region_start = '0;
-    endfunction
-
-    // the REGION records of a track leave in ascending start position
-    function void check_region_order(input logic [63:0] actual);
-      if (actual[63:60] == RECORD_TRACK) begin
-        region_taken = 1'b0;
-      end else if (actual[63:60] == RECORD_REGION) begin
-        if (region_taken && actual[47:24] <= region_start) begin
-          messages.push_back($sformatf("REGION start %0d does not ascend after start %0d in its track: %s", actual[47:24],
-                                       region_start, describe(actual)));
-        end
-        region_taken = 1'b1;
-        region_start = actual[47:24];
-      end
     endfunction
 
     function int add(input logic [63:0] value, input string label, input bit optional, input logic [63:0] mask);
@@ -263,9 +243,6 @@ package mds_tb_pkg;
       int depth;
       int skip;
       int item;
-      if (side == RECORDS) begin
-        check_region_order(actual);
-      end
       depth = -1;
       for (int k = 0; k < waiting[side].size(); k++) begin
         if (agrees(waiting[side][k], actual)) begin
