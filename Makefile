@@ -12,6 +12,31 @@ export BUILD ?= build/mds
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export RTL_FILES
 
+# The bench that ships is the committed bench with the patches that extend it, applied in a
+# copy whose description names the copy's bench and the RTL of rtl/. The copy is made again when
+# a patch or a bench file changes in content.
+SRC = build/mds/src
+SRC_DESIGN = $(SRC)/design.json
+BENCH_PATCHES = eco/tb.patch eco/metal/tb.patch tb/repair/revision.patch
+SRC_INPUTS = design.json $(wildcard tb/*.sv tb/*.svh) $(BENCH_PATCHES)
+$(SRC)/src.sum: FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; for file in $(SRC_INPUTS); do echo "$$file $$(sha256sum < $$file)"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+
+$(SRC_DESIGN): $(SRC)/src.sum
+	rm -rf $(SRC)/tb $(SRC_DESIGN)
+	cp -r design.json tb $(SRC)/
+	for patch in $(BENCH_PATCHES); do \
+	    patch -d $(SRC) -p1 --forward --no-backup-if-mismatch < $$patch > /dev/null || exit 1; \
+	done
+	python3 -c 'import json, sys; path = sys.argv[1] + "/design.json"; design = json.load(open(path)); \
+	    design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(path, "w"), indent=2)' $(SRC)
+
+.PHONY: src
+src: $(SRC_DESIGN)
+
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -28,7 +53,9 @@ export SC_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 
 # synthesis
 export FLOW_DIR ?= flow
-export SYNTH_SDC ?= $(FLOW_DIR)/constraints/mds_func.sdc
+# Assigned rather than defaulted: an exported default reaches a sub-make through the
+# environment and would keep the calling make's flow folder there.
+export SYNTH_SDC = $(FLOW_DIR)/constraints/mds_func.sdc
 export SYNTH_EFFORT ?= medium
 # parameter overrides, empty for the design as planned
 export SYNTH_PARAMETERS ?=
@@ -100,8 +127,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.sum
 	$(PNR_RUN) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(LOGS)/6_gds.log
 
-# floorplan and scan targets on the placed design
-export CHECK_DEF ?= $(BUILD)/3_place.def
+# floorplan and scan targets on the placed design; assigned, as SYNTH_SDC is, so that a
+# sub-make checks its own build folder
+export CHECK_DEF = $(BUILD)/3_place.def
 check-floorplan: $(BUILD)/3_place.odb
 	$(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -122,10 +150,10 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	@echo "check-floorplan-bad: the check failed on the mutated layout, as it must"
 
 # layout picture, and the congestion map once routed; drawn large so that cells show, then
-# scaled down for the documents
+# scaled down for the documents, where the layouts with spares draw theirs
 PICTURE_DEF ?= $(BUILD)/6_final.def
 PICTURE_WIDTH = 640
-PICTURE_TARGET ?= doc/layout.png
+PICTURE_TARGET ?= $(BUILD)/layout.png
 .PHONY: picture-congestion
 picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(BUILD)/layout_full.png $(VIEW_RUN) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
@@ -135,17 +163,18 @@ picture-congestion: $(BUILD)/5_route.odb
 	PICTURE_DEF=$(BUILD)/5_1_grt.def PICTURE_PNG=$(BUILD)/congestion_full.png $(VIEW_RUN) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 	$(GDS_RUN) flow/picture_scale.py -rd source=$(BUILD)/congestion_full.png -rd target=doc/congestion.png -rd width=$(PICTURE_WIDTH)
 
-# the README's small copy of metal revision 1's picture, in a palette of 256 colours
+# the README's small copy of the 1.2 GHz layout's picture (make spare-check CHECK=picture), in
+# a palette of 256 colours
 .PHONY: readme-picture
 readme-picture:
-	$(GDS_RUN) flow/picture_scale.py -rd source=doc/layout_metal.png -rd target=doc/layout_small.png -rd width=320 -rd palette=1
+	$(GDS_RUN) flow/picture_scale.py -rd source=doc/layout.png -rd target=doc/layout_small.png -rd width=320 -rd palette=1
 
-# the IR maps of the last sign-off runs of both modes, for the documents
+# the IR maps of the 1.2 GHz hand-off set in both modes, for the documents
 .PHONY: ir-pictures
 ir-pictures:
 	for mode in func shift; do \
 	    for net in VDD VSS; do \
-	        cp $(VIEWS_DIR)/$(DESIGN_TOP)_ir_$${mode}_$$net.png doc/ir_$${mode}_$$net.png || exit 1; \
+	        cp $(SPARE_BUILD)/views/$(DESIGN_TOP)_ir_$${mode}_$$net.png doc/ir_$${mode}_$$net.png || exit 1; \
 	    done; \
 	done
 
@@ -230,8 +259,9 @@ check-clocks-bad: $(BUILD)/6_final.odb
 	done
 	@echo "check-clocks-bad: the check failed on the tightened limits, as it must"
 
-# histogram saturation, a run on the RTL alone
+# histogram saturation, a run on the RTL alone with the bench that ships
 include tb/saturation.mk
+saturation saturation-bad: $(SRC_DESIGN)
 
 # scan: the chain description, the shift simulation and the clock trace of every scan register
 include flow/scan.mk
@@ -242,43 +272,47 @@ include flow/views.mk
 
 # constraints and taps on the placed design, scan chains stitched
 .PHONY: early
-early: $(BUILD)/3_place.odb
-	signoff run signoff/mds.toml -j $(FLOW_THREADS) --early $(BUILD)/3_place.def --out build/signoff/early 2>&1 | tee $(LOGS)/early.log
+early: macro-libs $(BUILD)/3_place.odb
+	signoff run signoff/mds.toml -j $(FLOW_THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/signoff_early 2>&1 | tee $(LOGS)/early.log
 
-# what CI runs on the flow, stopping at the first failure; the -bad targets pass only when
-# their check fails on its mutated input
+# What CI runs on the 1.2 GHz grade, stopping at the first failure: its flow through GDS with
+# the spare stage, the floorplan check at placement and on the routed layout, and every check of
+# the flow on the layout with spares. The -bad targets pass only when their check fails on its
+# mutated input.
 .PHONY: ci-flow
 ci-flow:
 	start=$$(date +%s) && \
-	$(MAKE) finish && \
-	$(MAKE) check-floorplan && \
-	$(MAKE) check-floorplan-bad && \
-	$(MAKE) check-flow && \
-	$(MAKE) check-flow-bad && \
-	$(MAKE) equiv && \
-	$(MAKE) equiv-bad && \
-	$(MAKE) early && \
-	$(MAKE) check-clocks && \
-	$(MAKE) check-clocks-bad && \
-	$(MAKE) check-scan-clocks && \
-	$(MAKE) check-scan-clocks-bad && \
-	$(MAKE) scan-chains && \
-	$(MAKE) scan-chains-bad && \
-	$(MAKE) shift-sim && \
-	$(MAKE) shift-sim-bad && \
-	$(MAKE) views && \
-	$(MAKE) check-views && \
-	$(MAKE) check-views-bad && \
+	$(MAKE) --no-print-directory spare-layout && \
+	$(MAKE) --no-print-directory check-floorplan && \
+	$(MAKE) --no-print-directory check-floorplan-bad && \
+	$(SPARE_MAKE) check-floorplan && \
+	$(MAKE) --no-print-directory spare-floorplan-bad && \
+	$(SPARE_MAKE) check-flow && \
+	$(SPARE_MAKE) check-flow-bad && \
+	$(SPARE_MAKE) equiv && \
+	$(SPARE_MAKE) equiv-bad && \
+	$(MAKE) --no-print-directory early && \
+	$(SPARE_MAKE) check-clocks && \
+	$(SPARE_MAKE) check-clocks-bad && \
+	$(SPARE_MAKE) check-scan-clocks && \
+	$(SPARE_MAKE) check-scan-clocks-bad && \
+	$(SPARE_MAKE) scan-chains && \
+	$(SPARE_MAKE) scan-chains-bad && \
+	$(SPARE_MAKE) shift-sim && \
+	$(SPARE_MAKE) shift-sim-bad && \
+	$(SPARE_MAKE) views && \
+	$(SPARE_MAKE) check-views && \
+	$(SPARE_MAKE) check-views-bad && \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # four-state check: no control output is unknown once reset has acted, with every register
 # and memory starting unknown; the bench fails a run on an unknown bm_valid, bm_data or scan_out
 XCHECK = build/xcheck
 XCHECK_TESTS = config shift
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SRC_DESIGN))
 MACRO_MODELS = $(filter-out $(XSIM_CELL_MODELS),$(wildcard macros/*.sv))
 .PHONY: xcheck xcheck-bad
-xcheck:
+xcheck: $(SRC_DESIGN)
 	mkdir -p $(XCHECK)
 	for test in $(XCHECK_TESTS); do \
 	    $(XSIM_RUN) --top mds_tb $(RTL_FILES) $(MACRO_MODELS) $(XSIM_CELL_MODELS) $(BENCH_FILES) \
@@ -288,7 +322,7 @@ xcheck:
 	done
 
 # the same on a copy of the RTL whose link output count has no reset, which must fail
-xcheck-bad:
+xcheck-bad: $(SRC_DESIGN)
 	rm -rf $(XCHECK)/bad && mkdir -p $(XCHECK)/bad
 	sed '/out_count <= .0;/d' rtl/mds_merge.sv > $(XCHECK)/bad/mds_merge.sv
 	! cmp -s rtl/mds_merge.sv $(XCHECK)/bad/mds_merge.sv
@@ -318,89 +352,78 @@ MACRO_LIB_COPIES = $(foreach macro,$(MACROS),$(BUILD)/macro_libs/$(macro).lib)
 macro-libs: $(MACRO_LIB_COPIES)
 $(BUILD)/macro_libs/%.lib: $(LIB_DIR)/%.lib flow/macro_lib.py
 	@mkdir -p $(@D)
-	python3 flow/macro_lib.py $< $@
+	python3 flow/macro_lib.py $< $@.new.$$$$ && mv -f $@.new.$$$$ $@
 
-bench: macro-libs eco-src
-	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+bench: macro-libs $(SRC_DESIGN)
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-# The sign-off command on the four layouts that ship, each in both modes: the 1.2 GHz product's
-# spare base and metal revision 1 and the speed grade's. Releases 1.0, 1.1 and 1.2 are built as
-# their starts and compared with their committed checksums (eco/release_1_*.sha256) before the
-# next stage reads them; they are not signed off again, and their SIGNOFF PASS stands in runs
-# 017 and 022 (1.0), 022 and 038 (1.1), and 027, 028 and 038 (1.2). The functional runs hold the
-# release bars, under which nothing may be open. The two products' layouts are built side by
-# side, then each pair of sign-off runs goes side by side at SIGNOFF_PAIR_THREADS each (their
-# gate-level runs hold a core each for up to 20 minutes), beside a line of the project's own
-# checks, the mask checks, the shift power and drop runs and the hand-off sets.
+# The sign-off command on the two layouts that ship, the 1.2 GHz and the 1.333 GHz grade with
+# their spare cells, from a clean checkout. The grades go in two lines side by side. Each line
+# builds its layout, then runs the project's own checks on it (the views and the chain
+# description among them, which the functional run compares with the committed ones), the
+# functional run with the release bars, under which nothing may be open, the shift
+# configuration's power and drop runs, and the hand-off set with its checks. The functional
+# configuration times both modes. The four-state check and the speed grade's comparison run on
+# the RTL in the lines of their grades.
 SIGNOFF_LOGS = build/signoff-logs
-SIGNOFF_PAIR_THREADS ?= 6
-signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_PAIR_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
+SIGNOFF_LINE_THREADS ?= 6
+signoff_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_LINE_THREADS) --release || touch $(SIGNOFF_LOGS)/$(2).failed ) \
     > $(SIGNOFF_LOGS)/$(2).log 2>&1
-shift_run = signoff run signoff/$(1).toml -j 4 --only power,ir --out build/signoff/$(2) || touch $(SIGNOFF_LOGS)/$(2).failed
+shift_run = ( signoff run signoff/$(1).toml -j $(SIGNOFF_LINE_THREADS) --only power,ir || touch $(SIGNOFF_LOGS)/$(2).failed ) \
+    > $(SIGNOFF_LOGS)/$(2).log 2>&1
 step = $(1) || touch $(SIGNOFF_LOGS)/$(2).failed
-signoff: macro-libs
+signoff: macro-libs src fast-src
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed
-	( $(call step,$(MAKE) --no-print-directory check-floorplan,check-floorplan); \
-	  $(call step,$(MAKE) --no-print-directory finish,release-1.0-layout); \
-	  $(call step,$(MAKE) --no-print-directory eco-layout eco-frozen,release-1.1-layout); \
-	  $(call step,$(MAKE) --no-print-directory spare-layout,spare-layout); \
-	  $(call step,$(MAKE) --no-print-directory metal-layout metal-synth,metal-layout) ) > $(SIGNOFF_LOGS)/layouts.log 2>&1 & \
-	( $(call step,$(MAKE) --no-print-directory fast-layout,release-1.2-layout); \
-	  $(call step,$(MAKE) --no-print-directory fast-spare-layout,fast-spare-layout); \
-	  $(call step,$(MAKE) --no-print-directory fast-metal-layout fast-metal-synth,fast-metal-layout) ) > $(SIGNOFF_LOGS)/fast-layouts.log 2>&1; \
+	( $(call step,$(MAKE) --no-print-directory spare-layout,mds-layout); \
+	  $(call step,$(MAKE) --no-print-directory check-floorplan,mds-check-floorplan); \
+	  $(call step,$(MAKE) --no-print-directory spare-checks,mds-checks); \
+	  $(call step,$(MAKE) --no-print-directory xcheck,xcheck); \
+	  $(call signoff_run,mds,mds); \
+	  $(call shift_run,mds_shift,mds-shift); \
+	  $(call step,$(MAKE) --no-print-directory spare-handoff,mds-handoff) ) > $(SIGNOFF_LOGS)/mds-line.log 2>&1 & \
+	( $(call step,$(MAKE) --no-print-directory fast-spare-layout,mds-fast-layout); \
+	  $(call step,$(MAKE) --no-print-directory fast CHECK=check-floorplan,mds-fast-check-floorplan); \
+	  $(call step,$(MAKE) --no-print-directory fast-spare-checks,mds-fast-checks); \
+	  $(call step,$(MAKE) --no-print-directory fast-check-lef,mds-fast-check-lef); \
+	  $(call step,$(MAKE) --no-print-directory fast-compare,fast-compare); \
+	  $(call signoff_run,mds_fast,mds-fast); \
+	  $(call shift_run,mds_fast_shift,mds-fast-shift); \
+	  $(call step,$(MAKE) --no-print-directory fast-spare-handoff,mds-fast-handoff) ) > $(SIGNOFF_LOGS)/mds-fast-line.log 2>&1; \
 	wait
-	$(call signoff_run,mds_spare,mds-spare) & \
-	$(call signoff_run,mds_fast_spare,mds-fast-spare) & \
-	( $(call step,$(MAKE) --no-print-directory spare-checks,spare-checks); \
-	  $(call step,$(MAKE) --no-print-directory fast-spare-checks,fast-spare-checks); \
-	  $(call step,$(MAKE) --no-print-directory check-masks check-masks-bad,check-masks); \
-	  $(call step,$(MAKE) --no-print-directory fast-check-masks fast-check-masks-bad,fast-check-masks) ) > $(SIGNOFF_LOGS)/checks.log 2>&1; \
-	wait
-	$(call signoff_run,mds_metal,mds-metal) & \
-	$(call signoff_run,mds_fast_metal,mds-fast-metal) & \
-	( $(call step,$(MAKE) --no-print-directory metal-checks,metal-checks); \
-	  $(call step,$(MAKE) --no-print-directory fast-metal-checks,fast-metal-checks); \
-	  $(call shift_run,mds_spare_shift,mds-spare-shift); \
-	  $(call shift_run,mds_fast_spare_shift,mds-fast-spare-shift); \
-	  $(call step,$(MAKE) --no-print-directory spare-handoff,spare-handoff); \
-	  $(call step,$(MAKE) --no-print-directory fast-spare-handoff,fast-spare-handoff) ) >> $(SIGNOFF_LOGS)/checks.log 2>&1; \
-	wait
-	( $(call shift_run,mds_metal_shift,mds-metal-shift); \
-	  $(call step,$(MAKE) --no-print-directory metal-handoff,metal-handoff) ) >> $(SIGNOFF_LOGS)/checks.log 2>&1 & \
-	( $(call shift_run,mds_fast_metal_shift,mds-fast-metal-shift); \
-	  $(call step,$(MAKE) --no-print-directory fast-metal-handoff,fast-metal-handoff) ) > $(SIGNOFF_LOGS)/fast-handoff.log 2>&1; \
-	wait
-	@cat $(SIGNOFF_LOGS)/mds-*.log $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/fast-handoff.log | grep -h '^SIGNOFF' || true
-	@grep -h '^eco-start\|^spare-start' $(SIGNOFF_LOGS)/layouts.log $(SIGNOFF_LOGS)/fast-layouts.log | sort -u || true
-	@grep -h '^check: FAIL\|^handoff:' $(SIGNOFF_LOGS)/*.log || true
+	@cat $(SIGNOFF_LOGS)/mds.log $(SIGNOFF_LOGS)/mds-shift.log $(SIGNOFF_LOGS)/mds-fast.log $(SIGNOFF_LOGS)/mds-fast-shift.log \
+	    | grep -h '^SIGNOFF' || true
+	@grep -h '^check: FAIL\|^handoff:\|^fast-compare:' $(SIGNOFF_LOGS)/mds-line.log $(SIGNOFF_LOGS)/mds-fast-line.log || true
 	@failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 
-# the release bars on the ECO's layout, after make signoff: every check, nothing open
+# the release bars on the 1.2 GHz layout, after make signoff: every check, nothing open
 .PHONY: release
 release: macro-libs
-	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release
 
-# the bench, coverage and mutants on the patched RTL
-ci-function: macro-libs eco-src
-	signoff run signoff/mds_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# the bench, coverage and mutants on the RTL
+ci-function: macro-libs $(SRC_DESIGN)
+	signoff run signoff/mds.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The back-pressure runs take a copy of the sources by these lists, with the bench's patches.
+ECO_SRC_INPUTS = $(SRC_INPUTS) $(RTL_FILES) eco/design_paths.py
+ECO_PATCHES = $(BENCH_PATCHES)
+ECO_LIST = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design[sys.argv[2]]["files"] if sys.argv[2] == "bench" else design[sys.argv[2]]))'
 
 # Every step runs, even after a failure, so that one CI log shows them all. The steps on the
-# RTL, those on release 1.1's layout, those on the speed grade's with its spare base and
-# revision, and those on the 1.2 GHz spare base and revision run side by side, after the patched
-# sources are in place.
-CI_FUNCTION_STEPS = generated ci-function eco-xcheck xcheck-bad eco-saturation saturation-bad fast-compare fast-compare-bad \
-    metal-base-answer metal-base-answer-bad backpressure backpressure-bad
-CI_LAYOUT_STEPS = eco-ci-flow
-CI_FAST_STEPS = fast-ci-flow fast-metal-ci-flow
-CI_METAL_STEPS = metal-ci-flow
-CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS) $(CI_METAL_STEPS)
+# RTL and the lines of the two grades run side by side, after the speed grade's design
+# description and the SRAM views are in place.
+CI_FUNCTION_STEPS = generated ci-function xcheck xcheck-bad saturation saturation-bad fast-compare fast-compare-bad \
+    backpressure backpressure-bad
+CI_LAYOUT_STEPS = ci-flow
+CI_FAST_STEPS = fast-ci-flow
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS)
 .PHONY: ci
 ci:
 	@mkdir -p build/ci-logs; rm -f build/ci-logs/*.verdict; \
-	$(MAKE) --no-print-directory eco-src fast-src metal-src > build/ci-logs/sources.log 2>&1 || { tail build/ci-logs/sources.log; exit 1; }; \
-	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_FAST_STEPS)" "$(CI_METAL_STEPS)"; do \
+	$(MAKE) --no-print-directory fast-src macro-libs > build/ci-logs/sources.log 2>&1 || { tail build/ci-logs/sources.log; exit 1; }; \
+	for steps in "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_FAST_STEPS)"; do \
 	    for step in $$steps; do \
 	        start=$$(date +%s); \
 	        if $(MAKE) --no-print-directory $$step > build/ci-logs/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -416,11 +439,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-include flow/eco.mk
-include eco/eco.mk
-include eco/metal/metal_src.mk
 include fast/fast.mk
-include flow/metal.mk
 include flow/spare.mk
-include flow/fast_spare.mk
 include tb/backpressure/backpressure.mk

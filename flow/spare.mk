@@ -1,18 +1,20 @@
+# spare cells on a grade's own routed layout, in a folder of its own; the 1.2 GHz grade's
+# unless the speed grade's line sets the folders and settings
 SPARE_BUILD ?= build/spare
-SPARE_START ?= $(ECO_BUILD)/6_final.odb
+SPARE_START ?= $(BUILD)/6_final.odb
 SPARE_START_DEF = $(basename $(SPARE_START)).def
 SPARE_SETTINGS ?= flow/spares.toml
 SPARE_LOGS = $(SPARE_BUILD)/logs
 
 SPARE_RUN = BUILD=$(SPARE_BUILD) SPARE_START=$(SPARE_START) $(PNR_RUN) flow/spare.tcl
 
-.PHONY: spare-layout spare-plan spare-start spare-check spare-checks
+.PHONY: spare-layout spare-plan spare-check spare-checks
 
 # The rules stand only outside the flow's own runs on the spare folder, such as its checks,
 # where the flow's rules for the same stage names apply and nothing is built.
 ifneq ($(abspath $(BUILD)),$(abspath $(SPARE_BUILD)))
 
-spare-layout: $(SPARE_BUILD)/6_final.gds $(SPARE_BUILD)/mds_scan_chains.txt $(SPARE_BUILD)/bumps.toml
+spare-layout: $(SPARE_BUILD)/6_final.gds $(SPARE_BUILD)/mds_scan_chains.txt $(SPARE_BUILD)/bumps.toml $(SPARE_BUILD)/scan_chains.txt
 spare-plan: $(SPARE_BUILD)/spare_groups.txt
 
 # A stage is redone when the content of its inputs changes, as in the main flow.
@@ -22,6 +24,10 @@ $(SPARE_BUILD)/$(1).sum: $(2) FORCE
 	@new=$$@.new.$$$$$$$$; { echo '$(3)'; for file in $(2); do echo "$$$$file $$$$(sha256sum < $$$$file)"; done; } | sha256sum > $$$$new; \
 	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
+
+# The start is the routed layout with its GDS, so that the grade's flow has finished before
+# the plan reads it; the speed grade's line builds its own start first.
+$(SPARE_BUILD)/spare_1_plan.sum $(SPARE_BUILD)/spare_2_place.sum: $(basename $(SPARE_START)).gds
 
 # the groups and their checks, from the start's DEF
 $(eval $(call spare_stage_sum,spare_1_plan,flow/spare_plan.py $(SPARE_SETTINGS) $(SPARE_START_DEF),$(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(FAST_LIB_FILES)))
@@ -47,55 +53,56 @@ $(SPARE_BUILD)/6_final.odb: $(SPARE_BUILD)/6_final.sum
 $(SPARE_BUILD)/6_final.gds: $(SPARE_BUILD)/6_final.odb
 	$(GDS_RUN) flow/merge_gds.py -rd def_file=$(SPARE_BUILD)/6_final.def -rd gds_file=$@ 2>&1 | tee $(SPARE_LOGS)/6_gds.log
 
-# the bump feed points of the start, whose power grid stays as it is
-$(SPARE_BUILD)/bumps.toml: $(dir $(SPARE_START))bumps.toml
+# the bump feed points and the chain order of the start, whose power grid and chains stay as they are
+$(SPARE_BUILD)/bumps.toml $(SPARE_BUILD)/scan_chains.txt: $(SPARE_BUILD)/%: $(dir $(SPARE_START))%
 	cp $< $@
 
 # the chain description traced again from the final layout
 $(SPARE_BUILD)/mds_scan_chains.txt: $(SPARE_BUILD)/6_final.odb flow/scan_chains.tcl
 	BUILD=$(SPARE_BUILD) SCAN_STAGE=6_final SCAN_CHAINS_FILE=$@.new $(PNR_RUN) flow/scan_chains.tcl 2>&1 | tee $(SPARE_LOGS)/scan_chains.log
 	mv -f $@.new $@
-
-# The start's DEF is compared with the checksum of its release, when one is given, before the
-# plan reads it.
-SPARE_START_SUM ?= eco/release_1_1.sha256
-$(SPARE_BUILD)/spare_1_plan.sum $(SPARE_BUILD)/spare_2_place.sum: spare-start
-spare-start: $(SPARE_START)
-	@if [ -n "$(SPARE_START_SUM)" ]; then \
-	    echo "$$(cat $(SPARE_START_SUM))  $(SPARE_START_DEF)" | sha256sum --check --status \
-	        || { echo "spare-start: $(SPARE_START_DEF) does not match $(SPARE_START_SUM)"; exit 1; }; \
-	    echo "spare-start: $(SPARE_START_DEF) matches $(SPARE_START_SUM)"; \
-	fi
 endif
 
-# The flow's checks on the spare layout, with the function sources of release 1.1. Its build
-# folder holds the final stage under the flow's stage names, and make is told that these are
-# up to date, so that it never rebuilds them through the flow's own stages.
+# The flow's checks, views and hand-off set on the 1.2 GHz layout with spares. Its build folder
+# holds the final stage under the flow's stage names, and make is told that these are up to
+# date, so that it never rebuilds them through the flow's own stages. Equivalence takes the
+# synthesis stages of the start's run, and utilization is judged on the start's placement.
 SPARE_STAGE_FILES = $(foreach stage,$(STAGES),$(SPARE_BUILD)/$(stage).odb) $(SPARE_BUILD)/6_final.gds
 SPARE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_STAGE_FILES)) BUILD=$(SPARE_BUILD) \
-    RTL_FILES="$$($(ECO_LIST) $(ECO_DESIGN) files)" BENCH_FILES="$$($(ECO_LIST) $(ECO_DESIGN) bench)" \
     SCAN=$(SPARE_BUILD)/scan SCAN_CLOCKS=$(SPARE_BUILD)/scan_clocks VIEWS_DIR=$(SPARE_BUILD)/views XCHECK=$(SPARE_BUILD)/xcheck \
     SATURATION=$(SPARE_BUILD)/saturation CHECK_DEF=$(SPARE_BUILD)/6_final.def CHECK_PLACED_DEF=$(BUILD)/3_place.def \
-    SYNTH_STAGES=$(ECO_BUILD)/synth_stages HANDOFF=$(SPARE_BUILD)/handoff IR_RUN_func=build/signoff/mds-spare IR_RUN_shift=build/signoff/mds-spare-shift IR_LIMIT_PCT=2.4 \
-    PICTURE_TARGET=$(SPARE_BUILD)/layout.png
+    SYNTH_STAGES=$(BUILD)/synth_stages HANDOFF=$(SPARE_BUILD)/handoff IR_RUN_func=build/signoff/mds IR_RUN_shift=build/signoff/mds-shift \
+    IR_LIMIT_PCT=2.4 PICTURE_TARGET=doc/layout.png
 
 # one of the flow's targets on the spare layout, e.g. make spare-check CHECK=shift-sim
-spare-check: $(ECO_DESIGN)
+spare-check:
 	$(SPARE_MAKE) $(CHECK)
 
 # the views are built ahead of their check
 SPARE_CHECKS = check-floorplan check-flow check-clocks check-scan-clocks scan-chains shift-sim views check-views
-spare-checks: $(ECO_DESIGN)
+spare-checks:
 	status=0; \
 	for check in $(SPARE_CHECKS); do \
 	    $(SPARE_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
-# the hand-off set of the spare base in its own folder, after its sign-off runs, and its checks,
-# the abstract against release 1.1's committed one among them
+# the floorplan check on a copy of the routed layout with one signal wire moved to M8, which
+# must fail routing_layers; on a placed layout the item has no wires to judge
+.PHONY: spare-floorplan-bad
+spare-floorplan-bad:
+	mkdir -p $(SPARE_BUILD)/floorplan_bad
+	awk '/^NETS / { nets = 1 } nets && !done && / NEW M7 / { sub(/ NEW M7 /, " NEW M8 "); done = 1 } { print }' \
+	    $(SPARE_BUILD)/6_final.def > $(SPARE_BUILD)/floorplan_bad/6_final.def
+	! cmp -s $(SPARE_BUILD)/6_final.def $(SPARE_BUILD)/floorplan_bad/6_final.def
+	! $(SPARE_MAKE) check-floorplan CHECK_DEF=$(SPARE_BUILD)/floorplan_bad/6_final.def > $(SPARE_BUILD)/floorplan_bad/check.log 2>&1
+	grep 'FAIL  routing_layers: 1 signal wire shapes above M7' $(SPARE_BUILD)/floorplan_bad/check.log
+	@echo "spare-floorplan-bad: the wire above M7 was caught, as it must be"
+
+# the hand-off set in its own folder, after the sign-off runs, and its checks, the abstract
+# against the committed one among them
 .PHONY: spare-handoff
-spare-handoff: $(ECO_DESIGN)
+spare-handoff:
 	$(SPARE_MAKE) handoff
 	$(SPARE_MAKE) check-handoff
 	python3 fast/check_lef.py views/$(DESIGN_TOP).lef $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef 2>&1 | tee $(SPARE_BUILD)/check_handoff_lef.log

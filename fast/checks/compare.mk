@@ -56,14 +56,14 @@ fast-compare: $(FAST_DESIGN)
 	done < $(FAST_COMPARE)/status.txt; \
 	test $$(wc -l < $(FAST_COMPARE)/status.txt) -eq $$(wc -l < $(FAST_COMPARE)/runs.txt) && exit $$failed
 
-# The same on a copy whose comparisons load in the header's acceptance cycle, from the index of
-# the codeword before. It passes only when every run fails on a comparison.
+# The same on a copy of the RTL whose comparisons load in the header's acceptance cycle, from
+# the index of the codeword before. It passes only when every run fails on a comparison.
 fast-compare-bad: $(FAST_DESIGN)
-	rm -rf $(FAST_COMPARE_BAD) && mkdir -p $(FAST_COMPARE_BAD)
-	cp -r $(FAST_SRC) $(FAST_COMPARE_BAD)/src
+	rm -rf $(FAST_COMPARE_BAD) && mkdir -p $(FAST_COMPARE_BAD)/src
+	cp -r rtl $(FAST_COMPARE_BAD)/src/
 	patch -d $(FAST_COMPARE_BAD)/src -p1 --forward --no-backup-if-mismatch < $(FAST_COMPARE_PATCH)
-	sed -i 's|"$(FAST_SRC)/|"$(FAST_COMPARE_BAD)/src/|' $(FAST_COMPARE_BAD)/src/design.json
-	! grep -q '"$(FAST_SRC)/' $(FAST_COMPARE_BAD)/src/design.json
+	python3 fast/design_fast.py $(SRC_DESIGN) $(FAST_COMPARE_BAD)/src/design.json $(FAST_FLOW_DIR)/constraints/mds_func.sdc \
+	    $(FAST_COMPARE_BAD)/src
 	$(call fast_compare_sim,$(FAST_COMPARE_BAD)/src,$(FAST_COMPARE_BAD))
 	@missed=0; \
 	while read -r name status; do \
