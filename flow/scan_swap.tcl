@@ -12,9 +12,9 @@ if {$scan_net eq "NULL"} {
     $scan_port connect $scan_net
 }
 
-# Every flip-flop but the asynchronous reset synchronizers becomes its scan twin of the same
-# size and threshold (SDFH for DFFHQN, SDFL for DFFLQN), under the same name. The twins
-# have two more pins, which odb cannot swap in place. Chains are stitched after placement.
+# Every flip-flop, the reset synchronizers included, becomes its scan twin of the same size
+# and threshold (SDFH for DFFHQN, SDFL for DFFLQN), under the same name. The twins have two
+# more pins, which odb cannot swap in place. Chains are stitched after placement.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
