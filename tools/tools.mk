@@ -12,6 +12,9 @@ include $(TOOLS_DIR)/equiv.mk
 XSIM_RUN = poppy sim --seed 1
 XSIM_CELL_MODELS = macros/ICGx1_ASAP7_75t_R.sv
 XSIM_DEFINE = +define+
+# one thread for runs that go side by side: at --build-threads 1 the simulator still keeps a
+# second thread busy beside the one that simulates
+XSIM_SERIAL = --threads 1 --build-threads 0
 
 # the tools that the flow and its checks call
 .PHONY: tools-present
