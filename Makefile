@@ -442,3 +442,4 @@ ci:
 include fast/fast.mk
 include flow/spare.mk
 include tb/backpressure/backpressure.mk
+include tb/repair/repair.mk

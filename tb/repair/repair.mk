@@ -1,0 +1,35 @@
+# Cases of the repaired BIST command and descriptor queue, at both grades' clock periods. A module
+# compiled as a second top beside the bench holds parts of each case's stream until a response
+# arrives, stalls bm_ready and times responses, all at the ports.
+REPAIR = build/repair
+REPAIR_CASES = $(REPAIR)/cases
+REPAIR_RUNS = $(REPAIR_CASES)/runs.json
+REPAIR_JOBS = 4
+REPAIR_ONLY ?=
+
+$(REPAIR_RUNS): tb/repair/repair_cases.py tb/backpressure/stall_cases.py $(wildcard model/mds_model/*.py) model/mds_code.json
+	rm -rf $(REPAIR_CASES)
+	python3 tb/repair/repair_cases.py generate $(REPAIR_CASES)
+
+# the simulator with the bench that ships, the module beside it and the RTL files in $(1)
+repair_simulator = $(XSIM_RUN) $(XSIM_SERIAL) --top mds_tb --top mds_tb_repair $(1) $(MACRO_MODELS) \
+    $(XSIM_CELL_MODELS) $(BENCH_FILES) tb/repair/mds_tb_repair.sv
+
+.PHONY: repair repair-bad
+repair: $(REPAIR_RUNS) $(SRC_DESIGN)
+	rm -rf $(REPAIR)/runs
+	python3 tb/repair/repair_check.py --cases $(REPAIR_CASES) --folder $(REPAIR)/runs --jobs $(REPAIR_JOBS) \
+	    --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
+
+# The same runs on a copy of rtl/ with the patch that takes the repair out. Each run of the faults
+# must fail with its own line, and the others only print what they gave.
+REPAIR_PATCH = tb/repair/unrepaired.patch
+REPAIR_UNREPAIRED = $(REPAIR)/unrepaired
+REPAIR_UNREPAIRED_FILES = $(addprefix $(REPAIR_UNREPAIRED)/,$(RTL_FILES))
+
+repair-bad: $(REPAIR_RUNS) $(SRC_DESIGN) $(REPAIR_PATCH)
+	rm -rf $(REPAIR_UNREPAIRED) && mkdir -p $(REPAIR_UNREPAIRED)
+	cp -r rtl $(REPAIR_UNREPAIRED)/
+	patch -d $(REPAIR_UNREPAIRED) -p1 --no-backup-if-mismatch < $(REPAIR_PATCH)
+	python3 tb/repair/repair_check.py --unrepaired --cases $(REPAIR_CASES) --folder $(REPAIR_UNREPAIRED)/runs \
+	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(REPAIR_UNREPAIRED_FILES))

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def simulate(simulator, run, cases, folder, name, probe=False):
+    log = os.path.join(folder, name + ".log")
+    skips = os.path.join(folder, name + ".skips")
+    command = simulator + ["+test=repair", "+case=%s" % run["case"], "+cases=%s" % cases, "+plan=%s" % run["plan"],
+                           "+skip_log=%s" % skips, "+period_ns=%s" % run["period"]]
+    if probe:
+        command.append("+probe")
+    with open(log, "w") as handle:
+        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    return status, lines, skips
+
+
+def first(lines, pattern):
+    return next((line for line in lines if re.search(pattern, line)), None)
+
+
+def figures(lines, expected_tracks=None):
+    found = []
+    summary = first(lines, r"^REPAIR [0-9]+ SKIP records")
+    match = re.match(r"REPAIR ([0-9]+) SKIP records for ([0-9]+) codewords, ([0-9]+) TRACK and ([0-9]+) REGION "
+                     r"records, ([0-9]+) responses", summary or "")
+    reads = {}
+    for line in lines:
+        read = re.match(r"REPAIR read (SKIPPED|BIST_STATUS|UNSATISFIED_1) ([0-9]+)", line)
+        if read:
+            reads.setdefault(read.group(1), []).append(read.group(2))
+    if match:
+        skips, codewords, tracks, regions, responses = (int(value) for value in match.groups())
+        found.append("SKIP records %d for %d codewords" % (skips, codewords))
+        if "SKIPPED" in reads:
+            found.append("SKIPPED %s" % ",".join(reads.pop("SKIPPED")))
+        found.append("records taken %d (TRACK %d%s, REGION %d), responses %d"
+                     % (skips + tracks + regions, tracks, " of %d tracks" % expected_tracks if expected_tracks else "",
+                        regions, responses))
+    for name, values in reads.items():
+        found.append("%s %s" % (name, ",".join(values)))
+    latencies = [re.search(r"\(tag [0-9]+\) ([0-9]+) cycles", line).group(1)
+                 for line in lines if re.match(r"REPAIR response to .* cycles after its packet", line)]
+    if latencies:
+        found.append("BIST_START answered after %s cycles" % ",".join(latencies))
+    stall = first(lines, r"^REPAIR bm_ready low for")
+    if stall and not stall.endswith(" 0 stalls"):
+        found.append(stall[len("REPAIR "):])
+    return ", ".join(found)
+
+
+# a run passes when the bench's last lines hold BENCH PASS and no REPAIR FAIL was printed
+def verdict(status, lines):
+    failure = first(lines, r"^BENCH FAIL") or first(lines, r"^REPAIR FAIL")
+    if failure:
+        return False, failure
+    if status != 0:
+        return False, "the simulator exited with %d" % status
+    if "BENCH PASS" not in [line.strip() for line in lines[-20:]]:
+        return False, "no verdict from the bench"
+    return True, "BENCH PASS"
+
+
+def meta_value(cases, run, key):
+    with open(os.path.join(cases, run["case"], "meta.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == [key]:
+                return int(fields[1])
+    return None
+
+
+# A run in mode single is judged against the model's files. In modes replay and report a probe
+# run gathers the SKIP records, the model replays the case with those codewords skipped, and a
+# second run is judged against the replay; the figures are the probe's, which always runs to the
+# end.
+def check(run, simulator, cases, folder):
+    start = time.time()
+    os.makedirs(folder, exist_ok=True)
+    notes = []
+    tracks = meta_value(cases, run, "tracks")
+    if run["mode"] == "single":
+        status, lines, skips = simulate(simulator, run, cases, folder, run["name"])
+    else:
+        status, probe_lines, probe_skips = simulate(simulator, run, cases, folder, run["name"] + "_probe", probe=True)
+        found = figures(probe_lines, tracks)
+        if first(probe_lines, r"^REPAIR [0-9]+ SKIP records") is None:
+            return run, False, "the probe run ended without its summary (exit %d)" % status, "", time.time() - start
+        replayed = os.path.join(folder, run["name"] + "_replay")
+        with open(os.path.join(folder, run["name"] + "_replay.log"), "w") as handle:
+            outcome = subprocess.call([sys.executable, os.path.join(HERE, "repair_cases.py"), "replay",
+                                       os.path.join(cases, run["case"]), probe_skips,
+                                       os.path.join(replayed, run["case"])], stdout=handle, stderr=subprocess.STDOUT)
+        with open(os.path.join(folder, run["name"] + "_replay.log")) as handle:
+            replay_lines = handle.read().splitlines()
+        if outcome != 0:
+            reason = first(replay_lines, r"^error") or "the model could not replay the SKIP records"
+            return run, False, reason, found, time.time() - start
+        status, lines, skips = simulate(simulator, run, replayed, folder, run["name"])
+    passed, message = verdict(status, lines)
+    if run["mode"] != "single" and passed:
+        with open(probe_skips) as before, open(skips) as after:
+            if before.read() != after.read():
+                notes.append("the SKIP records differ from the probe run's")
+    if notes:
+        passed = False
+        message = "; ".join(notes)
+    if run["mode"] == "single":
+        found = figures(lines, tracks)
+    return run, passed, message, found, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="runs the repair cases side by side and judges each")
+    parser.add_argument("--cases", required=True, help="folder written by repair_cases.py generate")
+    parser.add_argument("--folder", required=True, help="folder for logs and replays")
+    parser.add_argument("--jobs", type=int, default=4, help="simulator processes at a time")
+    parser.add_argument("--unrepaired", action="store_true",
+                        help="the RTL holds the faults: each run must fail with its expected line")
+    parser.add_argument("--only", default="", help="runs whose name matches this expression")
+    parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator's command with its files")
+    arguments = parser.parse_args()
+    simulator = arguments.simulator[1:] if arguments.simulator[:1] == ["--"] else arguments.simulator
+    if not simulator:
+        print("check: FAIL  repair: no simulator command given")
+        return 1
+    with open(os.path.join(arguments.cases, "runs.json")) as handle:
+        listed = [run for run in json.load(handle) if re.search(arguments.only, run["name"])]
+
+    # the long runs first, so that the four processes finish together
+    weight = {"single": 1, "replay": 2, "report": 2}
+    listed.sort(key=lambda run: -weight[run["mode"]] * os.path.getsize(os.path.join(arguments.cases, run["case"],
+                                                                                   "stream.hex")))
+    start = time.time()
+    failed = 0
+    outcomes = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {pool.submit(check, run, simulator, os.path.abspath(arguments.cases),
+                               os.path.join(arguments.folder, run["name"])): run for run in listed}
+        for future in concurrent.futures.as_completed(futures):
+            try:
+                outcomes.append(future.result())
+            except (OSError, ValueError) as error:
+                outcomes.append((futures[future], False, "the run could not be judged: %s" % error, "", 0))
+
+    for run, passed, message, found, seconds in sorted(outcomes, key=lambda item: (item[0]["item"], item[0]["name"])):
+        detail = "%s%s (%d s)" % (message, "; " + found if found else "", seconds)
+        name = "repair_%s" % run["name"]
+        if run["mode"] == "report":
+            print("check: note  %s: %s" % (name, detail))
+        elif arguments.unrepaired and run["unrepaired"]:
+            expected = re.search(run["unrepaired"], message)
+            for log in (run["name"] + ".log", run["name"] + "_probe.log"):
+                path = os.path.join(arguments.folder, run["name"], log)
+                if not expected and os.path.exists(path):
+                    with open(path, errors="replace") as handle:
+                        expected = first(handle.read().splitlines(), run["unrepaired"])
+            if not passed and expected:
+                print("check: pass  %s: failed on the unrepaired RTL: %s" % (name, detail))
+            else:
+                failed += 1
+                print("check: FAIL  %s: not failed as expected on the unrepaired RTL: %s" % (name, detail))
+        elif arguments.unrepaired:
+            print("check: note  %s: %s on the unrepaired RTL: %s" % (name, "passed" if passed else "failed", detail))
+        elif passed:
+            print("check: pass  %s: %s" % (name, detail))
+        else:
+            failed += 1
+            print("check: FAIL  %s: %s" % (name, detail))
+    print("check: %d failed of %d runs in %d s" % (failed, len(outcomes), time.time() - start))
+    return 1 if failed or not outcomes else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
