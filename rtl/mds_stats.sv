@@ -70,7 +70,10 @@ module mds_stats (
   localparam int unsigned DEPTH = 8;
   localparam int unsigned SEGMENTS = mds_pkg::SEGMENTS;
   localparam int unsigned ITERATIONS = mds_pkg::ITERATIONS;
-  localparam int unsigned CONGESTED = 6;
+  // The hold starts one entry above the four that traffic can leave without a stall (a codeword
+  // in decode, a skip entry, the next codeword and a skip entry of a new track), so that four
+  // changes of track still find an entry after it.
+  localparam int unsigned CONGESTED = 5;
   localparam logic [11:0] COUNT_LIMIT = 12'hFFF;
 
   typedef struct packed {
