@@ -1,4 +1,4 @@
-# the sign-off modes of releases 1.0 and 1.1, from their constraints at 1.2 GHz
+# the sign-off modes of the 1.2 GHz grade, from its constraints
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/mds_func.sdc"]
