@@ -797,3 +797,69 @@ F12 follow.
      - note
      - None; the plan says where the tie nets run.
      - the plan
+
+Release 1.5: the BIST command and the descriptor queue
+------------------------------------------------------
+
+The mended descriptor queue, the count of entries in flight and the completion
+of BIST_START (Grading and link output, Statistics unit and Register unit;
+Interface, Back-pressure) were reviewed by a reviewer with no part in them, who
+got the requirements, the plan and these documents and worked cases by hand
+through them and the RTL of the three units. The reviewer checked joins with
+one to three entries in the queue and a pop in the same cycle, cut codewords at
+the head, behind the head and behind a skip entry, the limit of 4,095, the run
+detector's split of a count that does not fit its record, SKIPPED against the
+SKIP records, the SKIP records at track changes, END_OF_SCAN and BIST_START,
+the absorbed count with a packet in each cycle around a join, the BIST's
+done and hold, and the 5,400-cycle window, and found them right. Findings R1 to
+R5 follow. R1, R4 and R5 lie in the LLR unit's timing of a cut and in the loss
+of a descriptor, which the four mended faults do not touch, and stand open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read-channel reset whose release of the link comes in the cycle
+       after a cut codeword's successor starts gives a second ``desc_drop``
+       in the cycle of the successor's delayed ``desc_valid``. The drop finds
+       the decode-order queue empty and is lost, the successor is never
+       decoded, and later counts land on the wrong codewords until a command
+       waits for ever.
+     - high
+     - None in this release; listed in Open.
+     - no test
+   * - R2
+     - END_OF_SCAN packets between one-word sectors of one track, with no
+       stall: each scan takes an entry, and the ninth descriptor is lost.
+     - high
+     - The back-pressure figures count END_OF_SCAN and BIST_START as changes
+       of track, which must be a sector apart.
+     - Interface, Back-pressure; ``make repair`` (``scan_changes``)
+   * - R3
+     - Tracks of two sectors, each a full codeword 0 and a codeword 1 cut
+       after one word: every sector takes two entries, so the queue reaches
+       the hold sooner than on one-sector tracks.
+     - high
+     - The congestion hold starts at 5 entries, one above what traffic
+       without a stall leaves, so four changes of track find an entry after
+       the hold whatever the sectors before it looked like.
+     - ``make repair`` (``tracks_sector_cut``)
+   * - R4
+     - A register read right after a one-word sector that cut the codeword
+       before it: the new codeword's descriptor comes one cycle after the
+       read is queued, so the read does not wait for it.
+     - high
+     - None in this release; listed in Open.
+     - no test
+   * - R5
+     - A descriptor lost after a read was queued lowers that read's waiting
+       count, so the read can be answered before a skip entry ahead of it.
+     - medium
+     - None; it needs a lost descriptor, outside the stated figures.
+     - no test

@@ -24,21 +24,34 @@ Statistics unit
 Descriptors
 ~~~~~~~~~~~
 
-Every descriptor from ``u_llr`` enters an 8-entry queue in arrival order,
-whether the codeword was accepted or skipped. Accepted entries are also listed
-in a decode-order queue, so that each ``dec_done`` is matched with the oldest
-accepted codeword still being decoded. When the descriptor queue holds 6 or more
+Descriptors from ``u_llr`` enter an 8-entry queue in arrival order. An
+accepted codeword takes an entry of its own. Skipped codewords are held as
+skip entries: a skip entry stands for consecutive skipped codewords of one
+track and one scan, gives the fields of the first of them and counts them, up
+to 4,095. A skipped codeword joins the skip entry at the tail of the queue when
+that entry has its track and scan, and takes a new entry otherwise. Accepted
+entries are also listed in a decode-order queue, so that each ``dec_done`` is
+matched with the oldest accepted codeword still being decoded.
+
+``desc_drop`` withdraws the newest accepted codeword, for a codeword cut short
+by a header or a read-channel reset. It is removed from the decode-order queue.
+It joins the skip entry just before it when that entry has its track and scan,
+and otherwise becomes a skip entry of its own. The entry at the head of the
+queue is never changed, because the run detector may have taken its header, so
+a cut codeword at the head is marked dropped instead and leaves the unit as a
+skipped codeword.
+
+The queue thus fills only with accepted codewords, the skip entries between
+them, and changes of track or scan. Traffic that the link does not hold off
+leaves at most four entries: a codeword in decode, a skip entry, the next
+codeword and a skip entry of a new track. When the queue holds 5 or more
 entries, ``stats_congested`` is set and ``u_cfg`` raises ``cfg_hold``, so the
-input skips new codewords until the queue drains. This happens only when the
-link has been held off far beyond the limit derived below.
-
-A descriptor that finds the queue full is lost. It is counted in ``SKIPPED``
-and retired at once, but no SKIP record covers it. With the hold set two
-codewords earlier, only skipped codewords can reach a full queue.
-
-``desc_drop`` marks the newest accepted codeword as dropped, for a codeword cut
-short by a header or a read-channel reset. It is removed from the decode-order
-queue and leaves the unit as a skipped codeword.
+input skips new codewords, which join the skip entry at the tail while their
+track lasts. From then on only a change of track or scan takes an entry, and
+four of them still find one. This happens only when the link has been held off far beyond the
+limit derived below. A descriptor that finds the queue full and cannot join an
+entry is lost. It is counted in ``SKIPPED`` and retired at once, but no SKIP
+record covers it.
 
 Counts
 ~~~~~~
@@ -60,10 +73,11 @@ are discarded. It still counts as decoded and updates its histogram bin.
 Stream to the run detector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Codewords leave in arrival order on a valid/ready stream. Each codeword first
-sends a header beat with its descriptor. An accepted codeword then sends 72
-count beats in segment order, or a single skip beat if it was dropped. The
-header beat is sent as soon as the descriptor is at the head of the queue and
+Entries leave in arrival order on a valid/ready stream. Each entry first
+sends a header beat with its descriptor. A skip entry sends nothing more, and
+its header beat carries its count. An accepted codeword then sends 72 count
+beats in segment order, or a single skip beat if it was dropped. The header
+beat is sent as soon as the descriptor is at the head of the queue and
 the previous codeword has left, without waiting for the counts. A track change
 therefore reaches the merger when the last codeword of the old track has left,
 about 6,000 cycles before the counts of the new track's first codeword arrive.
@@ -82,11 +96,14 @@ Signal                      Width  Meaning
 ``cw_run_threshold``        9
 ``cw_pad``                  8
 ``cw_sectors_per_wedge``    7
+``cw_count``                12     codewords of a skip entry, on its header beat
 ``seg_count``               9      low count of the segment on a count beat, from a register
 ==========================  =====  ==========================================================
 
-A codeword retires when its last beat is taken. ``stats_retire`` is pulsed one
-cycle later, together with ``stats_skipped`` for a skipped or dropped codeword.
+An entry retires when its last beat is taken. ``stats_retire`` is pulsed one
+cycle later, together with ``stats_skipped``, which gives the number of
+skipped codewords: the count of a skip entry and 1 for a dropped codeword.
+``stats_absorbed`` is pulsed one cycle after a codeword joins a skip entry.
 
 A header beat is held back while an END_OF_SCAN or BIST_START command that was
 parsed before the codeword started is still running. ``u_cfg`` pulses
@@ -214,9 +231,11 @@ the codeword being processed. For a run closed by a track change or by
 END_OF_SCAN, it is the last codeword of the ending track, so a ``PAD`` written
 between two tracks never applies to the earlier one.
 
-Consecutive skipped codewords of a track are counted together. A SKIP record
-holds at most 4,095 codewords, and a longer sequence is sent as several
-records. The record is sent before the next accepted codeword's runs, before
+Consecutive skipped codewords of a track are counted together, a skip entry
+adding its count at once. A SKIP record holds at most 4,095 codewords, and a
+longer sequence is sent as several records. A skip entry whose count does not
+fit the pending record sends that record first and starts the next one, so a
+record can end below 4,095 where a skip entry begins. The record is sent before the next accepted codeword's runs, before
 the TRACK record at a track change, and at END_OF_SCAN.
 
 On ``eos_request`` the detector finishes the codeword in progress, closes the
@@ -293,11 +312,15 @@ write, and counted in ``RESPONSE_OVERFLOW``. A write to ``OFFSET`` through
 ``LANE_PARITY`` takes effect at the end of the cycle in which it is parsed. The
 snapshot outputs are these registers.
 
-When a packet is queued, the entry stores the number of codewords then in
-flight, counted from ``desc_valid`` and retired by ``stats_retire`` and
-``stats_lost``. A descriptor in the same cycle counts as started before the
-packet. The stored number drops with every retirement, and the entry may
-execute when it reaches 0.
+When a packet is queued, the entry stores the number of descriptor entries
+then in flight, counted from ``desc_valid`` and retired by ``stats_retire``,
+``stats_lost`` and ``stats_absorbed``. A descriptor in the same cycle counts as
+started before the packet. The stored number drops with every retirement, and
+the entry may execute when it reaches 0. A codeword that joins a skip entry is
+absorbed: it leaves the count in flight, and the stored number of a packet
+drops with it only when that number equals the count in flight, since only a
+packet queued after the codeword counted it as the newest entry. The packet
+then waits for the skip entry, which the codeword has joined.
 
 Entries execute one at a time in queue order, independently of the link.
 
@@ -332,8 +355,8 @@ Counters
 Register            Events
 ==================  ===============================================================
 DECODED             ``stats_decoded``, when a codeword's statistics complete; wraps
-SKIPPED             ``stats_skipped`` (not accepted, or dropped), ``runs_skipped``
-                    (no free run memory), ``stats_lost``; saturates
+SKIPPED             ``stats_skipped`` (a skip entry's count, or a dropped codeword),
+                    ``runs_skipped`` (no free run memory), ``stats_lost``; saturates
 RUN_OVERFLOW        ``runs_overflow``, one per lost run; saturates
 RESPONSE_OVERFLOW   a packet dropped at a full response queue; saturates
 ==================  ===============================================================
@@ -352,7 +375,7 @@ and ``REVISION`` selects nothing and adds its tie value in bits 3:0. In the
 cycle in which a clearing read samples its counter (``EXEC_SELECT``), the
 counter is loaded with that cycle's events in place of its value plus those
 events. An event of that cycle is thus counted after the clear.
-``SKIPPED`` can take three events in one cycle, from ``runs_skipped``,
+``SKIPPED`` can take up to 4,097 events in one cycle, from ``runs_skipped``,
 ``stats_skipped`` and ``stats_lost``.
 
 Back-pressure
@@ -366,9 +389,10 @@ A low ``bm_ready`` is absorbed in this order:
    skipped until one is released (one SKIP record);
 3. the event queue fills after several further track changes, and the
    detector stops taking codewords;
-4. the descriptor queue reaches 6 entries and new codewords are skipped at
-   the input;
-5. descriptors that find the queue full are lost and only counted.
+4. the descriptor queue reaches 5 entries and new codewords are skipped at
+   the input, joining one skip entry while their track lasts;
+5. a descriptor of a new track or scan that finds the queue full is lost and
+   only counted.
 
 The longest time that ``bm_ready`` may stay low without any skip follows from
 the window between a track change reaching the merger and the counts of the
@@ -410,10 +434,11 @@ Signal                         From and to     Meaning
 =============================  ==============  ============================================================
 ``desc_drop``                  llr to stats    the newest accepted codeword will not be decoded
 ``stats_lost``                 stats to cfg    a descriptor found the queue full, retired and skipped
-``stats_skipped``              stats to cfg    with ``stats_retire``, the codeword was skipped or dropped
+``stats_skipped[11:0]``        stats to cfg    with ``stats_retire``, the skipped codewords of the entry
+``stats_absorbed``             stats to cfg    a codeword joined a skip entry
 ``stats_decoded``              stats to cfg    a codeword's statistics completed
 ``stats_clearing``             stats to cfg    the histogram clear after reset is running
-``stats_congested``            stats to cfg    the descriptor queue holds 6 or more entries
+``stats_congested``            stats to cfg    the descriptor queue holds 5 or more entries
 ``stats_unsatisfied[59:0]``    stats to cfg    ``UNSATISFIED_1`` in bits 11:0 up to ``UNSATISFIED_5`` in 59:48
 ``cmd_fence``                  cfg to stats    a command was queued
 ``cmd_fence_done``             cfg to stats    a command completed

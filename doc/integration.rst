@@ -110,9 +110,9 @@ chip sees of the block's outline, and differ in what follows from the layout.
    * - decoding rate at 4,737 cycles a codeword
      - 4.67 Gb/s
      - 5.19 Gb/s
-   * - back-pressure guarantee
-     - 5,400 cycles, 4.5 us
-     - 5,400 cycles, 4.05 us
+   * - back-pressure limits (Interface, Back-pressure)
+     - 5,400 cycles are 4.5 us
+     - 5,400 cycles are 4.05 us
 
 The chip balances its trees to the published arrival of the grade that it
 builds with, and reads that grade's timing models, constraints and chain
@@ -464,18 +464,9 @@ output register directly, and no path runs from it to ``bm_valid`` or
 ``bm_data``, so the buffer manager may derive ``bm_ready`` from ``bm_valid``
 without forming a loop. A record is taken in every cycle in which both are 1,
 and a record that is not taken is held. While ``bm_ready`` is low, records and
-responses wait. The buffer manager may hold ``bm_ready`` low for up to 5,400
-cycles (4.5 us) within the 6,000 cycles after a track ends without any
-codeword being skipped, as Interface states. In simulation of the RTL with
-full run memories and a full response queue (``make backpressure``), the
-longest stall without a skip was 5,561 cycles at 1.2 GHz and 6,245 at
-1.333 GHz. Up to about 80,000 cycles, a longer stall loses nothing silently:
-codewords whose runs cannot be stored are reported in SKIP records and counted
-in ``SKIPPED``, and packets that find the response queue full are counted in
-``RESPONSE_OVERFLOW``. Beyond that, runs by hand at 1.2 GHz on one-sector
-tracks lost a codeword's descriptor at 84,000 cycles, which ``SKIPPED``
-counted and no SKIP record named, and at 100,000 cycles two tracks sent no
-record. The buffer manager must not stall that long.
+responses wait. How long ``bm_ready`` may stay low, and the bound on changes of
+track under which that holds, are given in Interface, Back-pressure. Packets
+that find the response queue full are counted in ``RESPONSE_OVERFLOW``.
 
 Resets
 ------
@@ -533,7 +524,8 @@ timing. ``bm_ready`` may take any value during a reset.
      - nothing
    * - ``rc_rst_n`` alone
      - the read-channel capture, both sides of the FIFO and the parser. A
-       partial codeword is dropped and the LLR buffer freed.
+       partial codeword is dropped and the LLR buffer freed. A codeword whose
+       last word was taken before the reset is decoded.
      - registers, counters, statistics, runs, histograms, the response queue
        and the link, which keeps sending
    * - both

@@ -54,12 +54,16 @@ The value -16 is clipped to -15 on entry. A positive LLR favours a 0.
 
 A sector is HEADER_A, HEADER_B and two codewords of 4,608 LLR words each. The
 second codeword follows the first with no gap. The first LLR word after a
-header starts codeword 0 of the sector, and the 4,609th starts codeword 1. An
-LLR word that arrives after the two codewords of a sector and before the next
-header is dropped. A configuration packet is one CFG_WRITE word followed at once
-by one CFG_DATA word, or one CFG_READ word. Packets arrive between sectors. A
-CFG_DATA word that does not follow a CFG_WRITE word is dropped, and so is a
-CFG_WRITE word that is not followed by CFG_DATA.
+header starts codeword 0 of the sector, and the 4,609th starts codeword 1. A
+sector may end after codeword 0, and codeword 1 then does not exist and is not
+skipped. An LLR word that arrives after the two codewords of a sector and
+before the next header is dropped. A HEADER_B word that does not directly
+follow a HEADER_A word is dropped, and so are the LLR words after it until the
+next sector header. A configuration packet is one CFG_WRITE word and the next
+word, its CFG_DATA word, or one CFG_READ word. Idle cycles may lie between
+CFG_WRITE and CFG_DATA. Packets arrive between sectors. A CFG_DATA word that
+does not follow a CFG_WRITE word is dropped, and so is a CFG_WRITE word whose
+next word is not CFG_DATA.
 
 Buffer-manager link
 -------------------
@@ -99,9 +103,11 @@ bits wide.
 Tracks
 ~~~~~~
 
-A track is the set of codewords between two headers with different cylinder or
-head fields. It also ends at an END_OF_SCAN or BIST_START command, and a core
-reset drops it. The positions of its codewords play no part in where it ends.
+A track is a run of consecutive codewords with one cylinder and head, so it
+changes at a codeword whose cylinder or head differs from those of the open
+track. A header that no codeword follows ends no track and opens none. A
+track also ends at an END_OF_SCAN or BIST_START command, and a core reset
+drops it. The positions of its codewords play no part in where it ends.
 A track stores the runs of at most one revolution. A codeword is stored when
 its segment counts are compared and its runs can be written, and a skipped
 codeword is never stored.
@@ -170,14 +176,16 @@ Records of a track
 ~~~~~~~~~~~~~~~~~~
 
 When a track ends, the merger sends its TRACK record and then one REGION
-record for each region, in ascending start position. A region is a union
-of overlapping padded runs of the finished track, extended by every padded run
-of the previous track that overlaps it. The flag ``joined`` is 1 when it
-contains a run of the previous track. A run closed by the end of its track
+record for each region, in ascending start position. A region starts from the
+next padded run of the finished track. The padded runs of both tracks are then
+taken in ascending start order: every run of either track that overlaps the
+region widens it, and a run of the previous track that ends before the region
+starts is passed over. Runs of the previous track that no region takes in are
+not sent. The flag ``joined`` is 1 when the region contains a run of the
+previous track. A run closed by the end of its track
 takes the ``PAD`` of the track's last codeword. Bit 25 of the TRACK record is 1
 when a previous track exists, and bit 58 of a REGION record repeats the track's
-run overflow flag. Runs of the previous track that overlap
-no run of the finished track are not sent again. A run is padded by ``PAD``
+run overflow flag. A run is padded by ``PAD``
 segments on each side, clipped at position 0. The previous track is the track
 that ended before this one, unless an end-of-scan command or a core reset came
 between them.
@@ -209,18 +217,28 @@ Back-pressure
 
 ``bm_ready`` may stay low for up to 5,400 cycles (4.5 us) in the 6,000 cycles
 after a track ends without any codeword being skipped, at the full read-channel
-rate and with at most 8 pending responses. Longer stalls are absorbed in this
-order: the merger keeps the finished track's run memory, the next track waits
-for a free memory, and a codeword whose runs cannot be stored is skipped. Its
-statistics and histogram update still count, and it counts in ``DECODED`` and
-in ``SKIPPED``. A stall longer than about 80,000 cycles can also fill the
-descriptor queue: a codeword that finds it full is counted in ``SKIPPED`` but
-named in no SKIP record.
+rate and with at most 8 pending responses. The 6,000 cycles begin when the
+ended track's TRACK record is first offered on the link, and ``bm_ready`` is
+high outside them. Longer stalls are absorbed in this order: the merger keeps
+the finished track's run memory, the next track waits for a free memory, and a
+codeword whose runs cannot be stored is skipped. Its statistics and histogram
+update still count, and it counts in ``DECODED`` and in ``SKIPPED``. A stall of
+up to about 80,000 cycles loses nothing silently: every skipped codeword is
+named in a SKIP record, and every track sends its records. A longer stall can
+fill the descriptor queue, and a codeword of a new track or scan that finds it
+full is counted in ``SKIPPED`` but named in no SKIP record.
+
+Both figures hold when changes of track are at least one sector apart: 9,216
+words, or 10.24 us at the full rate, between the first words of two codewords
+that each change the track. An END_OF_SCAN or BIST_START command counts as a
+change of track at the word that ends its packet. Sectors of one track may
+follow one another as closely as the stream allows, cut short or not.
 
 Configuration
 -------------
 
-Registers are 16 bits. A write takes effect in the cycle after the packet is
+Registers are 16 bits. Bits above a register's field are ignored on a write
+and read as 0. A write takes effect in the cycle after the packet is
 parsed. Every codeword carries a snapshot of the decoding and statistics
 registers (``OFFSET``, ``LOW_THRESHOLD``, ``RUN_THRESHOLD``, ``PAD``,
 ``SECTORS_PER_WEDGE``) taken when its first LLR word is parsed, so a write
@@ -291,12 +309,12 @@ lost.
 Revisions
 ~~~~~~~~~
 
-The block exists in two revisions with the same ports and the same behaviour
-in all else. The base layers have the register map of the register table
-above. Metal revision 1 also maps the four read-only addresses below. On the
-base layers these addresses are not mapped, so a read of them is answered with
-kind 3 and data 0, as for any such address. Firmware tells the revisions apart
-by the response kind of a ``REVISION`` read.
+The block maps the four read-only addresses below beside the register table
+above. Earlier layouts with the same ports may meet the same firmware: the
+base layers of releases 1.3 and 1.4 do not map these addresses, so a read of
+them is answered with kind 3 and data 0, as for any such address, and metal
+revision 1 of those releases maps them with ``REVISION`` at 1. Firmware tells
+the layouts apart by the response kind and data of a ``REVISION`` read.
 
 =======  =======================  ====  =====  ===============================================
 Address  Name                     R/W   Reset  Function
@@ -304,8 +322,7 @@ Address  Name                     R/W   Reset  Function
 0x0062   SKIPPED_CLEAR            R     0      ``SKIPPED``, read and cleared
 0x0063   RESPONSE_OVERFLOW_CLEAR  R     0      ``RESPONSE_OVERFLOW``, read and cleared
 0x0064   RUN_OVERFLOW_CLEAR       R     0      ``RUN_OVERFLOW``, read and cleared
-0x0065   REVISION                 R     1      metal revision (3:0), 1 in metal revision 1,
-                                               with bits 15:4 at 0
+0x0065   REVISION                 R     2      layout revision (3:0), with bits 15:4 at 0
 =======  =======================  ====  =====  ===============================================
 
 A clearing read sits at the address of its counter plus 0x40, as
@@ -314,7 +331,7 @@ of the counter's own address returns at that point, and clears the counter in
 the same operation. The value is taken and the counter cleared in one cycle.
 An event of the counter in that cycle (a skipped codeword, a dropped packet or
 a lost run) is counted after the clear, so the counter then holds the events
-of that cycle, up to three for ``SKIPPED``. Every event is therefore counted
+of that cycle. Every event is therefore counted
 exactly once, either in the value returned or in the counter after it. A
 clearing read of a saturated counter returns 65,535. Clearing reads and
 ``REVISION`` are held like every register read, and reads of 0x0022 to 0x0024
@@ -385,7 +402,8 @@ Reset                  Effect
                        during which register reads are held; the FIFO and parser as below
 ``rc_rst_n``           clears the read-channel capture and the asynchronous FIFO; the core clears
                        the FIFO's read side and the parser, drops a partial codeword and frees the LLR
-                       buffer, and keeps its statistics, runs, histograms and registers
+                       buffer, and keeps its statistics, runs, histograms and registers; a codeword
+                       whose last word was taken before the reset is decoded
 =====================  ===========================================================================
 
 Either reset clears both pointers of the asynchronous FIFO, and both sides stay

@@ -335,7 +335,10 @@ as avoided.
 * A track whose codewords are all skipped still sends its TRACK record, with
   no runs.
 * HEADER_B without a HEADER_A since the last reset is dropped, and so are the
-  LLR words after it.
+  LLR words after it. Interface, Read-channel stream, drops every HEADER_B that
+  does not directly follow a HEADER_A, and the model takes such a word as the
+  header of a sector of the last HEADER_A's cylinder (avoided; every HEADER_B
+  of the committed cases follows a HEADER_A).
 * BIST_START passes in the model: BIST_STATUS reads 1, the fail registers
   read 0, the histograms are cleared and the previous track is dropped. The
   model stops with an error if a track is open, since the test would erase its

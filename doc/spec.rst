@@ -360,7 +360,7 @@ Test
 Scan
 ~~~~
 
-All flip-flops but the reset synchronizers are scan flip-flops with a
+Every flip-flop, the reset synchronizers included, is a scan flip-flop with a
 synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
 one. The die is divided into four contiguous regions of equal register count,
 the phase groups 0 to 3. Group g shifts on ``scan_clk`` *g*, so at most a

@@ -1088,7 +1088,8 @@ descriptor of one codeword found the descriptor queue full and was lost.
 SKIPPED counted it, 13 against 12 codewords in SKIP records, but no record
 names it, and its track's TRACK record lists only the other codeword's runs.
 At 100,000 cycles two whole tracks sent no record at all. Such a loss is
-counted but not located.
+counted but not located. Those runs were on release 1.4's descriptor queue;
+the mended queue is tested in the section on release 1.5.
 
 Metal revision 1
 ----------------
@@ -1314,3 +1315,49 @@ bench, the equivalence of its netlist with the patched RTL and the shift
 simulation, which passes through the OR gates on SE and the AND-OR gates on SI
 of the four ``REVISION`` bits, are its tests; no planted fault was run on the
 speed grade's netlist.
+
+Release 1.5: the BIST command and the descriptor queue
+------------------------------------------------------
+
+``make repair`` runs 55 runs of 16 cases on the RTL at 0.8333 ns and 0.75 ns,
+four simulator processes at a time with one thread each, in about 3 minutes.
+The cases are written with the reference model by ``tb/repair/repair_cases.py``
+into ``build/repair/cases``. A module compiled as a second top beside the bench
+(``tb/repair/mds_tb_repair.sv``) holds the stream from a given line until a
+response has been taken or a stall has ended, holds ``bm_ready`` low from a
+packet, a stream line or a TRACK record's first offer, and bounds the time from
+a packet to its response. It reaches no signal inside the design. Runs with a
+long stall take a probe run whose SKIP records the model replays, as the long
+back-pressure sequence does. ``tb/repair/README.rst`` lists the cases.
+
+==========================  ===========================================================
+Cases                       Checks
+==========================  ===========================================================
+bist_twice                  three BIST_START commands, each answered 2,000 cycles or more
+                            after its packet (2,589 to 2,597 measured), BIST_STATUS 1, and a
+                            codeword sent at the response decoded as the model decodes it
+cut_six, cut_eight,         one SKIP record of exactly the cut codewords, SKIPPED equal to
+cut_words, cut_many_words   its count, the sector after them graded as the model grades it
+end_of_scan_stall,          stalls of 55,000 and 75,000 cycles from the command: every skip
+bist_stall                  named, SKIPPED equal to the named count, every other codeword's
+                            runs in its TRACK record
+tracks_idle, tracks_cuts,   changes of track 9,216 words apart: no skip under 5,400 cycles
+tracks_word_cuts,           from every TRACK record, nothing lost under 60,000 and 80,000
+tracks_cut_first,           cycles
+tracks_sector
+==========================  ===========================================================
+
+``make repair-bad`` runs the same cases on ``rtl/`` with
+``tb/repair/unrepaired.patch``, which takes the repair out, and passes only when
+each of the 30 runs of the four faults and of the tracks with cut codewords
+fails with its own line, for example ``the response to BIST_START (tag 3) came
+22 cycles after its packet`` and ``got TRACK cylinder 3 head 1 runs 2, expected
+... runs 3``. The tracks without cut codewords pass there too. Three streams
+that change tracks more often than once a sector are run and only printed: with
+one-word tracks 24 of 51 tracks send no record, and one-codeword tracks back to
+back lose cylinder 112's records under a stall of 75,000 cycles. Both targets
+run in CI.
+
+Found by a probe and not mended in this release: a codeword cut short by a
+header that no LLR word follows is not retired until the next codeword starts,
+so a register read or an END_OF_SCAN behind it waits until then.
