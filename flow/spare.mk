@@ -29,6 +29,9 @@ endef
 # the plan reads it; the speed grade's line builds its own start first.
 $(SPARE_BUILD)/spare_1_plan.sum $(SPARE_BUILD)/spare_2_place.sum: $(basename $(SPARE_START)).gds
 
+# the final stage writes the start's database and DEF before its GDS
+$(SPARE_START) $(SPARE_START_DEF): $(basename $(SPARE_START)).gds ;
+
 # the groups and their checks, from the start's DEF
 $(eval $(call spare_stage_sum,spare_1_plan,flow/spare_plan.py $(SPARE_SETTINGS) $(SPARE_START_DEF),$(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(FAST_LIB_FILES)))
 $(SPARE_BUILD)/spare_groups.txt: $(SPARE_BUILD)/spare_1_plan.sum
