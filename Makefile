@@ -17,7 +17,7 @@ export RTL_FILES
 # a patch or a bench file changes in content.
 SRC = build/mds/src
 SRC_DESIGN = $(SRC)/design.json
-BENCH_PATCHES = eco/tb.patch eco/metal/tb.patch tb/repair/revision.patch
+BENCH_PATCHES = eco/tb.patch eco/metal/tb.patch tb/repair/revision.patch tb/repair/bench_cases.patch
 SRC_INPUTS = design.json $(wildcard tb/*.sv tb/*.svh) $(BENCH_PATCHES)
 $(SRC)/src.sum: FORCE
 	@mkdir -p $(@D)

@@ -15,11 +15,28 @@ $(REPAIR_RUNS): tb/repair/repair_cases.py tb/backpressure/stall_cases.py $(wildc
 repair_simulator = $(XSIM_RUN) $(XSIM_SERIAL) --top mds_tb --top mds_tb_repair $(1) $(MACRO_MODELS) \
     $(XSIM_CELL_MODELS) $(BENCH_FILES) tb/repair/mds_tb_repair.sv
 
-.PHONY: repair repair-bad
+# The case that the bench that ships plays is committed in tests/cases and compared here with
+# its generator's output.
+.PHONY: repair repair-bad repair-margins repair-probes
 repair: $(REPAIR_RUNS) $(SRC_DESIGN)
+	python3 tb/repair/repair_cases.py check tests/cases
 	rm -rf $(REPAIR)/runs
 	python3 tb/repair/repair_check.py --cases $(REPAIR_CASES) --folder $(REPAIR)/runs --jobs $(REPAIR_JOBS) \
 	    --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
+
+# Outside CI, and printed only: for each stream and period, the last single stall that lost
+# nothing and the first that lost something silently (about 40 minutes).
+repair-margins: $(REPAIR_RUNS) $(SRC_DESIGN)
+	rm -rf $(REPAIR)/margins
+	python3 tb/repair/repair_margins.py --cases $(REPAIR_CASES) --folder $(REPAIR)/margins --jobs $(REPAIR_JOBS) \
+	    --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
+
+# printed only: a codeword cut short by a header that no LLR word follows, with a read and
+# END_OF_SCAN behind it, and the same stream with a codeword after the header
+repair-probes: $(REPAIR_RUNS) $(SRC_DESIGN)
+	rm -rf $(REPAIR)/probes
+	python3 tb/repair/repair_check.py --group probes --cases $(REPAIR_CASES) --folder $(REPAIR)/probes \
+	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
 
 # The same runs on a copy of rtl/ with the patch that takes the repair out. Each run of the faults
 # must fail with its own line, and the others only print what they gave.

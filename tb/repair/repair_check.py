@@ -89,7 +89,7 @@ def check(run, simulator, cases, folder):
     os.makedirs(folder, exist_ok=True)
     notes = []
     tracks = meta_value(cases, run, "tracks")
-    if run["mode"] == "single":
+    if run["mode"] in ("single", "print"):
         status, lines, skips = simulate(simulator, run, cases, folder, run["name"])
     else:
         status, probe_lines, probe_skips = simulate(simulator, run, cases, folder, run["name"] + "_probe", probe=True)
@@ -108,14 +108,14 @@ def check(run, simulator, cases, folder):
             return run, False, reason, found, time.time() - start
         status, lines, skips = simulate(simulator, run, replayed, folder, run["name"])
     passed, message = verdict(status, lines)
-    if run["mode"] != "single" and passed:
+    if run["mode"] in ("replay", "report") and passed:
         with open(probe_skips) as before, open(skips) as after:
             if before.read() != after.read():
                 notes.append("the SKIP records differ from the probe run's")
     if notes:
         passed = False
         message = "; ".join(notes)
-    if run["mode"] == "single":
+    if run["mode"] in ("single", "print"):
         found = figures(lines, tracks)
     return run, passed, message, found, time.time() - start
 
@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--unrepaired", action="store_true",
                         help="the RTL holds the faults: each run must fail with its expected line")
     parser.add_argument("--only", default="", help="runs whose name matches this expression")
+    parser.add_argument("--group", default="repair", help="the group of runs: repair, or probes, which only print")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator's command with its files")
     arguments = parser.parse_args()
     simulator = arguments.simulator[1:] if arguments.simulator[:1] == ["--"] else arguments.simulator
@@ -135,10 +136,11 @@ def main():
         print("check: FAIL  repair: no simulator command given")
         return 1
     with open(os.path.join(arguments.cases, "runs.json")) as handle:
-        listed = [run for run in json.load(handle) if re.search(arguments.only, run["name"])]
+        listed = [run for run in json.load(handle)
+                  if run["group"] == arguments.group and re.search(arguments.only, run["name"])]
 
     # the long runs first, so that the four processes finish together
-    weight = {"single": 1, "replay": 2, "report": 2}
+    weight = {"single": 1, "print": 1, "replay": 2, "report": 2}
     listed.sort(key=lambda run: -weight[run["mode"]] * os.path.getsize(os.path.join(arguments.cases, run["case"],
                                                                                    "stream.hex")))
     start = time.time()
@@ -156,7 +158,7 @@ def main():
     for run, passed, message, found, seconds in sorted(outcomes, key=lambda item: (item[0]["item"], item[0]["name"])):
         detail = "%s%s (%d s)" % (message, "; " + found if found else "", seconds)
         name = "repair_%s" % run["name"]
-        if run["mode"] == "report":
+        if run["mode"] in ("report", "print"):
             print("check: note  %s: %s" % (name, detail))
         elif arguments.unrepaired and run["unrepaired"]:
             expected = re.search(run["unrepaired"], message)
