@@ -25,7 +25,7 @@ repair: $(REPAIR_RUNS) $(SRC_DESIGN)
 	    --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
 
 # Outside CI, and printed only: for each stream and period, the last single stall that lost
-# nothing and the first that lost something silently (about 40 minutes).
+# nothing and the first that lost something silently (about 7 minutes).
 repair-margins: $(REPAIR_RUNS) $(SRC_DESIGN)
 	rm -rf $(REPAIR)/margins
 	python3 tb/repair/repair_margins.py --cases $(REPAIR_CASES) --folder $(REPAIR)/margins --jobs $(REPAIR_JOBS) \
