@@ -134,15 +134,15 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check on a copy of the placed design with one macro turned by 90 degrees, rc_valid
-# moved to the east edge, the scan enable cut off, and one row across the whole die, which
-# widens the core into the margins (317.95 x 194.4 um, 55.3%) and must fail utilization.
+# moved to the east edge, the scan enable cut off, and rows across the whole die at its south
+# and north edges, which widen the core to the die (54.5%) and must fail utilization.
 check-floorplan-bad: $(BUILD)/3_place.odb
 	east=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) .*/\1/p' $(BUILD)/3_place.def); \
 	sed -e '/u_llr.u_mem0.u_macro fakeram_256x128/s/) N ;/) W ;/' \
 	    -e "/^ *- rc_valid + NET/,/;\$$/s/FIXED ( [0-9]* /FIXED ( $$((east - 120)) /" \
 	    -e '0,/( [^ ]* SE )/s/( [^ ]* SE )//' \
-	    -e '0,/^ROW /s/^ROW .*/ROW ROW_WIDE asap7sc7p5t 0 2160 N DO 5888 BY 1 STEP 54 0 ;\n&/' $(BUILD)/3_place.def > $(BUILD)/check_bad.def
-	! CHECK_DEF=$(BUILD)/check_bad.def $(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	    -e '0,/^ROW /s/^ROW .*/ROW ROW_WIDE asap7sc7p5t 0 0 N DO 5888 BY 1 STEP 54 0 ;\nROW ROW_TOP asap7sc7p5t 0 198450 N DO 5888 BY 1 STEP 54 0 ;\n&/' $(BUILD)/3_place.def > $(BUILD)/check_bad.def
+	! CHECK_DEF=$(BUILD)/check_bad.def CHECK_PENDING=/dev/null $(CHECK_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q 'FAIL  macro_orientation: u_llr.u_mem0.u_macro R90' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FAIL  pin_sides: rc_valid on east' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FAIL  scan_enable: .* from nothing' $(LOGS)/check_floorplan_bad.log

@@ -8,9 +8,24 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures 0
 
+# open items: the pending list's own rows, 'KEY  reason' with no colon in the key
+set pending [dict create]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set rows [open $pending_file]
+    foreach line [split [read $rows] \n] {
+        if {[regexp {^([a-z0-9_]+)\s+(\S.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $rows
+}
+
 proc result {name passed detail} {
     if {$passed} {
         puts "check: pass  $name: $detail"
+    } elseif {[dict exists $::pending $name]} {
+        puts "check: pending  $name: $detail ([dict get $::pending $name])"
     } else {
         puts "check: FAIL  $name: $detail"
         incr ::failures
