@@ -1,20 +1,22 @@
 name,figure,value
 mds,bench_codeword_cycles,4737
 mds,bench_lanes,64
-mds,cell_area_um2,12971.4
+mds,cell_area_um2,13464.7
 mds,codeword_cycles_x_lanes,303168
 mds,core_area_um2,60970.1
 mds,die_area_um2,63183.4
-mds,excepted_endpoints,37310
+mds,excepted_endpoints,37522
 mds,exceptions,23
-mds,hold_slack_ns,0.012144
+mds,hold_slack_ns,0.011679
 mds,max_delays_ns,4.8333
 mds,period_ns,0.8333
-mds,power_mw,111.937
-mds,setup_slack_ns,0.050129
-mds,synth_cells,69383
-mds,timed_endpoints,78458
-mds,wire_length_um,881738
+mds,power_mw,112.915
+mds,setup_slack_ns,0.073383
+mds,spare_area_pct,1.74121
+mds,spare_groups,109
+mds,synth_cells,71579
+mds,timed_endpoints,79008
+mds,wire_length_um,910850
 mds-eco,bench_codeword_cycles,4737
 mds-eco,bench_lanes,64
 mds-eco,cell_area_um2,13011.1
@@ -33,20 +35,22 @@ mds-eco,timed_endpoints,78606
 mds-eco,wire_length_um,896236
 mds-fast,bench_codeword_cycles,4738
 mds-fast,bench_lanes,64
-mds-fast,cell_area_um2,12963.7
+mds-fast,cell_area_um2,13506.2
 mds-fast,codeword_cycles_x_lanes,303232
 mds-fast,core_area_um2,60970.1
 mds-fast,die_area_um2,63183.4
-mds-fast,excepted_endpoints,37246
+mds-fast,excepted_endpoints,37524
 mds-fast,exceptions,23
-mds-fast,hold_slack_ns,0.011079
+mds-fast,hold_slack_ns,0.012442
 mds-fast,max_delays_ns,4.75
 mds-fast,period_ns,0.75
-mds-fast,power_mw,122.64
-mds-fast,setup_slack_ns,0.030516
-mds-fast,synth_cells,69592
-mds-fast,timed_endpoints,78468
-mds-fast,wire_length_um,896684
+mds-fast,power_mw,123.776
+mds-fast,setup_slack_ns,0.024516
+mds-fast,spare_area_pct,1.76819
+mds-fast,spare_groups,111
+mds-fast,synth_cells,71326
+mds-fast,timed_endpoints,79010
+mds-fast,wire_length_um,921014
 mds-fast-metal,bench_codeword_cycles,4738
 mds-fast-metal,bench_lanes,64
 mds-fast-metal,cell_area_um2,13221.7
