@@ -355,14 +355,15 @@ def tracks_sector_cut(code):
                                                     "codeword cut after one LLR word by the next header", "sector_cut")
 
 
-# END_OF_SCAN between sectors of one track, one sector or more apart
+# END_OF_SCAN between sectors of one track, two sectors or more apart; eight scans of three sectors
+# fit the bench's stream memory
 
-SCANS = 14
+SCANS = 8
 
 
 def scan_changes(code):
-    case = Case("scan_changes", "sectors of one track with END_OF_SCAN between them at least a sector apart, some "
-                                "sectors cut short")
+    case = Case("scan_changes", "sectors of one track with END_OF_SCAN between them at least two sectors apart, "
+                                "some sectors cut short")
     rng = np.random.RandomState(260)
     plan = Plan()
     stream = case.stream
@@ -386,7 +387,8 @@ def scan_changes(code):
             cuts += 1
             decoded += 1
         stream.sector(cylinder, head, wedge, 1, graded(code, rng, ODD_SEGMENTS), graded(code, rng, ODD_SEGMENTS))
-        decoded += 2
+        stream.sector(cylinder, head, wedge, 2, graded(code, rng, ODD_SEGMENTS), graded(code, rng, ODD_SEGMENTS))
+        decoded += 4
         if number == SCANS - 1:
             break
         tags.append(command(case, REG_END_OF_SCAN))
@@ -396,7 +398,7 @@ def scan_changes(code):
     case.end_of_scan(closing_reads())
 
     interval = min(b - a for a, b in zip(commands, commands[1:]))
-    if interval < TRACK_INTERVAL:
+    if interval < 2 * TRACK_INTERVAL:
         raise ModelError("scan_changes: commands %d words apart" % interval)
     case.meta["command_interval"] = interval
     case.meta["stall_tag"] = tags[0]
@@ -656,6 +658,9 @@ def generate(folder):
     plans = {}
     for make in STREAMS:
         case, plan = make(code)
+        # the bench reads at most 262,144 stream lines and drops the rest without failing
+        if len(case.stream.lines) > 262144:
+            raise ModelError("%s: %d stream lines, over the bench's 262,144" % (case.name, len(case.stream.lines)))
         block = write_case(code, case, plan, os.path.join(folder, case.name))
         cases[case.name] = case
         plans[case.name] = plan
