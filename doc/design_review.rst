@@ -838,8 +838,10 @@ of a descriptor, which the four mended faults do not touch, and stand open.
      - END_OF_SCAN packets between one-word sectors of one track, with no
        stall: each scan takes an entry, and the ninth descriptor is lost.
      - high
-     - The back-pressure figures count END_OF_SCAN and BIST_START as changes
-       of track, which must be a sector apart.
+     - The back-pressure figures hold for END_OF_SCAN and BIST_START
+       commands at least two sectors apart (Interface, Back-pressure).
+       One sector apart, a stall of 75,000 cycles lost a codeword at
+       1.2 GHz in ``make repair-margins``.
      - Interface, Back-pressure; ``make repair`` (``scan_changes``)
    * - R3
      - Tracks of two sectors, each a full codeword 0 and a codeword 1 cut

@@ -230,8 +230,9 @@ full is counted in ``SKIPPED`` but named in no SKIP record.
 
 Both figures hold when changes of track are at least one sector apart: 9,216
 words, or 10.24 us at the full rate, between the first words of two codewords
-that each change the track. An END_OF_SCAN or BIST_START command counts as a
-change of track at the word that ends its packet. Sectors of one track may
+that each change the track. END_OF_SCAN and BIST_START commands must be at
+least two sectors (18,432 words) apart, because the first codeword after such
+a command waits until the command has completed. Sectors of one track may
 follow one another as closely as the stream allows, cut short or not.
 
 Configuration

@@ -6,8 +6,38 @@ rebuild byte for byte from that commit. A release is judged by its release
 run, ``make signoff`` on a clean clone of the release commit, and by CI on a
 clean clone. The figures below come from the run named in each table. Every
 timing figure that involves the SRAMs is an estimate, because their views are
-typical only. Later releases keep the earlier layouts rebuildable, and the
+typical only. Releases 1.0 to 1.4 rebuild from their own commits, and the
 current release is also described in the README.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``284e641``. It mends four faults of the function that
+releases 1.3 and 1.4 shipped in both grades: a second BIST_START was answered
+before its own test had run; cut sectors of one track filled the descriptor
+queue with no stall; a stall of about 50,000 cycles after END_OF_SCAN or
+BIST_START lost codewords silently; and the back-pressure figures rested on an
+unstated bound on changes of track. Skipped and cut codewords of one track now
+share one entry of the queue, and the figures of Interface, Back-pressure hold
+for changes of track one sector apart and commands two sectors apart (runs 044
+and 045). ``REVISION`` reads 2.
+
+The change is more than the spares of either grade can make in metal, so both
+grades were laid out again from the mended RTL, each with its own spare cells
+(109 and 111 groups). The outline, pins and power grid are release 1.2's, and
+the abstracts equal release 1.2's. ``rtl/`` now holds the RTL that ships, with
+release 1.1's and metal revision 1's RTL patches folded in; the bench keeps
+release 1.0's locked files, and release 1.1's, metal revision 1's and this
+release's bench patches apply to a copy. The ECO and metal-change flows of
+releases 1.1 to 1.4 are no longer built and run at commit ``1668317``. CI now
+runs the sign-off command's bench, coverage and mutant checks on the RTL that
+ships.
+
+Its release run (run 046) was stopped before its sign-off runs ended, so
+release 1.5 is not signed off. Its layouts rebuild byte for byte, every project
+check passed but the 1.2 GHz utilization at placement (56.52%, pending), and the
+record runs of run 045 passed the timing, power, routing, frozen and goal
+checks of both grades.
 
 Release 1.4
 -----------

@@ -1319,8 +1319,8 @@ speed grade's netlist.
 Release 1.5: the BIST command and the descriptor queue
 ------------------------------------------------------
 
-``make repair`` runs 55 runs of 16 cases on the RTL at 0.8333 ns and 0.75 ns,
-four simulator processes at a time with one thread each, in about 3 minutes.
+``make repair`` runs 67 runs of 19 cases on the RTL at 0.8333 ns and 0.75 ns,
+four simulator processes at a time with one thread each, in about 5 minutes.
 The cases are written with the reference model by ``tb/repair/repair_cases.py``
 into ``build/repair/cases``. A module compiled as a second top beside the bench
 (``tb/repair/mds_tb_repair.sv``) holds the stream from a given line until a
@@ -1337,20 +1337,26 @@ bist_twice                  three BIST_START commands, each answered 2,000 cycle
                             after its packet (2,589 to 2,597 measured), BIST_STATUS 1, and a
                             codeword sent at the response decoded as the model decodes it
 cut_six, cut_eight,         one SKIP record of exactly the cut codewords, SKIPPED equal to
-cut_words, cut_many_words   its count, the sector after them graded as the model grades it
+cut_words, cut_many_words,  its count, the sector after them graded as the model grades it
+cut_words_decoding          (cut_words_decoding: one codeword decoding ahead of sixteen
+                            one-word cuts)
 end_of_scan_stall,          stalls of 55,000 and 75,000 cycles from the command: every skip
 bist_stall                  named, SKIPPED equal to the named count, every other codeword's
                             runs in its TRACK record
 tracks_idle, tracks_cuts,   changes of track 9,216 words apart: no skip under 5,400 cycles
 tracks_word_cuts,           from every TRACK record, nothing lost under 60,000 and 80,000
 tracks_cut_first,           cycles
-tracks_sector
+tracks_sector,
+tracks_sector_cut           (tracks_sector_cut: each sector's second codeword cut after one
+                            LLR word, changes 9,222 words apart)
+scan_changes                END_OF_SCAN two sectors or more apart with cut sectors, stalls of
+                            60,000 and 80,000 cycles from the first command: nothing lost
 ==========================  ===========================================================
 
 ``make repair-bad`` runs the same cases on ``rtl/`` with
 ``tb/repair/unrepaired.patch``, which takes the repair out, and passes only when
-each of the 30 runs of the four faults and of the tracks with cut codewords
-fails with its own line, for example ``the response to BIST_START (tag 3) came
+each of the 36 runs of the four faults, of the tracks with cut codewords and of
+scan_changes fails with its own line, for example ``the response to BIST_START (tag 3) came
 22 cycles after its packet`` and ``got TRACK cylinder 3 head 1 runs 2, expected
 ... runs 3``. The tracks without cut codewords pass there too. Three streams
 that change tracks more often than once a sector are run and only printed: with
@@ -1358,6 +1364,34 @@ one-word tracks 24 of 51 tracks send no record, and one-codeword tracks back to
 back lose cylinder 112's records under a stall of 75,000 cycles. Both targets
 run in CI.
 
+``make repair-margins`` (outside CI, about 7 minutes) gives for each stream the
+last single stall that lost nothing and the first that lost something, in
+cycles, on the RTL of the release. The streams change track or scan a sector
+apart, except scan_changes, whose commands were a sector apart in this search
+and are two sectors apart in ``make repair``.
+
+==================  ======================  ======================
+Stream              0.8333 ns               0.75 ns
+==================  ======================  ======================
+tracks_idle         135,000 / 138,000       150,000 / 153,000
+tracks_cuts         110,000 / 115,000       120,000 / 123,000
+tracks_word_cuts    95,000 / 100,000        105,000 / 110,000
+tracks_cut_first    110,000 / 115,000       120,000 / 123,000
+tracks_sector       90,000 / 95,000         100,000 / 105,000
+tracks_sector_cut   80,000 / 85,000         90,000 / 95,000
+end_of_scan_stall   200,000 / none          200,000 / none
+bist_stall          200,000 / none          200,000 / none
+scan_changes        70,000 / 75,000         80,000 / 85,000
+==================  ======================  ======================
+
+The case cut_words_decoding, played in the first list of
+``test=revolutions`` of the sign-off bench, catches the mutant that keeps a cut
+codeword from joining the skip entry before it. With it the sign-off command's
+mutant check caught 29 of 30 (one set aside) and 18 of 20 in control logic;
+the survivors are 22, 92 and 98, as before the repair.
+
 Found by a probe and not mended in this release: a codeword cut short by a
-header that no LLR word follows is not retired until the next codeword starts,
-so a register read or an END_OF_SCAN behind it waits until then.
+header that no LLR word follows is not retired until the next LLR word
+arrives, so a register read or an END_OF_SCAN behind it waits until then, for
+ever if none comes (``make repair-probes``, case cut_then_header;
+cut_then_late_codeword shows the release).

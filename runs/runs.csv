@@ -42,3 +42,6 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 041,speed grade revision 1,313.63x194.40,final,69660,,56,20.5,0,11.4,0,0,"region split by y with 19 groups (122 groups, 2,806 spares, 1.99%); event taps: +20.5 ps as the base (flow timing), new paths +103.5 / +60.1 ps; 77 spares, 93 pins, 143 nets; masks M1 to M6 and V1 to V5"
 042,speed grade base and revision 1,313.63x194.40,sign-off,69660,,56,30.3,0,11.1,0,0,"taps mapped first (new paths +134.7 ps); --record runs in the checkout: mds-fast-spare SIGNOFF PASS (+30.5 / +11.1 ps, shift +275.4 / +11.1); mds-fast-metal fails cells_added alone (5 free tie cells, tool row widened), +30.3 / +11.1 ps; own checks pass"
 043,release 1.4,313.63x194.40,sign-off,69660,,56,30.3,0,11.1,0,0,"make signoff on a clean clone of 1726ff0, 158 min: SIGNOFF PASS for mds-spare and mds-fast-spare with the release bars; both revisions fail cells_added (tool row) and one gate-level run each timed out beside CI (24 of 24 when run again alone); every DEF byte-identical; own checks, mask checks and four hand-off sets pass"
+044,repaired RTL,313.63x194.40,RTL,,,,,,,,,"BIST_START completes on its own test; skipped and cut codewords of one track and scan join one skip entry; hold at 5 entries; make repair 67 runs pass on the mended RTL, make repair-bad fails 36 runs of the faults on the faulty RTL; sign-off bench 20 of 20, mutants 29 of 30"
+045,repaired RTL,313.63x194.40,sign-off,71579,,56.52,73.4,0,11.7,0,0,"new layouts of both grades with spares: 1.2 GHz +73.4 / +11.7 ps, shift +234.6 / +12.3 ps, 112.9 mW, 109 groups (1.74%); 1.333 GHz +24.5 / +12.4 ps, shift +233.1 / +12.4 ps, 123.8 mW, 111 groups (1.77%), 56.49%; record runs with --record on the checks that measure the figures; utilization 56.52% pending"
+046,release 1.5,313.63x194.40,sign-off,71579,,56.52,,,,0,0,"make signoff on a clean clone of 284e641: DEFs byte-identical to run 045, every project check passes (utilization pending); the 1.2 GHz sign-off run was killed by the memory limit with other runs on the machine, and the run was stopped; no release verdict"
