@@ -71,6 +71,19 @@ masks of M1 to M6 and V1 to V5, which its ``masks.txt`` lists. Both grades
 now carry spares, and firmware sees the same revisions on both (Revisions,
 under Firmware).
 
+Release 1.5: new layouts of the repaired block
+----------------------------------------------
+
+Release 1.5 lays out both grades again from RTL that mends the BIST command
+and the descriptor queue (Interface, Commands and Back-pressure), with its own
+spare cells in each (109 and 111 groups). For the chip each grade is the
+block of release 1.2: outline, pins, pin order, power grid and bumps are the
+same, and the abstracts equal release 1.2's. The timing models, the netlists
+and the chain descriptions are new (``views/`` and ``fast/views/``), with 24
+chains of 748 to 749 flip-flops in each grade. ``REVISION`` reads 2 on both
+grades, and the clearing reads are those of metal revision 1 (Revisions,
+under Firmware).
+
 Speed grades
 ------------
 
@@ -671,13 +684,14 @@ block is verified at 64 lanes only.
 Revisions
 ~~~~~~~~~
 
-Each grade is built as base layers with spare cells and the function of
-release 1.1, and as metal revision 1 of those base layers, which changes the
-configuration unit only: the 1.2 GHz block in release 1.3 and the 1.333 GHz
-speed grade in release 1.4. Metal revision 1 maps the clearing reads
-``SKIPPED_CLEAR``, ``RESPONSE_OVERFLOW_CLEAR`` and ``RUN_OVERFLOW_CLEAR``
-(0x0062 to 0x0064) and ``REVISION`` (0x0065), which Interface specifies.
-Nothing else that the chip or firmware sees differs between the revisions.
+Each grade of release 1.5 is one layout with the mended function, which maps
+the clearing reads ``SKIPPED_CLEAR``, ``RESPONSE_OVERFLOW_CLEAR`` and
+``RUN_OVERFLOW_CLEAR`` (0x0062 to 0x0064) and ``REVISION`` (0x0065), which
+Interface specifies. Earlier chips may carry the layouts of releases 1.3 and
+1.4: base layers with spare cells and the function of release 1.1, and metal
+revision 1 of those base layers, which maps the same four addresses. Besides
+these addresses, firmware sees the mended BIST command and descriptor queue of
+release 1.5 (Interface, Commands and Back-pressure).
 
 .. list-table:: What firmware sees of each layout
    :header-rows: 1
@@ -693,6 +707,9 @@ Nothing else that the chip or firmware sees differs between the revisions.
    * - metal revision 1 of either grade (releases 1.3 and 1.4)
      - kind 1, data 1
      - a core reset, and each counter at its clearing read
+   * - either grade of release 1.5
+     - kind 1, data 2
+     - a core reset, and each counter at its clearing read
 
 Firmware reads ``REVISION`` once after reset and uses the clearing reads only
 when the answer had kind 1. On such a block it sends the three clearing reads
@@ -704,10 +721,13 @@ the base layers a clearing read is answered as not mapped and changes nothing,
 so firmware that reads the plain addresses 0x0022 to 0x0024 works on every
 layout.
 
-Firmware tells a base from revision 1 by the answer to a ``REVISION`` read
-(0x0065): not mapped on a base, 1 on revision 1, on either grade. The four new
-addresses answer as not mapped on both bases, at once after each reset too
-(``make metal-base-answer``). No register tells the two grades apart, since
+Firmware tells the layouts apart by the answer to a ``REVISION`` read
+(0x0065): not mapped on a base, 1 on metal revision 1 and 2 on release 1.5, on
+either grade. A second BIST_START is answered before its own test on bases and
+on metal revision 1, so firmware resets the core before it repeats the test
+on those layouts. The four new addresses answer as not mapped on both bases,
+at once after each reset too (``make metal-base-answer`` at commit
+``1668317``). No register tells the two grades apart, since
 they share the RTL.
 
 Test
