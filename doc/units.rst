@@ -125,8 +125,9 @@ skipped, in arrival order, at its first word: ``desc_valid``, ``desc_skip``,
 ``desc_codeword``, ``desc_run_threshold``, ``desc_pad``,
 ``desc_sectors_per_wedge``. ``desc_valid`` also goes to ``u_cfg``, which
 counts codewords in flight. ``desc_drop`` withdraws the last accepted
-descriptor when a header or a link reset cuts its codeword short. It never
-comes in the cycle of a ``desc_valid``.
+descriptor when a header or a link reset cuts its codeword short. It does not
+come in the cycle of a ``desc_valid``, except when a link reset follows a cut
+within a cycle (Design review, Release 1.5, R1).
 
 ``u_llr`` to ``u_dec``: copy writes ``copy_valid``, ``copy_addr[7:0]``,
 ``copy_llr[639:0]``: bits ``5i+4:5i`` hold the LLR of codeword bit
@@ -150,10 +151,12 @@ Signals                               Meaning
 ``dec_done``                          after the last ``low_valid`` of the codeword
 ====================================  ======================================================================
 
-``u_stats`` to ``u_runs``: a valid/ready stream, ``cw_*`` for each codeword
-(descriptor fields and ``cw_skip``) followed, when not skipped, by 72 segment
-counts ``seg_count[8:0]`` in segment order. ``u_stats`` pulses ``stats_retire``
-to ``u_cfg`` when a codeword leaves it, and gives ``stats_idle``.
+``u_stats`` to ``u_runs``: a valid/ready stream, ``cw_*`` for each entry of its
+descriptor queue (descriptor fields, ``cw_skip`` and the count ``cw_count`` of
+a skip entry) followed, for an accepted codeword, by 72 segment counts
+``seg_count[8:0]`` in segment order. ``u_stats`` pulses ``stats_retire`` to
+``u_cfg`` when an entry leaves it and ``stats_absorbed`` when a codeword joins
+a skip entry, and gives ``stats_idle``.
 
 ``u_runs`` writes runs into the memories of ``u_merge`` and hands it finished
 tracks and skip records. ``u_merge`` tells ``u_runs`` which memories it holds.
