@@ -23,3 +23,9 @@ bench running on the machine. The speed grade's run had passed nine checks
 when the whole run was stopped, 30 minutes in, because it could no longer end
 within the session. Neither grade has a release verdict from this run. The
 next release run must have the machine to itself.
+
+CI (``.ci/run``, ``make ci``) on a clean clone of ``eb264cb`` with an empty home
+folder, after the release run was stopped, passed 14 of 14 steps in 1,305 s,
+among them ``ci-function`` (lock, design, bench, coverage and mutants on the
+RTL that ships, 679 s), ``repair`` (67 runs, 206 s), ``ci-flow`` and
+``fast-ci-flow`` (1,030 s).
