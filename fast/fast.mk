@@ -46,9 +46,10 @@ fast-spare-layout fast-spare-plan: fast-layout
 	$(MAKE) --no-print-directory $(FAST_SPARE_VARS) $(patsubst fast-%,%,$@)
 
 # the flow's checks, views and hand-off set on the speed grade's layout with spares, as on the
-# 1.2 GHz grade's
+# 1.2 GHz grade's; SPARE_BUILD names the same folder, so that the spare stage's rules stand down
+# in the makes that these targets start themselves, which the -o options do not reach
 FAST_SPARE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(foreach stage,$(STAGES),$(FAST_SPARE_BUILD)/$(stage).odb) $(FAST_SPARE_BUILD)/6_final.gds) \
-    BUILD=$(FAST_SPARE_BUILD) FLOW_DIR=$(FAST_FLOW_DIR) \
+    BUILD=$(FAST_SPARE_BUILD) SPARE_BUILD=$(FAST_SPARE_BUILD) FLOW_DIR=$(FAST_FLOW_DIR) \
     RTL_FILES="$$($(FAST_LIST) $(FAST_DESIGN) files)" BENCH_FILES="$$($(FAST_LIST) $(FAST_DESIGN) bench)" \
     SCAN=$(FAST_SPARE_BUILD)/scan SCAN_CLOCKS=$(FAST_SPARE_BUILD)/scan_clocks VIEWS_DIR=$(FAST_SPARE_BUILD)/views \
     XCHECK=$(FAST_SPARE_BUILD)/xcheck SATURATION=$(FAST_SPARE_BUILD)/saturation VIEWS_COMMITTED=fast/views \

@@ -123,10 +123,14 @@ define handoff_file
 cp $(2) $(HANDOFF)/$(1) && printf '%s\t%s\n' '$(1)' '$(3)' >> $(HANDOFF).list
 endef
 
+# The set is built from the layout as it stands: the makes below may build views, but a layout
+# that they change (a stage built again through the flow's own rules) fails the target.
 handoff: $(BUILD)/6_final.gds
+	sha256sum $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v > $(HANDOFF).layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory scan-chains
 	$(foreach mode,$(VIEW_MODES),$(MAKE) --no-print-directory ir-maps IR_DIR=$(IR_RUN_$(mode)) MODE=$(mode) &&) true
+	sha256sum --quiet -c $(HANDOFF).layout || { echo "handoff: FAIL  the layout in $(BUILD) changed while its set was built"; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF).list && mkdir -p $(HANDOFF)
 
 	$(call handoff_file,$(DESIGN_TOP).gds,$(BUILD)/6_final.gds,flow/merge_gds.py (make finish))
@@ -154,7 +158,7 @@ handoff: $(BUILD)/6_final.gds
 	      printf '%-26s %10s  %-64s  %s\n' $$name $$(stat -c %s $(HANDOFF)/$$name) \
 	          $$(sha256sum < $(HANDOFF)/$$name | cut -c1-64) "$$generator"; \
 	  done < $(HANDOFF).list; } > $(HANDOFF)/MANIFEST
-	rm -f $(HANDOFF).list
+	rm -f $(HANDOFF).list $(HANDOFF).layout
 	@echo "handoff: $$(( $$(grep -vc '^#' $(HANDOFF)/MANIFEST) - 1 )) files in $(HANDOFF)"
 
 # the view check on the hand-off set, its constraints read on its own netlist
