@@ -591,41 +591,56 @@ specification's 3 mW in the functional workload and 0.3 mW in the shift
 workload, together with the pin power that its view keeps. Both figures are
 therefore estimates.
 
-.. list-table:: Power and static drop at TT, runs 015 (functional) and 014 (shift), estimates
+.. list-table:: Power and static drop at TT, release 1.5's release run (run 048), estimates
    :header-rows: 1
-   :widths: 26 11 11 13 13 26
+   :widths: 24 10 11 13 13 29
 
    * - Workload
+     - Grade
      - Power
-     - SRAMs
      - Drop VDD
      - Drop VSS
      - Worst points (um)
    * - functional, back-to-back low-SNR codewords at full input rate
        (``test=workload``)
-     - 111.9 mW
-     - 81.8 mW
-     - 1.93%, 13.5 mV
-     - 1.70%, 11.9 mV
+     - 1.2 GHz
+     - 112.9 mW
+     - 1.92%, 13.5 mV
+     - 1.67%, 11.7 mV
      - VDD at ``u_dec.u_v2c.u_mem2`` (192.04, 16.08), VSS at
        ``u_dec.u_v2c.u_mem5`` (233.12, 16.08)
+   * - the same
+     - 1.333 GHz
+     - 123.8 mW
+     - 2.12%, 14.8 mV
+     - 1.84%, 12.9 mV
+     - the same macros
    * - shift, random data through all chains in the four phases
        (``test=shift``)
-     - 33.1 mW
-     - 8.1 mW
-     - 0.28%, 1.94 mV
+     - 1.2 GHz
+     - 33.4 mW
+     - 0.29%, 2.02 mV
      - 0.33%, 2.32 mV
-     - VDD at a clock buffer (43.47, 74.79), VSS at a cell
-       (238.87, 27.54)
+     - VDD at a clock buffer (139.54, 69.93), VSS at a clock buffer
+       (31.00, 114.48)
+   * - the same
+     - 1.333 GHz
+     - 34.6 mW
+     - 0.37%, 2.59 mV
+     - 0.30%, 2.10 mV
+     - VDD at a cell (27.57, 196.29), VSS at a clock buffer
+       (31.00, 190.62)
 
-At 1.25 times the functional power the block's own drop is 2.41% on VDD and
-2.12% on VSS (run 015, estimate), which leaves 0.59% of the 3% for the chip if
-it applies the same limit from its supplies.
+Because the drop is linear in the current, 1.25 times the functional power
+gives 2.40% on VDD and 2.09% on VSS at 1.2 GHz, and 2.65% and 2.30% at
+1.333 GHz (figures scaled from the table, not runs of their own). That leaves
+0.60% and 0.35% of the 3% on VDD for the chip if it applies the same limit
+from its supplies.
 
 The maps ``doc/ir_func_VDD.png``, ``doc/ir_func_VSS.png``,
 ``doc/ir_shift_VDD.png`` and ``doc/ir_shift_VSS.png`` show where the drop
-falls. In run 015 the worst functional drop lay over the variable-to-check
-register files of the south row. The CSV maps of the hand-off give the drop in
+falls on the 1.2 GHz layout (run 048). The worst functional drop lies over the
+variable-to-check register files of the south row. The CSV maps of the hand-off give the drop in
 5 um bins.
 
 Firmware

@@ -12,7 +12,7 @@ current release is also described in the README.
 Release 1.5
 -----------
 
-Release 1.5 is commit ``284e641``. It mends four faults of the function that
+Release 1.5 is commit ``20bdf2b``. It mends four faults of the function that
 releases 1.3 and 1.4 shipped in both grades: a second BIST_START was answered
 before its own test had run; cut sectors of one track filled the descriptor
 queue with no stall; a stall of about 50,000 cycles after END_OF_SCAN or
@@ -33,11 +33,29 @@ releases 1.1 to 1.4 are no longer built and run at commit ``1668317``. CI now
 runs the sign-off command's bench, coverage and mutant checks on the RTL that
 ships.
 
-Its release run (run 046) was stopped before its sign-off runs ended, so
-release 1.5 is not signed off. Its layouts rebuild byte for byte, every project
-check passed but the 1.2 GHz utilization at placement (56.52%, pending), and the
-record runs of run 045 passed the timing, power, routing, frozen and goal
-checks of both grades.
+Its release run is run 048, ``make signoff`` on a clean clone of ``20bdf2b``
+with nothing else on the machine: SIGNOFF PASS for both grades with the
+release bars, both shift runs of power and IR pass, every project check passes
+but the 1.2 GHz utilization at placement (56.52%, pending), and both hand-off
+sets pass their checks. Both layouts are byte for byte those of run 045's
+record runs.
+
+======================================  ======================  ======================
+Figure (run 048)                        1.2 GHz                 1.333 GHz
+======================================  ======================  ======================
+setup func SS / hold func FF            +73.4 / +11.7 ps        +24.5 / +12.4 ps
+setup shift SS / hold shift FF          +234.6 / +12.3 ps       +233.1 / +12.4 ps
+power, functional / shift workload      112.9 / 33.4 mW         123.8 / 34.6 mW
+IR drop functional, VDD / VSS           1.92% / 1.67%           2.12% / 1.84%
+IR drop shift, VDD / VSS                0.29% / 0.33%           0.37% / 0.30%
+spare groups, share of cell area        109, 1.74%              111, 1.77%
+======================================  ======================  ======================
+
+Two earlier release runs gave no release. In run 046, at ``284e641``, the
+1.2 GHz sign-off run was killed by the memory limit with other simulations on
+the machine. Run 047, at ``d9f0f58``, passed, but the speed grade's hand-off
+set was built from its layout without spares; ``20bdf2b`` mends the hand-off
+target and makes it fail whenever its layout changes while the set is built.
 
 Release 1.4
 -----------

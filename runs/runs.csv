@@ -45,3 +45,5 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 044,repaired RTL,313.63x194.40,RTL,,,,,,,,,"BIST_START completes on its own test; skipped and cut codewords of one track and scan join one skip entry; hold at 5 entries; make repair 67 runs pass on the mended RTL, make repair-bad fails 36 runs of the faults on the faulty RTL; sign-off bench 20 of 20, mutants 29 of 30"
 045,repaired RTL,313.63x194.40,sign-off,71579,,56.52,73.4,0,11.7,0,0,"new layouts of both grades with spares: 1.2 GHz +73.4 / +11.7 ps, shift +234.6 / +12.3 ps, 112.9 mW, 109 groups (1.74%); 1.333 GHz +24.5 / +12.4 ps, shift +233.1 / +12.4 ps, 123.8 mW, 111 groups (1.77%), 56.49%; record runs with --record on the checks that measure the figures; utilization 56.52% pending"
 046,release 1.5,313.63x194.40,sign-off,71579,,56.52,,,,0,0,"make signoff on a clean clone of 284e641: DEFs byte-identical to run 045, every project check passes (utilization pending); the 1.2 GHz sign-off run was killed by the memory limit with other runs on the machine, and the run was stopped; no release verdict"
+047,release 1.5,313.63x194.40,sign-off,71579,,56.52,73.4,0,11.7,0,0,"make signoff on a clean clone of d9f0f58, 95 min: SIGNOFF PASS for both grades, DEFs byte-identical to run 045, every project check passes (utilization pending); the speed grade's hand-off set was built from its layout without spares, because the hand-off's own makes rebuilt the flow in the spare folder; mended in 20bdf2b"
+048,release 1.5,313.63x194.40,sign-off,71579,,56.52,73.4,0,11.7,0,0,"release run, make signoff on a clean clone of 20bdf2b, 92 min: SIGNOFF PASS mds and mds-fast with the release bars (31 checks each, lock compared); IR functional 1.92% / 2.12%, shift 0.29-0.37%; DEFs byte-identical to run 045; hand-off sets of the signed-off layouts; 1.333 GHz +24.5 / +12.4 ps"

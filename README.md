@@ -13,7 +13,8 @@ layout with spare cells for later metal-only changes.
 
 <img src="doc/layout_small.png" alt="routed layout of the 1.2 GHz block (doc/layout.png, scaled by make readme-picture)" width="320">
 
-This is release 1.5, commit 284e641, which is not yet signed off (see Open). It mends the BIST command, which a second
+This is release 1.5, commit 20bdf2b, signed off in both grades by its release
+run (run 048). It mends the BIST command, which a second
 BIST_START answered before its test had run, and the descriptor queue, which
 cut sectors or a stall after a command could fill and then lose codewords
 silently. The back-pressure figures now hold for every stream whose changes of
@@ -25,20 +26,20 @@ no longer built and run at commit 1668317.
 
 ## Targets and results
 
-The sign-off figures come from the record runs of run 045 on a clean clone's
-layouts, which the release commit rebuilds byte for byte at four threads, and
-the project's own checks from run 046, the release run on a clean clone of the
-release commit, which was stopped before its sign-off runs ended. The SRAMs have typical-only
+The figures come from run 048, the release run (`make signoff` on a clean
+clone of the release commit), whose layouts are byte for byte those of the
+record runs of run 045. The SRAMs have typical-only
 views, so every timing figure that involves them is an estimate, and their
 power is the specification's figure, scaled with the clock at 1.333 GHz.
 
 | Target | Specification | 1.2 GHz | 1.333 GHz |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars | not signed off (Open); 8 checks passed before the run was killed | not signed off (Open); 9 checks passed before the run was stopped |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | Functional setup (SS) / hold (FF) | 833.3 ps or 750 ps clock, 3% setup uncertainty, 8 ps hold, 5% OCV | +73.4 / +11.7 ps | +24.5 / +12.4 ps |
 | Shift setup / hold | 250 MHz in four phases | +234.6 / +12.3 ps | +233.1 / +12.4 ps |
 | Throughput | codeword cycles x lanes at most 307,200 | 4,737 x 64 | 4,738 x 64 |
-| Power, functional workload | IR drop at most 2.4% at the workload's power | 112.9 mW; drop not run in 046 | 123.8 mW; drop not run in 046 |
+| Power and IR drop (VDD / VSS), functional workload | drop at most 2.4% at the workload's power | 112.9 mW, 1.92% / 1.67% | 123.8 mW, 2.12% / 1.84% |
+| Power and IR drop (VDD / VSS), shift workload | the same | 33.4 mW, 0.29% / 0.33% | 34.6 mW, 0.37% / 0.30% |
 | Die | 1.6:1, at most 63,400 um2 | 317.95 x 198.72 um, 63,183 um2 | the same |
 | Utilization at placement | 56% within 0.5 points (the project's bound) | 56.52% (Open) | 56.49% |
 | Cells | about 80,000 | 71,579 synthesized, 109 spare groups (1.74%) | 71,326 synthesized, 111 spare groups (1.77%) |
@@ -48,13 +49,6 @@ power is the specification's figure, scaled with the clock at 1.333 GHz.
 
 ## Open
 
-* Neither grade is signed off in this release. In the release run (run 046)
-  the 1.2 GHz sign-off run was killed by the machine's memory limit while the
-  speed grade's ran beside it and other simulations ran on the machine, and the
-  run was then stopped for lack of time. Both layouts passed every project
-  check that ran, and the record runs of run 045 passed the timing, power,
-  routing, placement, frozen and goal checks. `make signoff` must run with
-  nothing else on the machine.
 * The 1.2 GHz layout places 56.52% of its core at placement against the
   project's bound of 56% within 0.5 points, because the mended queue adds
   about 240 um2 of cells inside the outline frozen at RTL freeze (pending
@@ -79,9 +73,9 @@ power is the specification's figure, scaled with the clock at 1.333 GHz.
   one parity only.
 * A skipped sector read again later in the same visit is not graded, so
   firmware ends the track before it retries the sector.
-* The bench's runs take about 140 s against the sign-off command's aim of
-  40 s, and its gate-level runs come within minutes of the command's limit of
-  20 minutes each.
+* The bench's runs take 120 s (123 s at 1.333 GHz) against the sign-off
+  command's aim of 40 s, and its longest gate-level run took 1,117 s of the
+  command's limit of 1,200 s in run 048 (1,064 s in run 047).
 
 ## Building and testing
 
@@ -103,7 +97,9 @@ also the clock, scan, shift and view checks, and the speed grade's line the
 check of its abstract. Each of the project's own checks also runs on a bad
 input that it must refuse.
 
-`make signoff` rebuilds both layouts from a clean checkout. Both are signed off by the sign-off command with the
+`make signoff` rebuilds both layouts from a clean checkout; it took 92 minutes
+in run 048, with two lines side by side at six threads that used up to about
+42 GiB of memory, so it needs the machine to itself. Both are signed off by the sign-off command with the
 release bars (the functional configuration times both modes, and the shift
 configuration adds that workload's power and IR), and each gets the project's
 own checks and its hand-off set (GDS, LEF, timing models, netlists, SPEF, SDC,
