@@ -69,4 +69,7 @@ against the command's limit of 1,200 s (1,064 s in run 047). Used memory peaked
 at 41.5 GiB of 47 GiB (free -m: 42,452 MiB) while both sign-off runs ran side by
 side at six threads.
 
-CI on a clean clone of the commit that records this run is cited in the README.
+CI (``.ci/run``, ``make ci``) on a clean clone of ``705a5e4``, the commit that
+records this run, with an empty home folder and nothing else on the machine,
+passed 14 of 14 steps in 1,241 s, among them ``ci-function`` (660 s), ``ci-flow``
+(1,239 s) and ``fast-ci-flow`` (969 s), which ran side by side.

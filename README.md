@@ -83,8 +83,8 @@ The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-On a clean clone of `eb264cb` with an empty home folder it passed 14 of 14
-steps in 22 minutes. It checks the generated files against their generators, runs the reference
+On a clean clone of `705a5e4` with an empty home folder it passed 14 of 14
+steps in 21 minutes (1,241 s). It checks the generated files against their generators, runs the reference
 model's self-test, and on the RTL that ships (`rtl/`, with the bench of
 `tb/` and the bench patches that `BENCH_PATCHES` in the Makefile lists, in
 that order) runs the sign-off command's lock, design, bench, coverage and
