@@ -42,9 +42,10 @@ a cut codeword at the head is marked dropped instead and leaves the unit as a
 skipped codeword.
 
 The queue thus fills only with accepted codewords, the skip entries between
-them, and changes of track or scan. Traffic that the link does not hold off
-leaves at most four entries: a codeword in decode, a skip entry, the next
-codeword and a skip entry of a new track. When the queue holds 5 or more
+them, and changes of track or scan. While changes of track keep the bound of
+Interface, Back-pressure, traffic that the link does not hold off leaves at
+most four entries: a codeword in decode, a skip entry, the next codeword and a
+skip entry of a new track. When the queue holds 5 or more
 entries, ``stats_congested`` is set and ``u_cfg`` raises ``cfg_hold``, so the
 input skips new codewords, which join the skip entry at the tail while their
 track lasts. From then on only a change of track or scan takes an entry, and

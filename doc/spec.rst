@@ -237,7 +237,8 @@ being copied, or holds a complete codeword whose copy starts at once because
 the decoder is idle. The second codeword of a sector follows the first with no
 gap, so the last case is the normal one. Otherwise all words of the codeword
 are dropped and the codeword is skipped. At 64 lanes no codeword is skipped at
-full input rate. An input word that would overwrite an LLR word that the copy
+full input rate while changes of track keep the bound of Interface,
+Back-pressure. An input word that would overwrite an LLR word that the copy
 has not read yet waits in the packer's one-word register. The copy reads three
 words a cycle and the input writes one every 8 cycles, so the copy stays ahead.
 
