@@ -24,7 +24,7 @@ Statistics unit
 Descriptors
 ~~~~~~~~~~~
 
-Descriptors from ``u_llr`` enter an 8-entry queue in arrival order. An
+Descriptors from ``u_llr`` enter a 16-entry queue in arrival order. An
 accepted codeword takes an entry of its own. Skipped codewords are held as
 skip entries: a skip entry stands for consecutive skipped codewords of one
 track and one scan, gives the fields of the first of them and counts them, up
@@ -34,7 +34,10 @@ entries are also listed in a decode-order queue, so that each ``dec_done`` is
 matched with the oldest accepted codeword still being decoded.
 
 ``desc_drop`` withdraws the newest accepted codeword, for a codeword cut short
-by a header or a read-channel reset. It is removed from the decode-order queue.
+by a header or a read-channel reset. ``u_llr`` raises it for the header word
+that closes the sector (HEADER_A, or a HEADER_B that does not follow one) and
+for a link reset, never in the cycle of a ``desc_valid``, so the codeword's
+entry is always in the queue. It is removed from the decode-order queue.
 It joins the skip entry just before it when that entry has its track and scan,
 and otherwise becomes a skip entry of its own. The entry at the head of the
 queue is never changed, because the run detector may have taken its header, so
@@ -48,11 +51,26 @@ most four entries: a codeword in decode, a skip entry, the next codeword and a
 skip entry of a new track. When the queue holds 5 or more
 entries, ``stats_congested`` is set and ``u_cfg`` raises ``cfg_hold``, so the
 input skips new codewords, which join the skip entry at the tail while their
-track lasts. From then on only a change of track or scan takes an entry, and
-four of them still find one. This happens only when the link has been held off far beyond the
-limit derived below. A descriptor that finds the queue full and cannot join an
-entry is lost. It is counted in ``SKIPPED`` and retired at once, but no SKIP
-record covers it.
+track lasts. Within that bound this happens only when the link has been held
+off far beyond the limit derived below. From then on only a change of track or scan, or a skip
+entry that reaches 4,095, takes an entry, and nothing leaves the queue while
+the link holds the run detector or a command holds the head entry.
+
+The depth follows from the bound of Interface, Back-pressure. In ``T`` words
+after the hold starts, at most ``1 + T / 9,216`` changes of track and
+``1 + T / 18,432`` commands arrive, and a command that does not coincide with
+a change of track gives the next codeword an entry of a new scan. Eleven
+entries are free above the hold, so the twelfth change, the first that finds
+the queue full, comes no sooner than 61,440 words after the hold starts: 81,920
+cycles at 1.2 GHz and 91,022 cycles at 1.333 GHz, to which the time before the
+hold adds. A skip entry that reaches 4,095 one-word codewords takes at least
+12,285 words, so the count limit adds entries more slowly than changes of
+track do.
+
+A descriptor that finds the queue full and cannot join an entry is lost. It
+is counted in ``SKIPPED`` and retired at once, but no SKIP record covers it.
+Like an absorbed codeword it was the newest entry, so only the packets queued
+after it stop waiting for it.
 
 Counts
 ~~~~~~
@@ -316,12 +334,14 @@ snapshot outputs are these registers.
 When a packet is queued, the entry stores the number of descriptor entries
 then in flight, counted from ``desc_valid`` and retired by ``stats_retire``,
 ``stats_lost`` and ``stats_absorbed``. A descriptor in the same cycle counts as
-started before the packet. The stored number drops with every retirement, and
-the entry may execute when it reaches 0. A codeword that joins a skip entry is
-absorbed: it leaves the count in flight, and the stored number of a packet
+started before the packet. The stored number drops with every retirement from
+the head of the queue, and the entry may execute when it reaches 0. A codeword
+that joins a skip entry is absorbed, and a descriptor that finds the queue full
+is lost. Either leaves the count in flight, and the stored number of a packet
 drops with it only when that number equals the count in flight, since only a
-packet queued after the codeword counted it as the newest entry. The packet
-then waits for the skip entry, which the codeword has joined.
+packet queued after the descriptor counted it as the newest entry. A packet
+therefore never executes ahead of an entry queued before it. After an absorbed
+codeword the packet waits for the skip entry that the codeword has joined.
 
 Entries execute one at a time in queue order, independently of the link.
 
@@ -433,6 +453,7 @@ The ports below are not fixed by Units and their connections.
 =============================  ==============  ============================================================
 Signal                         From and to     Meaning
 =============================  ==============  ============================================================
+``word_header``                parser to llr   a header word closed the sector
 ``desc_drop``                  llr to stats    the newest accepted codeword will not be decoded
 ``stats_lost``                 stats to cfg    a descriptor found the queue full, retired and skipped
 ``stats_skipped[11:0]``        stats to cfg    with ``stats_retire``, the skipped codewords of the entry

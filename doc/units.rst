@@ -112,7 +112,9 @@ reset). In ``test_mode`` all three are 0.
 ``u_parser`` to ``u_llr``: ``word_valid``, ``word_llr[19:0]``, ``word_first``
 (first word of a codeword), ``word_last`` (its 4,608th word), and with the first
 word the position fields ``word_cylinder[19:0]``, ``word_head[3:0]``,
-``word_wedge[8:0]``, ``word_sector[6:0]``, ``word_codeword``.
+``word_wedge[8:0]``, ``word_sector[6:0]``, ``word_codeword``. ``word_header``
+is 1 for every header word, which closes the sector, in the same pipeline
+stage as ``word_valid``.
 
 ``u_cfg`` to ``u_llr``: the snapshot registers ``cfg_offset[3:0]``,
 ``cfg_low_threshold[4:0]``, ``cfg_run_threshold[8:0]``, ``cfg_pad[7:0]``,
@@ -125,9 +127,9 @@ skipped, in arrival order, at its first word: ``desc_valid``, ``desc_skip``,
 ``desc_codeword``, ``desc_run_threshold``, ``desc_pad``,
 ``desc_sectors_per_wedge``. ``desc_valid`` also goes to ``u_cfg``, which
 counts codewords in flight. ``desc_drop`` withdraws the last accepted
-descriptor when a header or a link reset cuts its codeword short. It does not
-come in the cycle of a ``desc_valid``, except when a link reset follows a cut
-within a cycle (Design review, Release 1.5, R1).
+descriptor when a header word or a link reset cuts its codeword short, one
+cycle after ``word_header`` or two cycles after ``link_rst`` rises. It never
+comes in the cycle of a ``desc_valid``.
 
 ``u_llr`` to ``u_dec``: copy writes ``copy_valid``, ``copy_addr[7:0]``,
 ``copy_llr[639:0]``: bits ``5i+4:5i`` hold the LLR of codeword bit

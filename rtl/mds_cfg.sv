@@ -77,7 +77,7 @@ module mds_cfg (
   localparam int unsigned DEPTH = 8;
 
   // layout revision, read at REVISION
-  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd3;
 
   typedef enum logic [1:0] {
     ACTION_NONE,
@@ -249,20 +249,27 @@ module mds_cfg (
   end
 
   // Entries of the statistics unit in flight. A codeword that joins the skip entry before it
-  // is absorbed, and only the reads that counted it as the last entry stop waiting for it.
+  // is absorbed, and a descriptor that finds the queue full is lost. Either was the last entry
+  // to arrive, so only the packets that counted it as their last stop waiting for it.
 
   logic [4:0] in_flight;
   logic [4:0] in_flight_next;
-  logic [1:0] retired;
+  logic       withdrawn;
 
-  assign retired = 2'(stats_retire) + 2'(stats_lost);
-  assign in_flight_next = in_flight + 5'(desc_valid) - 5'(retired) - 5'(stats_absorbed);
+  assign withdrawn = stats_absorbed | stats_lost;
+  assign in_flight_next = in_flight + 5'(desc_valid) - 5'(stats_retire) - 5'(withdrawn);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       in_flight <= '0;
     end else begin
       in_flight <= in_flight_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      assert (!(stats_absorbed && stats_lost));
     end
   end
 
@@ -322,7 +329,7 @@ module mds_cfg (
 
     logic [1:0] waited;
 
-    assign waited = retired + 2'(stats_absorbed & (pending[i] == in_flight));
+    assign waited = 2'(stats_retire) + 2'(withdrawn & (pending[i] == in_flight));
 
     always_ff @(posedge clk) begin
       if (accept & (tail_index == 3'(i))) begin

@@ -6,6 +6,7 @@ module mds_llr #(
   input  logic         core_rst,
   input  logic         link_rst,
   input  logic         word_valid,
+  input  logic         word_header,
   input  logic [19:0]  word_llr,
   input  logic         word_first,
   input  logic         word_last,
@@ -124,8 +125,6 @@ module mds_llr #(
 
   // descriptors
   logic [SNAPSHOT_WIDTH-1:0] new_snapshot;
-  logic [SNAPSHOT_WIDTH-1:0] pending_snapshot;
-  logic                      pending_valid;
   logic                      event_new;
   logic                      event_drop;
   logic [8:0]                fill_decode;
@@ -135,7 +134,7 @@ module mds_llr #(
   assign complete = waiting | (write_pending & write_last) | (group_done & done_last);
   assign parity_ok = (LANES != 32) || !cfg_lane_parity[1] || (word_codeword == cfg_lane_parity[0]);
   assign accept = ~cfg_hold & parity_ok & (~complete | (dec_ready & ~copying));
-  assign cut = word_valid & word_first & filling & ~link_q;
+  assign cut = word_header & filling & ~link_q;
   assign drop = link_q & filling;
   assign take_word = word_valid & ~link_q & (word_first ? accept : filling);
 
@@ -167,7 +166,7 @@ module mds_llr #(
       group_done <= take_word && slot_count_now == 3'd5;
       if (word_valid && word_first) begin
         filling <= accept;
-      end else if (take_word && word_last) begin
+      end else if (cut || (take_word && word_last)) begin
         filling <= 1'b0;
       end
       if (take_word) begin
@@ -501,8 +500,7 @@ module mds_llr #(
   end
 
   // descriptors at the first word
-  // a drop withdraws the last accepted codeword when a header or a link reset cuts it short, and the
-  // descriptor of a codeword that starts in that cycle follows one cycle later
+  // a drop withdraws the last accepted codeword when a header or a link reset cuts it short
   assign new_snapshot = {~accept, word_cylinder, word_head, word_wedge, word_sector, word_codeword,
                          cfg_run_threshold, cfg_pad, cfg_sectors_per_wedge};
   assign event_new = word_valid & word_first & ~link_q;
@@ -521,24 +519,16 @@ module mds_llr #(
     if (rst_q) begin
       desc_valid <= 1'b0;
       desc_drop <= 1'b0;
-      pending_valid <= 1'b0;
     end else begin
-      desc_valid <= (event_new & ~cut) | pending_valid;
+      desc_valid <= event_new;
       desc_drop <= event_drop;
-      pending_valid <= event_new & cut;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_new && cut) begin
-      pending_snapshot <= new_snapshot;
-    end
-    if (event_new && !cut) begin
+    if (event_new) begin
       {desc_skip, desc_cylinder, desc_head, desc_wedge, desc_sector, desc_codeword,
        desc_run_threshold, desc_pad, desc_sectors_per_wedge} <= new_snapshot;
-    end else if (pending_valid) begin
-      {desc_skip, desc_cylinder, desc_head, desc_wedge, desc_sector, desc_codeword,
-       desc_run_threshold, desc_pad, desc_sectors_per_wedge} <= pending_snapshot;
     end
   end
 

@@ -11,6 +11,7 @@ module mds_parser
   output logic [5:0]  cmd_tag,
   output logic [15:0] cmd_data,
   output logic        word_valid,
+  output logic        word_header,
   output logic [19:0] word_llr,
   output logic        word_first,
   output logic        word_last,
@@ -107,11 +108,14 @@ module mds_parser
     assign clipped[5*i +: 5] = (payload[5*i +: 5] == 5'b10000) ? 5'b10001 : payload[5*i +: 5];
   end
 
+  // every header word closes the sector, so it also ends a codeword still being filled
   always_ff @(posedge clk) begin
     if (rst_q) begin
       word_valid <= 1'b0;
+      word_header <= 1'b0;
     end else begin
       word_valid <= take_llr;
+      word_header <= is_header_a | is_header_b;
     end
   end
 

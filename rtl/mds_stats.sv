@@ -67,12 +67,14 @@ module mds_stats (
   output logic [1:0]   bist_fail
 );
 
-  localparam int unsigned DEPTH = 8;
+  // Changes of track and scan go on taking entries while a command holds the head, so the
+  // queue is sized for the longest stall of Interface, Back-pressure.
+  localparam int unsigned DEPTH = 16;
+  localparam int unsigned ORDER_DEPTH = 8;
   localparam int unsigned SEGMENTS = mds_pkg::SEGMENTS;
   localparam int unsigned ITERATIONS = mds_pkg::ITERATIONS;
   // The hold starts one entry above the four that traffic can leave without a stall (a codeword
-  // in decode, a skip entry, the next codeword and a skip entry of a new track), so that four
-  // changes of track still find an entry after it.
+  // in decode, a skip entry, the next codeword and a skip entry of a new track).
   localparam int unsigned CONGESTED = 5;
   localparam logic [11:0] COUNT_LIMIT = 12'hFFF;
 
@@ -149,11 +151,11 @@ module mds_stats (
   logic [11:0] entry_count [DEPTH];
   logic [DEPTH-1:0] entry_dropped;
   logic [DEPTH-1:0] entry_decoded;
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  logic [2:0] tail;
-  logic [2:0] before_tail;
-  logic [3:0] fifo_count;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [3:0] tail;
+  logic [3:0] before_tail;
+  logic [4:0] fifo_count;
   logic       fifo_full;
   logic       push;
   logic       pop;
@@ -165,9 +167,9 @@ module mds_stats (
   logic       drop_converts;
   logic       drop_marks;
 
-  assign fifo_full = fifo_count == 4'(DEPTH);
-  assign tail = write_pointer - 3'd1;
-  assign before_tail = write_pointer - 3'd2;
+  assign fifo_full = fifo_count == 5'(DEPTH);
+  assign tail = write_pointer - 4'd1;
+  assign before_tail = write_pointer - 4'd2;
 
   always_comb begin
     incoming.cylinder = desc_cylinder;
@@ -182,7 +184,7 @@ module mds_stats (
   end
 
   // a skipped codeword joins a skip entry of its track and scan at the tail, unless that is the head
-  assign skip_joins = desc_valid & desc_skip & (fifo_count >= 4'd2) & entry_skip[tail]
+  assign skip_joins = desc_valid & desc_skip & (fifo_count >= 5'd2) & entry_skip[tail]
                       & (entry_count[tail] != COUNT_LIMIT)
                       & (entry[tail].cylinder == incoming.cylinder) & (entry[tail].head == incoming.head)
                       & (entry[tail].epoch == incoming.epoch);
@@ -191,12 +193,12 @@ module mds_stats (
   // A codeword cut short is the tail entry. It joins a skip entry of its track and scan just
   // before it, or else becomes a skip entry itself; at the head it is only marked, as the run
   // detector may have taken its header.
-  logic [2:0] dropped_entry;
+  logic [3:0] dropped_entry;
   logic       order_drop;
   logic       drop_at_tail;
 
-  assign drop_at_tail = order_drop & ~desc_valid & (dropped_entry == tail) & (fifo_count >= 4'd2);
-  assign drop_joins = drop_at_tail & (fifo_count >= 4'd3) & entry_skip[before_tail]
+  assign drop_at_tail = order_drop & ~desc_valid & (dropped_entry == tail) & (fifo_count >= 5'd2);
+  assign drop_joins = drop_at_tail & (fifo_count >= 5'd3) & entry_skip[before_tail]
                       & (entry_count[before_tail] != COUNT_LIMIT)
                       & (entry[before_tail].cylinder == entry[tail].cylinder)
                       & (entry[before_tail].head == entry[tail].head)
@@ -210,7 +212,7 @@ module mds_stats (
 
     mds_clock_gate u_gate (
       .clk(clk),
-      .enable(reset_q | (push & (write_pointer == 3'(i)))),
+      .enable(reset_q | (push & (write_pointer == 4'(i)))),
       .test_enable(scan_en),
       .gclk(entry_clk)
     );
@@ -224,12 +226,12 @@ module mds_stats (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push & (write_pointer == 3'(i))) begin
+      if (push & (write_pointer == 4'(i))) begin
         entry_skip[i] <= desc_skip;
         entry_count[i] <= 12'd1;
-      end else if ((skip_joins & (tail == 3'(i))) | (drop_joins & (before_tail == 3'(i)))) begin
+      end else if ((skip_joins & (tail == 4'(i))) | (drop_joins & (before_tail == 4'(i)))) begin
         entry_count[i] <= entry_count[i] + 12'd1;
-      end else if (drop_converts & (tail == 3'(i))) begin
+      end else if (drop_converts & (tail == 4'(i))) begin
         entry_skip[i] <= 1'b1;
       end
     end
@@ -244,29 +246,30 @@ module mds_stats (
       fence_done_count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end else if (drop_joins) begin
         write_pointer <= tail;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      fifo_count <= fifo_count + 4'(push) - 4'(pop) - 4'(drop_joins);
+      fifo_count <= fifo_count + 5'(push) - 5'(pop) - 5'(drop_joins);
       fence_count <= fence_count + 4'(cmd_fence);
       fence_done_count <= fence_done_count + 4'(cmd_fence_done);
     end
   end
 
   // decode order of accepted codewords
+  // acceptance stops at the hold, so far fewer codewords than entries are ever being decoded
 
-  logic [2:0] order_entry [DEPTH];
+  logic [3:0] order_entry [ORDER_DEPTH];
   logic [2:0] order_write_pointer;
   logic [2:0] order_read_pointer;
   logic [3:0] order_count;
   logic       order_push;
   logic       order_pop;
   logic [2:0] order_last;
-  logic [2:0] decoded_entry;
+  logic [3:0] decoded_entry;
 
   assign order_push = push & ~desc_skip;
   assign order_drop = desc_drop & (order_count != 4'd0);
@@ -488,7 +491,7 @@ module mds_stats (
 
   assign head_entry = entry[read_pointer];
   assign head_skip = entry_skip[read_pointer];
-  assign head_open = (fifo_count != 4'd0) & (head_entry.epoch == fence_done_count);
+  assign head_open = (fifo_count != 5'd0) & (head_entry.epoch == fence_done_count);
   assign body_dropped = entry_dropped[read_pointer];
   assign body_ready = entry_decoded[read_pointer] & count_loaded;
   assign last_segment = segment_index == 7'(SEGMENTS - 1);
@@ -580,14 +583,14 @@ module mds_stats (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push & (write_pointer == 3'(i))) begin
+      if (push & (write_pointer == 4'(i))) begin
         entry_dropped[i] <= 1'b0;
         entry_decoded[i] <= 1'b0;
       end else begin
-        if ((dec_finish & final_full & (decoded_entry == 3'(i))) | (drop_marks & (dropped_entry == 3'(i)))) begin
+        if ((dec_finish & final_full & (decoded_entry == 4'(i))) | (drop_marks & (dropped_entry == 4'(i)))) begin
           entry_dropped[i] <= 1'b1;
         end
-        if (copy_counts & (decoded_entry == 3'(i))) begin
+        if (copy_counts & (decoded_entry == 4'(i))) begin
           entry_decoded[i] <= 1'b1;
         end
       end
@@ -613,7 +616,7 @@ module mds_stats (
       end
       stats_lost <= desc_valid & fifo_full & ~skip_joins;
       stats_decoded <= dec_finish;
-      stats_congested <= fifo_count >= 4'(CONGESTED);
+      stats_congested <= fifo_count >= 5'(CONGESTED);
     end
   end
 

@@ -34,6 +34,7 @@ module mds_top
   logic rx_valid;
   logic [23:0] rx_data;
   logic word_valid;
+  logic word_header;
   logic [19:0] word_llr;
   logic word_first;
   logic word_last;
@@ -196,6 +197,7 @@ module mds_top
     .cmd_tag       (cmd_tag),
     .cmd_data      (cmd_data),
     .word_valid    (word_valid),
+    .word_header   (word_header),
     .word_llr      (word_llr),
     .word_first    (word_first),
     .word_last     (word_last),
@@ -260,6 +262,7 @@ module mds_top
     .core_rst               (core_rst),
     .link_rst               (link_rst),
     .word_valid             (word_valid),
+    .word_header            (word_header),
     .word_llr               (word_llr),
     .word_first             (word_first),
     .word_last              (word_last),

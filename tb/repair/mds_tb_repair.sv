@@ -5,9 +5,10 @@ module mds_tb_repair;
 
   import mds_pkg::*;
 
-  // +plan=FILE holds parts of the case's stream until an event, stalls bm_ready and bounds the time
-  // of responses; +skip_log=FILE lists the SKIP records taken; +probe turns off the bench's verdict
-  // for a run that only gathers SKIP records, and this module then ends the run
+  // +plan=FILE holds parts of the case's stream until an event, stalls bm_ready, resets the read
+  // channel and bounds the time of responses; +skip_log=FILE lists the SKIP records taken; +probe
+  // turns off the bench's verdict for a run that only gathers SKIP records, and this module then
+  // ends the run
   string plan_path = "";
   string skip_log = "";
   int    skip_file = 0;
@@ -44,38 +45,52 @@ module mds_tb_repair;
     int          fired;
   } stall_t;
 
+  // least is a lower bound on the response time, most an upper one, and records the records
+  // that must have been taken before the response; -1 for none
   typedef struct {
-    int          cycles;
+    int          least;
+    int          most;
+    int          records;
     logic [5:0]  tag;
     logic [13:0] address;
     int          sent;
     int          measured;
+    bit          overdue;
   } latency_t;
+
+  typedef struct {
+    int line;
+    int cycles;
+    bit done;
+  } reset_t;
 
   int       stream_lines = 0;
   hold_t    holds[$];
   stall_t   stalls[$];
   latency_t latencies[$];
+  reset_t   resets[$];
 
   function automatic void read_plan();
     int       descriptor;
     string    text;
     string    keyword;
     string    kind;
-    int       values[3];
+    int       values[4];
     hold_t    hold;
     stall_t   stall;
     latency_t latency;
+    reset_t   reset;
     descriptor = $fopen(plan_path, "r");
     if (descriptor == 0) begin
       mds_tb.fail($sformatf("the plan %s cannot be read", plan_path));
       return;
     end
     while ($fgets(text, descriptor) > 0) begin
-      values = '{0, 0, 0};
+      values = '{0, 0, 0, -1};
       if ($sscanf(text, "%s %d", keyword, values[0]) == 2 && keyword == "lines") begin
         stream_lines = values[0];
-      end else if ($sscanf(text, "%s %s %d %d %d", keyword, kind, values[0], values[1], values[2]) >= 3) begin
+      end else if ($sscanf(text, "%s %s %d %d %d %d", keyword, kind, values[0], values[1], values[2], values[3]) >= 3)
+      begin
         if (keyword == "hold") begin
           hold = '{kind == "stall" ? ON_STALL : ON_RESPONSE, values[0], values[1][5:0], values[2][13:0], 1'b0};
           holds.push_back(hold);
@@ -84,8 +99,14 @@ module mds_tb_repair;
                     values[1][5:0], values[2][13:0], 0};
           stalls.push_back(stall);
         end else if (keyword == "latency") begin
-          latency = '{values[0], values[1][5:0], values[2][13:0], -1, -1};
+          latency = '{values[0], -1, -1, values[1][5:0], values[2][13:0], -1, -1, 1'b0};
           latencies.push_back(latency);
+        end else if (keyword == "deadline") begin
+          latency = '{-1, values[0], values[3], values[1][5:0], values[2][13:0], -1, -1, 1'b0};
+          latencies.push_back(latency);
+        end else if (keyword == "reset" && kind == "rc_rst_n") begin
+          reset = '{values[0], values[1], 1'b0};
+          resets.push_back(reset);
         end else begin
           mds_tb.fail($sformatf("the plan %s has a line of an unknown kind: %s", plan_path, text));
         end
@@ -268,13 +289,17 @@ module mds_tb_repair;
     endcase
   endfunction
 
-  function automatic string command_name(input logic [13:0] address);
-    return (address == REG_BIST_START) ? "BIST_START" : (address == REG_END_OF_SCAN) ? "END_OF_SCAN"
-                                       : $sformatf("the command at %04h", address);
+  function automatic string packet_name(input logic [13:0] address);
+    case (address)
+      REG_BIST_START: return "BIST_START";
+      REG_END_OF_SCAN: return "END_OF_SCAN";
+      default: return register_name(address);
+    endcase
   endfunction
 
   function automatic void response(input logic [63:0] value);
     int elapsed;
+    string name;
     responses++;
     if (value[59:58] == RESPONSE_READ) begin
       $display("REPAIR read %s %0d", register_name(value[51:38]), value[15:0]);
@@ -288,13 +313,19 @@ module mds_tb_repair;
       if (latencies[k].tag == value[57:52] && latencies[k].address == value[51:38] && latencies[k].measured < 0) begin
         elapsed = cycle - latencies[k].sent;
         latencies[k].measured = elapsed;
-        $display("REPAIR response to %s (tag %0d) %0d cycles after its packet", command_name(value[51:38]),
-                 value[57:52], elapsed);
-        if (latencies[k].sent < 0 || elapsed < latencies[k].cycles) begin
-          $display("REPAIR FAIL the response to %s (tag %0d) came %0d cycles after its packet, within %0d",
-                   command_name(value[51:38]), value[57:52], elapsed, latencies[k].cycles);
-          mds_tb.fail($sformatf("the response to %s (tag %0d) came %0d cycles after its packet, within %0d",
-                                command_name(value[51:38]), value[57:52], elapsed, latencies[k].cycles));
+        name = packet_name(value[51:38]);
+        $display("REPAIR response to %s (tag %0d) %0d cycles after its packet", name, value[57:52], elapsed);
+        if (latencies[k].sent < 0 || elapsed < latencies[k].least) begin
+          $display("REPAIR FAIL the response to %s (tag %0d) came %0d cycles after its packet, within %0d", name,
+                   value[57:52], elapsed, latencies[k].least);
+          mds_tb.fail($sformatf("the response to %s (tag %0d) came %0d cycles after its packet, within %0d", name,
+                                value[57:52], elapsed, latencies[k].least));
+        end
+        if (skips + tracks + regions < latencies[k].records) begin
+          $display("REPAIR FAIL the response to %s (tag %0d) came after %0d records, ahead of record %0d", name,
+                   value[57:52], skips + tracks + regions, latencies[k].records);
+          mds_tb.fail($sformatf("the response to %s (tag %0d) came after %0d records, ahead of record %0d", name,
+                                value[57:52], skips + tracks + regions, latencies[k].records));
         end
       end
     end
@@ -326,6 +357,43 @@ module mds_tb_repair;
     end
     quiet = offered ? 0 : quiet + 1;
     release_due();
+  end
+
+  // a response still missing at its deadline fails at once, so a run that waits for ever names it
+  always @(posedge clk) begin
+    foreach (latencies[k]) begin
+      if (latencies[k].most >= 0 && latencies[k].sent >= 0 && latencies[k].measured < 0 && !latencies[k].overdue
+          && cycle - latencies[k].sent > latencies[k].most) begin
+        latencies[k].overdue = 1'b1;
+        $display("REPAIR FAIL no response to %s (tag %0d) within %0d cycles of its packet",
+                 packet_name(latencies[k].address), latencies[k].tag, latencies[k].most);
+        mds_tb.fail($sformatf("no response to %s (tag %0d) within %0d cycles of its packet",
+                              packet_name(latencies[k].address), latencies[k].tag, latencies[k].most));
+      end
+    end
+  end
+
+  // rc_rst_n falls just after the rc_clk edge that takes the line before the window, as the
+  // bench's reset windows do, and rises after the window's last edge, so the read channel may
+  // drive again at the line three edges later
+  initial begin
+    wait (split);
+    foreach (resets[k]) begin
+      wait (mds_tb.stream_sent >= resets[k].line);
+      if (mds_tb.stream_sent != resets[k].line) begin
+        mds_tb.fail($sformatf("the reset at stream line %0d falls inside an idle stretch", resets[k].line));
+        break;
+      end
+      #0.05;
+      mds_tb.rc_rst_n = 1'b0;
+      repeat (resets[k].cycles) begin
+        @(posedge rc_clk);
+      end
+      #0.05;
+      mds_tb.rc_rst_n = 1'b1;
+      resets[k].done = 1'b1;
+      $display("REPAIR rc_rst_n low for %0d rc_clk cycles from stream line %0d", resets[k].cycles, resets[k].line);
+    end
   end
 
   // start: the plan, and the stream split once the bench has queued the case
@@ -400,7 +468,12 @@ module mds_tb_repair;
     end
     foreach (latencies[k]) begin
       if (latencies[k].measured < 0) begin
-        $display("REPAIR FAIL no response to %s (tag %0d)", command_name(latencies[k].address), latencies[k].tag);
+        $display("REPAIR FAIL no response to %s (tag %0d)", packet_name(latencies[k].address), latencies[k].tag);
+      end
+    end
+    foreach (resets[k]) begin
+      if (!resets[k].done) begin
+        $display("REPAIR FAIL the reset at stream line %0d was not played", resets[k].line);
       end
     end
     $display("REPAIR %0d SKIP records for %0d codewords, %0d TRACK and %0d REGION records, %0d responses", skips,

@@ -1,6 +1,7 @@
-# Cases of the repaired BIST command and descriptor queue, at both grades' clock periods. A module
-# compiled as a second top beside the bench holds parts of each case's stream until a response
-# arrives, stalls bm_ready and times responses, all at the ports.
+# Cases of the repaired BIST command, descriptor queue and cut codewords, at both grades' clock
+# periods. A module compiled as a second top beside the bench holds parts of each case's stream
+# until a response arrives, stalls bm_ready, resets the read channel and times responses, all at
+# the ports.
 REPAIR = build/repair
 REPAIR_CASES = $(REPAIR)/cases
 REPAIR_RUNS = $(REPAIR_CASES)/runs.json
@@ -17,7 +18,7 @@ repair_simulator = $(XSIM_RUN) $(XSIM_SERIAL) --top mds_tb --top mds_tb_repair $
 
 # The case that the bench that ships plays is committed in tests/cases and compared here with
 # its generator's output.
-.PHONY: repair repair-bad repair-margins repair-probes
+.PHONY: repair repair-bad repair-release-bad repair-margins
 repair: $(REPAIR_RUNS) $(SRC_DESIGN)
 	python3 tb/repair/repair_cases.py check tests/cases
 	rm -rf $(REPAIR)/runs
@@ -31,22 +32,29 @@ repair-margins: $(REPAIR_RUNS) $(SRC_DESIGN)
 	python3 tb/repair/repair_margins.py --cases $(REPAIR_CASES) --folder $(REPAIR)/margins --jobs $(REPAIR_JOBS) \
 	    --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
 
-# printed only: a codeword cut short by a header that no LLR word follows, with a read and
-# END_OF_SCAN behind it, and the same stream with a codeword after the header
-repair-probes: $(REPAIR_RUNS) $(SRC_DESIGN)
-	rm -rf $(REPAIR)/probes
-	python3 tb/repair/repair_check.py --group probes --cases $(REPAIR_CASES) --folder $(REPAIR)/probes \
-	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(RTL_FILES))
-
-# The same runs on a copy of rtl/ with the patch that takes the repair out. Each run of the faults
-# must fail with its own line, and the others only print what they gave.
+# The RTL of release 1.5 is rtl/ with release_1_5.patch, and the unrepaired RTL is that with the
+# patch that takes the repair out.
+RELEASE_PATCH = tb/repair/release_1_5.patch
 REPAIR_PATCH = tb/repair/unrepaired.patch
+REPAIR_RELEASE = $(REPAIR)/release
+REPAIR_RELEASE_FILES = $(addprefix $(REPAIR_RELEASE)/,$(RTL_FILES))
 REPAIR_UNREPAIRED = $(REPAIR)/unrepaired
 REPAIR_UNREPAIRED_FILES = $(addprefix $(REPAIR_UNREPAIRED)/,$(RTL_FILES))
 
-repair-bad: $(REPAIR_RUNS) $(SRC_DESIGN) $(REPAIR_PATCH)
+# Every run on the unrepaired RTL. Each run of the faults that the repair mended must fail with
+# its own line, and the others only print what they gave.
+repair-bad: $(REPAIR_RUNS) $(SRC_DESIGN) $(RELEASE_PATCH) $(REPAIR_PATCH)
 	rm -rf $(REPAIR_UNREPAIRED) && mkdir -p $(REPAIR_UNREPAIRED)
 	cp -r rtl $(REPAIR_UNREPAIRED)/
+	patch -d $(REPAIR_UNREPAIRED) -p1 --no-backup-if-mismatch < $(RELEASE_PATCH)
 	patch -d $(REPAIR_UNREPAIRED) -p1 --no-backup-if-mismatch < $(REPAIR_PATCH)
-	python3 tb/repair/repair_check.py --unrepaired --cases $(REPAIR_CASES) --folder $(REPAIR_UNREPAIRED)/runs \
+	python3 tb/repair/repair_check.py --faulty unrepaired --cases $(REPAIR_CASES) --folder $(REPAIR_UNREPAIRED)/runs \
 	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(REPAIR_UNREPAIRED_FILES))
+
+# The runs of the faults found after release 1.5 on its RTL, where each must fail with its own line.
+repair-release-bad: $(REPAIR_RUNS) $(SRC_DESIGN) $(RELEASE_PATCH)
+	rm -rf $(REPAIR_RELEASE) && mkdir -p $(REPAIR_RELEASE)
+	cp -r rtl $(REPAIR_RELEASE)/
+	patch -d $(REPAIR_RELEASE) -p1 --no-backup-if-mismatch < $(RELEASE_PATCH)
+	python3 tb/repair/repair_check.py --faulty release --cases $(REPAIR_CASES) --folder $(REPAIR_RELEASE)/runs \
+	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(REPAIR_RELEASE_FILES))

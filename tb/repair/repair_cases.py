@@ -14,7 +14,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tb", "backpressure"))
 
-from mds_model.cases import PACKET_SPACING, RECORD_DIGITS, STREAM_DIGITS, TRANSPARENT_OFFSET, Case
+from mds_model.cases import (DRAIN, PACKET_SPACING, RECORD_DIGITS, STREAM_DIGITS, TRANSPARENT_OFFSET, Case,
+                             histogram_address)
 from mds_model.code import SEGMENTS, Code
 from mds_model.grading import (REG_BIST_START, REG_BIST_STATUS, REG_DECODED_LOW, REG_END_OF_SCAN, REG_LOW_THRESHOLD,
                                 REG_OFFSET, REG_PAD, REG_RESPONSE_OVERFLOW, REG_RUN_OVERFLOW, REG_RUN_THRESHOLD,
@@ -53,6 +54,15 @@ def named_mismatch(cylinder, head):
             % (cylinder, head, cylinder, head))
 
 
+# failure lines on the RTL of release 1.5, found in its runs: a SKIP or TRACK record of one of the
+# scans' tracks that differs from the replay or is missing, and a response that never comes
+SCAN_FAULT = r"BENCH FAIL (mismatch: got|missing) (SKIP|TRACK) cylinder 2[0-9a-f]{2} head 1 "
+
+
+def unanswered(cycles):
+    return r"BENCH FAIL no response to SKIPPED \(tag [0-9]+\) within %d cycles of its packet" % cycles
+
+
 class RepairBlock(Block):
     # BIST_START closes the open track as END_OF_SCAN does before its test
     def bist(self):
@@ -64,6 +74,7 @@ class Plan:
     def __init__(self):
         self.holds = []
         self.latencies = []
+        self.resets = []
 
     def hold_for_response(self, line, tag, address):
         self.holds.append("hold response %d %d %d" % (line, tag, address))
@@ -74,8 +85,16 @@ class Plan:
     def least_latency(self, tag, address, cycles):
         self.latencies.append("latency response %d %d %d" % (cycles, tag, address))
 
+    # records is the number of records to be taken before the response, -1 for any
+    def deadline(self, tag, address, cycles, records=-1):
+        self.latencies.append("deadline response %d %d %d %d" % (cycles, tag, address, records))
+
+    # rc_rst_n low for cycles rc_clk cycles from stream line on
+    def reset_read_channel(self, line, cycles):
+        self.resets.append("reset rc_rst_n %d %d" % (line, cycles))
+
     def lines(self, stalls):
-        return self.holds + self.latencies + stalls
+        return self.holds + self.latencies + self.resets + stalls
 
 
 def stall_at_packet(cycles, tag, address):
@@ -218,7 +237,27 @@ def cut_words_decoding(code):
     return case, Plan()
 
 
-COMMITTED = ("cut_words_decoding",)
+# A short case for the bench that ships: seventeen one-codeword sectors, each in a wedge of its
+# own, so that whichever codeword takes the last entry of the descriptor queue is still decoding
+# when the next codeword, of another wedge, takes an entry, and the histogram reads show in
+# which wedge its bin was counted.
+def queue_wrap(code):
+    case = Case("queue_wrap", "seventeen sectors of one codeword each, every sector in a wedge of its own, and "
+                              "the histogram bins of those wedges")
+    rng = np.random.RandomState(263)
+    cylinder, head = 0x00007, 2
+    wedges = range(17)
+    for wedge in wedges:
+        case.stream.header(cylinder, head, wedge, 0)
+        case.stream.codeword(awgn_llrs(rng, code.encode(rng), 1.9))
+    case.end_of_scan(closing_reads([("read", REG_DECODED_LOW)]
+                                   + [("read", histogram_address(wedge, number)) for wedge in wedges
+                                      for number in range(8)]))
+    case.checks.append(lambda block: block.decoded == 17 and block.skipped == 0)
+    return case, Plan()
+
+
+COMMITTED = ("cut_words_decoding", "queue_wrap")
 
 
 # 3: a stall from END_OF_SCAN or BIST_START on
@@ -309,8 +348,7 @@ def track_changes(code, name, summary, layout):
             cuts += 1
         steady_idle(stream, rest)
 
-    # The last track ends with a codeword, because a cut codeword that only a header follows is
-    # not retired until the next codeword starts, and END_OF_SCAN would wait for it.
+    # a decoded codeword after the last track's cut ones
     if layout in ("cuts", "word_cuts", "sector_cut"):
         stream.header(cylinder, 0, 300, 0)
         stream.codeword(graded(code, rng, ODD_SEGMENTS))
@@ -374,7 +412,7 @@ def scan_changes(code):
     cuts = 0
     decoded = 0
 
-    # each scan ends with a complete sector, so that no cut codeword waits behind the command
+    # each scan ends with a complete sector
     for number in range(SCANS):
         wedge = 1 + number
         if number % 3 == 1:
@@ -463,76 +501,242 @@ def codeword_tracks(code):
     return case, plan
 
 
-# probes: a codeword cut short by a header that no LLR word follows, with a read and END_OF_SCAN
-# behind it; the same with a codeword after the header; and with that codeword's LLR words only
-# after the packets and the idle time
-PROBE_IDLE = 100000
+# 5: END_OF_SCAN with scans of several tracks behind a stall from the first command
+
+COMMAND_SCANS = 7
+AFTER_STALL = 20000
+EVERY_FOURTH = range(0, SEGMENTS, 4)
 
 
-def header_after_cut(code, name, summary, codeword):
+def scans_of_tracks(code, name, summary, layout):
     case = Case(name, summary)
-    rng = np.random.RandomState(270)
+    rng = np.random.RandomState(280 + len(name))
+    plan = Plan()
+    stream = case.stream
+    settings(case, [(REG_OFFSET, 12), (REG_LOW_THRESHOLD, 4), (REG_RUN_THRESHOLD, 40), (REG_PAD, 0)])
+    cylinders = iter(range(0x00200, 0x00300))
+    head = 1
+    changes = []
+    commands = []
+    tags = []
+
+    def sector(cylinder, number, halves, change):
+        stream.header(cylinder, head, 0, number)
+        if change:
+            changes.append(len(stream.lines))
+        for _ in range(halves):
+            stream.codeword(graded(code, rng, EVERY_FOURTH, 120))
+
+    def end_of_scan():
+        tags.append(command(case, REG_END_OF_SCAN))
+        commands.append(len(stream.lines))
+
+    # pairs: two tracks of a sector each in every scan; split: a command inside a track, so that
+    # every two sectors bring two changes of track and a change of scan
+    if layout == "pairs":
+        for scan in range(COMMAND_SCANS + 1):
+            if scan:
+                end_of_scan()
+            sector(next(cylinders), 0, 2, True)
+            sector(next(cylinders), 0, 2, True)
+    else:
+        for scan in range(COMMAND_SCANS):
+            cylinder = next(cylinders)
+            sector(cylinder, 0, 1, True)
+            end_of_scan()
+            sector(cylinder, 1, 1, False)
+            sector(next(cylinders), 0, 2, True)
+
+    plan.hold_for_stall(len(stream.lines))
+    steady_idle(stream, AFTER_STALL)
+    sector(next(cylinders), 0, 2, True)
+    stream.read(REG_SKIPPED)
+    case.end_of_scan(closing_reads())
+
+    track_interval = min(b - a for a, b in zip(changes, changes[1:]))
+    command_interval = min(b - a for a, b in zip(commands, commands[1:]))
+    if track_interval < TRACK_INTERVAL or command_interval < 2 * TRACK_INTERVAL:
+        raise ModelError("%s: changes of track %d words apart, commands %d" % (name, track_interval, command_interval))
+    decoded = sum(1 for line in stream.lines if line & VALID and (line >> 20) & 0xF == WORD_LLR) // WORDS_PER_CODEWORD
+    case.checks.append(lambda block: all(sum(count > 40 for count in cw.result.segment_counts) == 18
+                                         for cw in block.log))
+    case.checks.append(lambda block: block.decoded == decoded and block.skipped == 0)
+    case.meta["track_interval"] = track_interval
+    case.meta["command_interval"] = command_interval
+    case.meta["stall_tag"] = tags[0]
+    case.meta["stall_address"] = REG_END_OF_SCAN
+    return case, plan
+
+
+def scan_pairs(code):
+    return scans_of_tracks(code, "scan_pairs", "END_OF_SCAN seven times, each followed by two tracks of one sector, "
+                                               "every codeword with a bad segment in every fourth segment", "pairs")
+
+
+def scan_split_tracks(code):
+    return scans_of_tracks(code, "scan_split_tracks", "seven times a track of codeword 0, END_OF_SCAN, codeword 0 of "
+                                                      "the track's next sector and a track of one sector, every "
+                                                      "codeword with a bad segment in every fourth segment", "split")
+
+
+# 6: a codeword cut short by a header that no LLR word follows, and by a read-channel reset
+
+# a decode of at most 4,800 cycles, its statistics and the records of a short track; with nothing
+# to decode, the records of a track without runs
+RESPONSE_CYCLES = 6000
+RESET_RESPONSE_CYCLES = 1000
+CUT_CYLINDER = 0x00010
+CUT_HEAD = 1
+
+
+def model_block(code, lines, reset_line=None, forced=None):
+    block = RepairBlock(code, forced_skips=forced)
+    if reset_line is None:
+        block.feed(words_of(lines))
+    else:
+        block.feed(words_of(lines[:reset_line]))
+        block.reset_read_channel()
+        block.feed(words_of(lines[reset_line:]))
+    return block
+
+
+# Each packet is answered within the bound, and a command only after the records that the model
+# sends before its response.
+def bounded_packets(code, case, plan, items, cycles):
+    stream = case.stream
+    reset_line = case.meta.get("reset_line")
+    for operation, address, *data in items:
+        tag = stream.next_tag
+        if operation == "write":
+            stream.write(address, data[0])
+        else:
+            stream.read(address)
+        block = model_block(code, stream.lines, reset_line)
+        if not any((value >> 52) & 0x3F == tag for value in block.responses):
+            raise ModelError("%s: the packet of tag %d is not answered at its arrival" % (case.name, tag))
+        records = len(block.records) if address in (REG_END_OF_SCAN, REG_BIST_START) else -1
+        plan.deadline(tag, address, cycles, records)
+
+
+def header_cut(code, name, summary, words, next_cylinder):
+    case = Case(name, summary)
+    rng = np.random.RandomState(290 + words % 89)
+    plan = Plan()
     stream = case.stream
     settings(case, [(REG_OFFSET, TRANSPARENT_OFFSET), (REG_PAD, 0)])
-    cylinder, head = 0x00700, 1
-    stream.header(cylinder, head, 4, 0)
+    stream.header(CUT_CYLINDER, CUT_HEAD, 4, 0)
+    start = len(stream.lines)
     stream.codeword(graded(code, rng, ODD_SEGMENTS))
-    stream.lines.extend([PLAIN_WORD] * 300)
-    stream.header(cylinder, head, 4, 1)
-    if codeword == "at once":
-        stream.codeword(graded(code, rng, ODD_SEGMENTS))
-    stream.read(REG_SKIPPED)
-    stream.write(REG_END_OF_SCAN, 0)
-    steady_idle(stream, PROBE_IDLE)
-    if codeword == "late":
-        stream.codeword(graded(code, rng, ODD_SEGMENTS))
-        case.end_of_scan(closing_reads())
-    else:
-        case.packets(closing_reads())
-        stream.idle(PACKET_SPACING)
-    return case, Plan()
+    stream.codeword(graded(code, rng, ODD_SEGMENTS))
+    del stream.lines[start + words:]
+    stream.header(next_cylinder, CUT_HEAD, 4, 1)
+    bounded_packets(code, case, plan, [("read", REG_SKIPPED), ("read", REG_UNSATISFIED),
+                                       ("write", REG_END_OF_SCAN, 0)], RESPONSE_CYCLES)
+    stream.idle(DRAIN)
+    case.packets(closing_reads([("read", REG_DECODED_LOW)]))
+    stream.idle(PACKET_SPACING)
+    decoded = words // WORDS_PER_CODEWORD
+    case.checks.append(lambda block: block.decoded == decoded and block.skipped == 1)
+    case.checks.append(lambda block: decoded == 0 or block.log[0].result.unsatisfied[0] > 0)
+    return case, plan
 
 
-def cut_then_header(code):
-    return header_after_cut(code, "cut_then_header", "a codeword, a second codeword cut after 300 LLR words by a "
-                                                     "header that no LLR word follows, a read of SKIPPED and "
-                                                     "END_OF_SCAN, 100,000 idle cycles, reads", None)
+def cut_header_300(code):
+    return header_cut(code, "cut_header_300", "codeword 0, 300 LLR words of codeword 1 and the next sector's header "
+                                              "with no LLR word after it, then reads and END_OF_SCAN",
+                      WORDS_PER_CODEWORD + 300, CUT_CYLINDER)
 
 
-def cut_then_codeword(code):
-    return header_after_cut(code, "cut_then_codeword", "the same with a complete codeword after the header",
-                            "at once")
+def cut_header_1(code):
+    return header_cut(code, "cut_header_1", "the same with one LLR word of codeword 1", WORDS_PER_CODEWORD + 1,
+                      CUT_CYLINDER)
 
 
-def cut_then_late_codeword(code):
-    return header_after_cut(code, "cut_then_late_codeword", "the same with the header's codeword after the "
-                                                            "idle cycles, then END_OF_SCAN and reads", "late")
+def cut_header_4607(code):
+    return header_cut(code, "cut_header_4607", "the same with 4,607 LLR words of codeword 1",
+                      2 * WORDS_PER_CODEWORD - 1, CUT_CYLINDER)
 
 
-STREAMS = [bist_twice, cut_six, cut_eight, cut_words, cut_many_words, cut_words_decoding, end_of_scan_stall,
+def cut_header_first(code):
+    return header_cut(code, "cut_header_first", "the same with 300 LLR words of codeword 0", 300, CUT_CYLINDER)
+
+
+def cut_header_track(code):
+    return header_cut(code, "cut_header_track", "as cut_header_300 with the header of another track",
+                      WORDS_PER_CODEWORD + 300, CUT_CYLINDER + 1)
+
+
+def cut_header_first_track(code):
+    return header_cut(code, "cut_header_first_track", "as cut_header_first with the header of another track", 300,
+                      CUT_CYLINDER + 1)
+
+
+# LLR words of the cut codeword, LLR words of the next one, idle cycles and reset cycles. The next
+# codeword's first word leads the reset by three rc_clk cycles, the only lead at which release
+# 1.5 leaves the packets unanswered, and the first figure sets the clock phase so that the word
+# reaches the parser at both periods. One cycle less and the FIFO's clear takes the word.
+RESET_CUTS = ((2, 1, 2, 8), (2, 2, 1, 14), (50, 3, 0, 11), (131, 1, 2, 14), (224, 2, 1, 9), (299, 3, 0, 12),
+              (398, 1, 2, 10), (398, 2, 1, 13))
+
+
+def reset_cut(code, words, next_words, idle, cycles):
+    name = "reset_cut_%d_%d_%d_%d" % (words, next_words, idle, cycles)
+    case = Case(name, "a codeword cut after %d LLR words by the next header, %d LLR words of the next codeword, "
+                      "%d idle cycles and rc_rst_n low for %d cycles, then reads and END_OF_SCAN"
+                % (words, next_words, idle, cycles))
+    plan = Plan()
+    stream = case.stream
+    settings(case, [(REG_OFFSET, TRANSPARENT_OFFSET), (REG_PAD, 0)])
+    cut(stream, CUT_CYLINDER, CUT_HEAD, 4, 0, words)
+    cut(stream, CUT_CYLINDER, CUT_HEAD, 4, 1, next_words)
+    stream.idle(idle)
+    case.meta["reset_line"] = len(stream.lines)
+    case.meta["reset_cycles"] = cycles
+    plan.reset_read_channel(len(stream.lines), cycles)
+    stream.idle(cycles + 3)
+    bounded_packets(code, case, plan, [("read", REG_SKIPPED), ("read", REG_DECODED_LOW),
+                                       ("write", REG_END_OF_SCAN, 0)], RESET_RESPONSE_CYCLES)
+    stream.idle(PACKET_SPACING)
+    case.checks.append(lambda block: block.decoded == 0 and block.skipped == 2)
+    return case, plan
+
+
+def reset_cut_maker(words, next_words, idle, cycles):
+    def make(code):
+        return reset_cut(code, words, next_words, idle, cycles)
+    make.__name__ = "reset_cut_%d_%d_%d_%d" % (words, next_words, idle, cycles)
+    return make
+
+
+STREAMS = [bist_twice, cut_six, cut_eight, cut_words, cut_many_words, cut_words_decoding, queue_wrap,
+           end_of_scan_stall,
            bist_stall, tracks_idle, tracks_cuts, tracks_word_cuts, tracks_cut_first, tracks_sector, tracks_sector_cut,
-           scan_changes, short_tracks, word_tracks_fifty, word_tracks_two_hundred, codeword_tracks, cut_then_header,
-           cut_then_codeword, cut_then_late_codeword]
+           scan_changes, short_tracks, word_tracks_fifty, word_tracks_two_hundred, codeword_tracks, scan_pairs,
+           scan_split_tracks, cut_header_300, cut_header_1, cut_header_4607, cut_header_first, cut_header_track,
+           cut_header_first_track] + [reset_cut_maker(*figures) for figures in RESET_CUTS]
 
 # streams whose shortest losing stall make repair-margins seeks, each with its stall's start
 MARGIN_STREAMS = ("tracks_idle", "tracks_cuts", "tracks_word_cuts", "tracks_cut_first", "tracks_sector",
-                  "tracks_sector_cut", "end_of_scan_stall", "bist_stall", "scan_changes")
+                  "tracks_sector_cut", "end_of_scan_stall", "bist_stall", "scan_changes", "scan_pairs",
+                  "scan_split_tracks")
+
+SCAN_STALLS = (70000, 80000)
 
 
-# each run: its case, clock period, stalls, mode (repair_check.py) and the failure line that the
-# unrepaired RTL must give
+# each run: its case, clock period, stalls, mode (repair_check.py) and the failure lines that the
+# unrepaired RTL and the RTL of release 1.5 must give
 def runs(cases):
     listed = []
 
-    def add(item, name, stream, stalls, mode, unrepaired, periods=PERIODS):
+    def add(item, name, stream, stalls, mode, unrepaired, periods=PERIODS, release=None):
         for period in periods:
             listed.append({"item": item, "name": "%s_%s" % (name, period), "case": stream, "period": period,
-                           "stalls": stalls, "mode": mode, "unrepaired": unrepaired,
-                           "group": "probes" if mode == "print" else "repair"})
+                           "stalls": stalls, "mode": mode, "unrepaired": unrepaired, "release": release})
 
     add(1, "bist_twice", "bist_twice", [], "single", BIST_FAULT)
     for name in ("cut_six", "cut_eight", "cut_words", "cut_many_words", "cut_words_decoding"):
         add(2, name, name, [], "single", named_mismatch(0x00005, 5))
+    add(2, "queue_wrap", "queue_wrap", [], "single", None)
     for name in ("end_of_scan_stall", "bist_stall"):
         meta = cases[name].meta
         for cycles in (55000, 75000):
@@ -558,8 +762,16 @@ def runs(cases):
     for cycles in (60000, 75000):
         add(4, "codeword_tracks_%d" % cycles, "codeword_tracks", stall_at_track(cycles, 1), "report", None,
             PERIODS[:1])
-    for name in ("cut_then_header", "cut_then_codeword", "cut_then_late_codeword"):
-        add(5, name, name, [], "print", None)
+    for name in ("scan_pairs", "scan_split_tracks"):
+        meta = cases[name].meta
+        for cycles in SCAN_STALLS:
+            add(5, "%s_%d" % (name, cycles), name, stall_at_packet(cycles, meta["stall_tag"], meta["stall_address"]),
+                "replay", None, release=SCAN_FAULT)
+    for name in ("cut_header_300", "cut_header_1", "cut_header_4607", "cut_header_first", "cut_header_track",
+                 "cut_header_first_track"):
+        add(6, name, name, [], "single", None, release=unanswered(RESPONSE_CYCLES))
+    for name in (name for name in cases if name.startswith("reset_cut_")):
+        add(6, name, name, [], "single", None, release=unanswered(RESET_RESPONSE_CYCLES))
     return listed
 
 
@@ -583,18 +795,21 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def run_stream(code, case, forced=None):
-    block = RepairBlock(code, forced_skips=forced)
-    block.feed(case.stream.words() if isinstance(case, Case) else case)
+def words_of(lines):
+    return [line & 0xFFFFFF for line in lines if line & VALID]
+
+
+def run_stream(code, name, lines, reset_line=None, forced=None):
+    block = model_block(code, lines, reset_line, forced)
     if block.queue:
-        raise ModelError("%s: %d packets never answered" % (getattr(case, "name", "replay"), len(block.queue)))
+        raise ModelError("%s: %d packets never answered" % (name, len(block.queue)))
     if block.current is not None:
-        raise ModelError("%s: the stream ends inside a codeword" % getattr(case, "name", "replay"))
+        raise ModelError("%s: the stream ends inside a codeword" % name)
     return block
 
 
 def write_case(code, case, plan, folder):
-    block = run_stream(code, case)
+    block = run_stream(code, case.name, case.stream.lines, case.meta.get("reset_line"))
     for check in case.checks:
         if not check(block):
             raise ModelError("%s: a check of the case's intent failed" % case.name)
@@ -688,18 +903,28 @@ def generate(folder):
 
 # replay of a run's SKIP records
 
-def stream_words(path):
+def stream_lines(path):
     with open(path) as handle:
         values = [int(line, 16) for line in handle.read().split()]
     if not values or values[0] != len(values) - 1:
         raise ModelError("%s: the count on its first line does not match its data lines" % path)
-    return [value & 0xFFFFFF for value in values[1:] if value & VALID]
+    return values[1:]
+
+
+def meta_value(case_folder, key):
+    with open(os.path.join(case_folder, "meta.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == [key]:
+                return int(fields[1])
+    return None
 
 
 def replay(case_folder, skips_path, output):
     code = Code()
-    words = stream_words(os.path.join(case_folder, "stream.hex"))
-    plain = run_stream(code, words)
+    lines = stream_lines(os.path.join(case_folder, "stream.hex"))
+    reset_line = meta_value(case_folder, "reset_line")
+    plain = run_stream(code, "replay", lines, reset_line)
 
     # a SKIP record names its track, the position of its first codeword and the number that follow,
     # in arrival order, so each record is sought after the codewords of the one before
@@ -718,7 +943,7 @@ def replay(case_folder, skips_path, output):
             forced[codeword.index] = "runs"
         cursor = start + count
 
-    block = run_stream(code, words, forced)
+    block = run_stream(code, "replay", lines, reset_line, forced)
     os.makedirs(output, exist_ok=True)
     for name in ("stream.hex", "meta.txt"):
         target = os.path.join(output, name)

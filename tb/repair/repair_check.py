@@ -10,6 +10,9 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# the RTL that --faulty names: whether its runs without a failure line still run, and its name
+FAULTY = {"unrepaired": (True, "the unrepaired RTL"), "release": (False, "the RTL of release 1.5")}
+
 
 def simulate(simulator, run, cases, folder, name, probe=False):
     log = os.path.join(folder, name + ".log")
@@ -49,10 +52,13 @@ def figures(lines, expected_tracks=None):
                         regions, responses))
     for name, values in reads.items():
         found.append("%s %s" % (name, ",".join(values)))
-    latencies = [re.search(r"\(tag [0-9]+\) ([0-9]+) cycles", line).group(1)
-                 for line in lines if re.match(r"REPAIR response to .* cycles after its packet", line)]
-    if latencies:
-        found.append("BIST_START answered after %s cycles" % ",".join(latencies))
+    latencies = {}
+    for line in lines:
+        latency = re.match(r"REPAIR response to (\S+) \(tag [0-9]+\) ([0-9]+) cycles after its packet", line)
+        if latency:
+            latencies.setdefault(latency.group(1), []).append(latency.group(2))
+    for name, values in latencies.items():
+        found.append("%s answered after %s cycles" % (name, ",".join(values)))
     stall = first(lines, r"^REPAIR bm_ready low for")
     if stall and not stall.endswith(" 0 stalls"):
         found.append(stall[len("REPAIR "):])
@@ -89,7 +95,7 @@ def check(run, simulator, cases, folder):
     os.makedirs(folder, exist_ok=True)
     notes = []
     tracks = meta_value(cases, run, "tracks")
-    if run["mode"] in ("single", "print"):
+    if run["mode"] == "single":
         status, lines, skips = simulate(simulator, run, cases, folder, run["name"])
     else:
         status, probe_lines, probe_skips = simulate(simulator, run, cases, folder, run["name"] + "_probe", probe=True)
@@ -115,7 +121,7 @@ def check(run, simulator, cases, folder):
     if notes:
         passed = False
         message = "; ".join(notes)
-    if run["mode"] in ("single", "print"):
+    if run["mode"] == "single":
         found = figures(lines, tracks)
     return run, passed, message, found, time.time() - start
 
@@ -125,10 +131,9 @@ def main():
     parser.add_argument("--cases", required=True, help="folder written by repair_cases.py generate")
     parser.add_argument("--folder", required=True, help="folder for logs and replays")
     parser.add_argument("--jobs", type=int, default=4, help="simulator processes at a time")
-    parser.add_argument("--unrepaired", action="store_true",
-                        help="the RTL holds the faults: each run must fail with its expected line")
+    parser.add_argument("--faulty", choices=sorted(FAULTY),
+                        help="the RTL holds the faults: each run with a failure line for it must fail with that line")
     parser.add_argument("--only", default="", help="runs whose name matches this expression")
-    parser.add_argument("--group", default="repair", help="the group of runs: repair, or probes, which only print")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator's command with its files")
     arguments = parser.parse_args()
     simulator = arguments.simulator[1:] if arguments.simulator[:1] == ["--"] else arguments.simulator
@@ -136,11 +141,11 @@ def main():
         print("check: FAIL  repair: no simulator command given")
         return 1
     with open(os.path.join(arguments.cases, "runs.json")) as handle:
-        listed = [run for run in json.load(handle)
-                  if run["group"] == arguments.group and re.search(arguments.only, run["name"])]
+        listed = [run for run in json.load(handle) if re.search(arguments.only, run["name"])
+                  and (arguments.faulty is None or FAULTY[arguments.faulty][0] or run.get(arguments.faulty))]
 
     # the long runs first, so that the four processes finish together
-    weight = {"single": 1, "print": 1, "replay": 2, "report": 2}
+    weight = {"single": 1, "replay": 2, "report": 2}
     listed.sort(key=lambda run: -weight[run["mode"]] * os.path.getsize(os.path.join(arguments.cases, run["case"],
                                                                                    "stream.hex")))
     start = time.time()
@@ -158,22 +163,24 @@ def main():
     for run, passed, message, found, seconds in sorted(outcomes, key=lambda item: (item[0]["item"], item[0]["name"])):
         detail = "%s%s (%d s)" % (message, "; " + found if found else "", seconds)
         name = "repair_%s" % run["name"]
-        if run["mode"] in ("report", "print"):
+        if run["mode"] == "report":
             print("check: note  %s: %s" % (name, detail))
-        elif arguments.unrepaired and run["unrepaired"]:
-            expected = re.search(run["unrepaired"], message)
+        elif arguments.faulty and run.get(arguments.faulty):
+            rtl = FAULTY[arguments.faulty][1]
+            expected = re.search(run[arguments.faulty], message)
             for log in (run["name"] + ".log", run["name"] + "_probe.log"):
                 path = os.path.join(arguments.folder, run["name"], log)
                 if not expected and os.path.exists(path):
                     with open(path, errors="replace") as handle:
-                        expected = first(handle.read().splitlines(), run["unrepaired"])
+                        expected = first(handle.read().splitlines(), run[arguments.faulty])
             if not passed and expected:
-                print("check: pass  %s: failed on the unrepaired RTL: %s" % (name, detail))
+                print("check: pass  %s: failed on %s: %s" % (name, rtl, detail))
             else:
                 failed += 1
-                print("check: FAIL  %s: not failed as expected on the unrepaired RTL: %s" % (name, detail))
-        elif arguments.unrepaired:
-            print("check: note  %s: %s on the unrepaired RTL: %s" % (name, "passed" if passed else "failed", detail))
+                print("check: FAIL  %s: not failed as expected on %s: %s" % (name, rtl, detail))
+        elif arguments.faulty:
+            outcome = "passed" if passed else "failed"
+            print("check: note  %s: %s on %s: %s" % (name, outcome, FAULTY[arguments.faulty][1], detail))
         elif passed:
             print("check: pass  %s: %s" % (name, detail))
         else:
