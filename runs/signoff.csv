@@ -1,22 +1,22 @@
 name,figure,value
 mds,bench_codeword_cycles,4737
 mds,bench_lanes,64
-mds,cell_area_um2,13464.7
+mds,cell_area_um2,13759.4
 mds,codeword_cycles_x_lanes,303168
 mds,core_area_um2,60970.1
 mds,die_area_um2,63183.4
-mds,excepted_endpoints,37522
+mds,excepted_endpoints,38778
 mds,exceptions,23
-mds,hold_slack_ns,0.011679
+mds,hold_slack_ns,0.011824
 mds,max_delays_ns,4.8333
 mds,period_ns,0.8333
-mds,power_mw,112.915
-mds,setup_slack_ns,0.073383
-mds,spare_area_pct,1.74121
-mds,spare_groups,109
-mds,synth_cells,71579
-mds,timed_endpoints,79008
-mds,wire_length_um,910850
+mds,power_mw,112.599
+mds,setup_slack_ns,0.046305
+mds,spare_area_pct,1.78281
+mds,spare_groups,114
+mds,synth_cells,72577
+mds,timed_endpoints,81498
+mds,wire_length_um,920771
 mds-eco,bench_codeword_cycles,4737
 mds-eco,bench_lanes,64
 mds-eco,cell_area_um2,13011.1
@@ -35,22 +35,22 @@ mds-eco,timed_endpoints,78606
 mds-eco,wire_length_um,896236
 mds-fast,bench_codeword_cycles,4738
 mds-fast,bench_lanes,64
-mds-fast,cell_area_um2,13506.2
+mds-fast,cell_area_um2,13836.4
 mds-fast,codeword_cycles_x_lanes,303232
 mds-fast,core_area_um2,60970.1
 mds-fast,die_area_um2,63183.4
-mds-fast,excepted_endpoints,37524
+mds-fast,excepted_endpoints,38798
 mds-fast,exceptions,23
-mds-fast,hold_slack_ns,0.012442
+mds-fast,hold_slack_ns,0.012513
 mds-fast,max_delays_ns,4.75
 mds-fast,period_ns,0.75
-mds-fast,power_mw,123.776
-mds-fast,setup_slack_ns,0.024516
-mds-fast,spare_area_pct,1.76819
-mds-fast,spare_groups,111
-mds-fast,synth_cells,71326
-mds-fast,timed_endpoints,79010
-mds-fast,wire_length_um,921014
+mds-fast,power_mw,123.213
+mds-fast,setup_slack_ns,0.026118
+mds-fast,spare_area_pct,1.80437
+mds-fast,spare_groups,116
+mds-fast,synth_cells,72611
+mds-fast,timed_endpoints,81518
+mds-fast,wire_length_um,951077
 mds-fast-metal,bench_codeword_cycles,4738
 mds-fast-metal,bench_lanes,64
 mds-fast-metal,cell_area_um2,13221.7
