@@ -6,12 +6,14 @@ module mds_tb_repair;
   import mds_pkg::*;
 
   // +plan=FILE holds parts of the case's stream until an event, stalls bm_ready, resets the read
-  // channel and bounds the time of responses; +skip_log=FILE lists the SKIP records taken; +probe
-  // turns off the bench's verdict for a run that only gathers SKIP records, and this module then
-  // ends the run
+  // channel and bounds the time of responses; +skip_log=FILE lists the SKIP records taken and
+  // +record_log=FILE every record; +probe turns off the bench's verdict for a run that is judged
+  // from these lists, and this module then ends the run
   string plan_path = "";
   string skip_log = "";
+  string record_log = "";
   int    skip_file = 0;
+  int    record_file = 0;
   bit    probe = 1'b0;
 
   // the bench's clocks, read channel and link
@@ -332,13 +334,16 @@ module mds_tb_repair;
   endfunction
 
   always @(posedge clk) begin
+    if (taken && record_file != 0) begin
+      $fdisplay(record_file, "%016h", record);
+    end
     if (taken) begin
       case (record[63:60])
         RECORD_RESPONSE: response(record);
         RECORD_TRACK: begin
           tracks++;
-          $display("REPAIR TRACK cylinder %05h head %0d runs %0d at cycle %0d", record[59:40], record[39:36],
-                   record[35:27], cycle);
+          $display("REPAIR TRACK cylinder %05h head %0d runs %0d merged %0d at cycle %0d", record[59:40],
+                   record[39:36], record[35:27], record[25], cycle);
         end
         RECORD_REGION: regions++;
         RECORD_SKIP: begin
@@ -400,11 +405,18 @@ module mds_tb_repair;
   initial begin
     void'($value$plusargs("plan=%s", plan_path));
     void'($value$plusargs("skip_log=%s", skip_log));
+    void'($value$plusargs("record_log=%s", record_log));
     probe = $test$plusargs("probe");
     if (skip_log != "") begin
       skip_file = $fopen(skip_log, "w");
       if (skip_file == 0) begin
         $display("REPAIR FAIL cannot write %s", skip_log);
+      end
+    end
+    if (record_log != "") begin
+      record_file = $fopen(record_log, "w");
+      if (record_file == 0) begin
+        $display("REPAIR FAIL cannot write %s", record_log);
       end
     end
     if (plan_path == "") begin
@@ -481,6 +493,9 @@ module mds_tb_repair;
     $display("REPAIR bm_ready low for %0d cycles in %0d stalls", low_cycles, stall_count);
     if (skip_file != 0) begin
       $fclose(skip_file);
+    end
+    if (record_file != 0) begin
+      $fclose(record_file);
     end
   end
 

@@ -17,9 +17,11 @@ sys.path.insert(0, os.path.join(ROOT, "tb", "backpressure"))
 from mds_model.cases import (DRAIN, PACKET_SPACING, RECORD_DIGITS, STREAM_DIGITS, TRANSPARENT_OFFSET, Case,
                              histogram_address)
 from mds_model.code import SEGMENTS, Code
-from mds_model.grading import (REG_BIST_START, REG_BIST_STATUS, REG_DECODED_LOW, REG_END_OF_SCAN, REG_LOW_THRESHOLD,
-                                REG_OFFSET, REG_PAD, REG_RESPONSE_OVERFLOW, REG_RUN_OVERFLOW, REG_RUN_THRESHOLD,
-                                REG_SKIPPED, REG_UNSATISFIED, WORD_LLR, WORDS_PER_CODEWORD, Block, ModelError)
+from mds_model.grading import (RECORD_RESPONSE, RECORD_SKIP, RECORD_TRACK, REG_BIST_START, REG_BIST_STATUS,
+                                REG_DECODED_LOW, REG_END_OF_SCAN, REG_LOW_THRESHOLD, REG_OFFSET, REG_PAD,
+                                REG_RESPONSE_OVERFLOW, REG_RUN_OVERFLOW, REG_RUN_THRESHOLD, REG_SKIPPED,
+                                REG_UNSATISFIED, WORD_CFG_READ, WORD_CFG_WRITE, WORD_LLR, WORDS_PER_CODEWORD, Block,
+                                ModelError)
 from mds_model.stream import VALID, awgn_llrs, defect_llrs, write_hex
 from stall_cases import read_skips
 
@@ -61,6 +63,17 @@ SCAN_FAULT = r"BENCH FAIL (mismatch: got|missing) (SKIP|TRACK) cylinder 2[0-9a-f
 
 def unanswered(cycles):
     return r"BENCH FAIL no response to SKIPPED \(tag [0-9]+\) within %d cycles of its packet" % cycles
+
+
+# a read of SKIPPED that did not count the one-word codeword, or came before the header that cut it
+READ_FAULT = (r"BENCH FAIL (mismatch: got RESPONSE kind 1 tag [0-9]+ address 0022 data 0001 .*expected RESPONSE kind 1 "
+              r"tag [0-9]+ address 0022 data 0002|the response to SKIPPED \(tag [0-9]+\) came [0-9]+ cycles after "
+              r"its packet, within [0-9]+)")
+
+# END_OF_SCAN run ahead of an entry queued before it: a track split in two, a shifted flag, a track
+# with more runs and named codewords than codewords, or a command answered ahead of its track
+LOSS_FAULT = (r"error: (TRACK record .*(is a second one of its track|has the previous-track flag|cannot give)"
+              r"|END_OF_SCAN \(tag [0-9]+\) was answered ahead of the TRACK record)")
 
 
 class RepairBlock(Block):
@@ -708,12 +721,74 @@ def reset_cut_maker(words, next_words, idle, cycles):
     return make
 
 
+# 7: a register read right after a one-word codeword that cut the codeword before it
+
+# rc_clk cycles between the read and the header that cuts the one-word codeword, so at least as
+# many clk cycles, against a decode of at most 4,800
+READ_IDLE = 6000
+
+
+def read_after_cut(code, words):
+    name = "read_after_cut_%d" % words
+    case = Case(name, "codeword 0 and %d LLR words of codeword 1, the next sector's header and one LLR word, "
+                      "a read of SKIPPED, idle, then a sector header and a codeword" % words)
+    rng = np.random.RandomState(300 + words % 97)
+    plan = Plan()
+    stream = case.stream
+    settings(case, [(REG_OFFSET, TRANSPARENT_OFFSET), (REG_PAD, 0)])
+    stream.header(CUT_CYLINDER, CUT_HEAD, 6, 0)
+    stream.codeword(graded(code, rng, ODD_SEGMENTS))
+    stream.lines.extend([PLAIN_WORD] * words)
+    cut(stream, CUT_CYLINDER, CUT_HEAD, 6, 1, 1)
+    tag = stream.next_tag
+    stream.read(REG_SKIPPED)
+    plan.least_latency(tag, REG_SKIPPED, READ_IDLE)
+    steady_idle(stream, READ_IDLE)
+    stream.header(CUT_CYLINDER, CUT_HEAD, 6, 2)
+    stream.codeword(graded(code, rng, ODD_SEGMENTS))
+    case.end_of_scan(closing_reads([("read", REG_DECODED_LOW)]))
+    case.checks.append(lambda block: block.decoded == 2 and block.skipped == 2)
+    case.checks.append(lambda block: any((value >> 52) & 0x3F == tag and value & 0xFFFF == 2
+                                         for value in block.responses))
+    return case, plan
+
+
+def read_after_cut_maker(words):
+    def make(code):
+        return read_after_cut(code, words)
+    make.__name__ = "read_after_cut_%d" % words
+    return make
+
+
+# Words of codeword 1 before the cut. The release delayed the descriptor of a codeword that cut
+# another by one cycle, so the read missed it only where it reached the parser one clk cycle after
+# the LLR word; these are the two smallest counts at which it does at both periods.
+READ_CUTS = (1, 4)
+
+
+# 8: descriptors lost to a full queue
+
+LOSS_STALL = 200000
+# the stall, then the records of the tracks queued behind it and the decodes of the stream's end
+LOSS_ANSWER_CYCLES = LOSS_STALL + 30000
+
+
+def packet_deadlines(lines, cycles):
+    deadlines = []
+    for line in lines:
+        kind = (line >> 20) & 0xF
+        if line & VALID and kind in (WORD_CFG_WRITE, WORD_CFG_READ):
+            deadlines.append("deadline response %d %d %d -1" % (cycles, (line >> 14) & 0x3F, line & 0x3FFF))
+    return deadlines
+
+
 STREAMS = [bist_twice, cut_six, cut_eight, cut_words, cut_many_words, cut_words_decoding, queue_wrap,
            end_of_scan_stall,
            bist_stall, tracks_idle, tracks_cuts, tracks_word_cuts, tracks_cut_first, tracks_sector, tracks_sector_cut,
            scan_changes, short_tracks, word_tracks_fifty, word_tracks_two_hundred, codeword_tracks, scan_pairs,
            scan_split_tracks, cut_header_300, cut_header_1, cut_header_4607, cut_header_first, cut_header_track,
-           cut_header_first_track] + [reset_cut_maker(*figures) for figures in RESET_CUTS]
+           cut_header_first_track] + [reset_cut_maker(*figures) for figures in RESET_CUTS] \
+          + [read_after_cut_maker(words) for words in READ_CUTS]
 
 # streams whose shortest losing stall make repair-margins seeks, each with its stall's start
 MARGIN_STREAMS = ("tracks_idle", "tracks_cuts", "tracks_word_cuts", "tracks_cut_first", "tracks_sector",
@@ -772,6 +847,13 @@ def runs(cases):
         add(6, name, name, [], "single", None, release=unanswered(RESPONSE_CYCLES))
     for name in (name for name in cases if name.startswith("reset_cut_")):
         add(6, name, name, [], "single", None, release=unanswered(RESET_RESPONSE_CYCLES))
+    for name in (name for name in cases if name.startswith("read_after_cut_")):
+        add(7, name, name, [], "single", None, release=READ_FAULT)
+    for name in ("scan_pairs", "scan_split_tracks"):
+        case = cases[name]
+        plan = stall_at_packet(LOSS_STALL, case.meta["stall_tag"], case.meta["stall_address"])
+        add(8, "%s_%d" % (name, LOSS_STALL), name, plan + packet_deadlines(case.stream.lines, LOSS_ANSWER_CYCLES),
+            "loss", None, release=LOSS_FAULT)
     return listed
 
 
@@ -957,6 +1039,142 @@ def replay(case_folder, skips_path, output):
     return 0
 
 
+# judgement of a run that loses descriptors
+
+class TrackLog(RepairBlock):
+    # the tracks in the order of their TRACK records, each with its scan, codewords and runs, and
+    # for each END_OF_SCAN its tag and the number of tracks ended before it
+    def __init__(self, code):
+        self.tracks = []
+        self.commands = []
+        self.scan = 0
+        self.track_codewords = 0
+        super().__init__(code)
+
+    def detect(self, codeword, counts):
+        track = self.track
+        super().detect(codeword, counts)
+        if self.track is not track:
+            self.track_codewords = 0
+        self.track_codewords += 1
+
+    def end_track(self):
+        track = self.track
+        if track is not None:
+            self.tracks.append({"cylinder": track.cylinder, "head": track.head, "scan": self.scan,
+                                "codewords": self.track_codewords, "runs": len(track.runs)})
+        super().end_track()
+
+    def end_of_scan(self):
+        super().end_of_scan()
+        self.scan += 1
+
+    def answer(self, packet):
+        outcome = super().answer(packet)
+        if packet.write and packet.address == REG_END_OF_SCAN:
+            self.commands.append((packet.tag, len(self.tracks)))
+        return outcome
+
+
+def read_records(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+def field(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+# Lost descriptors are named nowhere, so the records are held to what a loss leaves unchanged: the
+# tracks in order with at most one TRACK record each, the previous-track flag, the commands behind
+# their tracks and every packet answered. Every codeword is stored, named in a SKIP record or lost,
+# so the codewords that SKIPPED counts beyond the SKIP records are those neither stored nor named.
+def losses(case_folder, records_path):
+    block = TrackLog(Code())
+    block.feed(words_of(stream_lines(os.path.join(case_folder, "stream.hex"))))
+    tracks = block.tracks
+    runs_per_codeword = set(track["runs"] // track["codewords"] for track in tracks)
+    if len(runs_per_codeword) != 1 or any(track["runs"] % track["codewords"] for track in tracks):
+        raise ModelError("%s: the codewords do not all hold the same runs" % case_folder)
+    runs_per_codeword = runs_per_codeword.pop()
+
+    errors = []
+    reported = {}
+    cursor = 0
+    named = 0
+    unaccounted = 0
+    pending = {}
+    answers = {}
+    skipped = None
+    for position, value in enumerate(read_records(records_path)):
+        kind = field(value, 63, 60)
+        key = (field(value, 59, 40), field(value, 39, 36))
+        if kind == RECORD_SKIP:
+            pending[key] = pending.get(key, 0) + field(value, 11, 0)
+            named += field(value, 11, 0)
+        elif kind == RECORD_TRACK:
+            match = next((k for k in range(cursor, len(tracks)) if (tracks[k]["cylinder"], tracks[k]["head"]) == key),
+                         None)
+            if match is None:
+                errors.append("TRACK record %d (cylinder %x head %d) is a second one of its track or out of order"
+                              % (len(reported) + 1, *key))
+                continue
+            track = tracks[match]
+            first_of_scan = all(tracks[k]["scan"] != track["scan"] for k in reported)
+            if field(value, 25, 25) != int(not first_of_scan):
+                errors.append("TRACK record of cylinder %x head %d in scan %d has the previous-track flag at %d"
+                              % (*key, track["scan"], field(value, 25, 25)))
+            runs = field(value, 35, 27)
+            skips = pending.pop(key, 0)
+            if runs % runs_per_codeword or runs // runs_per_codeword + skips > track["codewords"]:
+                errors.append("TRACK record of cylinder %x head %d in scan %d holds %d runs and %d codewords are "
+                              "named in its SKIP records, which %d codewords of %d runs each cannot give"
+                              % (*key, track["scan"], runs, skips, track["codewords"], runs_per_codeword))
+            else:
+                unaccounted += track["codewords"] - skips - runs // runs_per_codeword
+            reported[match] = position
+            cursor = match + 1
+        elif kind == RECORD_RESPONSE:
+            answer = (field(value, 57, 52), field(value, 51, 38))
+            answers[answer] = position
+            if answer[1] == REG_SKIPPED and field(value, 59, 58) == 1:
+                skipped = field(value, 15, 0)
+    for key, count in pending.items():
+        errors.append("SKIP records of cylinder %x head %d for %d codewords are followed by no TRACK record of their "
+                      "track" % (*key, count))
+
+    # each command after the TRACK records of the tracks that ended before it
+    for tag, before in block.commands:
+        if (tag, REG_END_OF_SCAN) not in answers:
+            continue
+        late = [k for k in reported if k < before and reported[k] > answers[(tag, REG_END_OF_SCAN)]]
+        for k in late[:1]:
+            errors.append("END_OF_SCAN (tag %d) was answered ahead of the TRACK record of cylinder %x head %d in scan "
+                          "%d" % (tag, tracks[k]["cylinder"], tracks[k]["head"], tracks[k]["scan"]))
+    for value in block.responses:
+        tag, address = field(value, 57, 52), field(value, 51, 38)
+        if (tag, address) not in answers:
+            errors.append("no response to the packet of tag %d at address %04x" % (tag, address))
+
+    unaccounted += sum(tracks[k]["codewords"] for k in range(len(tracks)) if k not in reported)
+    if skipped is None:
+        errors.append("no read of SKIPPED was answered")
+    elif skipped < named:
+        errors.append("SKIPPED is %d, below the %d codewords named in SKIP records" % (skipped, named))
+    elif skipped - named != unaccounted:
+        errors.append("%d codewords are lost (SKIPPED %d, %d named in SKIP records), but %d are neither stored nor "
+                      "named" % (skipped - named, skipped, named, unaccounted))
+    for error in errors:
+        print("error: %s" % error)
+    if skipped is None:
+        print("lost codewords unknown (SKIPPED not read, %d named in SKIP records), TRACK records of %d of %d tracks"
+              % (named, len(reported), len(tracks)))
+    else:
+        print("lost %d codewords (SKIPPED %d, %d named in SKIP records), TRACK records of %d of %d tracks"
+              % (skipped - named, skipped, named, len(reported), len(tracks)))
+    return 1 if errors else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="cases of the repaired BIST command and descriptor queue")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -970,6 +1188,9 @@ def main():
     replaying.add_argument("case_folder", help="folder of one generated case")
     replaying.add_argument("skips", help="SKIP records taken on the link, one a line: cylinder head first count")
     replaying.add_argument("output", help="folder for the replayed case")
+    judging = commands.add_parser("losses", help="judge the records of a run that loses descriptors")
+    judging.add_argument("case_folder", help="folder of one generated case")
+    judging.add_argument("records", help="records taken on the link, one a line in hexadecimal")
     arguments = parser.parse_args()
     try:
         if arguments.command == "generate":
@@ -978,6 +1199,8 @@ def main():
             return commit(arguments.folder)
         if arguments.command == "check":
             return check_committed(arguments.folder)
+        if arguments.command == "losses":
+            return losses(arguments.case_folder, arguments.records)
         return replay(arguments.case_folder, arguments.skips, arguments.output)
     except (ModelError, OSError, ValueError) as error:
         print("error: %s" % error, file=sys.stderr)

@@ -18,7 +18,8 @@ def simulate(simulator, run, cases, folder, name, probe=False):
     log = os.path.join(folder, name + ".log")
     skips = os.path.join(folder, name + ".skips")
     command = simulator + ["+test=repair", "+case=%s" % run["case"], "+cases=%s" % cases, "+plan=%s" % run["plan"],
-                           "+skip_log=%s" % skips, "+period_ns=%s" % run["period"]]
+                           "+skip_log=%s" % skips, "+record_log=%s" % os.path.join(folder, name + ".records"),
+                           "+period_ns=%s" % run["period"]]
     if probe:
         command.append("+probe")
     with open(log, "w") as handle:
@@ -32,7 +33,7 @@ def first(lines, pattern):
     return next((line for line in lines if re.search(pattern, line)), None)
 
 
-def figures(lines, expected_tracks=None):
+def figures(lines, expected_tracks=None, timed=None):
     found = []
     summary = first(lines, r"^REPAIR [0-9]+ SKIP records")
     match = re.match(r"REPAIR ([0-9]+) SKIP records for ([0-9]+) codewords, ([0-9]+) TRACK and ([0-9]+) REGION "
@@ -55,7 +56,7 @@ def figures(lines, expected_tracks=None):
     latencies = {}
     for line in lines:
         latency = re.match(r"REPAIR response to (\S+) \(tag [0-9]+\) ([0-9]+) cycles after its packet", line)
-        if latency:
+        if latency and (timed is None or latency.group(1) in timed):
             latencies.setdefault(latency.group(1), []).append(latency.group(2))
     for name, values in latencies.items():
         found.append("%s answered after %s cycles" % (name, ",".join(values)))
@@ -86,6 +87,29 @@ def meta_value(cases, run, key):
     return None
 
 
+# A run in mode loss has the bench's verdict off, and the model judges its records.
+def judge_losses(run, simulator, cases, folder, tracks):
+    status, lines, _ = simulate(simulator, run, cases, folder, run["name"], probe=True)
+    found = figures(lines, tracks, ("END_OF_SCAN",))
+    if first(lines, r"^REPAIR [0-9]+ SKIP records") is None:
+        return False, "the run ended without its summary (exit %d)" % status, found
+    judgement = os.path.join(folder, run["name"] + "_losses.log")
+    with open(judgement, "w") as handle:
+        outcome = subprocess.call([sys.executable, os.path.join(HERE, "repair_cases.py"), "losses",
+                                   os.path.join(cases, run["case"]), os.path.join(folder, run["name"] + ".records")],
+                                  stdout=handle, stderr=subprocess.STDOUT)
+    with open(judgement) as handle:
+        judged = handle.read().splitlines()
+    summary = first(judged, r"^lost ")
+    found = ", ".join(item for item in (summary, found) if item)
+    failure = first(judged, r"^error") or first(lines, r"^REPAIR FAIL")
+    if failure:
+        return False, failure, found
+    if status != 0 or outcome != 0 or summary is None:
+        return False, "the simulator exited with %d and the judgement with %d" % (status, outcome), found
+    return True, "records hold what the losses leave", found
+
+
 # A run in mode single is judged against the model's files. In modes replay and report a probe
 # run gathers the SKIP records, the model replays the case with those codewords skipped, and a
 # second run is judged against the replay; the figures are the probe's, which always runs to the
@@ -95,6 +119,9 @@ def check(run, simulator, cases, folder):
     os.makedirs(folder, exist_ok=True)
     notes = []
     tracks = meta_value(cases, run, "tracks")
+    if run["mode"] == "loss":
+        passed, message, found = judge_losses(run, simulator, cases, folder, tracks)
+        return run, passed, message, found, time.time() - start
     if run["mode"] == "single":
         status, lines, skips = simulate(simulator, run, cases, folder, run["name"])
     else:
@@ -145,7 +172,7 @@ def main():
                   and (arguments.faulty is None or FAULTY[arguments.faulty][0] or run.get(arguments.faulty))]
 
     # the long runs first, so that the four processes finish together
-    weight = {"single": 1, "replay": 2, "report": 2}
+    weight = {"single": 1, "replay": 2, "report": 2, "loss": 1}
     listed.sort(key=lambda run: -weight[run["mode"]] * os.path.getsize(os.path.join(arguments.cases, run["case"],
                                                                                    "stream.hex")))
     start = time.time()
@@ -168,7 +195,7 @@ def main():
         elif arguments.faulty and run.get(arguments.faulty):
             rtl = FAULTY[arguments.faulty][1]
             expected = re.search(run[arguments.faulty], message)
-            for log in (run["name"] + ".log", run["name"] + "_probe.log"):
+            for log in (run["name"] + ".log", run["name"] + "_probe.log", run["name"] + "_losses.log"):
                 path = os.path.join(arguments.folder, run["name"], log)
                 if not expected and os.path.exists(path):
                     with open(path, errors="replace") as handle:
