@@ -250,23 +250,28 @@ def cut_words_decoding(code):
     return case, Plan()
 
 
-# A short case for the bench that ships: seventeen one-codeword sectors, each in a wedge of its
-# own, so that whichever codeword takes the last entry of the descriptor queue is still decoding
-# when the next codeword, of another wedge, takes an entry, and the histogram reads show in
-# which wedge its bin was counted.
+# A short case for the bench that ships. Fifteen one-word codewords, each in a scan of its own
+# so that none joins the skip entry before it, take the first fifteen entries of the descriptor
+# queue after the core reset. The next codeword, of wedge 15, takes the last entry and is still
+# decoding when a codeword of wedge 16 takes the first, and the histogram reads show in which
+# wedge its bin was counted.
 def queue_wrap(code):
-    case = Case("queue_wrap", "seventeen sectors of one codeword each, every sector in a wedge of its own, and "
-                              "the histogram bins of those wedges")
+    case = Case("queue_wrap", "fifteen scans of a one-word codeword, then codewords of wedges 15 and 16 and "
+                              "the histogram bins of both wedges")
     rng = np.random.RandomState(263)
     cylinder, head = 0x00007, 2
-    wedges = range(17)
-    for wedge in wedges:
+    for wedge in range(15):
+        if wedge:
+            command(case, REG_END_OF_SCAN)
+        cut(case.stream, cylinder, head, wedge, 0, 1)
+        case.stream.idle(200)
+    for wedge in (15, 16):
         case.stream.header(cylinder, head, wedge, 0)
         case.stream.codeword(awgn_llrs(rng, code.encode(rng), 1.9))
     case.end_of_scan(closing_reads([("read", REG_DECODED_LOW)]
-                                   + [("read", histogram_address(wedge, number)) for wedge in wedges
+                                   + [("read", histogram_address(wedge, number)) for wedge in (15, 16)
                                       for number in range(8)]))
-    case.checks.append(lambda block: block.decoded == 17 and block.skipped == 0)
+    case.checks.append(lambda block: block.decoded == 2 and block.skipped == 15)
     return case, Plan()
 
 
