@@ -813,7 +813,7 @@ SKIP records, the SKIP records at track changes, END_OF_SCAN and BIST_START,
 the absorbed count with a packet in each cycle around a join, the BIST's
 done and hold, and the 5,400-cycle window, and found them right. Findings R1 to
 R5 follow. R1, R4 and R5 lie in the LLR unit's timing of a cut and in the loss
-of a descriptor, which the four mended faults do not touch, and stand open.
+of a descriptor, and release 1.6 mends them.
 
 .. list-table::
    :header-rows: 1
@@ -832,8 +832,10 @@ of a descriptor, which the four mended faults do not touch, and stand open.
        decoded, and later counts land on the wrong codewords until a command
        waits for ever.
      - high
-     - None in this release; listed in Open.
-     - no test
+     - Release 1.6: ``u_llr`` ends a codeword at the header word that closes
+       its sector, so no descriptor is delayed and ``desc_drop`` never meets
+       ``desc_valid``.
+     - ``make repair`` (``reset_cut_*``)
    * - R2
      - END_OF_SCAN packets between one-word sectors of one track, with no
        stall: each scan takes an entry, and the ninth descriptor is lost.
@@ -857,11 +859,14 @@ of a descriptor, which the four mended faults do not touch, and stand open.
        before it: the new codeword's descriptor comes one cycle after the
        read is queued, so the read does not wait for it.
      - high
-     - None in this release; listed in Open.
-     - no test
+     - Release 1.6, as R1: the new codeword's descriptor comes in the cycle
+       of its first word.
+     - ``make repair`` (``read_after_cut_1``, ``read_after_cut_4``)
    * - R5
      - A descriptor lost after a read was queued lowers that read's waiting
        count, so the read can be answered before a skip entry ahead of it.
      - medium
-     - None; it needs a lost descriptor, outside the stated figures.
-     - no test
+     - Release 1.6: a lost descriptor lowers only the counts of packets that
+       were queued after it, as an absorbed codeword does.
+     - ``make repair`` (``scan_pairs`` and ``scan_split_tracks`` with
+       stalls of 200,000 cycles)

@@ -413,7 +413,11 @@ A low ``bm_ready`` is absorbed in this order:
 4. the descriptor queue reaches 5 entries and new codewords are skipped at
    the input, joining one skip entry while their track lasts;
 5. a descriptor of a new track or scan that finds the queue full is lost and
-   only counted.
+   only counted, and no packet queued before it stops waiting for its
+   codewords.
+
+Within the bound of Interface, Back-pressure the fifth step needs a stall far
+longer than 80,000 cycles (Descriptors).
 
 The longest time that ``bm_ready`` may stay low without any skip follows from
 the window between a track change reaching the merger and the counts of the

@@ -9,6 +9,55 @@ timing figure that involves the SRAMs is an estimate, because their views are
 typical only. Releases 1.0 to 1.4 rebuild from their own commits, and the
 current release is also described in the README.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``fdec1c1``. It mends two faults of the function that
+release 1.5 shipped in both grades. With scans of several tracks, a stall
+after END_OF_SCAN of about 61,500 cycles at 1.2 GHz filled the 8-entry
+descriptor queue within the bounds of Interface, Back-pressure, and a lost
+descriptor then let END_OF_SCAN run ahead of codewords queued before it,
+which split tracks, shifted the previous-track flags and could stop the block
+for good. A codeword cut short by a header was withdrawn only at the next LLR
+word, so packets behind a header with no codeword waited, and a read-channel
+reset three cycles after the next codeword started could stop the block. The
+queue now holds 16 entries, a lost descriptor releases only the packets queued
+after it, and the LLR unit ends a codeword at the header word that closes its
+sector, which also mends findings R1, R4 and R5 of the design review of
+release 1.5 (runs 049 and 050). ``REVISION`` reads 3.
+
+Both grades were laid out again from the mended RTL, each with its own spare
+cells (114 and 116 groups). The outline, pins and power grid are release 1.2's,
+and the abstracts equal release 1.2's. The 1.2 GHz grade's spare region for
+metal changes is split in two, because its layout places the BIST counter apart
+from the rest of the configuration unit. Utilization at placement rises to
+56.96% and 57.09%, outside the project's bound of 56% within 0.5 points
+(pending). CI runs the new repair cases on the mended RTL and on release
+1.5's, where each must fail.
+
+Its release run is run 050, ``make signoff`` on a clean clone of ``fdec1c1``
+with nothing else on the machine: SIGNOFF PASS for both grades with the
+release bars, both shift runs of power and IR pass, every project check passes
+but utilization at placement (pending), and both hand-off sets pass their
+checks. Both layouts are byte for byte those of run 049's record runs.
+
+======================================  ======================  ======================
+Figure (run 050)                        1.2 GHz                 1.333 GHz
+======================================  ======================  ======================
+setup func SS / hold func FF            +46.3 / +11.8 ps        +26.1 / +12.5 ps
+setup shift SS / hold shift FF          +146.2 / +11.8 ps       +235.6 / +12.5 ps
+power, functional / shift workload      112.6 / 34.2 mW         123.2 / 35.3 mW
+IR drop functional, VDD / VSS           1.92% / 1.66%           2.12% / 1.84%
+IR drop shift, VDD / VSS                0.32% / 0.28%           0.30% / 0.30%
+spare groups, share of cell area        114, 1.78%              116, 1.80%
+======================================  ======================  ======================
+
+An earlier release run, at ``2a437b0``, gave no release: the sign-off
+command's design check allows at most 12 bench runs, and queue_wrap had a run
+of its own; ``fdec1c1`` plays it in an existing run. In that run the 1.2 GHz
+sign-off was also killed by the memory limit, with picture runs on the
+machine beside it.
+
 Release 1.5
 -----------
 

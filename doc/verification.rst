@@ -1089,7 +1089,7 @@ SKIPPED counted it, 13 against 12 codewords in SKIP records, but no record
 names it, and its track's TRACK record lists only the other codeword's runs.
 At 100,000 cycles two whole tracks sent no record at all. Such a loss is
 counted but not located. Those runs were on release 1.4's descriptor queue;
-the mended queue is tested in the section on release 1.5.
+the current queue is tested in Repair cases.
 
 Metal revision 1
 ----------------
@@ -1316,30 +1316,36 @@ simulation, which passes through the OR gates on SE and the AND-OR gates on SI
 of the four ``REVISION`` bits, are its tests; no planted fault was run on the
 speed grade's netlist.
 
-Release 1.5: the BIST command and the descriptor queue
-------------------------------------------------------
+Repair cases
+------------
 
-``make repair`` runs 67 runs of 19 cases on the RTL at 0.8333 ns and 0.75 ns,
-four simulator processes at a time with one thread each, in about 5 minutes.
-The cases are written with the reference model by ``tb/repair/repair_cases.py``
-into ``build/repair/cases``. A module compiled as a second top beside the bench
-(``tb/repair/mds_tb_repair.sv``) holds the stream from a given line until a
-response has been taken or a stall has ended, holds ``bm_ready`` low from a
-packet, a stream line or a TRACK record's first offer, and bounds the time from
-a packet to its response. It reaches no signal inside the design. Runs with a
-long stall take a probe run whose SKIP records the model replays, as the long
-back-pressure sequence does. ``tb/repair/README.rst`` lists the cases.
+``make repair`` plays the cases of the repaired functions (the BIST command's
+completion, the descriptor queue, and codewords cut short by a header or a
+read-channel reset) on ``rtl/`` at 0.8333 ns and 0.75 ns, four simulator
+processes at a time with one thread each: 113 runs, which took 342 s on the
+mended RTL before the release commit. The cases are written with the reference model by
+``tb/repair/repair_cases.py`` into ``build/repair/cases``. A module compiled as
+a second top beside the bench (``tb/repair/mds_tb_repair.sv``) holds the stream
+from a given line until a response has been taken or a stall has ended, holds
+``bm_ready`` low from a packet, a stream line or a TRACK record's first offer,
+holds ``rc_rst_n`` low over given lines, and bounds the time from a packet to
+its response from below or from above. It reaches no signal inside the design.
+Runs with a long stall take a probe run whose SKIP records the model replays,
+as the long back-pressure sequence does. ``tb/repair/README.rst`` lists the
+cases.
 
 ==========================  ===========================================================
 Cases                       Checks
 ==========================  ===========================================================
 bist_twice                  three BIST_START commands, each answered 2,000 cycles or more
-                            after its packet (2,589 to 2,597 measured), BIST_STATUS 1, and a
-                            codeword sent at the response decoded as the model decodes it
+                            after its packet, BIST_STATUS 1, and a codeword sent at the
+                            response decoded as the model decodes it
 cut_six, cut_eight,         one SKIP record of exactly the cut codewords, SKIPPED equal to
 cut_words, cut_many_words,  its count, the sector after them graded as the model grades it
-cut_words_decoding          (cut_words_decoding: one codeword decoding ahead of sixteen
-                            one-word cuts)
+cut_words_decoding
+queue_wrap                  fifteen one-word codewords, each in a scan of its own, then
+                            codewords of wedges 15 and 16: every histogram bin of both
+                            wedges as the model counts it
 end_of_scan_stall,          stalls of 55,000 and 75,000 cycles from the command: every skip
 bist_stall                  named, SKIPPED equal to the named count, every other codeword's
                             runs in its TRACK record
@@ -1347,51 +1353,88 @@ tracks_idle, tracks_cuts,   changes of track 9,216 words apart: no skip under 5,
 tracks_word_cuts,           from every TRACK record, nothing lost under 60,000 and 80,000
 tracks_cut_first,           cycles
 tracks_sector,
-tracks_sector_cut           (tracks_sector_cut: each sector's second codeword cut after one
-                            LLR word, changes 9,222 words apart)
+tracks_sector_cut
 scan_changes                END_OF_SCAN two sectors or more apart with cut sectors, stalls of
                             60,000 and 80,000 cycles from the first command: nothing lost
+scan_pairs,                 scans of two tracks of one sector, and scans in which a command
+scan_split_tracks           falls between two changes of track (three queue entries every
+                            two sectors), stalls of 70,000 and 80,000 cycles from the first
+                            END_OF_SCAN: nothing lost, and every TRACK record's previous-track
+                            flag as the model gives it
+cut_header_*                a codeword cut by a header that no LLR word follows (after 1,
+                            300 or 4,607 words of codeword 1, or within codeword 0, of the
+                            same track or another): reads and END_OF_SCAN answered within
+                            6,000 cycles, END_OF_SCAN after the SKIP and TRACK records
+reset_cut_*                 a codeword cut by a header, one to three LLR words of the next
+                            codeword and a read-channel reset: both codewords skipped and
+                            every packet answered within 1,000 cycles
+read_after_cut_1,           a read of SKIPPED right after a one-word sector that cut the
+read_after_cut_4            codeword before it: answered only after the next header cuts
+                            the one-word codeword, 6,000 cycles or more later, and counting
+                            it (design review R4)
+scan_pairs,                 stalls of 200,000 cycles, which lose descriptors: one TRACK
+scan_split_tracks at        record per track at most, in order, each END_OF_SCAN answered
+200,000 cycles              after the tracks before it, the previous-track flag 0 exactly
+                            on the first track after each END_OF_SCAN, every packet
+                            answered, and the lost count equal to the codewords neither
+                            stored nor named (design review R5)
 ==========================  ===========================================================
 
-``make repair-bad`` runs the same cases on ``rtl/`` with
-``tb/repair/unrepaired.patch``, which takes the repair out, and passes only when
-each of the 36 runs of the four faults, of the tracks with cut codewords and of
-scan_changes fails with its own line, for example ``the response to BIST_START (tag 3) came
-22 cycles after its packet`` and ``got TRACK cylinder 3 head 1 runs 2, expected
-... runs 3``. The tracks without cut codewords pass there too. Three streams
-that change tracks more often than once a sector are run and only printed: with
-one-word tracks 24 of 51 tracks send no record, and one-codeword tracks back to
-back lose cylinder 112's records under a stall of 75,000 cycles. Both targets
-run in CI.
+Two targets run the same cases on copies of ``rtl/`` that hold faults and pass
+only when each run of those faults fails with its own line. ``make
+repair-release-bad`` takes the RTL of release 1.5 (``rtl/`` with
+``tb/repair/release_1_5.patch``), where the scan, cut-header, reset-cut and
+read-after-cut runs fail, for example ``got TRACK cylinder 205 ... merged 0,
+expected ... merged 1``, ``no response to SKIPPED (tag 3) within 6000 cycles of
+its packet``, ``got RESPONSE ... address 0022 data 0001 ..., expected ... data
+0002`` and, at 200,000 cycles, ``TRACK record 4 (cylinder 202 head 1) is a
+second one of its track``. ``make repair-bad`` takes out the repair of release 1.5 as well
+(``tb/repair/unrepaired.patch``), where the runs of the BIST command, the cut
+sectors, the command stalls, the tracks with cut codewords and scan_changes
+fail, for example ``the response to BIST_START (tag 3) came 22 cycles after
+its packet``. Both targets run in CI. Three streams that change tracks more
+often than once a sector are run and only printed: with one-word tracks 35 of
+51 and 90 of 201 tracks send their records, and the codewords of the others are
+counted in ``SKIPPED`` only.
 
-``make repair-margins`` (outside CI, about 7 minutes) gives for each stream the
-last single stall that lost nothing and the first that lost something, in
-cycles, on the RTL of the release. The streams change track or scan a sector
-apart, except scan_changes, whose commands were a sector apart in this search
-and are two sectors apart in ``make repair``.
+The reset cases hit the fault of release 1.5 only when the next codeword's
+first LLR word reaches the parser exactly three ``rc_clk`` cycles before
+``rc_rst_n`` falls, at the clock phase that the cut codeword's length sets. The
+eight cases were chosen from a sweep of about 1,700 runs on release 1.5 so that
+both periods hit that window. The reset length made no difference. A word sent
+two cycles or less before ``rc_rst_n`` falls is cleared with the input FIFO, so
+the next codeword is never seen; Interface, Resets does not give that lead
+time (Open).
+
+``make repair-margins`` (outside CI, about 12 minutes) gives for each stream
+the last single stall that lost nothing and the first that lost something, in
+cycles, on ``rtl/``. The search tries 80,000, 90,000, 100,000, 120,000, 150,000
+and 200,000 cycles and narrows the first failing step to 5,000 cycles or less;
+the first loss of scan_pairs at 0.8333 ns was narrowed by hand to 1,000
+cycles.
+The stalls start as in each case's 80,000-cycle run. The tracks, command and
+scan_changes streams lost nothing at 200,000 cycles at either period. The two
+scan streams lose a descriptor of a new track, counted in ``SKIPPED`` and named
+in no SKIP record, only well beyond the bound of Interface, Back-pressure.
 
 ==================  ======================  ======================
 Stream              0.8333 ns               0.75 ns
 ==================  ======================  ======================
-tracks_idle         135,000 / 138,000       150,000 / 153,000
-tracks_cuts         110,000 / 115,000       120,000 / 123,000
-tracks_word_cuts    95,000 / 100,000        105,000 / 110,000
-tracks_cut_first    110,000 / 115,000       120,000 / 123,000
-tracks_sector       90,000 / 95,000         100,000 / 105,000
-tracks_sector_cut   80,000 / 85,000         90,000 / 95,000
-end_of_scan_stall   200,000 / none          200,000 / none
-bist_stall          200,000 / none          200,000 / none
-scan_changes        70,000 / 75,000         80,000 / 85,000
+scan_pairs          159,000 / 160,000       175,000 / 178,000
+scan_split_tracks   120,000 / 123,000       135,000 / 138,000
 ==================  ======================  ======================
+
+At 200,000 cycles scan_pairs loses two codewords, so that 16 of its 17 tracks
+send their records, and scan_split_tracks seven (17 of 22 tracks), at both
+periods, and every packet is still answered in order.
 
 The case cut_words_decoding, played in the first list of
 ``test=revolutions`` of the sign-off bench, catches the mutant that keeps a cut
-codeword from joining the skip entry before it. With it the sign-off command's
-mutant check caught 29 of 30 (one set aside) and 18 of 20 in control logic;
-the survivors are 22, 92 and 98, as before the repair.
-
-Found by a probe and not mended in this release: a codeword cut short by a
-header that no LLR word follows is not retired until the next LLR word
-arrives, so a register read or an END_OF_SCAN behind it waits until then, for
-ever if none comes (``make repair-probes``, case cut_then_header;
-cut_then_late_codeword shows the release).
+codeword from joining the skip entry before it. The case queue_wrap, played
+after it in the same list, catches mutant 27 of the current draw, which loads
+the last entry of the descriptor queue on every push: the codeword of wedge 15
+then has its histogram bin counted in wedge 16.
+With both cases the sign-off command's mutant check caught 29 of 30 (one set
+aside) and 18 of 20 in control logic in run 050. The survivors are 22, 94 and
+100 of the current draw, which are mutants 22, 92 and 97 of the table in
+Mutants, for the reasons given there.
