@@ -325,7 +325,7 @@ Address  Name                     R/W   Reset  Function
 0x0062   SKIPPED_CLEAR            R     0      ``SKIPPED``, read and cleared
 0x0063   RESPONSE_OVERFLOW_CLEAR  R     0      ``RESPONSE_OVERFLOW``, read and cleared
 0x0064   RUN_OVERFLOW_CLEAR       R     0      ``RUN_OVERFLOW``, read and cleared
-0x0065   REVISION                 R     2      layout revision (3:0), with bits 15:4 at 0
+0x0065   REVISION                 R     3      layout revision (3:0), with bits 15:4 at 0
 =======  =======================  ====  =====  ===============================================
 
 A clearing read sits at the address of its counter plus 0x40, as
