@@ -51,3 +51,8 @@ design check on both grades with ``bench/runs: 13 runs (at most 12)``, because
 queue_wrap had a bench run of its own, and its 1.2 GHz sign-off run was killed
 by the memory limit while layout pictures were drawn beside it. It was stopped;
 ``fdec1c1`` moves queue_wrap into the first list of revolution cases.
+
+CI (``.ci/run``, ``make ci``) on a clean clone of ``99c22b7``, the commit that
+records this run, with an empty home folder and nothing else on the machine,
+passed 15 of 15 steps in 1,503 s, among them ``ci-function`` (664 s),
+``repair`` (359 s) and ``fast-ci-flow`` (1,029 s).

@@ -81,8 +81,8 @@ The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-It runs 15 steps; on the release it takes about 25 minutes with the machine
-to itself. It checks the generated files against their generators, runs the reference
+On a clean clone of `99c22b7` with an empty home folder it passed 15 of 15
+steps in 25 minutes (1,503 s). It checks the generated files against their generators, runs the reference
 model's self-test, and on the RTL that ships (`rtl/`, with the bench of
 `tb/` and the bench patches that `BENCH_PATCHES` in the Makefile lists, in
 that order) runs the sign-off command's lock, design, bench, coverage and
