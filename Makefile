@@ -415,7 +415,7 @@ ECO_LIST = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); 
 # RTL and the lines of the two grades run side by side, after the speed grade's design
 # description and the SRAM views are in place.
 CI_FUNCTION_STEPS = generated ci-function xcheck xcheck-bad saturation saturation-bad fast-compare fast-compare-bad \
-    backpressure backpressure-bad repair repair-bad repair-release-bad
+    backpressure backpressure-bad repair repair-queue-fill repair-bad repair-release-bad
 CI_LAYOUT_STEPS = ci-flow
 CI_FAST_STEPS = fast-ci-flow
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_FAST_STEPS)

@@ -18,7 +18,7 @@ repair_simulator = $(XSIM_RUN) $(XSIM_SERIAL) --top mds_tb --top mds_tb_repair $
 
 # The case that the bench that ships plays is committed in tests/cases and compared here with
 # its generator's output.
-.PHONY: repair repair-bad repair-release-bad repair-margins
+.PHONY: repair repair-bad repair-release-bad repair-margins repair-queue-fill
 repair: $(REPAIR_RUNS) $(SRC_DESIGN)
 	python3 tb/repair/repair_cases.py check tests/cases
 	rm -rf $(REPAIR)/runs
@@ -58,3 +58,14 @@ repair-release-bad: $(REPAIR_RUNS) $(SRC_DESIGN) $(RELEASE_PATCH)
 	patch -d $(REPAIR_RELEASE) -p1 --no-backup-if-mismatch < $(RELEASE_PATCH)
 	python3 tb/repair/repair_check.py --faulty release --cases $(REPAIR_CASES) --folder $(REPAIR_RELEASE)/runs \
 	    --jobs $(REPAIR_JOBS) --only '$(REPAIR_ONLY)' -- $(call repair_simulator,$(REPAIR_RELEASE_FILES))
+
+# The stream that fills the descriptor queue soonest within the bound of Interface, Back-pressure,
+# in a stall that begins at END_OF_SCAN: at each period a stall below the derived figure loses
+# nothing and one above it loses a descriptor.
+QUEUE_FILL = $(REPAIR)/queue_fill
+repair-queue-fill: tb/repair/queue_fill.py tb/repair/repair_cases.py tb/repair/repair_check.py $(SRC_DESIGN)
+	rm -rf $(QUEUE_FILL)
+	python3 tb/repair/queue_fill.py orders
+	python3 tb/repair/queue_fill.py generate $(QUEUE_FILL)/cases
+	python3 tb/repair/queue_fill.py run --cases $(QUEUE_FILL)/cases --folder $(QUEUE_FILL)/runs --jobs $(REPAIR_JOBS) \
+	    -- $(call repair_simulator,$(RTL_FILES))
