@@ -51,21 +51,52 @@ most four entries: a codeword in decode, a skip entry, the next codeword and a
 skip entry of a new track. When the queue holds 5 or more
 entries, ``stats_congested`` is set and ``u_cfg`` raises ``cfg_hold``, so the
 input skips new codewords, which join the skip entry at the tail while their
-track lasts. Within that bound this happens only when the link has been held
-off far beyond the limit derived below. From then on only a change of track or scan, or a skip
-entry that reaches 4,095, takes an entry, and nothing leaves the queue while
-the link holds the run detector or a command holds the head entry.
+track and scan last. Within that bound the hold needs a stall of the link, and
+in a stall that begins at an END_OF_SCAN or BIST_START command it can start
+4,619 words, about 6,160 cycles at 1.2 GHz, into the stall. From then on an
+entry is taken by the first codeword skipped after the hold when the tail entry
+is an accepted codeword, by a change of track or scan, and by a skip entry that
+reaches 4,095. Nothing leaves the queue while the link holds the run detector
+or a command holds the head entry.
 
-The depth follows from the bound of Interface, Back-pressure. In ``T`` words
-after the hold starts, at most ``1 + T / 9,216`` changes of track and
-``1 + T / 18,432`` commands arrive, and a command that does not coincide with
-a change of track gives the next codeword an entry of a new scan. Eleven
-entries are free above the hold, so the twelfth change, the first that finds
-the queue full, comes no sooner than 61,440 words after the hold starts: 81,920
-cycles at 1.2 GHz and 91,022 cycles at 1.333 GHz, to which the time before the
-hold adds. A skip entry that reaches 4,095 one-word codewords takes at least
-12,285 words, so the count limit adds entries more slowly than changes of
-track do.
+The depth follows from the bound of Interface, Back-pressure. A stall that
+begins at a command fills the queue soonest, because the command holds the
+head entry from the stall's first cycle, while in a stall that begins elsewhere
+the run detector takes entries until its event queue is full. Counted in words
+from the word after the command packet:
+
+* Skip entries of one track and scan are kept apart only by accepted
+  codewords, and an accepted codeword other than the head entry keeps its
+  entry only when it is complete. After the command, two one-word sectors give
+  the head entry and a skip entry, and a sector of a complete codeword 0 and
+  one word of codeword 1 gives an accepted entry and a skip entry. The fifth
+  entry, the next complete codeword, starts the hold at word 4,619. The first
+  codeword skipped after the hold follows that codeword, at word 9,227, and
+  since the tail entry is then an accepted codeword, it takes the sixth entry.
+* Ten entries are then free, and the eleventh event that takes an entry finds
+  the queue full. Such an event is a change of track, at least 9,216 words
+  after the one before; a command, at least 18,432 words after the one before,
+  which gives the next codeword an entry of a new scan when that codeword does
+  not change the track; or a skip entry that reaches 4,095, which gives the
+  next codeword of its track and scan an entry 4,095 one-word sectors, 12,285
+  words, after the skip entry began. A track of 4,096 one-word sectors, 12,288
+  words long, thus gives two entries, one every 6,144 words, where changes of
+  track alone give one every 9,216 words.
+* Of every order of these events, each at the earliest word that the bound
+  allows, the eleventh event comes soonest in this one: change of track, count
+  limit, command, change of track, count limit, change of track, command,
+  change of track, count limit, change of track, command. The last command's
+  codeword comes at word 58,388: 77,854 cycles at 1.2 GHz and 86,501 cycles at
+  1.333 GHz. With changes of track and commands alone the eleventh event comes
+  at word 73,738.
+
+So within the bound a stall loses no descriptor up to about 77,850 cycles at
+1.2 GHz and 86,500 cycles at 1.333 GHz. ``make repair-queue-fill``
+(Verification, Repair cases) finds that order, plays it at both periods, and
+holds the figure of Interface, Back-pressure: a stall of 77,500 cycles at
+1.2 GHz, or 86,000 cycles at 1.333 GHz, loses nothing, while 78,500 or
+87,000 cycles lose the last command's codeword and the ten one-word codewords
+after it.
 
 A descriptor that finds the queue full and cannot join an entry is lost. It
 is counted in ``SKIPPED`` and retired at once, but no SKIP record covers it.
@@ -412,12 +443,14 @@ A low ``bm_ready`` is absorbed in this order:
    detector stops taking codewords;
 4. the descriptor queue reaches 5 entries and new codewords are skipped at
    the input, joining one skip entry while their track lasts;
-5. a descriptor of a new track or scan that finds the queue full is lost and
-   only counted, and no packet queued before it stops waiting for its
-   codewords.
+5. a descriptor that finds the queue full and cannot join the skip entry at
+   its tail, because it begins a new track or scan or that entry holds 4,095
+   codewords, is lost and only counted, and no packet queued before it stops
+   waiting for its codewords.
 
-Within the bound of Interface, Back-pressure the fifth step needs a stall far
-longer than 80,000 cycles (Descriptors).
+Within the bound of Interface, Back-pressure the fifth step needs a stall
+longer than about 77,850 cycles at 1.2 GHz and 86,500 cycles at 1.333 GHz, and
+the shortest such stall begins at a command (Descriptors).
 
 The longest time that ``bm_ready`` may stay low without any skip follows from
 the window between a track change reaching the merger and the counts of the

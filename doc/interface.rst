@@ -223,12 +223,15 @@ high outside them. Longer stalls are absorbed in this order: the merger keeps
 the finished track's run memory, the next track waits for a free memory, and a
 codeword whose runs cannot be stored is skipped. Its statistics and histogram
 update still count, and it counts in ``DECODED`` and in ``SKIPPED``. A stall of
-up to about 80,000 cycles loses nothing silently, in a scan of one track or of
-many: every skipped codeword is named in a SKIP record, and every track sends
-its records. A longer stall can fill the descriptor queue, and a codeword of a
-new track or scan that finds it full is counted in ``SKIPPED`` but named in no
-SKIP record. Every packet still waits for the codewords that started before
-it, so tracks end where their commands stand and every packet is answered.
+up to 77,500 cycles at 1.2 GHz, or 86,000 cycles in the 1.333 GHz grade, loses
+nothing silently, in a scan of one track or of many: every skipped codeword is
+named in a SKIP record, and every track sends its records. A longer stall can
+fill the descriptor queue, and a codeword that finds it full and cannot join
+the entry at its tail, because it begins a new track or scan or that entry
+already holds 4,095 skipped codewords, is counted in ``SKIPPED`` but named in
+no SKIP record. Every packet still waits for the codewords that started
+before it, so tracks end where their commands stand and every packet is
+answered.
 
 Both figures hold when changes of track are at least one sector apart: 9,216
 words, or 10.24 us at the full rate, between the first words of two codewords

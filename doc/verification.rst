@@ -1406,6 +1406,28 @@ two cycles or less before ``rc_rst_n`` falls is cleared with the input FIFO, so
 the next codeword is never seen; Interface, Resets does not give that lead
 time (Open).
 
+``make repair-queue-fill`` (in CI, about 15 s) holds the stall figure of
+Interface, Back-pressure on the stream that fills the descriptor queue soonest
+within the bound (Grading and link output, Descriptors).
+``tb/repair/queue_fill.py`` tries every order of the events that take an entry
+after the hold (a change of track, a command, a skip entry that reaches 4,095),
+each at the earliest word that the bound allows, prints the earliest with and
+without the count limit, and writes the stream of the earliest: END_OF_SCAN
+with ``bm_ready`` low from its packet, two one-word sectors, two sectors of a
+complete codeword 0 and one word of codeword 1, then one-word sectors with the
+events of that order, in 122,683 stream lines. The reference model refuses more
+than 4,095 consecutive skipped codewords, which this stream holds, so the runs
+are judged at the ports alone: a run loses nothing when the last read of
+``SKIPPED`` equals the codewords that the SKIP records name, every track sends
+its TRACK record and every packet is answered within 200,000 cycles of its
+packet. In run 051 a stall of 77,500 cycles at 0.8333 ns and one of 86,000
+cycles at 0.75 ns lost nothing (``SKIPPED`` 16,400, all named, 11 of 11 TRACK
+records), and stalls of 78,500 and 87,000 cycles lost 11 codewords each
+(16,389 named, 10 of 11 TRACK records), as the derivation gives. Judged as
+runs that must lose nothing, the two longer stalls fail, and on the RTL of
+release 1.5 the two shorter ones fail with ``no response to END_OF_SCAN (tag
+9)``.
+
 ``make repair-margins`` (outside CI, about 12 minutes) gives for each stream
 the last single stall that lost nothing and the first that lost something, in
 cycles, on ``rtl/``. The search tries 80,000, 90,000, 100,000, 120,000, 150,000
@@ -1415,7 +1437,8 @@ cycles.
 The stalls start as in each case's 80,000-cycle run. The tracks, command and
 scan_changes streams lost nothing at 200,000 cycles at either period. The two
 scan streams lose a descriptor of a new track, counted in ``SKIPPED`` and named
-in no SKIP record, only well beyond the bound of Interface, Back-pressure.
+in no SKIP record, only at stalls far above the figure of Interface,
+Back-pressure, which the stream below holds.
 
 ==================  ======================  ======================
 Stream              0.8333 ns               0.75 ns

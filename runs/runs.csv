@@ -49,3 +49,4 @@ run,rtl,core_um,stage_reached,cells_synth,area_placed_um2,utilization_placed_pct
 048,release 1.5,313.63x194.40,sign-off,71579,,56.52,73.4,0,11.7,0,0,"release run, make signoff on a clean clone of 20bdf2b, 92 min: SIGNOFF PASS mds and mds-fast with the release bars (31 checks each, lock compared); IR functional 1.92% / 2.12%, shift 0.29-0.37%; DEFs byte-identical to run 045; hand-off sets of the signed-off layouts; 1.333 GHz +24.5 / +12.4 ps"
 049,mended RTL,313.63x194.40,sign-off,72577,,56.96,46.3,0,11.8,0,0,"new layouts of both grades from the mended RTL with spares: 1.2 GHz +46.3 / +11.8 ps, 112.6 mW, 114 groups (1.78%); 1.333 GHz +26.1 / +12.5 ps, 123.2 mW, 116 groups (1.80%), 57.09%; record runs with --record on the checks that measure the figures; the 1.2 GHz spare region split in two; utilization pending"
 050,release 1.6,313.63x194.40,sign-off,72577,,56.96,46.3,0,11.8,0,0,"release run, make signoff on a clean clone of fdec1c1, 102 min: SIGNOFF PASS mds and mds-fast with the release bars (31 checks each, lock compared); IR functional 1.92% / 2.12%, shift 0.30-0.32%; DEFs byte-identical to run 049; hand-off sets of the signed-off layouts; 1.333 GHz +26.1 / +12.5 ps; longest gate-level run 1,177 s of 1,200 s; a first attempt at 2a437b0 failed the design check (13 bench runs)"
+051,mended RTL,313.63x194.40,RTL,,,,,,,,,"make repair-queue-fill at 36bfc21: the earliest order within the bound (T S C T S T C T S T C) fills the 16-entry descriptor queue at word 58,388 after END_OF_SCAN (77,854 cycles at 1.2 GHz, 86,501 at 1.333 GHz); stalls of 77,500 and 86,000 cycles lose nothing, 78,500 and 87,000 lose 11 codewords; fails with --expect none and on the RTL of release 1.5"

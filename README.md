@@ -57,9 +57,12 @@ power is the specification's figure, scaled with the clock at 1.333 GHz.
   within 0.5 points: 56.96% at 1.2 GHz and 57.09% at 1.333 GHz, because the
   repairs of releases 1.5 and 1.6 add about 510 um2 of cells inside the
   outline frozen at RTL freeze (pending `utilization`, run 049).
-* Beyond the figures of Interface, Back-pressure, a codeword of a new track can
-  be counted in `SKIPPED` but named in no SKIP record; the margins of each
-  stream are in Verification, Repair cases.
+* Beyond the figures of Interface, Back-pressure (a stall of 77,500 cycles at
+  1.2 GHz, 86,000 at 1.333 GHz), a codeword that finds the descriptor queue full
+  can be counted in `SKIPPED` but named in no SKIP record; the margins of each
+  stream are in Verification, Repair cases. The figure is searched for stalls
+  that begin at a command (run 051); that a stall beginning elsewhere fills
+  the queue later rests on reasoning.
 * Interface, Resets does not say how long before `rc_rst_n` falls a word must
   be sent to be taken: a word two `rc_clk` cycles or less ahead is cleared with
   the input FIFO (Verification, Repair cases).
@@ -87,8 +90,9 @@ model's self-test, and on the RTL that ships (`rtl/`, with the bench of
 `tb/` and the bench patches that `BENCH_PATCHES` in the Makefile lists, in
 that order) runs the sign-off command's lock, design, bench, coverage and
 mutant checks, the four-state check after reset, the histogram saturation run,
-the speed grade's comparison assertion, the back-pressure runs and the repair
-runs (`make repair`) at both clock periods, and the repair runs again on the
+the speed grade's comparison assertion, the back-pressure runs, the repair
+runs (`make repair`) and the runs of the stream that fills the descriptor
+queue soonest (`make repair-queue-fill`) at both clock periods, and the repair runs again on the
 RTL of release 1.5 and on that RTL without its own repair, where the runs of
 their faults must fail. Beside them, two lines take each
 grade through the layout flow and its spare stage to the GDS, with the
