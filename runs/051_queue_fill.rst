@@ -41,6 +41,9 @@ The lost codewords are the last END_OF_SCAN's codeword, whose descriptor found
 the queue full, and the ten one-word codewords of its scan after it; the track
 of that scan sent no TRACK record. Every packet was answered.
 
+In CI on a clean clone of ``0fd72cc`` with an empty home folder the target
+passed in 28 s, and all 16 steps passed in 1,687 s.
+
 The check was also run on two bad inputs, and failed on both:
 
 * ``queue_fill.py run --expect none`` judges every run as one that must lose

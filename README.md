@@ -84,8 +84,8 @@ The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-On a clean clone of `99c22b7` with an empty home folder it passed 15 of 15
-steps in 25 minutes (1,503 s). It checks the generated files against their generators, runs the reference
+On a clean clone of `0fd72cc` with an empty home folder it passed 16 of 16
+steps in 28 minutes (1,687 s), `make repair-queue-fill` among them in 28 s. It checks the generated files against their generators, runs the reference
 model's self-test, and on the RTL that ships (`rtl/`, with the bench of
 `tb/` and the bench patches that `BENCH_PATCHES` in the Makefile lists, in
 that order) runs the sign-off command's lock, design, bench, coverage and
